@@ -1,0 +1,13 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+BUILD ?= build
+NUM_CORES ?= 8
+
+export FLOW_HOME PDK_ROOT NUM_CORES
+
+.PHONY: all
+all: channel top
+
+include flow/kit/kit.mk
+include flow/zte_channel/zte_channel.mk
+include flow/zte/zte.mk
