@@ -1,0 +1,44 @@
+{
+  "top": "zte",
+  "files": [
+    "rtl/zte_pkg.sv",
+    "rtl/zte_clock_gate.sv",
+    "rtl/zte_reset_sync.sv",
+    "rtl/zte_sync.sv",
+    "rtl/zte_cubic.sv",
+    "rtl/zte_extent.sv",
+    "rtl/zte_zone_compare.sv",
+    "rtl/zte_first_hit.sv",
+    "rtl/zte_channel.sv",
+    "rtl/zte_zone_ram.sv",
+    "rtl/zte_zone_read.sv",
+    "rtl/zte_zone_access.sv",
+    "rtl/zte_column.sv",
+    "rtl/zte_delay_line.sv",
+    "rtl/zte_combine.sv",
+    "rtl/zte_axi.sv",
+    "rtl/zte.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.121, "target_ns": 12.121},
+    {"port": "axi_clk", "period_ns": 24.242, "target_ns": 24.242}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "zte_tb",
+    "files": ["tb/zte_tb_reference.sv", "tb/zte_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/model"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/zte_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/zte/config.mk", "sdc": ["constraints/zte_func.sdc"]},
+  "goal": {"figure": "bench_screen_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
