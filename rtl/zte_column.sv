@@ -146,8 +146,8 @@ module zte_column
     rec_last <= {record_word & last_upper, record_word & last_lower};
   end
 
-  // abort removes the open record's words from the pipeline
-  assign record_start = word_opens;
-  assign record_kill = cfg_abort & record_open & !word_start;
+  // abort removes the open record's words from the pipeline, and a start word that meets it opens nothing
+  assign record_start = word_opens & !cfg_abort;
+  assign record_kill = cfg_abort & record_open;
 
 endmodule

@@ -1,0 +1,159 @@
+=========================
+Quornet-ZTE design review
+=========================
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. Every fault that could be shown
+with a failing case is listed below with the fix that the plan now carries and
+the testbench run or flow run that covers it. Rows R1 to R9 come from the
+review of the first plan, and rows S1 to S5 from a second review of the
+revised plan, which looked at stopped acquisition, resets against zone
+accesses, and settings and masks at record edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Record A ends at s15 of its last word without a violation, and record
+       B starts in the next word with a must-not hit at s3. A's final segment
+       (s14, s15) fell into slot -1 of B's first word, so both records were
+       decided in one word and two events fell due in one cycle on a port
+       without back pressure. A one-word record after A, and a start word
+       cutting A short, gave the same clash.
+     - serious
+     - A record that ends at s15 evaluates (s14, s15) in slot 15 of its own
+       last word, with s15 as the fourth tap. A start word disables slots -1
+       and 0. A record cut short closes at the previous word and sends no
+       event if undecided. The zone combine uses the settings captured with
+       each record's start word. Every word decides at most one record, and
+       the latency is a fixed 8 cycles from the deciding word.
+     - ``+test=edges`` (the three back-to-back cases, both events and their
+       cycles), ``+test=model``
+   * - R2
+     - A record starts with s0 = 100, s1 = 200, s2 = 200. The joining
+       segment took the taps (s0, s0, s0, s1), giving midpoint 94 and extent
+       [94, 100], below every drawn sample, so a must-not zone [90, 96] at the
+       offset column raised a false violation at position 0.
+     - serious
+     - Slots -1 and 0 are disabled in a start word. Sample s0 is still
+       covered by slot 1.
+     - ``+test=edges``
+   * - R3
+     - ``axi_rst_n`` falls 0.05 ns before the ``clk`` edge of a zone write to
+       column 300. Address and select registers with an asynchronous clear
+       could give the macro a mix of old and cleared bits (column 256 or 44)
+       inside its 0.103 ns setup, and the wrong word stayed in the SRAM. A
+       core reset during an AXI handshake could likewise lose a write and
+       never raise BVALID.
+     - serious
+     - Registers that drive SRAM pins or are read by the other clock, and
+       their fan-in, take a synchronous reset. Each domain learns of the
+       other's reset through its own two-stage synchronizer.
+     - ``+test=resets`` (each reset alone and both together at minimum
+       length, from a random start, in each cycle of a zone load and of a
+       transfer between the clocks)
+   * - R4
+     - The first partition budgets failed on the plan's own wire figures. Port
+       0 data of SRAM column 3 run about 4.0 mm to P0 up a column gap, not
+       3.3 mm, which gives 4.8 to 5.3 ns against a ``zone_data`` budget of
+       4.5 ns. With the first wire rate ``smp_valid`` reached P0 at 7.6 ns
+       against 7.0 ns, and ``smp_data`` had no margin at 5.3 ns.
+     - serious
+     - Worst path restated at 4.0 mm and wire at 0.75 ns/mm (``buf_8`` every
+       600 um). First budgets ``zone_data`` 5.5 / 0.3 ns, ``smp_valid`` and
+       ``smp_start`` 7.5 ns (6.9 ns estimated at P0), ``smp_data`` 5.8 ns.
+       The ``rec_last`` hold case binds at P1 and P2.
+     - flat timing at ss and ff, with the boundary slack of each instance
+       and port group recorded before and after the revision
+   * - R5
+     - At x = 700 um the north band carried 468 horizontal nets (256 zone
+       bits, 98 result bits and 114 AXI nets) against about 300 met3 and met5
+       tracks in 170 um. The south band carried 258 nets against 264 tracks.
+     - serious
+     - The bands carry the broadcast alone, on met1 and met3. The AXI bus and
+       the partition results run on met5 over the partitions, between the
+       power straps.
+     - first top placement, global route
+   * - R6
+     - With records back to back, a zone load held its handshake for as long
+       as records came and blocked every later AXI write behind it.
+     - minor
+     - Zone loads and reads are carried out only while the engine is
+       disabled, no record is active and the core is out of reset, and are
+       otherwise refused at once with SLVERR. The host's load sequence is
+       specified.
+     - ``+test=zones`` (a zone write during a record gets SLVERR at once and
+       a following register write completes)
+   * - R7
+     - A record ending at s7 (8 samples per column, offset 1) was decided in
+       its last word, yet latency was counted from the cycle after it, one
+       cycle off.
+     - minor
+     - Resolved with R1. Latency counts from the word that completes the
+       deciding segment.
+     - ``+test=edges`` (latency of records ending at s7 and at s15)
+   * - R8
+     - The stage figure of 10.5 ns and the SRAM read figure of 0.38 to
+       0.53 ns left out the derates that they claimed to include.
+     - minor
+     - Restated as about 10.0 ns and 0.42 to 0.58 ns.
+     - flat timing at ss and ff
+   * - R9
+     - 4,450 by 1,245 um is 3.6 to 1, not four to one, and P0's far pins lie
+       about 0.75 mm beyond the bank, not one partition width.
+     - minor
+     - Ratio and distance restated, with the reason why the strip stays
+       under four to one.
+     - first top placement, global route (outline at RTL freeze)
+   * - S1
+     - Acquisition stops in mid-record. No further word ends the record, so
+       ACTIVE stays high after the host clears ENABLE, and every zone load is
+       refused for good.
+     - serious
+     - CONTROL.ABORT, written with ENABLE clear, closes the open record
+       without an event, and ACTIVE falls.
+     - ``+test=zones``
+   * - S2
+     - ``rst_n`` falls just before the ``clk`` edge of a zone write. Core
+       registers that drive the SRAM pins were still cleared asynchronously,
+       so the macro could capture a mix of old and cleared address bits.
+     - serious
+     - Every ``clk`` register that drives an SRAM pin or is read by the AXI
+       side, and its fan-in, takes the synchronous core reset. Every AXI
+       register takes the synchronous AXI reset. The synchronizer stages are
+       counted in the minimum reset lengths.
+     - ``+test=resets``
+   * - S3
+     - A zone write is accepted just as a core reset begins. The core drops
+       the request, and the AXI side either waits for an answer that never
+       comes or answers OKAY for a word that was never written.
+     - serious
+     - The AXI side answers a zone access only after the core acknowledges
+       the SRAM access, and answers SLVERR when it sees the core in reset
+       first. The core reset lasts at least 8 ``clk`` cycles, so the AXI side
+       always sees it before the core leaves reset.
+     - ``+test=resets``
+   * - S4
+     - The host writes a zone's mode one cycle after a start word. The zone
+       combine read the modes when the record's first word reached it, six
+       cycles later, so the record ran with the old column setting and the
+       new mode, against the rule that settings take effect at the next
+       start.
+     - minor
+     - All settings are captured at E1 with the start word and carried down
+       the pipeline to the zone combine.
+     - ``+test=zones``
+   * - S5
+     - A word has a must-not hit at slot 3 and a must-intersect hit of another
+       zone at slot 10. The event reported the later hit in its hit mask,
+       although the record was decided at slot 3.
+     - minor
+     - At a violation the hit mask holds only hits with their first slot at
+       or before the deciding slot, besides the hits of earlier words.
+     - ``+test=model``, ``+test=edges``

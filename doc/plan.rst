@@ -1,0 +1,836 @@
+=========================
+Quornet-ZTE specification
+=========================
+
+Design
+======
+
+Quornet-ZTE is the zone trigger engine of a four-channel oscilloscope
+acquisition ASIC, in sky130 (``sky130_fd_sc_hd``) at 82.5 MHz. Every cycle it
+takes one word of 16 samples from each of four channels, draws the interpolated
+waveform of each word as straight segments, tests every segment against the
+zones drawn on the 512-column screen, and sends one trigger event for each
+record. A zone gives two vertical intervals for every screen column. It has a
+mode (off, must intersect, must not intersect) and a source channel. The event
+tells whether the record qualified, which zones were hit or violated, and at
+which sample the record was decided.
+
+The engine sits in a strip between the acquisition front end (south) and the
+timebase and acquisition memory controller (north). It is built on two levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 42 30
+
+   * - Level
+     - Module
+     - Placed as
+     - Planned cells
+   * - top
+     - ``zte``
+     - the strip
+     - 10,000 of its own, 78,000 with the partitions (estimate)
+   * - partition
+     - ``zte_channel``
+     - ``u_channel_0`` to ``u_channel_3``, channel k in instance k, west to
+       east
+     - 17,000 each (estimate)
+
+A partition computes the midpoints, segment extents and zone hits of one
+channel. The top holds the column logic, the zone memories, the zone combine,
+the event output and a 32-bit AXI4-Lite slave for settings and zone loads.
+
+The number of zones is ``ZONES`` (planned 8, allowed 6 to 8 after trial
+synthesis). It is one ``localparam`` in the package ``zte_pkg``, which both
+levels import, so the partition is instantiated without a parameter override.
+Throughput does not depend on it. Each zone has one
+``sky130_sram_2kbyte_1rw1r_32x512_8`` (512 words of 32 bits, one read-write
+port and one read port) behind the wrapper ``zte_zone_ram``. Word c of a zone
+holds its two intervals at screen column c. Clock gates (``zte_clock_gate``
+around ``sky130_fd_sc_hd__sdlclkp_1``) and synchronizers (``zte_reset_sync``
+and ``zte_sync``) also sit behind wrappers, and kit cells appear only inside
+these wrappers.
+
+Ports, registers and their timing at the boundary are specified in *Quornet-ZTE
+ports and registers*.
+
+Normal operation
+================
+
+Samples and records
+-------------------
+
+A word holds 16 unsigned 8-bit samples s0 to s15 per channel, s0 earliest. The
+four channels share ``smp_valid``, ``smp_start`` and ``smp_offset``. The input
+is valid-only with no back pressure, gaps in ``smp_valid`` are allowed
+anywhere, and only valid words count.
+
+A record is a run of valid words that covers the screen once. It opens at a
+start word (``smp_valid`` and ``smp_start`` high) when the engine is enabled
+and the core is out of reset. The engine is enabled when CONTROL.ENABLE, as the
+core samples it with the start word, is 1. The record's first sample is s0 of
+the start word, and ``smp_offset`` (0 to 511) gives its screen column. The
+record covers the columns from its offset to 511 and ends with the last sample
+of column 511. Every valid word belongs to at most one record.
+
+The word index w counts the valid words of the record before the current one,
+so the start word has w = 0. Sample si of word w has the position 16w + i, and
+the record's first sample has position 0.
+
+Column addressing
+-----------------
+
+The samples-per-column setting S (register COLUMN) is a multiple of 8 from 8 to
+4096, so the lower half of a word (s0 to s7) and its upper half (s8 to s15)
+each lie in one column. The half-words of a record are numbered from n = 0 at
+the start word's lower half, and word w holds half-words 2w and 2w + 1. With H
+= S / 8 half-words per column (1 to 512), half-word n lies in column ``offset +
+floor(n / H)``.
+
+The lower column of word w is the column of half-word 2w, and its upper column
+that of half-word 2w + 1. With an even H both halves of a word always share one
+column. With an odd H a column boundary falls inside word w whenever 2w + 1 is
+a multiple of H.
+
+A record has (512 - offset) * H half-words. Its last half-word is n_last = (512
+- offset) * H - 1, which lies in word floor(n_last / 2). The record ends at s7
+of that word when n_last is even and at s15 when it is odd. The longest record
+(offset 0 at S = 4096) has 2\ :sup:`21` samples.
+
+As an example, take S = 24 (H = 3) and offset 509. The record covers columns
+509 to 511 with 9 half-words and 72 samples, and n_last = 8 is even, so it ends
+at s7 of word 4 (position 71).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 16 24
+
+   * - Word
+     - Half-words
+     - Lower column
+     - Upper column
+     - Record end
+     - Enabled slots
+   * - 0 (start)
+     - 0, 1
+     - 509
+     - 509
+     -
+     - 1 to 14
+   * - 1
+     - 2, 3
+     - 509
+     - 510
+     -
+     - -1 to 14
+   * - 2
+     - 4, 5
+     - 510
+     - 510
+     -
+     - -1 to 14
+   * - 3
+     - 6, 7
+     - 511
+     - 511
+     -
+     - -1 to 14
+   * - 4
+     - 8
+     - 511
+     - not read
+     - at s7
+     - -1 to 7
+
+Slot 8 of word 1 joins s7 (column 509) to s8 (column 510) and is tested against
+column 510, the column of its end sample. Slot -1 of word 2 is the segment
+(s14, s15) of word 1 and is tested against word 1's upper column,
+510. With offset 510 instead, n_last = 5 is odd and the record ends at s15 of
+word 2.
+
+At S = 8 (H = 1) the lower column of word w is offset + 2w and its upper column
+offset + 2w + 1, so a full screen takes 256 words. At S = 4096 (H = 512) a
+column takes 256 words and both halves of a word share it.
+
+Zone memory ports
+-----------------
+
+The R port (``addr1``, ``csb1``) reads the lower column and the 1RW port
+(``addr0``, ``csb0``) the upper column. Each port has one address shared by all
+zones. ``csb1`` is active for every valid word of an open record. ``csb0`` is
+active for every valid word of an open record except a word that ends the
+record at s7. While no record is active the 1RW port serves the host's zone
+loads and zone reads. Read data are registered at the macro pins and broadcast
+to all four partitions as ``zone_data``, the lower and the upper column word of
+every zone. A read register loads only after a read by its own port.
+
+Segments and midpoints
+----------------------
+
+In each word a partition evaluates the segments that end at s-1 to s15, one per
+slot. Slot j is the segment (s(j-1), sj) that ends at sample sj of the current
+word. Samples s-1, s-2 and s-3 are s15, s14 and s13 of the channel's previous
+valid word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Slot
+     - Segment
+     - Zone column
+   * - -1
+     - (s-2, s-1), the previous word's last segment
+     - upper column of the previous valid word
+   * - 0
+     - (s-1, s0), the joining segment
+     - lower column
+   * - 1 to 7
+     - (s0, s1) to (s6, s7)
+     - lower column
+   * - 8 to 14
+     - (s7, s8) to (s13, s14)
+     - upper column
+   * - 15
+     - (s14, s15), only in a record's last word when it ends at s15
+     - upper column
+
+In every other word the segment (s14, s15) is evaluated as slot -1 of the next
+valid word, so each segment of a record is evaluated exactly once. All taps of
+a segment are in hand when the word that ends it arrives, and no segment waits
+on a later word. The partition keeps the previous valid word's upper-column
+zone words (256 bits) for slot -1.
+
+Slot j has the taps a = s(j-2), b = s(j-1), c = sj and d = s(j+1). Its midpoint
+is the four-tap cubic ::
+
+    m = clamp(floor((-a + 9b + 9c - d + 8) / 16), 0, 255)
+
+Here floor rounds toward minus infinity, which is an arithmetic shift right by
+four. Adding 8 rounds the cubic to the nearest integer, with halves rounded up.
+The segment's vertical extent is lo = min(b, c, m) and hi = max(b, c, m). It
+can reach beyond both samples where the waveform overshoots between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 40 20
+
+   * - Taps a, b, c, d
+     - -a + 9b + 9c - d
+     - Midpoint
+     - Extent
+   * - 10, 20, 30, 40
+     - 400
+     - 408 >> 4 = 25
+     - [20, 30]
+   * - 1, 0, 1, 0
+     - 8
+     - 16 >> 4 = 1 (0.5 rounds up)
+     - [0, 1]
+   * - 0, 0, 0, 8
+     - -8
+     - 0 >> 4 = 0 (-0.5 rounds up)
+     - [0, 0]
+   * - 0, 250, 250, 0
+     - 4500
+     - 4508 >> 4 = 281, clamped to 255
+     - [250, 255]
+   * - 200, 10, 10, 200
+     - -220
+     - -212 >> 4 = -14, clamped to 0
+     - [0, 10]
+
+In the fourth row both samples are 250, yet a zone interval [252, 255] at that
+column is hit.
+
+Zones and hits
+--------------
+
+Each zone memory word holds two intervals, A and B, for its column, each with
+an unsigned 8-bit lower and upper bound (bit layout in *Quornet-ZTE ports and
+registers*, section Zone memory). An interval whose lower bound exceeds its
+upper bound is empty. An interval with equal bounds holds one code, so a word
+of zero is not empty and covers code 0. A column outside the zone is written
+with both intervals empty (for example 0x00FF00FF).
+
+A segment hits zone z when its slot is enabled and its extent [lo, hi] overlaps
+interval A or interval B of zone z's word for the slot's column. The extent
+overlaps [L, U] when L <= U, L <= hi and lo <= U. Bounds are inclusive, so a
+segment that only touches an interval hits it.
+
+For every valid word the partition returns, per zone, ``res_hit[z]`` (some
+enabled slot hits zone z) and ``res_first[z]``, the lowest hitting slot plus
+one (slot -1 gives 0 and slot 15 gives 16). ``res_first[z]`` is 0 when
+``res_hit[z]`` is 0.
+
+Zone combine and decision
+-------------------------
+
+Each zone has a mode (off, must intersect, must not intersect) and a source
+channel (0 to 3). Zone z's result for a word is ``res_hit[z]`` and
+``res_first[z]`` of its source channel's partition. A zone in mode off never
+contributes. A zone is hit in a word when its source reports a hit and its mode
+is not off, and a hit of a must-not-intersect zone is a violation.
+
+A record is undecided when it opens. Each valid word of an undecided record is
+taken in order by these rules.
+
+1. When the word has a violation, let v be the lowest first-hit slot among the
+   violating zones of the word. The record is decided in this word at slot v,
+   with qualify 0. The hit mask holds the zones hit in earlier words of the
+   record and the zones hit in this word with their first hit at or before
+   slot v. The violation mask holds the zones whose violation in this word has
+   its first hit at slot v. The position is 16w + v.
+2. Otherwise, when the word holds the record's last sample, the record is
+   decided at that sample. Qualify is 1 when every must-intersect zone was hit
+   in some word of the record, which holds trivially when there is none, and 0
+   otherwise. The hit mask holds every zone hit over the record, the violation
+   mask is 0, and the position is 16w + 7 for a record that ends at s7 and
+   16w + 15 for one that ends at s15.
+3. Otherwise the word's hits join the record's and the record stays
+   undecided.
+
+A decided record ignores its later words, so a record sends at most one event.
+The position is the sample at which the deciding segment ends. At slot -1 it is
+16w - 1, the previous word's s15. Slot -1 is never enabled in a start word, so
+the position is never negative. Mask bits of zones at or above ``ZONES`` read
+0. The event carries {qualify, hit mask, violation mask, position} (bit layout
+in *Quornet-ZTE ports and registers*, section Trigger event).
+
+As an example of the masks at a violation, let zone 1 (must intersect) be hit
+in word 2, and in word 5 let zone 2 (must not intersect) have its first hit at
+slot 3 and zone 5 (must intersect) at slot 10. The record is decided at slot 3
+of word 5 with qualify 0, hit mask 0x06 (zones 1 and 2), violation mask 0x04
+and position 83. Zone 5 is left out of the hit mask because its hit comes after
+the deciding sample.
+
+Pipeline
+--------
+
+Edges are counted from E1, the clk edge that samples a word at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Top
+     - Partition
+   * - E1
+     - ``smp_valid``, ``smp_start`` and ``smp_offset`` registered, settings
+       captured at a start word
+     - ``smp_data``, ``smp_valid``, ``smp_start`` registered
+   * - E2
+     - column logic, combinational from the E1 registers and the column
+       state, drives the SRAM addresses and selects, which the macros capture,
+       and ``rec_last`` is registered out
+     - samples delayed, previous word's s13 to s15 kept
+   * - cycle 2
+     - read data leave the macros after the falling edge
+     -
+   * - E3
+     - read registers at the macro pins, clock-gated, loaded only when their
+       port read at E2
+     - ``rec_last`` registered in, midpoints registered (slot 7 both with
+       d = s8 and with d = s7)
+   * - E4
+     -
+     - segment extents registered (slot 7 chosen by ``rec_last``), zone
+       registers load ``zone_data`` for valid words, previous upper-column
+       zone words kept
+   * - E5
+     -
+     - segment-by-zone hits registered, slot enables applied
+   * - E6
+     -
+     - ``res_valid``, ``res_hit``, ``res_first`` registered out
+   * - E7
+     - zone combine, which selects each zone's source by the captured sources
+       and registers per-zone hit and first slot with the captured modes and
+       the word's flags
+     -
+   * - E8
+     - decision, ``evt_valid`` and ``evt_data`` registered out
+     -
+
+The top carries each word's own flags (valid in an open record, start, record
+end, word index and the settings captured at a start word) from E1 to E7, where
+they meet the partitions' results. The zone path (column logic in cycle 1, SRAM
+read in cycle 2, broadcast from E3 to E4) spends exactly the cycles that the
+sample path spends before the compare, because the column offset arrives with
+the first word and no zone read can start earlier.
+
+A word sampled at E1 = clk edge n that decides a record raises ``evt_valid``
+after edge n + 7, and the receiver samples the event at edge n + 8. The latency
+is therefore a fixed 8 cycles for every decision, at a violation and at the
+last sample alike, against the limit of 10. Each word decides at most one
+record, so at most one event falls due in any cycle.
+
+Throughput is one word per channel per cycle (1.32 GS/s per channel). A
+512-column screen at 8 samples per column is 4,096 samples, 256 words and 256
+cycles, and records may follow each other without a gap.
+
+Special cases
+=============
+
+Record edges
+------------
+
+A tap before the record's first sample is the first sample, and a tap past its
+last sample is the last sample. Slots that would join another record or invent
+a segment outside the record are disabled, and a disabled slot never hits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Word
+     - Enabled slots
+     - Tap substitution
+   * - start word
+     - 1 to 14
+     - slot 1 takes a = s0 in place of s-1
+   * - last word, record ends at s7 (``rec_last[0]``)
+     - -1 to 7
+     - slot 7 takes d = s7 in place of s8
+   * - last word, record ends at s15 (``rec_last[1]``)
+     - -1 to 15
+     - slot 15 takes d = s15, since there is no later sample
+   * - any other word of a record
+     - -1 to 14
+     - none
+
+A word that is both the start and the last word takes both rows, so a record
+that ends at s7 of its start word enables slots 1 to 7 and one that ends at s15
+enables slots 1 to 15. In the start word, sample s0 is still covered by slot 1.
+A record that ends at s15 closes in its own last word through slot 15, and the
+next start word cannot be decided by the previous record's last segment.
+
+Start in mid-record
+-------------------
+
+A start word always closes the open record, whether or not it opens a new one.
+A record closed this way before its end is cut short. It closes at the previous
+valid word, without that word's segment (s14, s15), which would have been slot
+-1 of the start word. It sends no event if it is still undecided. A record that
+was already decided sends its event as usual. Because slots -1 and 0 are
+disabled in the start word, that word decides only the new record.
+
+Words outside a record
+----------------------
+
+Words after a record's end, and all words while no record is open, are ignored
+and read no zone memory. ``smp_start`` with ``smp_valid`` low is ignored, and
+``smp_offset`` is read only with a start word. A start word while the engine is
+disabled closes the open record, which is cut short, and opens none.
+
+A gap in ``smp_valid`` changes only the timing. Taps s-1 to s-3 and the zone
+words of slot -1 come from the previous valid word however long ago it arrived,
+and the latency counts from the deciding word.
+
+Settings during records
+-----------------------
+
+All settings (ENABLE, COLUMN and every zone's mode and source) are captured
+together at the E1 edge that samples a start word, and the record uses them
+throughout. The captured modes and sources travel down the pipeline with the
+start word to the zone combine, so the last words of one record and the first
+words of the next each use their own settings. A setting written during a
+record takes effect at the next start word. The outcome when a write and a
+start word come close together is given in *Quornet-ZTE ports and registers*,
+section Collisions.
+
+Abort
+-----
+
+CONTROL.ABORT, written together with ENABLE clear, closes the open record
+without an event. It drops the record's words still in the pipeline, so none
+of them gives an event, and STATUS.ACTIVE falls. An earlier record that had
+already ended or been cut short still sends its event. ABORT serves when
+acquisition stops in mid-record. The record would otherwise stay open until a
+start word or its last column arrived, and every zone load would be refused
+meanwhile.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``clk`` (82.5 MHz, 12.121 ns) runs the column logic, the zone memories, the
+partitions, the zone combine and the event output. ``axi_clk`` (41.25 MHz,
+24.242 ns) runs the AXI4-Lite slave and its registers. Both come from one
+source with rising edges aligned, and ``axi_clk`` rises with every other
+``clk`` rising edge. Paths between the two are timed as synchronous paths one
+``clk`` period long, which is their tightest alignment. There are no
+asynchronous clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Constraint
+     - Value
+     - Applies to
+   * - setup uncertainty
+     - 0.36 ns
+     - both clocks, both modes
+   * - hold uncertainty
+     - 50 ps
+     - both clocks, both modes
+   * - input delay
+     - 4.8 ns
+     - ``smp_*`` on ``clk``
+   * - output delay
+     - 5.5 ns
+     - ``evt_*`` on ``clk``
+   * - input and output delay
+     - 12.1 ns of 24.242 ns
+     - ``s_axi_*`` on ``axi_clk``
+   * - shift clock
+     - 25 MHz
+     - both clocks in mode ``shift``
+
+The AXI ports are constrained on ``axi_clk`` at the boundary. Every port budget
+counts from the mean clock arrival at the registers. Ports without a budget are
+driven by ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF.
+
+Settings pass from the AXI registers to the core as plain synchronous paths. A
+zone access crosses as a four-phase handshake. The AXI side raises ``zone_req``
+only while ``zone_ack`` is low. The core carries out one SRAM access when it
+sees ``zone_req`` high, ``zone_ack`` low and the AXI domain out of reset, then
+raises ``zone_ack``. The AXI side answers OKAY on ``zone_ack`` and lowers
+``zone_req``, and the core lowers ``zone_ack`` once ``zone_req`` is low. If the
+AXI side sees the core in reset while it waits, it answers SLVERR and lowers
+``zone_req``. It checks ``zone_ack`` before the reset, so an access that
+completed is answered OKAY.
+
+Reset scheme
+------------
+
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low, asserted
+asynchronously and released synchronously. Each is turned into the resets
+below. ``test_mode`` replaces each synchronized reset by its reset port
+directly, through a multiplexer inside the wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Reset
+     - Made from
+     - Used by
+     - Reason
+   * - ``core_arst_n``
+     - ``rst_n`` through ``zte_reset_sync`` on ``clk`` (asynchronous clear,
+       synchronous release)
+     - asynchronous reset of the partitions (their ``rst_n`` port), the
+       top's per-word flags from E2 to E7, the zone combine and the event
+       registers
+     - these registers drive no SRAM pin and nothing that ``axi_clk`` reads,
+       so an asynchronous clear is safe, and it stops every word in flight at
+       once
+   * - ``core_srst_n``
+     - ``rst_n`` sampled by a two-stage ``zte_sync`` on ``clk``, asserted and
+       released at clock edges
+     - synchronous reset of every ``clk`` register that drives an SRAM pin or
+       is read by the AXI side, and of their fan-in (the E1 registers, the
+       settings captured at a start, the column logic, the SRAM address,
+       select, write data and mask registers, the zone access side and
+       STATUS.ACTIVE)
+     - an asynchronous clear near an edge could give a macro a mix of old and
+       cleared bits inside its setup window, or change a value inside the
+       other clock's setup window
+   * - ``axi_srst_n``
+     - ``axi_rst_n`` sampled by a two-stage ``zte_sync`` on ``axi_clk``
+     - synchronous reset of every AXI register
+     - every AXI register feeds the settings or the zone request that the
+       core reads
+   * - ``axi_in_reset``
+     - ``axi_rst_n`` sampled by a two-stage ``zte_sync`` on ``clk``
+     - the core's view of the AXI reset, during which the core takes no zone
+       request
+     - the core learns of the other domain's reset through its own
+       synchronizer
+   * - ``core_in_reset``
+     - ``rst_n`` sampled by a two-stage ``zte_sync`` on ``axi_clk``
+     - the AXI side's view of the core reset, read as the inverse of
+       STATUS.CORE_READY, during which zone accesses are refused
+     - the AXI side learns of the core reset through its own synchronizer
+
+Data registers that are only read together with a valid flag (samples,
+midpoints, extents and the SRAM read registers) take no reset. The zone
+memories are never reset and keep their contents through both resets.
+
+Reset length and release
+------------------------
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles (4 ``axi_clk`` cycles).
+The synchronous core reset acts from the third ``clk`` edge after ``rst_n``
+falls. The AXI side's two-stage view on ``axi_clk`` takes up to 6 ``clk``
+cycles to act, and 8 cycles make sure that it always sees a core reset, and
+answers a zone access in progress, before the core leaves reset.
+
+``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles (8 ``clk``
+cycles). The AXI registers are cleared from the third ``axi_clk`` edge after
+``axi_rst_n`` falls, after the two synchronizer stages. The fourth cycle lets
+the core's own view, which takes two ``clk`` cycles, see the reset while the
+AXI side is still in it.
+
+Both resets may be asserted together, in any order and at any time. Let R1 be
+the first ``clk`` edge after ``rst_n`` rises. The synchronizer stages take 1 at
+R1 and R2, and the core leaves reset at R3. The word sampled at R3 is the first
+that is accepted. In the same way the AXI registers leave reset at the third
+``axi_clk`` edge after ``axi_rst_n`` rises. What each reset shows at the
+ports is given in *Quornet-ZTE ports and registers*, section Reset behaviour.
+
+Reset of one domain
+-------------------
+
+A core reset alone clears the pipeline, the open record, the column logic and
+any zone access in progress. Words in the pipeline when the reset begins give
+no event, and words sampled during the reset are ignored. The AXI registers
+keep their values, so ENABLE stays as written. The AXI side refuses zone
+accesses with SLVERR from the time it sees the core in reset until it sees the
+release. A zone access in progress when it sees the
+reset is answered SLVERR, unless its SRAM access had completed, which answers
+OKAY.
+
+An AXI reset alone returns every AXI register to its reset value (ENABLE 0,
+COLUMN 8, every zone off with source 0) and drops any outstanding transaction.
+The core goes on. An open record runs to its end with its captured settings and
+sends its event, and the next start word opens no record because ENABLE is
+0. A zone write whose request had reached the core is written whole or not at
+all, never as a mix of old and new bits.
+
+Test
+====
+
+Scan
+----
+
+Every flop is a scan flop. The top has 20 chains, brought to ``scan_in`` and
+``scan_out``. Chains 4k to 4k + 3 belong to ``u_channel_k``, chains 16 to 18
+hold the top's ``clk`` flops and chain 19 its ``axi_clk`` flops. A chain never
+mixes ``clk`` and ``axi_clk`` flops and never ends on a synchronizer's first
+stage. The flow stitches the chains, and in the RTL ``scan_out`` is tied to 0.
+
+In mode ``shift`` both clocks run at 25 MHz. ``scan_en`` opens every clock gate
+and forces ``csb0`` and ``csb1`` high at every SRAM, so shifting can neither
+write nor read a zone memory. ``test_mode`` takes the reset synchronizers out
+of the reset path, so the reset ports drive every reset directly.
+
+The partition has no ``test_mode`` port. Its only reset is ``core_arst_n``,
+which already passes through the top's bypass, and it holds no synchronizer.
+Its clock gates open with ``scan_en``, so nothing inside needs ``test_mode``.
+
+Clock gating
+------------
+
+Clock gates are ``zte_clock_gate`` cells, with the functional enable on
+``GATE`` and ``scan_en`` on ``SCE``. They serve wide registers that load only
+on some cycles, among them the SRAM read registers, which load only after a
+read by their port, and the partition's zone registers, which load only for
+valid words.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The strip is about 1,245 um high and 4,450 um long. From north to south it
+holds a 170 um band, the upper SRAM row (416.54 um), a 90 um middle channel,
+the lower SRAM row (416.54 um) and a 150 um band. The two rows and the middle
+channel give 923 um, and the height is 923 + 170 + 150 = 1,243 um, taken as
+1,245 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents, west to east
+   * - north band, 170 um
+     - broadcast of zones 0 to 3 (port 1 read registers of the upper SRAM
+       row, and port 0 data brought up the column gaps), zone combine and
+       event logic over the bank's centre, with the ``evt_*`` pins above it
+   * - middle rows, 923 um
+     - P0, 20 um channel, P1, 60 um gap, bank, 60 um gap, P2, 20 um channel,
+       P3
+   * - bank
+     - SRAMs 4 wide by 2 high with 60 um column gaps, upper row R0 and lower
+       row MX, so the 1RW sides of both rows face the 90 um middle channel,
+       which holds the port 0 read registers, write data, addresses, column
+       logic and the AXI slave
+   * - south band, 150 um
+     - broadcast of zones 4 to 7, sample port buffers, ``smp_data`` pins under
+       each channel's partition, ``smp_valid``, ``smp_start`` and
+       ``smp_offset`` pins at the centre
+   * - west end
+     - ``s_axi_*``, ``axi_clk`` and ``axi_rst_n`` pins, on the north band's
+       height
+
+The upper SRAM row holds zones 0 to 3 and the lower row zones 4 to 7. The bank
+is 4 x 683.1 + 3 x 60 = 2,912.4 um wide. With partitions of width W (330 um,
+see Partition size) the length is ::
+
+    4W + 2 x 20 + 2 x 60 + 2,912.4 + 2 x 30 = 4,452 um
+
+The last term leaves about 30 um at each end for the pins and the edge
+keep-out. The ratio is 4,450 / 1,245 = 3.6. The neighbours suggest about four
+to one, but two SRAM rows and three channels fix the height and the partitions
+at 50% utilization with the bank fix the length. Stretching the strip to four
+to one would add about 530 um of empty length, which only lengthens the
+broadcast and the sample control wires. The outline is fixed at RTL freeze from
+the measured cell areas.
+
+The partitions sit two on each side of the central bank. The farthest partition
+pin then lies about 0.75 mm beyond the bank's edge (P0 and P1 with their
+channel and gap, 740 um), against 2.2 mm with the bank at one end. The 20 um
+channels meet the 30 um limit for plain channels between partitions. A 60 um
+column gap holds 130 met2 and 65 met4 tracks, enough for the 64 port 0 data
+bits of the two macros beside it.
+
+Partition size
+--------------
+
+Each partition is placed at 50% utilization in the 923 um of the middle rows.
+Its width follows from its standard cell area A_cells ::
+
+    W = A_cells / (0.5 x 923 um)
+
+The planned 17,000 cells at an average of about 9 um\ :sup:`2` give A_cells =
+0.153 mm\ :sup:`2` and W = 331 um, taken as 330 um (estimate). A partition is
+then 330 by 923 um, 0.30 mm\ :sup:`2`. W is set again from the first synthesis,
+and every 10 um of W adds 40 um to the strip.
+
+All four partitions are placed R0 with the same pins. Zones 0 to 3 enter on the
+north edge and zones 4 to 7 on the south edge. Samples enter on the south edge
+under the channel's own pins, and results leave on the north edge. Inside,
+extents flow north through the compare array, which holds zones 4 to 7 near the
+south edge and zones 0 to 3 near the north edge.
+
+The strip of 5.54 mm\ :sup:`2` holds four partitions of 0.30 mm\ :sup:`2`,
+eight SRAMs of 0.285 mm\ :sup:`2` (2.28 mm\ :sup:`2`), top logic of about 0.2
+mm\ :sup:`2` (estimate), and the bands and channels.
+
+Bands and layers
+----------------
+
+Partitions route met1 to met4, with their power pins on met4 straps. The top
+routes met1 to met5. Horizontal tracks are 0.34 um apart on met1, 0.68 um on
+met3 and 3.4 um on met5.
+
+Each band carries the broadcast of four zones, 4 x 64 = 256 nets, on met1 and
+met3. The 150 um south band has 220 met3 tracks and 441 met1 tracks, of which
+the band's own cells (read registers, sample port buffers) take about half, so
+some 440 tracks serve 256 nets. The north band has 250 met3 and 500 met1 tracks
+for the same 256 nets, and its extra 20 um hold the zone combine and the event
+registers over the bank's centre. The sample bits cross the south band
+vertically on met2 and met4.
+
+The bands have no routing room left for other buses. The AXI bus (114 nets) and
+the partition results (49 nets per partition) therefore run east and west on
+met5 over the partitions, on tracks between the power straps. The busiest cut,
+west of the bank, carries the AXI bus and the results of P0 and P1, 212 nets,
+against 271 met5 tracks over 923 um before the straps take their share. The
+first top placement confirms this split at global route.
+
+Power
+-----
+
+The top's grid runs horizontal met5 straps over the whole strip, which join the
+partitions' and the SRAMs' met4 pins. The chip grid continues those straps at
+the strip's west and east ends, where they are fed. The static drop limit of 3%
+per rail is shared as 2% for the top and 1% for a partition, because the drops
+of the two levels add. Each SRAM is taken at 10 mW.
+
+Timing budgets
+==============
+
+Stage
+-----
+
+A ``clk`` stage at ss (1.60 V, 100 C) has 12.121 ns. Less 0.36 ns of
+uncertainty, a scan flop's clock-to-output of about 0.8 ns and setup of about
+0.45 ns (``sky130_fd_sc_hd__sdfxtp_1`` at a moderate load and slew), 10.51 ns
+remain. The 5% derate leaves 10.51 / 1.05 = about 10.0 ns of logic and wire per
+stage.
+
+SRAM read window
+----------------
+
+The macros capture address and select at E2, and their read data leave after
+the falling edge, half a cycle (6.06 ns) later. The kit gives only a typical
+view, with 0.38 to 0.53 ns from the falling edge to read data. With a 10%
+derate for the view this is 0.42 to 0.58 ns (estimate). The latest data are at
+the macro pins at 6.06 + 0.58 = 6.64 ns. A read register at E3 needs them by
+12.121 - 0.36 - 0.45 = 11.31 ns, which leaves 4.67 ns, about 4.4 ns after
+derate, for the wire to the read registers. The read registers sit at the macro
+pins, so this margin mostly covers the gap between the typical view and ss, and
+it stays an estimate until flat timing confirms it.
+
+Zone broadcast
+--------------
+
+The broadcast runs from the read registers (E3) to the partitions' zone
+registers (E4). Repeated met3 wire costs about 0.75 ns/mm at ss, with a
+``sky130_fd_sc_hd__buf_8`` every 600 um (estimate). The longest path runs from
+the port 0 read register of SRAM column 3 up a column gap and west along the
+north band to the far pins of P0, about 4.0 mm. That is 3.0 ns of wire after
+0.8 ns of clock-to-output. The branches to the nearer partitions and the derate
+bring the estimate at P0 to 4.8 to 5.3 ns. Figures that rest on the SRAM's
+typical-only view or on a partition's abstract are estimates until flat timing
+with extracted parasitics confirms them.
+
+Partition port budgets
+----------------------
+
+One set of partition port budgets serves all four instances. The first set,
+below, is written from the floorplan and revised once from flat timing with
+extracted parasitics. For an input, max is the latest and min the earliest
+arrival at the partition pin. For an output, max is the time that the top needs
+after the pin and min its hold requirement. All count from the mean clock
+arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - Group
+     - Max / min (ns)
+     - Binding context
+     - Estimate at the binding context
+   * - ``smp_data``
+     - 5.8 / 0.0
+     - every instance alike, its pins just north of its own top pins
+     - 5.3 ns from the 4.8 ns input delay, the port buffer and 0.2 mm of
+       wire with derate
+   * - ``smp_valid``, ``smp_start``
+     - 7.5 / 0.0
+     - P0 and P3, about 2.2 mm from the centre pins
+     - 4.8 + (0.3 + 2.2 x 0.75) x 1.05 = 6.9 ns
+   * - ``rec_last``
+     - 4.0 / 0.3
+     - setup at P0 and P3, hold at P1 and P2
+     - (0.8 + 2.5 x 0.75) x 1.05 = 2.8 ns, for about 2.5 mm from the column
+       logic
+   * - ``zone_data``
+     - 5.5 / 0.3
+     - setup from the port 0 bits of SRAM column 3 at P0, hold from the near
+       bits at P1 and P2
+     - 4.8 to 5.3 ns (see Zone broadcast)
+   * - ``res_valid``, ``res_hit``, ``res_first`` (outputs)
+     - 6.0 / 0.0
+     - P0 and P3, farthest from the zone combine
+     - 3.2 ns for about 2.2 mm of met5, the source selection and setup at E7,
+       with derate
+
+Every figure in the last column is an estimate until flat timing. The minimum
+of 0.3 ns binds at the nearest instances, P1 and P2. At ff a port 1 read
+register of an outer SRAM column reaches them in little more than its
+clock-to-output of about 0.2 ns, so the top adds delay on those bits. Within a
+partition an input leaves 12.121 - 0.36 - 0.45 - max for the path from the pin
+to the first register, 5.8 ns for ``zone_data``, and an output leaves 12.121 -
+0.36 - 6.0 = 5.76 ns from the E6 register to the pin.
