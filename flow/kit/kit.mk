@@ -1,0 +1,34 @@
+KIT_DIR = $(BUILD)/kit
+SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+
+# views for every level
+export KIT_SLOW_LIB = $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export KIT_FAST_LIB = $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export KIT_TYPICAL_LIB = $(CELL_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export SRAM_LEF = $(KIT_DIR)/$(SRAM_NAME).lef
+export SRAM_LIB = $(KIT_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+# content stamps
+# A stamp holds one hash of its files' contents and of the named variables' values, and is rewritten only when
+# that hash changes. A stage that depends on a stamp is therefore redone on a change of content, not of date.
+# $(call content_stamp,STAMP,FILES,VARIABLES)
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ $(foreach variable,$(3),echo '$(variable)=$($(variable))';) sha256sum $(2); } | sha256sum | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@: inputs changed"; fi
+endef
+
+# sram views
+.PHONY: kit
+kit: $(SRAM_LEF) $(SRAM_LIB)
+
+$(eval $(call content_stamp,$(KIT_DIR)/views.stamp,flow/kit/sram_views.tcl $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib))
+
+$(SRAM_LEF) $(SRAM_LIB) &: $(KIT_DIR)/views.stamp
+	tclsh flow/kit/sram_views.tcl $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib $(KIT_DIR)

@@ -1,0 +1,82 @@
+# Usage: make ... run RUN_SCRIPT=flow/zte_channel/abstract.tcl ABSTRACT_CORNER=slow, once for each corner
+# Only the named corner is loaded. With several corners in one session, every view would get the slow corner's
+# clock-to-output and hide hold misses at the top.
+set corner $::env(ABSTRACT_CORNER)
+set results $::env(RESULTS_DIR)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $results/$::env(ABSTRACT_SOURCE).odb
+
+# The views count from the built tree, with no driving cell on clk.
+set ::channel_views 1
+set ::clock_tree_built 1
+read_sdc $::env(CHANNEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name zte_channel_$corner $results/zte_channel_$corner.lib
+write_abstract_lef -bloat_occupied_layers $results/zte_channel.lef
+
+# antenna areas of the pins
+# OpenROAD writes the abstract without antenna values, so the top's antenna checks would not see the gates that its
+# nets reach in here. Each input pin is given the gate area of the cells that it drives inside, and each output pin
+# the diffusion area of its driver, both from the cell LEF.
+set gate_area {}
+set diff_area {}
+set channel [open $::env(SC_LEF) r]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^MACRO\s+(\S+)} $line -> master]} {
+    continue
+  }
+  if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    dict set gate_area $master/$pin $area
+  }
+  if {[regexp {ANTENNADIFFAREA\s+([0-9.]+)} $line -> area]} {
+    dict set diff_area $master/$pin $area
+  }
+}
+close $channel
+
+set antenna {}
+foreach term [[ord::get_db_block] getBTerms] {
+  set net [$term getNet]
+  if {[$term getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  set area 0.0
+  foreach iterm [$net getITerms] {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {[$term getIoType] eq "INPUT" && [$iterm isInputSignal] && [dict exists $gate_area $key]} {
+      set area [expr {$area + [dict get $gate_area $key]}]
+    } elseif {[$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && [dict exists $diff_area $key]} {
+      set area [expr {$area + [dict get $diff_area $key]}]
+    }
+  }
+  if {$area > 0.0} {
+    dict set antenna [$term getName] [format "%s %.6f ;" \
+      [expr {[$term getIoType] eq "INPUT" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}] $area]
+  }
+}
+
+set channel [open $results/zte_channel.lef r]
+set lines {}
+foreach line [split [read $channel] \n] {
+  lappend lines $line
+  if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^(\s+)DIRECTION\s} $line -> indent] && [dict exists $antenna $pin]} {
+    lappend lines "$indent[dict get $antenna $pin]"
+  }
+}
+close $channel
+set channel [open $results/zte_channel.lef w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+puts "antenna areas on [dict size $antenna] pins"

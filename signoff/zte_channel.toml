@@ -1,0 +1,70 @@
+include = "signoff/zte_channel.limits.toml"
+design = "designs/zte_channel.json"
+
+[files]
+synth = "build/zte_channel/results/1_2_yosys.v"
+odb = "build/zte_channel/results/6_final.odb"
+gds = "build/zte_channel/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zte_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zte_channel_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# port budgets, as in the partition's budget table
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "smp_data*"
+input_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = "smp_valid"
+input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "smp_start"
+input_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "rec_last*"
+input_ns = [0.3, 4.0]
+
+[[timing.port]]
+name = "zone_data*"
+input_ns = [0.3, 5.5]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "res_*"
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 6.0]
