@@ -49,7 +49,7 @@ class Scenario:
 # settings and zones
 
 def choose_settings(rng, column):
-    modes = [zte.MODE_MUST] * 3 + [zte.MODE_MUST_NOT] * 3 + [zte.MODE_OFF] * 2
+    modes = [zte.MODE_MUST] * 3 + [zte.MODE_MUST_NOT] * 3 + [zte.MODE_OFF] * (zte.ZONES - 6)
     rng.shuffle(modes)
     sources = [rng.randrange(zte.CHANNELS) for _ in range(zte.ZONES)]
     return zte.Settings(column, tuple(modes), tuple(sources))
@@ -217,8 +217,8 @@ def word_from_line(value):
 
 
 def settings_from_config(config):
-    modes = tuple(value & 3 for value in config[1:])
-    sources = tuple(value >> 4 & 3 for value in config[1:])
+    modes = tuple(value & 3 for value in config[1:zte.ZONES + 1])
+    sources = tuple(value >> 4 & 3 for value in config[1:zte.ZONES + 1])
     return zte.Settings(config[0], modes, sources)
 
 
@@ -242,8 +242,9 @@ def write_lines(path, lines):
 def write_vectors(scenario, folder):
     folder.mkdir(parents=True, exist_ok=True)
     settings = scenario.settings
-    config = [settings.column] + [settings.zone_cfg(zone) for zone in range(zte.ZONES)]
-    zones = [word for memory in scenario.memories for word in memory]
+    unused = zte.ZONE_SLOTS - zte.ZONES
+    config = [settings.column] + [settings.zone_cfg(zone) for zone in range(zte.ZONES)] + [0] * unused
+    zones = [word for memory in scenario.memories for word in memory] + [0] * (zte.COLUMNS * unused)
 
     write_lines(folder / "count.mem", [f"{len(scenario.words):08x}", f"{len(scenario.events):08x}"])
     write_lines(folder / "config.mem", [f"{value:08x}" for value in config])

@@ -1,6 +1,7 @@
 from dataclasses import dataclass
 
-ZONES = 8
+ZONES = 7
+ZONE_SLOTS = 8
 CHANNELS = 4
 SAMPLES = 16
 COLUMNS = 512

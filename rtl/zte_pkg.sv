@@ -1,7 +1,7 @@
 package zte_pkg;
 
   // sizing
-  localparam int ZONES = 8;
+  localparam int ZONES = 7;
   localparam int CHANNELS = 4;
   localparam int SAMPLES = 16;
   localparam int SAMPLE_BITS = 8;

@@ -284,3 +284,10 @@ class Vectors(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class Package(unittest.TestCase):
+    def test_zones_match_rtl(self):
+        text = (ROOT / "rtl" / "zte_pkg.sv").read_text()
+        found = [line.split("=")[1].strip(" ;") for line in text.splitlines() if "int ZONES =" in line]
+        self.assertEqual(found, [str(zte.ZONES)])
