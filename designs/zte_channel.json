@@ -28,12 +28,26 @@
       "rtl/zte_axi.sv",
       "rtl/zte.sv",
       "tb/zte_tb_reference.sv",
+      "tb/zte_tb_axi_master.sv",
       "tb/zte_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases/model"],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=records +seed=1",
+      "+test=records +seed=2",
+      "+test=records +seed=3",
+      "+test=long +seed=1",
+      "+test=access +seed=1",
+      "+test=access +seed=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=sweep +seed=1",
+      "+test=model"
+    ],
     "instance": "dut.u_channel_0"
   },
   "spec": "doc/plan.rst",
