@@ -7,6 +7,9 @@ counted from the mean clock arrival at the partition's registers. For an input,
 max is the latest and min the earliest arrival at the pin. For an output, max
 is the time that the top needs after the pin and min its hold requirement.
 
+First set
+---------
+
 The table below is the first set. The constraints of both modes read it from
 ``constraints/zte_channel_budgets.tcl``, and mode ``shift`` applies the same
 figures against its 40 ns clock.
@@ -67,5 +70,9 @@ its fanout of over 2,000 pins gets a buffer tree. Its budget bounds that tree.
 ``clk`` has no driving cell, so that the partition's timing views do not count
 one into every arc.
 
+Revision
+--------
+
 The set is revised once from flat timing with extracted parasitics across both
-levels, and both levels then close on the revised set.
+levels, and both levels then close on the revised set. Flat timing has not been
+run yet, so the first set is the one in force.

@@ -8,7 +8,10 @@ with a failing case is listed below with the fix that the plan now carries and
 the testbench run or flow run that covers it. Rows R1 to R9 come from the
 review of the first plan, and rows S1 to S5 from a second review of the
 revised plan, which looked at stopped acquisition, resets against zone
-accesses, and settings and masks at record edges.
+accesses, and settings and masks at record edges. Testbench runs are named by
+their plusargs. The run ``+test=long`` covers the longest record and no review
+case. Flat timing has not been run yet, and no global route of the top at
+seven zones is recorded, so rows R4, R5, R8 and R9 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +36,7 @@ accesses, and settings and masks at record edges.
        event if undecided. The zone combine uses the settings captured with
        each record's start word. Every word decides at most one record, and
        the latency is a fixed 8 cycles from the deciding word.
-     - ``+test=edges`` (the three back-to-back cases, both events and their
+     - ``+test=records`` (the three back-to-back cases, both events and their
        cycles), ``+test=model``
    * - R2
      - A record starts with s0 = 100, s1 = 200, s2 = 200. The joining
@@ -43,7 +46,8 @@ accesses, and settings and masks at record edges.
      - serious
      - Slots -1 and 0 are disabled in a start word. Sample s0 is still
        covered by slot 1.
-     - ``+test=edges``
+     - ``+test=records`` (joining segment masked, first sample still
+       covered)
    * - R3
      - ``axi_rst_n`` falls 0.05 ns before the ``clk`` edge of a zone write to
        column 300. Address and select registers with an asynchronous clear
@@ -53,11 +57,15 @@ accesses, and settings and masks at record edges.
        never raise BVALID.
      - serious
      - Registers that drive SRAM pins or are read by the other clock, and
-       their fan-in, take a synchronous reset. Each domain learns of the
+       their fan-in, take a synchronous reset or none. Each domain learns of the
        other's reset through its own two-stage synchronizer.
      - ``+test=resets`` (each reset alone and both together at minimum
-       length, from a random start, in each cycle of a zone load and of a
-       transfer between the clocks)
+       length, from a random start, in mid-traffic), ``+test=sweep`` (a reset
+       in each cycle of a zone write, a zone read, a COLUMN write and a STATUS
+       read). Both show only the outcome at the ports, because the
+       simulation has no delays. The setup hazard itself is prevented by the
+       structure, since no register that drives an SRAM pin or is read by the
+       other clock has an asynchronous clear.
    * - R4
      - The first partition budgets failed on the plan's own wire figures. Port
        0 data of SRAM column 3 run about 4.0 mm to P0 up a column gap, not
@@ -66,9 +74,10 @@ accesses, and settings and masks at record edges.
        against 7.0 ns, and ``smp_data`` had no margin at 5.3 ns.
      - serious
      - Worst path restated at 4.0 mm and wire at 0.75 ns/mm (``buf_8`` every
-       600 um). First budgets ``zone_data`` 5.5 / 0.3 ns, ``smp_valid`` and
-       ``smp_start`` 7.5 ns (6.9 ns estimated at P0), ``smp_data`` 5.8 ns.
-       The ``rec_last`` hold case binds at P1 and P2.
+       600 um). The first budgets of ``zone_data``, ``smp_valid``,
+       ``smp_start`` and ``smp_data`` were raised above their estimates (see
+       *Partition port budgets*, section First set). The ``rec_last`` hold
+       case binds at P1 and P2.
      - flat timing at ss and ff, with the boundary slack of each instance
        and port group recorded before and after the revision
    * - R5
@@ -79,7 +88,7 @@ accesses, and settings and masks at record edges.
      - The bands carry the broadcast alone, on met1 and met3. The AXI bus and
        the partition results run on met5 over the partitions, between the
        power straps.
-     - first top placement, global route
+     - the top's global route
    * - R6
      - With records back to back, a zone load held its handshake for as long
        as records came and blocked every later AXI write behind it.
@@ -88,7 +97,7 @@ accesses, and settings and masks at record edges.
        disabled, no record is active and the core is out of reset, and are
        otherwise refused at once with SLVERR. The host's load sequence is
        specified.
-     - ``+test=zones`` (a zone write during a record gets SLVERR at once and
+     - ``+test=access`` (a zone write during a record gets SLVERR at once and
        a following register write completes)
    * - R7
      - A record ending at s7 (8 samples per column, offset 1) was decided in
@@ -97,7 +106,8 @@ accesses, and settings and masks at record edges.
      - minor
      - Resolved with R1. Latency counts from the word that completes the
        deciding segment.
-     - ``+test=edges`` (latency of records ending at s7 and at s15)
+     - ``+test=records`` (latency of records ending at s7 and at s15),
+       ``+test=workload`` (longest latency under sustained records)
    * - R8
      - The stage figure of 10.5 ns and the SRAM read figure of 0.38 to
        0.53 ns left out the derates that they claimed to include.
@@ -110,7 +120,7 @@ accesses, and settings and masks at record edges.
      - minor
      - Ratio and distance restated, with the reason why the strip stays
        under four to one.
-     - first top placement, global route (outline at RTL freeze)
+     - the top's placement and global route (outline at RTL freeze)
    * - S1
      - Acquisition stops in mid-record. No further word ends the record, so
        ACTIVE stays high after the host clears ENABLE, and every zone load is
@@ -118,17 +128,21 @@ accesses, and settings and masks at record edges.
      - serious
      - CONTROL.ABORT, written with ENABLE clear, closes the open record
        without an event, and ACTIVE falls.
-     - ``+test=zones``
+     - ``+test=access``
    * - S2
      - ``rst_n`` falls just before the ``clk`` edge of a zone write. Core
        registers that drive the SRAM pins were still cleared asynchronously,
        so the macro could capture a mix of old and cleared address bits.
      - serious
      - Every ``clk`` register that drives an SRAM pin or is read by the AXI
-       side, and its fan-in, takes the synchronous core reset. Every AXI
-       register takes the synchronous AXI reset. The synchronizer stages are
+       side, and its fan-in, takes the synchronous core reset or none. Every
+       AXI register takes the synchronous AXI reset. The synchronizer stages are
        counted in the minimum reset lengths.
-     - ``+test=resets``
+     - ``+test=resets``, ``+test=sweep``. Zero-delay simulation shows only
+       the outcome at the ports. What prevents the fault is the structure,
+       in which no register that drives an SRAM pin or is read by the other
+       clock has an asynchronous clear, and those that are reset take
+       ``core_srst_n`` or ``axi_srst_n``.
    * - S3
      - A zone write is accepted just as a core reset begins. The core drops
        the request, and the AXI side either waits for an answer that never
@@ -138,7 +152,8 @@ accesses, and settings and masks at record edges.
        the SRAM access, and answers SLVERR when it sees the core in reset
        first. The core reset lasts at least 8 ``clk`` cycles, so the AXI side
        always sees it before the core leaves reset.
-     - ``+test=resets``
+     - ``+test=resets``, ``+test=sweep`` (a zone write and a zone read hit by
+       a core reset in every cycle)
    * - S4
      - The host writes a zone's mode one cycle after a start word. The zone
        combine read the modes when the record's first word reached it, six
@@ -148,7 +163,7 @@ accesses, and settings and masks at record edges.
      - minor
      - All settings are captured at E1 with the start word and carried down
        the pipeline to the zone combine.
-     - ``+test=zones``
+     - ``+test=access``
    * - S5
      - A word has a must-not hit at slot 3 and a must-intersect hit of another
        zone at slot 10. The event reported the later hit in its hit mask,
@@ -156,4 +171,5 @@ accesses, and settings and masks at record edges.
      - minor
      - At a violation the hit mask holds only hits with their first slot at
        or before the deciding slot, besides the hits of earlier words.
-     - ``+test=model``, ``+test=edges``
+     - ``+test=access`` (a later hit of another zone in the deciding word),
+       ``+test=model``

@@ -5,7 +5,7 @@ Quornet-ZTE ports and registers
 Quornet-ZTE takes four channels of samples on ``clk``, sends one trigger event
 per record on ``clk``, and is set up and loaded with zones through a 32-bit
 AXI4-Lite slave on ``axi_clk``. The function behind these ports is specified
-in *Quornet-ZTE specification*. Here ``ZONES`` is 8.
+in *Quornet-ZTE specification*. Here ``ZONES`` is 7.
 
 Top-level ports
 ===============
@@ -147,13 +147,13 @@ Top-level ports
      - in
      - 20
      -
-     - chains 4k to 4k + 3 in ``u_channel_k``, chains 16 to 18 the top's
-       ``clk`` flops, chain 19 the top's ``axi_clk`` flops
+     - scan chain inputs, numbered as in *Quornet-ZTE integration notes*,
+       section Scan
    * - ``scan_out``
      - out
      - 20
      -
-     - same numbering, stitched by the flow (0 in the RTL)
+     - scan chain outputs, stitched by the flow (0 in the RTL)
 
 The scan ports serve mode ``shift`` only. In mode ``func``, ``scan_en`` and
 ``test_mode`` are held low.
@@ -204,10 +204,6 @@ the edge that samples the word at the top's ports.
        valid words, with zone z's lower column word (SRAM R port) in bits
        ``[64z+31:64z]`` and its upper column word (SRAM 1RW port) in bits
        ``[64z+63:64z+32]``
-   * - ``res_valid``
-     - out
-     - 1
-     - registered at E6, the word was valid (``smp_valid`` delayed)
    * - ``res_hit``
      - out
      - ZONES
@@ -231,8 +227,11 @@ the edge that samples the word at the top's ports.
      - 4
      - scan chain outputs (0 in the RTL)
 
-The partition has no ``test_mode`` port. Its reset arrives already bypassed by
-the top in test mode, and nothing inside needs it.
+The partition has no valid output. Its results load for every valid word,
+whether or not the word belongs to an open record, and the top qualifies them
+with its own per-word flags. The partition has no ``test_mode`` port either.
+Its reset arrives already bypassed by the top in test mode, and nothing inside
+needs it.
 
 AXI4-Lite slave
 ===============
@@ -257,14 +256,33 @@ which its valid signals are seen, and ready is never high before valid.
 A register write takes effect at the edge that accepts it. A read returns the
 value that the register or status bit holds at the edge that accepts it.
 
-A register access, a refused access and an access to an unmapped address are
-answered at once, with ``s_axi_bvalid`` or ``s_axi_rvalid`` high from the
-accepting edge on. A zone access that is carried out is answered after its
-SRAM access, a fixed number of ``axi_clk`` cycles after the accepting edge.
-That count is set by the RTL and measured by the testbench, and it is bounded,
-so a zone access never holds the bus. The response is held until the master
-takes it. A transaction that waits meanwhile is accepted no earlier than the
-second ``axi_clk`` edge after the one at which the response is taken.
+Every access is answered at a fixed ``axi_clk`` edge, counted in ``axi_clk``
+edges from the edge A that accepts it, with ``s_axi_bvalid`` or
+``s_axi_rvalid`` high from that edge on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Access
+     - Answered at
+     - SRAM access
+   * - register access, refused access, unmapped address
+     - A
+     - none
+   * - zone write, carried out
+     - A + 1
+     - the macro captures the write at the first ``clk`` edge after A, and
+       the core acknowledges it at that edge
+   * - zone read, carried out
+     - A + 2
+     - the macro captures the read at the first ``clk`` edge after A, and the
+       core registers the data and acknowledges at the second
+
+The response is held until the master takes it. A transaction that waits
+meanwhile is accepted no earlier than the second ``axi_clk`` edge after the one
+at which the response is taken. A zone access that meets a core reset is
+answered as given in section Zone access and core reset.
 
 Write strobes
 -------------
@@ -353,7 +371,7 @@ Registers
      - [3:0]
      - ZONES
      - ``ZONES``
-     - number of zones
+     - number of zones, 7
    * - 0x0040 + 4z
      - ZONE_CFG z
      - RW
@@ -377,9 +395,10 @@ Registers
      - see Zone memory
 
 Bits not listed read 0, and writes to them are ignored except in COLUMN. The
-ZONE_CFG registers exist for z < ``ZONES``. Every other address, including
-0x0040 + 4z and the zone memory of z >= ``ZONES``, is unmapped and answered
-DECERR.
+ZONE_CFG registers exist for z < ``ZONES``, at 0x0040 to 0x0058 with seven
+zones. Every other address, including 0x0040 + 4z and the zone memory of z >=
+``ZONES`` (zone 7's ZONE_CFG at 0x005C and its memory at 0xB800 to 0xBFFC), is
+unmapped and answered DECERR.
 
 CONTROL.ENABLE allows records to open. A write of CONTROL with ABORT = 1 and
 ENABLE = 0 in the same write closes the open record without an event (see
@@ -388,7 +407,7 @@ a CONTROL write with ``s_axi_wstrb[0]`` low changes neither.
 
 STATUS.ACTIVE is high while a record is open at the column logic or an SRAM
 read of a record is still in flight. STATUS.CORE_READY is the AXI side's
-synchronized view of ``rst_n``. A write to STATUS or PARAM is refused with
+synchronized view of the core reset. A write to STATUS or PARAM is refused with
 SLVERR.
 
 COLUMN holds the samples per column, a multiple of 8 from 8 to 4096. A write
@@ -409,7 +428,7 @@ Map and word format
 -------------------
 
 Zone z, column c is the word at 0x8000 + 0x800 x z + 4 x c, for z < ``ZONES``
-and c from 0 to 511. With eight zones this is 0x8000 to 0xBFFC. Address bits
+and c from 0 to 511. With seven zones this is 0x8000 to 0xB7FC. Address bits
 [14:11] give the zone and bits [10:2] the column.
 
 .. list-table::
@@ -487,9 +506,9 @@ Trigger event
      - position
      - the deciding sample, counted from the record's first sample
 
-Mask bits of zones at or above ``ZONES`` read 0, and position bits [30:21]
-read 0. The decision rules are given in *Quornet-ZTE specification*, section
-Zone combine and decision.
+Mask bits of zones at or above ``ZONES`` read 0, which is bit 7 of each mask
+(bits 46 and 38), and position bits [30:21] read 0. The decision rules are
+given in *Quornet-ZTE specification*, section Zone combine and decision.
 
 A word sampled at ``clk`` edge n that decides a record drives ``evt_valid``
 high after edge n + 7, and the receiver samples the event at edge n + 8. This
@@ -515,15 +534,15 @@ alone or together with the other, in any order and at any time.
      - ``rst_n`` (``clk`` edges)
      - ``axi_rst_n`` (``axi_clk`` edges)
    * - refused while in reset
-     - every word sampled from F1 to R2 is ignored and gives no event
+     - every word sampled from F1 to R4 is ignored and gives no event
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at
        every edge from F3 to R3
    * - first accepted
-     - the word sampled at R3
+     - the word sampled at R5
      - a transfer waiting from R3, accepted at R4
    * - outputs
-     - ``evt_valid`` and ``evt_data`` are 0 at every edge from F3 until an
-       event of a record opened at R3 or later
+     - ``evt_valid`` and ``evt_data`` fall to 0 as soon as ``rst_n`` falls
+       and stay 0 until an event of a record opened at R5 or later
      - ``s_axi_bvalid`` and ``s_axi_rvalid`` are low at every edge from F3 to
        R3, and a transaction not answered before F3 is dropped without a
        response
@@ -538,10 +557,12 @@ alone or together with the other, in any order and at any time.
        its event, and a start word sampled at a ``clk`` edge after F3 opens no
        record
 
+Words in the pipeline when ``rst_n`` falls give no event either.
+
 During a core reset the AXI side refuses zone accesses. A STATUS read or a
-zone access accepted from the third ``axi_clk`` edge after ``rst_n`` falls up
-to the second after it rises sees CORE_READY = 0, and the zone access is
-refused with SLVERR. A zone access accepted from the third ``axi_clk`` edge
+zone access accepted from the fourth ``axi_clk`` edge after ``rst_n`` falls up
+to the fourth after it rises sees CORE_READY = 0, and the zone access is
+refused with SLVERR. A zone access accepted from the fifth ``axi_clk`` edge
 after ``rst_n`` rises is carried out when ENABLE and ACTIVE are 0. ACTIVE reads
 0 after a core reset, because the open record is closed without an event.
 
@@ -554,8 +575,9 @@ Zone access and record start
 They cannot meet. A zone access is carried out only when ENABLE is 0 and
 ACTIVE is 0, and no record opens while the core sees ENABLE at 0. A start word
 sampled at or before the edge that accepts the write clearing ENABLE can still
-open a record, but ACTIVE shows that record to every STATUS read and zone
-access accepted after the write's response. Because the slave serves one
+open a record. ACTIVE shows that record to every STATUS read and zone access
+accepted after the write's response, and a write that also sets ABORT closes
+it (see ABORT and words in flight). Because the slave serves one
 transaction at a time, ENABLE cannot be set again while a zone access is in
 progress.
 
@@ -591,14 +613,15 @@ ABORT and words in flight
 -------------------------
 
 Let X be the ``axi_clk`` edge that accepts a CONTROL write with ABORT = 1 and
-ENABLE = 0. The ABORT closes the record that is open at X, and a record opened
-by a start word sampled at X, and drops their words still in the pipeline. An
-event sampled at ``clk`` edge X + 1 or earlier is sent. No event of a closed
-record is sampled at edge X + 3 or later, and one due at edge X + 2 may or may
-not be sent. A record that had ended or been cut short before X is not
-affected and sends its event as usual. No record opens after X, because ENABLE
-is 0. A STATUS read accepted after the write's response returns ACTIVE = 0.
-With no record open, ABORT has no effect.
+ENABLE = 0. The ABORT closes the record that is open at X, whether or not a
+start word is sampled at X, and drops its words still in the pipeline. A start
+word sampled at X opens no record, whatever value of ENABLE it sees. An event
+sampled at ``clk`` edge X + 1 or earlier is sent. No event of a closed record
+is sampled at edge X + 3 or later, and one due at edge X + 2 may or may not be
+sent. A record that had ended or been cut short before X is not affected and
+sends its event as usual. No record opens after X either, because ENABLE is 0.
+A STATUS read accepted after the write's response returns ACTIVE = 0. With no
+record open, ABORT has no effect.
 
 Zone access and core reset
 --------------------------

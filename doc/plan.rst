@@ -20,30 +20,38 @@ timebase and acquisition memory controller (north). It is built on two levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 42 30
+   :widths: 12 16 30 21 21
 
    * - Level
      - Module
      - Placed as
      - Planned cells
+     - Synthesized cells
    * - top
      - ``zte``
      - the strip
-     - 10,000 of its own, 78,000 with the partitions (estimate)
+     - 10,000 of its own, 78,000 with the partitions
+     - about 3,900 of its own, about 75,600 with the partitions (estimate)
    * - partition
      - ``zte_channel``
      - ``u_channel_0`` to ``u_channel_3``, channel k in instance k, west to
        east
-     - 17,000 each (estimate)
+     - 17,000 each
+     - 17,935 each
 
 A partition computes the midpoints, segment extents and zone hits of one
 channel. The top holds the column logic, the zone memories, the zone combine,
 the event output and a 32-bit AXI4-Lite slave for settings and zone loads.
 
-The number of zones is ``ZONES`` (planned 8, allowed 6 to 8 after trial
-synthesis). It is one ``localparam`` in the package ``zte_pkg``, which both
-levels import, so the partition is instantiated without a parameter override.
-Throughput does not depend on it. Each zone has one
+The number of zones is ``ZONES``, one ``localparam`` in the package
+``zte_pkg``, which both levels import, so the partition is instantiated without
+a parameter override. The rules of this document hold for any ``ZONES`` from 6
+to 8, and throughput does not depend on it. ``ZONES`` is 7, set from the first
+synthesis (*First synthesis and the zone count*) because 7 is the only setting
+within 6% of both planned sizes in the table. The synthesized counts are those
+of that run, with the top's count at 7 zones derived from its 8-zone run.
+
+Each zone has one
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` (512 words of 32 bits, one read-write
 port and one read port) behind the wrapper ``zte_zone_ram``. Word c of a zone
 holds its two intervals at screen column c. Clock gates (``zte_clock_gate``
@@ -199,7 +207,7 @@ In every other word the segment (s14, s15) is evaluated as slot -1 of the next
 valid word, so each segment of a record is evaluated exactly once. All taps of
 a segment are in hand when the word that ends it arrives, and no segment waits
 on a later word. The partition keeps the previous valid word's upper-column
-zone words (256 bits) for slot -1.
+zone words (32 bits per zone) for slot -1.
 
 Slot j has the taps a = s(j-2), b = s(j-1), c = sj and d = s(j+1). Its midpoint
 is the four-tap cubic ::
@@ -294,8 +302,9 @@ A decided record ignores its later words, so a record sends at most one event.
 The position is the sample at which the deciding segment ends. At slot -1 it is
 16w - 1, the previous word's s15. Slot -1 is never enabled in a start word, so
 the position is never negative. Mask bits of zones at or above ``ZONES`` read
-0. The event carries {qualify, hit mask, violation mask, position} (bit layout
-in *Quornet-ZTE ports and registers*, section Trigger event).
+0, which is bit 7 of each mask with seven zones. The event carries {qualify,
+hit mask, violation mask, position} (bit layout in *Quornet-ZTE ports and
+registers*, section Trigger event).
 
 As an example of the masks at a violation, let zone 1 (must intersect) be hit
 in word 2, and in word 5 let zone 2 (must not intersect) have its first hit at
@@ -324,7 +333,9 @@ Edges are counted from E1, the clk edge that samples a word at the ports.
      - column logic, combinational from the E1 registers and the column
        state, drives the SRAM addresses and selects, which the macros capture,
        and ``rec_last`` is registered out
-     - samples delayed, previous word's s13 to s15 kept
+     - pair sums b + c and a + d of every slot registered (slot 1 of a start
+       word with a = s0, slot 7 also with d = s7), samples delayed, previous
+       word's s13 to s15 kept
    * - cycle 2
      - read data leave the macros after the falling edge
      -
@@ -332,7 +343,7 @@ Edges are counted from E1, the clk edge that samples a word at the ports.
      - read registers at the macro pins, clock-gated, loaded only when their
        port read at E2
      - ``rec_last`` registered in, midpoints registered (slot 7 both with
-       d = s8 and with d = s7)
+       d = s8 and with d = s7), taps delayed
    * - E4
      -
      - segment extents registered (slot 7 chosen by ``rec_last``), zone
@@ -343,7 +354,7 @@ Edges are counted from E1, the clk edge that samples a word at the ports.
      - segment-by-zone hits registered, slot enables applied
    * - E6
      -
-     - ``res_valid``, ``res_hit``, ``res_first`` registered out
+     - ``res_hit``, ``res_first`` registered out
    * - E7
      - zone combine, which selects each zone's source by the captured sources
        and registers per-zone hit and first slot with the captured modes and
@@ -354,11 +365,13 @@ Edges are counted from E1, the clk edge that samples a word at the ports.
      -
 
 The top carries each word's own flags (valid in an open record, start, record
-end, word index and the settings captured at a start word) from E1 to E7, where
-they meet the partitions' results. The zone path (column logic in cycle 1, SRAM
-read in cycle 2, broadcast from E3 to E4) spends exactly the cycles that the
-sample path spends before the compare, because the column offset arrives with
-the first word and no zone read can start earlier.
+end and the settings captured at a start word) from E1 to E7, where they meet
+the partitions' results, and the zone combine counts the word index itself. The
+partition has no valid output, so the top qualifies the results by these flags
+alone. The zone path (column logic in cycle 1, SRAM read in cycle 2, broadcast
+from E3 to E4) spends exactly the cycles that the sample path spends before the
+compare, because the column offset arrives with the first word and no zone read
+can start earlier.
 
 A word sampled at E1 = clk edge n that decides a record raises ``evt_valid``
 after edge n + 7, and the receiver samples the event at edge n + 8. The latency
@@ -444,12 +457,14 @@ Abort
 -----
 
 CONTROL.ABORT, written together with ENABLE clear, closes the open record
-without an event. It drops the record's words still in the pipeline, so none
-of them gives an event, and STATUS.ACTIVE falls. An earlier record that had
-already ended or been cut short still sends its event. ABORT serves when
-acquisition stops in mid-record. The record would otherwise stay open until a
-start word or its last column arrived, and every zone load would be refused
-meanwhile.
+without an event. It drops the record's words still in the pipeline, so none of
+them gives an event, and STATUS.ACTIVE falls. The record is closed whether or
+not a start word arrives at the same time, and a start word sampled in the
+cycle in which ABORT reaches the column logic opens no record. An earlier
+record that had already ended or been cut short still sends its event. ABORT
+serves when acquisition stops in mid-record. The record would otherwise stay
+open until a start word or its last column arrived, and every zone load would
+be refused meanwhile.
 
 Clocks and resets
 =================
@@ -498,7 +513,7 @@ driven by ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF.
 Settings pass from the AXI registers to the core as plain synchronous paths. A
 zone access crosses as a four-phase handshake. The AXI side raises ``zone_req``
 only while ``zone_ack`` is low. The core carries out one SRAM access when it
-sees ``zone_req`` high, ``zone_ack`` low and the AXI domain out of reset, then
+sees ``zone_req`` high, ``zone_ack`` low and both domains out of reset, then
 raises ``zone_ack``. The AXI side answers OKAY on ``zone_ack`` and lowers
 ``zone_req``, and the core lowers ``zone_ack`` once ``zone_req`` is low. If the
 AXI side sees the core in reset while it waits, it answers SLVERR and lowers
@@ -523,7 +538,7 @@ directly, through a multiplexer inside the wrapper.
      - Reason
    * - ``core_arst_n``
      - ``rst_n`` through ``zte_reset_sync`` on ``clk`` (asynchronous clear,
-       synchronous release)
+       release after two ``clk`` edges)
      - asynchronous reset of the partitions (their ``rst_n`` port), the
        top's per-word flags from E2 to E7, the zone combine and the event
        registers
@@ -531,70 +546,87 @@ directly, through a multiplexer inside the wrapper.
        so an asynchronous clear is safe, and it stops every word in flight at
        once
    * - ``core_srst_n``
-     - ``rst_n`` sampled by a two-stage ``zte_sync`` on ``clk``, asserted and
-       released at clock edges
-     - synchronous reset of every ``clk`` register that drives an SRAM pin or
-       is read by the AXI side, and of their fan-in (the E1 registers, the
-       settings captured at a start, the column logic, the SRAM address,
-       select, write data and mask registers, the zone access side and
-       STATUS.ACTIVE)
-     - an asynchronous clear near an edge could give a macro a mix of old and
-       cleared bits inside its setup window, or change a value inside the
-       other clock's setup window
+     - ``core_arst_n`` sampled by a two-stage ``zte_sync`` on ``clk``, so it
+       asserts and releases only at clock edges, two edges after
+       ``core_arst_n``
+     - synchronous reset of the column logic (the E1 word flags, the open
+       record and STATUS.ACTIVE), and the zone access side starts no SRAM
+       access while it is low
+     - these registers drive the SRAM selects or are read on ``axi_clk``,
+       and an asynchronous clear near an edge could give a macro a mix of
+       old and cleared bits inside its setup window, or change a value inside
+       the other clock's setup window
    * - ``axi_srst_n``
      - ``axi_rst_n`` sampled by a two-stage ``zte_sync`` on ``axi_clk``
-     - synchronous reset of every AXI register
+     - synchronous reset of every AXI register, and it also holds the AXI
+       ready and valid outputs low
      - every AXI register feeds the settings or the zone request that the
-       core reads
-   * - ``axi_in_reset``
-     - ``axi_rst_n`` sampled by a two-stage ``zte_sync`` on ``clk``
+       core reads, and the outputs would otherwise follow the registers one
+       edge late
+   * - ``axi_ready``
+     - ``axi_srst_n`` sampled by a two-stage ``zte_sync`` on ``clk``
      - the core's view of the AXI reset, during which the core takes no zone
        request
      - the core learns of the other domain's reset through its own
        synchronizer
-   * - ``core_in_reset``
-     - ``rst_n`` sampled by a two-stage ``zte_sync`` on ``axi_clk``
-     - the AXI side's view of the core reset, read as the inverse of
-       STATUS.CORE_READY, during which zone accesses are refused
+   * - ``core_ready``
+     - ``core_srst_n`` sampled by a two-stage ``zte_sync`` on ``axi_clk``
+     - the AXI side's view of the core reset, read as STATUS.CORE_READY,
+       during which zone accesses are refused
      - the AXI side learns of the core reset through its own synchronizer
 
-Data registers that are only read together with a valid flag (samples,
-midpoints, extents and the SRAM read registers) take no reset. The zone
-memories are never reset and keep their contents through both resets.
+No register that drives an SRAM pin or is read by the other clock has an
+asynchronous clear, nor has any register in their data fan-in. Those
+that need a reset take ``core_srst_n`` or ``axi_srst_n``, which change only at
+clock edges. The others take none: the start offset, the column count, the
+column setting captured at a start, the SRAM read registers, and ``zone_ack``,
+which falls only with ``zone_req`` so that an access finished before a core
+reset is still answered. Data registers that are only read together with a valid
+flag (samples, pair sums, midpoints, extents and the partition's zone
+registers) take no reset either. The zone memories are never reset and keep
+their contents through both resets.
 
 Reset length and release
 ------------------------
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles (4 ``axi_clk`` cycles).
-The synchronous core reset acts from the third ``clk`` edge after ``rst_n``
-falls. The AXI side's two-stage view on ``axi_clk`` takes up to 6 ``clk``
-cycles to act, and 8 cycles make sure that it always sees a core reset, and
-answers a zone access in progress, before the core leaves reset.
+``core_arst_n`` falls with ``rst_n``. ``core_srst_n`` follows after the second
+``clk`` edge, and the synchronous core reset acts from the third edge after
+``rst_n`` falls. The AXI
+side's view on ``axi_clk`` takes up to 6 ``clk`` cycles to act, and 8 cycles
+make sure that it always sees a core reset, and answers a zone access in
+progress, before the core leaves reset.
 
 ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles (8 ``clk``
 cycles). The AXI registers are cleared from the third ``axi_clk`` edge after
-``axi_rst_n`` falls, after the two synchronizer stages. The fourth cycle lets
-the core's own view, which takes two ``clk`` cycles, see the reset while the
+``axi_rst_n`` falls, after the two synchronizer stages, and ``axi_srst_n``
+then stays low for at least four ``axi_clk`` cycles. The core's own view
+follows ``axi_srst_n`` two ``clk`` edges later, so it sees the reset while the
 AXI side is still in it.
 
 Both resets may be asserted together, in any order and at any time. Let R1 be
-the first ``clk`` edge after ``rst_n`` rises. The synchronizer stages take 1 at
-R1 and R2, and the core leaves reset at R3. The word sampled at R3 is the first
-that is accepted. In the same way the AXI registers leave reset at the third
-``axi_clk`` edge after ``axi_rst_n`` rises. What each reset shows at the
-ports is given in *Quornet-ZTE ports and registers*, section Reset behaviour.
+the first ``clk`` edge after ``rst_n`` rises. ``core_arst_n`` rises after R2
+and releases the partitions, the per-word flags, the zone combine and the event
+registers. ``core_srst_n`` rises after R4 and releases the column logic, so the
+word sampled at R5 is the first that is accepted. The partitions therefore
+always leave reset before the column logic and never miss a word that the top
+accepts. On the AXI side, ``axi_srst_n`` rises after the second ``axi_clk``
+edge after ``axi_rst_n`` rises, the slave sees a waiting request at the third
+and accepts it at the fourth. What each reset shows at the ports is given in
+*Quornet-ZTE ports and registers*, section Reset behaviour.
 
 Reset of one domain
 -------------------
 
 A core reset alone clears the pipeline, the open record, the column logic and
 any zone access in progress. Words in the pipeline when the reset begins give
-no event, and words sampled during the reset are ignored. The AXI registers
+no event, and words sampled during the reset are ignored. ``evt_valid`` falls
+as soon as ``rst_n`` falls, because the event registers are cleared
+asynchronously. The AXI registers
 keep their values, so ENABLE stays as written. The AXI side refuses zone
 accesses with SLVERR from the time it sees the core in reset until it sees the
-release. A zone access in progress when it sees the
-reset is answered SLVERR, unless its SRAM access had completed, which answers
-OKAY.
+release. A zone access in progress when it sees the reset is answered SLVERR,
+unless its SRAM access had completed, which answers OKAY.
 
 An AXI reset alone returns every AXI register to its reset value (ENABLE 0,
 COLUMN 8, every zone off with source 0) and drops any outstanding transaction.
@@ -610,10 +642,11 @@ Scan
 ----
 
 Every flop is a scan flop. The top has 20 chains, brought to ``scan_in`` and
-``scan_out``. Chains 4k to 4k + 3 belong to ``u_channel_k``, chains 16 to 18
-hold the top's ``clk`` flops and chain 19 its ``axi_clk`` flops. A chain never
+``scan_out``, four in each partition and four of the top's own. A chain never
 mixes ``clk`` and ``axi_clk`` flops and never ends on a synchronizer's first
 stage. The flow stitches the chains, and in the RTL ``scan_out`` is tied to 0.
+Their numbering and the state of their stitching are given in *Quornet-ZTE
+integration notes*, section Scan.
 
 In mode ``shift`` both clocks run at 25 MHz. ``scan_en`` opens every clock gate
 and forces ``csb0`` and ``csb1`` high at every SRAM, so shifting can neither
@@ -639,7 +672,7 @@ Floorplan
 Outline
 -------
 
-The strip is about 1,245 um high and 4,450 um long. From north to south it
+The strip is about 1,245 um high and 4,323 um long. From north to south it
 holds a 170 um band, the upper SRAM row (416.54 um), a 90 um middle channel,
 the lower SRAM row (416.54 um) and a 150 um band. The two rows and the middle
 channel give 923 um, and the height is 923 + 170 + 150 = 1,243 um, taken as
@@ -659,35 +692,37 @@ channel give 923 um, and the height is 923 + 170 + 150 = 1,243 um, taken as
      - P0, 20 um channel, P1, 60 um gap, bank, 60 um gap, P2, 20 um channel,
        P3
    * - bank
-     - SRAMs 4 wide by 2 high with 60 um column gaps, upper row R0 and lower
-       row MX, so the 1RW sides of both rows face the 90 um middle channel,
-       which holds the port 0 read registers, write data, addresses, column
-       logic and the AXI slave
+     - four SRAM places wide by two high with 60 um column gaps, upper row
+       R0 and lower row MX, so the 1RW sides of both rows face the 90 um
+       middle channel, which holds the port 0 read registers, write data,
+       addresses, column logic and the AXI slave
    * - south band, 150 um
-     - broadcast of zones 4 to 7, sample port buffers, ``smp_data`` pins under
+     - broadcast of zones 4 to 6, sample port buffers, ``smp_data`` pins under
        each channel's partition, ``smp_valid``, ``smp_start`` and
        ``smp_offset`` pins at the centre
    * - west end
      - ``s_axi_*``, ``axi_clk`` and ``axi_rst_n`` pins, on the north band's
        height
 
-The upper SRAM row holds zones 0 to 3 and the lower row zones 4 to 7. The bank
-is 4 x 683.1 + 3 x 60 = 2,912.4 um wide. With partitions of width W (330 um,
-see Partition size) the length is ::
+Zone z sits in column z mod 4 of the bank. The upper row holds zones 0 to 3
+and the lower row zones 4 to 6, so the lower row's fourth place from the west
+holds no SRAM. The bank is 4 x 683.1 + 3 x 60 = 2,912.4 um wide. With
+partitions of width W (297.62 um, see Partition size) the length is ::
 
-    4W + 2 x 20 + 2 x 60 + 2,912.4 + 2 x 30 = 4,452 um
+    4W + 2 x 20 + 2 x 60 + 2,912.4 + 2 x 30 = 4,323 um
 
 The last term leaves about 30 um at each end for the pins and the edge
-keep-out. The ratio is 4,450 / 1,245 = 3.6. The neighbours suggest about four
-to one, but two SRAM rows and three channels fix the height and the partitions
-at 50% utilization with the bank fix the length. Stretching the strip to four
-to one would add about 530 um of empty length, which only lengthens the
-broadcast and the sample control wires. The outline is fixed at RTL freeze from
-the measured cell areas.
+keep-out. This length is the floorplan's figure and stands until the top is
+placed. The ratio is 4,323 / 1,245 = 3.5. The neighbours suggest about four to
+one, but two SRAM rows and three channels fix the height and the partitions at
+50% utilization with the bank fix the length. Stretching the strip to four to
+one would add about 660 um of empty length, which only lengthens the broadcast
+and the sample control wires. The outline is fixed at RTL freeze from the
+measured cell areas.
 
 The partitions sit two on each side of the central bank. The farthest partition
-pin then lies about 0.75 mm beyond the bank's edge (P0 and P1 with their
-channel and gap, 740 um), against 2.2 mm with the bank at one end. The 20 um
+pin then lies about 0.68 mm beyond the bank's edge (P0 and P1 with their
+channel and gap, 675 um), against 1.3 mm with the bank at one end. The 20 um
 channels meet the 30 um limit for plain channels between partitions. A 60 um
 column gap holds 130 met2 and 65 met4 tracks, enough for the 64 port 0 data
 bits of the two macros beside it.
@@ -695,24 +730,69 @@ bits of the two macros beside it.
 Partition size
 --------------
 
-Each partition is placed at 50% utilization in the 923 um of the middle rows.
-Its width follows from its standard cell area A_cells ::
+Each partition is placed at 50% utilization in the middle rows. Its die is
+922.08 um high, and its core, one row (2.72 um) inside the die at the top and
+bottom and six sites (2.76 um) at the sides, is 916.64 um high. The core width
+follows from the standard cell area A_cells ::
 
-    W = A_cells / (0.5 x 923 um)
+    W_core = A_cells / (0.5 x 916.64 um)
 
-The planned 17,000 cells at an average of about 9 um\ :sup:`2` give A_cells =
-0.153 mm\ :sup:`2` and W = 331 um, taken as 330 um (estimate). A partition is
-then 330 by 923 um, 0.30 mm\ :sup:`2`. W is set again from the first synthesis,
-and every 10 um of W adds 40 um to the strip.
+The plan started from 17,000 cells at about 9 um\ :sup:`2` each, which gave W
+= 330 um (estimate). The floorplan counts the cells of the first synthesis at
+seven zones (*First synthesis and the zone count*) with every flop taken as
+its scan flop, which gives 133,817 um\ :sup:`2` with 1,993 flops. W_core is
+then 292.0 um, rounded up to the site grid as 292.10 um. With the side margins
+the partition is 297.62 by 922.08 um, 0.274 mm\ :sup:`2`. Every 10 um of W
+adds 40 um to the strip.
 
-All four partitions are placed R0 with the same pins. Zones 0 to 3 enter on the
-north edge and zones 4 to 7 on the south edge. Samples enter on the south edge
-under the channel's own pins, and results leave on the north edge. Inside,
-extents flow north through the compare array, which holds zones 4 to 7 near the
-south edge and zones 0 to 3 near the north edge.
+The partition's placed run at seven zones (``make channel-place``) measured
+these figures on that outline.
 
-The strip of 5.54 mm\ :sup:`2` holds four partitions of 0.30 mm\ :sup:`2`,
-eight SRAMs of 0.285 mm\ :sup:`2` (2.28 mm\ :sup:`2`), top logic of about 0.2
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - placed cells
+     - 18,701 (140,880 um\ :sup:`2`)
+   * - utilization
+     - 52.6%, 54.3% with taps
+   * - setup slack at ss, placed
+     - +3.33 ns, bound by the ``smp_valid`` input budget
+
+All four partitions are placed R0 with the same pins. The pins of each edge
+are spread evenly over the core's width, one to a track, on met2 on the long
+edges and on met3 on the west edge. The zones are split between the long edges
+by SRAM row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - south
+     - ``smp_data`` and the ``zone_data`` bits of zones 4 to 6, in sixteen
+       columns from west to east. Column i holds the bits of sample i and an
+       equal share of the zone words, the lower column words in the west
+       half and the upper column words in the east half. ``smp_valid``,
+       ``smp_start`` and ``rec_last`` sit between the halves.
+   * - north
+     - the ``zone_data`` bits of zones 0 to 3 in the same sixteen columns,
+       and ``res_hit`` and ``res_first`` between the halves
+   * - west
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``, within
+       30 um of mid height, level with the bank's middle channel, so that the
+       partition's clock tree starts beside the middle of its long axis
+
+Samples thus enter under the channel's own top pins, and results leave on the
+north edge towards the zone combine. Inside, extents flow north through the
+compare array, whose rows for zones 4 to 6 can sit near the south edge and
+those for zones 0 to 3 near the north edge, each beside its zone pins.
+
+The strip of 5.38 mm\ :sup:`2` holds four partitions of 0.274 mm\ :sup:`2`,
+seven SRAMs of 0.285 mm\ :sup:`2` (1.99 mm\ :sup:`2`), top logic of about 0.2
 mm\ :sup:`2` (estimate), and the bands and channels.
 
 Bands and layers
@@ -722,20 +802,21 @@ Partitions route met1 to met4, with their power pins on met4 straps. The top
 routes met1 to met5. Horizontal tracks are 0.34 um apart on met1, 0.68 um on
 met3 and 3.4 um on met5.
 
-Each band carries the broadcast of four zones, 4 x 64 = 256 nets, on met1 and
-met3. The 150 um south band has 220 met3 tracks and 441 met1 tracks, of which
-the band's own cells (read registers, sample port buffers) take about half, so
-some 440 tracks serve 256 nets. The north band has 250 met3 and 500 met1 tracks
-for the same 256 nets, and its extra 20 um hold the zone combine and the event
-registers over the bank's centre. The sample bits cross the south band
-vertically on met2 and met4.
+Each band carries the broadcast of its SRAM row on met1 and met3, 4 x 64 = 256
+nets in the north band and 3 x 64 = 192 nets in the south band. The 150 um
+south band has 220 met3 tracks and 441 met1 tracks, of which the band's own
+cells (read registers, sample port buffers) take about half, so some 440 tracks
+serve 192 nets. The north band has 250 met3 and 500 met1 tracks for 256 nets,
+and its extra 20 um hold the zone combine and the event registers over the
+bank's centre. The sample bits cross the south band vertically on met2 and
+met4.
 
 The bands have no routing room left for other buses. The AXI bus (114 nets) and
-the partition results (49 nets per partition) therefore run east and west on
+the partition results (42 nets per partition) therefore run east and west on
 met5 over the partitions, on tracks between the power straps. The busiest cut,
-west of the bank, carries the AXI bus and the results of P0 and P1, 212 nets,
+west of the bank, carries the AXI bus and the results of P0 and P1, 198 nets,
 against 271 met5 tracks over 923 um before the straps take their share. The
-first top placement confirms this split at global route.
+top's global route checks this split.
 
 Power
 -----
@@ -787,50 +868,37 @@ with extracted parasitics confirms them.
 Partition port budgets
 ----------------------
 
-One set of partition port budgets serves all four instances. The first set,
-below, is written from the floorplan and revised once from flat timing with
-extracted parasitics. For an input, max is the latest and min the earliest
-arrival at the partition pin. For an output, max is the time that the top needs
-after the pin and min its hold requirement. All count from the mean clock
-arrival at the registers.
+One set of partition port budgets serves all four instances. It is written
+from the floorplan and revised once from flat timing with extracted
+parasitics. The budgets and their binding contexts are given in *Partition
+port budgets*, section First set, and they were written from these estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 36 30
+   :widths: 24 76
 
    * - Group
-     - Max / min (ns)
-     - Binding context
      - Estimate at the binding context
    * - ``smp_data``
-     - 5.8 / 0.0
-     - every instance alike, its pins just north of its own top pins
-     - 5.3 ns from the 4.8 ns input delay, the port buffer and 0.2 mm of
-       wire with derate
+     - 5.3 ns at every instance, from the 4.8 ns input delay, the port buffer
+       and 0.2 mm of wire with derate
    * - ``smp_valid``, ``smp_start``
-     - 7.5 / 0.0
-     - P0 and P3, about 2.2 mm from the centre pins
-     - 4.8 + (0.3 + 2.2 x 0.75) x 1.05 = 6.9 ns
+     - 4.8 + (0.3 + 2.2 x 0.75) x 1.05 = 6.9 ns at P0 and P3, about 2.2 mm
+       from the centre pins
    * - ``rec_last``
-     - 4.0 / 0.3
-     - setup at P0 and P3, hold at P1 and P2
-     - (0.8 + 2.5 x 0.75) x 1.05 = 2.8 ns, for about 2.5 mm from the column
-       logic
+     - (0.8 + 2.5 x 0.75) x 1.05 = 2.8 ns at P0 and P3, about 2.5 mm from the
+       column logic
    * - ``zone_data``
-     - 5.5 / 0.3
-     - setup from the port 0 bits of SRAM column 3 at P0, hold from the near
-       bits at P1 and P2
-     - 4.8 to 5.3 ns (see Zone broadcast)
-   * - ``res_valid``, ``res_hit``, ``res_first`` (outputs)
-     - 6.0 / 0.0
-     - P0 and P3, farthest from the zone combine
-     - 3.2 ns for about 2.2 mm of met5, the source selection and setup at E7,
-       with derate
+     - 4.8 to 5.3 ns from the port 0 bits of SRAM column 3 at P0 (see Zone
+       broadcast)
+   * - ``res_hit``, ``res_first`` (outputs)
+     - 3.2 ns at P0 and P3 for about 2.2 mm of met5, the source selection and
+       setup at E7, with derate
 
-Every figure in the last column is an estimate until flat timing. The minimum
-of 0.3 ns binds at the nearest instances, P1 and P2. At ff a port 1 read
-register of an outer SRAM column reaches them in little more than its
-clock-to-output of about 0.2 ns, so the top adds delay on those bits. Within a
-partition an input leaves 12.121 - 0.36 - 0.45 - max for the path from the pin
-to the first register, 5.8 ns for ``zone_data``, and an output leaves 12.121 -
-0.36 - 6.0 = 5.76 ns from the E6 register to the pin.
+Every figure in this table is an estimate until flat timing. The minimum
+budgets of ``rec_last`` and ``zone_data`` bind at the nearest instances, P1
+and P2. At ff a port 1 read register of an outer SRAM column reaches them in
+little more than its clock-to-output of about 0.2 ns, so the top adds delay on
+those bits. Within a partition an input leaves 12.121 - 0.36 - 0.45 - max for
+the path from the pin to the first register, and an output leaves 12.121 -
+0.36 - max from the E6 register to the pin.
