@@ -11,3 +11,4 @@ all: channel top
 include flow/kit/kit.mk
 include flow/zte_channel/zte_channel.mk
 include flow/zte/zte.mk
+include tests/ci.mk

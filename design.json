@@ -49,7 +49,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/zte_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "zte_channel"],
   "platform": "sky130hd",
   "flow": {"config": "flow/zte/config.mk", "sdc": ["constraints/zte_func.sdc"]},
   "goal": {"figure": "bench_screen_cycles", "claimed": null},

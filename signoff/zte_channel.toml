@@ -2,9 +2,9 @@ include = "signoff/zte_channel.limits.toml"
 design = "designs/zte_channel.json"
 
 [files]
-synth = "build/zte_channel/results/1_2_yosys.v"
-odb = "build/zte_channel/results/6_final.odb"
-gds = "build/zte_channel/results/6_final.gds"
+synth = "build/zte_channel/results/sky130hd/zte_channel/base/1_2_yosys.v"
+odb = "build/zte_channel/results/sky130hd/zte_channel/base/6_final.odb"
+gds = "build/zte_channel/results/sky130hd/zte_channel/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,891 @@
+# Usage: FLOORPLAN_DATABASE=X.odb openroad -exit -no_splash tests/check_floorplan.tcl, from the project's root
+# The level follows from the database's top block. The flow's settings are read through the flow's own makefile,
+# so KIT_TYPICAL_LIB, FLOW_HOME and PDK_ROOT must be set as the project's Makefile exports them.
+
+set failures 0
+
+# Each rule body returns {passed measured}. A rule whose body stops with an error has not been evaluated and fails.
+proc rule {name body} {
+  if {[catch {uplevel 1 $body} result]} {
+    set passed 0
+    set measured "not evaluated: [lindex [split $result \n] 0]"
+  } else {
+    lassign $result passed measured
+  }
+  if {$passed} {
+    set verdict PASS
+  } else {
+    set verdict FAIL
+    incr ::failures
+  }
+  puts [format "%s %-22s %s" $verdict $name $measured]
+}
+
+# Like rule, for a check that the flow cannot yet serve: it is reported, and fails only on what it can judge.
+proc open_rule {name measured} {
+  puts [format "%s %-22s %s" OPEN $name $measured]
+}
+
+proc microns {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc um {dbu} {
+  return [format %.2f [microns $dbu]]
+}
+
+proc environment {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc read_text {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# a variable as the flow sees it, platform defaults included
+proc flow_setting {config name} {
+  set output [exec make --no-print-directory -f [environment FLOW_HOME]/Makefile DESIGN_CONFIG=$config print-$name 2>@1]
+  foreach line [split $output \n] {
+    if {[regexp "^$name: *(.*)\$" $line -> value]} {
+      return [string trim $value]
+    }
+  }
+  error "the flow prints no value of $name for $config"
+}
+
+# a key of one table of a limits file
+proc limit {path table key} {
+  set section ""
+  foreach line [split [read_text $path] \n] {
+    regsub {#.*$} $line {} line
+    if {[regexp {^\s*\[+\s*([^]\s]+)\s*\]+} $line -> name]} {
+      set section $name
+    } elseif {$section eq $table && [regexp "^\\s*$key\\s*=\\s*\"?(\[^\"\\s\]+)\"?" $line -> value]} {
+      return $value
+    }
+  }
+  error "$path has no $key in \[$table\]"
+}
+
+proc zones_of_package {} {
+  if {![regexp {localparam\s+int\s+ZONES\s*=\s*(\d+)\s*;} [read_text rtl/zte_pkg.sv] -> zones]} {
+    error "rtl/zte_pkg.sv sets no ZONES"
+  }
+  return $zones
+}
+
+# ports
+
+proc signal_ports {} {
+  set names {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      lappend names [$term getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Patterns are glob patterns in which [*] stands for any bit of a bus.
+proc matching {patterns names} {
+  set result {}
+  foreach name $names {
+    foreach pattern $patterns {
+      if {[string match [string map {[*] {\[*\]}} $pattern] $name]} {
+        lappend result $name
+        break
+      }
+    }
+  }
+  return $result
+}
+
+proc bus_bit {name} {
+  if {![regexp {\[(\d+)\]$} $name -> bit]} {
+    error "$name is not a bus bit"
+  }
+  return $bit
+}
+
+# The die edge that a port's pins touch: north, south, east, west, inside or unplaced.
+proc port_edge {name} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    error "no port $name"
+  }
+  if {[$term getFirstPinPlacementStatus] eq "NONE" || [llength [$term getBPins]] == 0} {
+    return unplaced
+  }
+  set die [$block getDieArea]
+  set box [$term getBBox]
+  if {[$box yMax] == [$die yMax]} {
+    return north
+  } elseif {[$box yMin] == [$die yMin]} {
+    return south
+  } elseif {[$box xMin] == [$die xMin]} {
+    return west
+  } elseif {[$box xMax] == [$die xMax]} {
+    return east
+  }
+  return inside
+}
+
+proc port_x {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Ports whose pins are not on the edge, or not between x0 and x1 where these are given.
+proc ports_on_edge {group names edge {x0 ""} {x1 ""}} {
+  if {[llength $names] == 0} {
+    error "no port of $group"
+  }
+  set misplaced {}
+  foreach name $names {
+    set found [port_edge $name]
+    if {$found ne $edge} {
+      lappend misplaced "$name on $found"
+    } elseif {$x0 ne "" && ([port_x $name] < $x0 || [port_x $name] > $x1)} {
+      lappend misplaced "$name at x [um [port_x $name]]"
+    }
+  }
+  set placed [expr {[llength $names] - [llength $misplaced]}]
+  set measured "$placed of [llength $names] on the $edge edge"
+  if {$x0 ne ""} {
+    append measured " between x [um $x0] and [um $x1] um"
+  }
+  if {[llength $misplaced]} {
+    append measured ", not: [join [lrange $misplaced 0 3] {, }]"
+  }
+  return [list [expr {[llength $misplaced] == 0}] $measured]
+}
+
+# Every signal port must belong to a group of the plan.
+proc ports_planned {groups} {
+  set unplanned {}
+  foreach name [signal_ports] {
+    if {[llength [matching $groups [list $name]]] == 0} {
+      lappend unplanned $name
+    }
+  }
+  set measured "[expr {[llength [signal_ports]] - [llength $unplanned]}] of [llength [signal_ports]] ports in a planned group"
+  if {[llength $unplanned]} {
+    append measured ", not: [join [lrange $unplanned 0 3] {, }]"
+  }
+  return [list [expr {[llength $unplanned] == 0}] $measured]
+}
+
+# instances
+
+proc instances_of {master_pattern} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# The share of a rectangle that placement blockages cover, from 0 to 1.
+proc blocked_share {x0 y0 x1 y1} {
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    error "empty region"
+  }
+  set xs [list $x0 $x1]
+  set ys [list $y0 $y1]
+  set boxes {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    set bx0 [expr {max($x0, [$box xMin])}]
+    set by0 [expr {max($y0, [$box yMin])}]
+    set bx1 [expr {min($x1, [$box xMax])}]
+    set by1 [expr {min($y1, [$box yMax])}]
+    if {$bx1 > $bx0 && $by1 > $by0} {
+      lappend boxes [list $bx0 $by0 $bx1 $by1]
+      lappend xs $bx0 $bx1
+      lappend ys $by0 $by1
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set covered 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set cx [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2.0}]
+      set cy [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2.0}]
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$cx > $bx0 && $cx < $bx1 && $cy > $by0 && $cy < $by1} {
+          set covered [expr {$covered + double([lindex $xs [expr {$i + 1}]] - [lindex $xs $i]) \
+            * ([lindex $ys [expr {$j + 1}]] - [lindex $ys $j])}]
+          break
+        }
+      }
+    }
+  }
+  return [expr {$covered / (double($x1 - $x0) * ($y1 - $y0))}]
+}
+
+proc keepout {name x0 y0 x1 y1} {
+  set minimum 0.95
+  rule keepout_$name {
+    set share [blocked_share $x0 $y0 $x1 $y1]
+    list [expr {$share >= $minimum}] [format "%.1f%% of %s x %s um blocked (at least %.0f%%)" \
+      [expr {100 * $share}] [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [expr {100 * $minimum}]]
+  }
+}
+
+# scan
+
+proc registers {} {
+  set insts {}
+  foreach cell [all_registers -edge_triggered -cells] {
+    lappend insts [sta::sta_to_db_inst $cell]
+  }
+  return $insts
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}]
+}
+
+proc is_block {inst} {
+  return [[$inst getMaster] isBlock]
+}
+
+proc signal_iterms {inst direction} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+# A buffer or inverter: one signal input, one signal output, no state.
+proc is_repeater {inst} {
+  if {[is_block $inst] || [$inst findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  return [expr {[llength [signal_iterms $inst input]] == 1 && [llength [signal_iterms $inst output]] == 1}]
+}
+
+# The port at the root of the clock that reaches a pin, through repeaters and clock gates.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "nothing"
+    }
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        return [$term getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "an undriven net"
+    }
+    if {[$driver findITerm CLK] ne "NULL" && ![is_block $driver]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[is_repeater $driver]} {
+      set iterm [lindex [signal_iterms $driver input] 0]
+    } else {
+      return "[[$driver getMaster] getName] [$driver getName]"
+    }
+  }
+  return "a path too deep"
+}
+
+# The next stops of a chain after a net, through repeaters: a flop's scan input, a block's scan input or a port.
+proc chain_stops {net} {
+  set stops {}
+  set nets [list $net]
+  set seen [dict create]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} {
+          lappend stops [list port [$term getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_block $inst] && [string match scan_in* $pin]} {
+          lappend stops [list block $inst $pin]
+        } elseif {$pin eq "SCD"} {
+          lappend stops [list flop $inst]
+        } elseif {[is_repeater $inst]} {
+          set output [lindex [signal_iterms $inst output] 0]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $stops
+}
+
+# One chain from its scan input port: {fault flops blocks clocks}, with an empty fault when it is whole.
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set segments {}
+  set clocks {}
+  while 1 {
+    if {$net eq "NULL"} {
+      return [list "breaks after [llength $flops] flops" $flops $segments $clocks]
+    }
+    set stops [chain_stops $net]
+    if {[llength $stops] != 1} {
+      set where [expr {[llength $flops] ? "after [[lindex $flops end] getName]" : "at its input"}]
+      return [list "has [llength $stops] next stops $where" $flops $segments $clocks]
+    }
+    lassign [lindex $stops 0] kind object pin
+    switch $kind {
+      port {
+        if {$object ne "scan_out\[$chain\]"} {
+          return [list "ends at $object" $flops $segments $clocks]
+        }
+        return [list "" $flops $segments [lsort -unique $clocks]]
+      }
+      flop {
+        if {[lsearch -exact $flops $object] >= 0} {
+          return [list "loops at [$object getName]" $flops $segments $clocks]
+        }
+        lappend flops $object
+        lappend clocks [clock_root [$object findITerm CLK]]
+        set output [$object findITerm Q]
+        if {$output eq "NULL"} {
+          return [list "[$object getName] has no output Q" $flops $segments $clocks]
+        }
+        set net [$output getNet]
+      }
+      block {
+        set output [$object findITerm [string map {scan_in scan_out} $pin]]
+        if {$output eq "NULL"} {
+          return [list "[$object getName] has no pin for $pin" $flops $segments $clocks]
+        }
+        lappend segments "[$object getName]/$pin"
+        lappend clocks [clock_root [$object findITerm clk]]
+        set net [$output getNet]
+      }
+    }
+  }
+}
+
+# A chain counts as stitched once its scan input drives anything.
+proc chain_stitched {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] > 0}]
+}
+
+proc scan_rules {} {
+  set block [ord::get_db_block]
+  set registers [registers]
+  rule scan_flops {
+    if {[llength $registers] == 0} {
+      error "no edge-triggered register found"
+    }
+    set plain {}
+    foreach inst $registers {
+      if {![is_scan_flop $inst]} {
+        lappend plain "[$inst getName] ([[$inst getMaster] getName])"
+      }
+    }
+    set measured "[expr {[llength $registers] - [llength $plain]}] of [llength $registers] flops are scan flops"
+    if {[llength $plain]} {
+      append measured ", not: [join [lrange $plain 0 2] {, }]"
+    }
+    list [expr {[llength $plain] == 0}] $measured
+  }
+
+  set chains [llength [matching {scan_in[*]} [signal_ports]]]
+  set stitched {}
+  set unstitched {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    if {[chain_stitched $chain]} {
+      lappend stitched $chain
+    } else {
+      lappend unstitched $chain
+    }
+  }
+  rule scan_chains {
+    if {$chains == 0 || $chains != [llength [matching {scan_out[*]} [signal_ports]]]} {
+      error "$chains scan inputs against [llength [matching {scan_out[*]} [signal_ports]]] scan outputs"
+    }
+    set faults {}
+    set members [dict create]
+    set lengths {}
+    set own_flops 0
+    set through_blocks 0
+    foreach chain $stitched {
+      lassign [trace_chain $chain] fault flops segments clocks
+      foreach flop $flops {
+        dict incr members [$flop getName]
+      }
+      if {$fault ne ""} {
+        lappend faults "chain $chain $fault"
+        continue
+      }
+      if {[llength $clocks] != 1 || [lindex $clocks 0] ni {clk axi_clk}} {
+        lappend faults "chain $chain clocked by [join $clocks { and }]"
+      }
+      incr own_flops [llength $flops]
+      if {[llength $segments]} {
+        incr through_blocks
+      }
+      if {[llength $flops]} {
+        lappend lengths "$chain: [llength $flops] on [lindex $clocks 0]"
+      }
+    }
+    set scan_flops 0
+    set outside {}
+    foreach inst $registers {
+      set name [$inst getName]
+      if {![is_scan_flop $inst]} {
+        continue
+      }
+      incr scan_flops
+      if {![dict exists $members $name]} {
+        lappend outside $name
+      } elseif {[dict get $members $name] > 1} {
+        lappend faults "$name on [dict get $members $name] chains"
+      }
+    }
+    # Flops outside every chain are a fault once the level stitches chains of its own flops.
+    if {$own_flops > 0 && [llength $outside]} {
+      lappend faults "[llength $outside] scan flops on no whole chain, among them [join [lrange $outside 0 2] {, }]"
+    }
+    set measured "[llength $stitched] of $chains chains stitched, one clock each, $own_flops of $scan_flops scan flops on them"
+    if {$through_blocks} {
+      append measured ", $through_blocks through hardened blocks"
+    }
+    if {[llength $lengths]} {
+      set shown [lrange $lengths 0 5]
+      if {[llength $lengths] > 6} {
+        lappend shown ...
+      }
+      append measured " (chain [join $shown {, }])"
+    }
+    if {[llength $faults]} {
+      set measured "[join [lrange $faults 0 3] {; }]"
+    }
+    list [expr {[llength $faults] == 0}] $measured
+  }
+  if {[llength $unstitched]} {
+    open_rule scan_chains_pending "[llength $unstitched] of $chains chains not yet stitched and not checkable\
+      (scan_in\[[join [lrange $unstitched 0 7] {], [}]\][expr {[llength $unstitched] > 8 ? ", ..." : ""}])"
+  }
+}
+
+# routing layers
+
+proc layers_above {top_layer} {
+  set tech [[ord::get_db] getTech]
+  set limit [[$tech findLayer $top_layer] getRoutingLevel]
+  if {$limit == 0} {
+    error "$top_layer is no routing layer"
+  }
+  set above {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] > $limit} {
+      lappend above [$layer getName]
+    }
+  }
+  return $above
+}
+
+# Pins and supply wires on layers above the top layer.
+proc shapes_above {top_layer} {
+  set above [layers_above $top_layer]
+  set found {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $above} {
+          lappend found "pin of [$term getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in $above} {
+          lappend found "[$net getName] wire on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc layer_rule {level config} {
+  rule routing_layers {
+    set flow_layer [flow_setting $config MAX_ROUTING_LAYER]
+    set limit_layer [limit signoff/$level.limits.toml routing top_layer]
+    set found [shapes_above $limit_layer]
+    set measured "MAX_ROUTING_LAYER $flow_layer in the flow, top_layer $limit_layer in the limits,\
+      [llength $found] shapes above it"
+    if {[llength $found]} {
+      append measured " ([join [lrange $found 0 2] {, }])"
+    }
+    list [expr {$flow_layer eq $limit_layer && [llength $found] == 0}] $measured
+  }
+}
+
+# partition
+
+proc check_channel {} {
+  set block [ord::get_db_block]
+  set config flow/zte_channel/config.mk
+  set ports [signal_ports]
+
+  set target 50.0
+  set tolerance 5.0
+  rule utilization {
+    set setting [flow_setting $config CHANNEL_CORE_UTILIZATION]
+    set cell_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_WELLTAP" || ![$inst isPlaced]} {
+        continue
+      }
+      incr cells
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set measured [expr {100.0 * $cell_area / $core_area}]
+    list [expr {$setting == $target && abs($measured - $target) <= $tolerance}] \
+      [format "%.1f%% of the %s x %s um core in %d placed cells, set to %s%% (target %.0f%% +- %.0f)" \
+        $measured [um [$core dx]] [um [$core dy]] $cells $setting $target $tolerance]
+  }
+
+  # zone words 0 to 3 come from the upper SRAM row, the others from the lower
+  set north_zones {}
+  set south_zones {}
+  foreach name [matching {zone_data[*]} $ports] {
+    if {[bus_bit $name] / 64 < 4} {
+      lappend north_zones $name
+    } else {
+      lappend south_zones $name
+    }
+  }
+  rule pins_zones_north {ports_on_edge "zone_data of zones 0 to 3" $north_zones north}
+  rule pins_zones_south {ports_on_edge "zone_data of zones 4 to 7" $south_zones south}
+  rule pins_samples {ports_on_edge samples [matching {smp_data[*] smp_valid smp_start} $ports] south}
+  rule pins_record_end {ports_on_edge rec_last [matching {rec_last[*]} $ports] south}
+  rule pins_results {ports_on_edge results [matching {res_*} $ports] north}
+  rule pins_clock_test {ports_on_edge "clock, reset and test" \
+    [matching {clk rst_n scan_en scan_in[*] scan_out[*]} $ports] west}
+  rule pins_planned {ports_planned {zone_data[*] smp_data[*] smp_valid smp_start rec_last[*] res_* clk rst_n
+    scan_en scan_in[*] scan_out[*]}}
+
+  scan_rules
+
+  layer_rule zte_channel $config
+  rule supply_pins {
+    set layer [limit signoff/zte_channel.limits.toml routing top_supply_layer]
+    set found {}
+    foreach name {VDD VSS} {
+      set term [$block findBTerm $name]
+      if {$term eq "NULL" || [llength [$term getBPins]] == 0} {
+        error "no pin of $name"
+      }
+      foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend found [[$box getTechLayer] getName]
+        }
+      }
+    }
+    set found [lsort -unique $found]
+    list [expr {$found eq [list $layer]}] "VDD and VSS pins on [join $found { and }], limit $layer"
+  }
+}
+
+# top
+
+proc check_top {} {
+  set block [ord::get_db_block]
+  set config flow/zte/config.mk
+  set ports [signal_ports]
+  set zones [zones_of_package]
+  set partitions [instances_of zte_channel]
+  set srams [instances_of sky130_sram_*]
+
+  # plan, in um
+  set channel_limit 30.0
+  set bank_gap 60.0
+  set column_gap 60.0
+  set middle_channel 90.0
+  set gap_tolerance 1.0
+  set gcell 6.9
+
+  # partitions
+  rule partitions {
+    set names {}
+    set faults {}
+    foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+        $partitions] {
+      lappend names [$inst getName]
+      if {[$inst getOrient] ne "R0"} {
+        lappend faults "[$inst getName] [$inst getOrient]"
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "[$inst getName] [$inst getPlacementStatus]"
+      }
+      if {[lindex [box_of $inst] 1] != [lindex [box_of [lindex $partitions 0]] 1]} {
+        lappend faults "[$inst getName] off the row"
+      }
+    }
+    set expected {u_channel_0 u_channel_1 u_channel_2 u_channel_3}
+    list [expr {$names eq $expected && [llength $faults] == 0}] \
+      "west to east [join $names {, }], all R0 and fixed in one row[expr {[llength $faults] ? ", not: [join $faults {, }]" : ""}]"
+  }
+  foreach k {0 1 2 3} {
+    set partition($k) [$block findInst u_channel_$k]
+    if {$partition($k) eq "NULL"} {
+      set partition($k) ""
+    }
+  }
+  foreach {west east} {0 1 2 3} {
+    rule channel_p${west}_p${east} {
+      set gap [microns [expr {[lindex [box_of $partition($east)] 0] - [lindex [box_of $partition($west)] 2]}]]
+      list [expr {$gap > 0 && $gap <= $channel_limit}] [format "%.2f um between u_channel_%d and u_channel_%d (at most %.0f)" \
+        $gap $west $east $channel_limit]
+    }
+  }
+
+  # bank
+  set rows [dict create]
+  foreach inst $srams {
+    dict lappend rows [lindex [$inst getLocation] 1] $inst
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  rule sram_rows {
+    set columns {}
+    foreach y $row_ys {
+      set xs {}
+      foreach inst [dict get $rows $y] {
+        lappend xs [lindex [$inst getLocation] 0]
+      }
+      lappend columns [lsort -integer $xs]
+    }
+    # With an odd number of zones the lower row is one SRAM short at its east end.
+    set aligned [expr {[llength $columns] == 2 &&
+      [lindex $columns 0] eq [lrange [lindex $columns 1] 0 [expr {[llength [lindex $columns 0]] - 1}]]}]
+    set counts {}
+    foreach y $row_ys {
+      lappend counts [llength [dict get $rows $y]]
+    }
+    list [expr {[llength $srams] == $zones && $aligned && $counts eq [list [expr {$zones / 2}] [expr {($zones + 1) / 2}]]}] \
+      "[llength $srams] SRAMs for $zones zones in [llength $row_ys] rows of [join $counts { and }],\
+        columns [expr {$aligned ? "aligned" : "not aligned"}]"
+  }
+  rule sram_orientation {
+    if {[llength $row_ys] != 2} {
+      error "the SRAMs are not in two rows"
+    }
+    set faults {}
+    foreach y $row_ys orientation {MX R0} row {lower upper} {
+      foreach inst [dict get $rows $y] {
+        if {[$inst getOrient] ne $orientation} {
+          lappend faults "[$inst getName] [$inst getOrient] in the $row row"
+        }
+      }
+    }
+    set measured "upper row [join [lsort -unique [lmap inst [dict get $rows [lindex $row_ys 1]] {$inst getOrient}]] {, }],\
+      lower row [join [lsort -unique [lmap inst [dict get $rows [lindex $row_ys 0]] {$inst getOrient}]] {, }]"
+    if {[llength $faults]} {
+      append measured ", not: [join [lrange $faults 0 2] {, }]"
+    }
+    list [expr {[llength $faults] == 0}] $measured
+  }
+  rule sram_zones {
+    if {[llength $row_ys] != 2} {
+      error "the SRAMs are not in two rows"
+    }
+    set order {}
+    foreach y [lreverse $row_ys] {
+      set row {}
+      foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+          [dict get $rows $y]] {
+        if {![regexp {\[(\d+)\\?\]} [$inst getName] -> zone]} {
+          error "no zone number in [$inst getName]"
+        }
+        lappend row $zone
+      }
+      lappend order $row
+    }
+    set expected [list {0 1 2 3} [lrange {4 5 6 7} 0 [expr {$zones - 5}]]]
+    list [expr {$order eq $expected}] "zones west to east: upper row [join [lindex $order 0] {, }],\
+      lower row [join [lindex $order 1] {, }]"
+  }
+
+  if {[llength $row_ys] == 2 && $partition(1) ne "" && $partition(2) ne ""} {
+    set bank_x0 [tcl::mathfunc::min {*}[lmap inst $srams {lindex [box_of $inst] 0}]]
+    set bank_x1 [tcl::mathfunc::max {*}[lmap inst $srams {lindex [box_of $inst] 2}]]
+    set lower_row [dict get $rows [lindex $row_ys 0]]
+    set upper_row [dict get $rows [lindex $row_ys 1]]
+    set lower_y1 [lindex [box_of [lindex $lower_row 0]] 3]
+    set upper_y0 [lindex [box_of [lindex $upper_row 0]] 1]
+  } else {
+    set bank_x0 ""
+  }
+  rule bank_gaps {
+    if {$bank_x0 eq ""} {
+      error "no bank or partitions to measure"
+    }
+    set west [microns [expr {$bank_x0 - [lindex [box_of $partition(1)] 2]}]]
+    set east [microns [expr {[lindex [box_of $partition(2)] 0] - $bank_x1}]]
+    list [expr {abs($west - $bank_gap) <= $gap_tolerance && abs($east - $bank_gap) <= $gap_tolerance}] \
+      [format "%.2f um west and %.2f um east of the bank (%.0f +- %.0f)" $west $east $bank_gap $gap_tolerance]
+  }
+  rule column_gaps {
+    if {$bank_x0 eq ""} {
+      error "no bank to measure"
+    }
+    set gaps {}
+    set passed 1
+    foreach row [list $upper_row $lower_row] {
+      set boxes [lsort -integer -index 0 [lmap inst $row {box_of $inst}]]
+      for {set i 1} {$i < [llength $boxes]} {incr i} {
+        set gap [microns [expr {[lindex $boxes $i 0] - [lindex $boxes [expr {$i - 1}] 2]}]]
+        lappend gaps [format %.2f $gap]
+        if {abs($gap - $column_gap) > $gap_tolerance} {
+          set passed 0
+        }
+      }
+    }
+    list $passed [format "%s um between SRAM columns, upper row then lower (%.0f +- %.0f)" [join $gaps {, }] \
+      $column_gap $gap_tolerance]
+  }
+  rule middle_channel {
+    if {$bank_x0 eq ""} {
+      error "no bank to measure"
+    }
+    set height [microns [expr {$upper_y0 - $lower_y1}]]
+    list [expr {abs($height - $middle_channel) <= $gcell}] \
+      [format "%.2f um between the SRAM rows (%.0f within one %.1f um routing cell)" $height $middle_channel $gcell]
+  }
+
+  # keep-outs of the channels and gaps, where the floorplan keeps logic out
+  if {$bank_x0 ne "" && $partition(0) ne "" && $partition(3) ne ""} {
+    lassign [box_of $partition(0)] - middle_y0 - middle_y1
+    set core_x0 [[$block getCoreArea] xMin]
+    if {[lindex [box_of $partition(0)] 0] > $core_x0} {
+      keepout channel_west $core_x0 $middle_y0 [lindex [box_of $partition(0)] 0] $middle_y1
+    }
+    keepout channel_p0_p1 [lindex [box_of $partition(0)] 2] $middle_y0 [lindex [box_of $partition(1)] 0] $middle_y1
+    keepout channel_p2_p3 [lindex [box_of $partition(2)] 2] $middle_y0 [lindex [box_of $partition(3)] 0] $middle_y1
+    keepout bank_gap_west [lindex [box_of $partition(1)] 2] $middle_y0 $bank_x0 $middle_y1
+    keepout bank_gap_east $bank_x1 $middle_y0 [lindex [box_of $partition(2)] 0] $middle_y1
+    foreach row [list $upper_row $lower_row] name {upper lower} {
+      set boxes [lsort -integer -index 0 [lmap inst $row {box_of $inst}]]
+      for {set i 1} {$i < [llength $boxes]} {incr i} {
+        lassign [lindex $boxes [expr {$i - 1}]] - y0 x0 y1
+        keepout column_gap_${name}_$i $x0 $y0 [lindex $boxes $i 0] $y1
+      }
+    }
+  } else {
+    rule keepouts {error "no bank or partitions to measure"}
+  }
+
+  # pins
+  foreach k {0 1 2 3} {
+    set samples {}
+    foreach name [matching {smp_data[*]} $ports] {
+      if {[bus_bit $name] / 128 == $k} {
+        lappend samples $name
+      }
+    }
+    rule pins_samples_p$k {
+      if {$partition($k) eq ""} {
+        error "no u_channel_$k"
+      }
+      lassign [box_of $partition($k)] x0 - x1
+      ports_on_edge "smp_data of channel $k" $samples south $x0 $x1
+    }
+  }
+  rule pins_sample_controls {
+    if {$bank_x0 eq ""} {
+      error "no bank to measure"
+    }
+    ports_on_edge "sample controls" [matching {smp_valid smp_start smp_offset[*]} $ports] south $bank_x0 $bank_x1
+  }
+  rule pins_event {ports_on_edge event [matching {evt_*} $ports] north}
+  rule pins_axi {ports_on_edge AXI4-Lite [matching {s_axi_* axi_clk axi_rst_n} $ports] west}
+  rule pins_placed {
+    set unplaced [lmap name $ports {expr {[port_edge $name] in {unplaced inside} ? $name : [continue]}}]
+    list [expr {[llength $unplaced] == 0}] "[expr {[llength $ports] - [llength $unplaced]}] of [llength $ports] ports\
+      on the die edge[expr {[llength $unplaced] ? ", not: [join [lrange $unplaced 0 3] {, }]" : ""}]"
+  }
+
+  scan_rules
+
+  layer_rule zte $config
+}
+
+# database
+
+set database [environment FLOORPLAN_DATABASE]
+if {![file exists $database]} {
+  puts "FAIL database             $database does not exist"
+  exit 1
+}
+read_liberty [environment KIT_TYPICAL_LIB]
+read_db $database
+set level [[ord::get_db_block] getName]
+puts "floorplan and scan targets of $level in $database"
+
+switch $level {
+  zte_channel { check_channel }
+  zte { check_top }
+  default {
+    puts "FAIL level                 no rules for a block named $level"
+    incr failures
+  }
+}
+
+if {$failures} {
+  puts "$level: $failures rules failed"
+  exit 1
+}
+puts "$level: every rule passed"
