@@ -19,3 +19,5 @@ if {[llength $unconnected]} {
   error "[llength $unconnected] supply pins on no net, among them [lrange $unconnected 0 4]"
 }
 puts "check: every endpoint constrained, every supply pin connected"
+
+source flow/kit/unmatched.tcl

@@ -31,7 +31,8 @@ $(CHANNEL_RESULTS)/2_floorplan.odb: $(CHANNEL_BUILD)/floorplan.stamp | $(CHANNEL
 
 # global and detailed placement
 $(eval $(call content_stamp,$(CHANNEL_BUILD)/place.stamp,$(CHANNEL_BUILD)/floorplan.stamp $(CHANNEL_CONFIG) \
-  flow/zte_channel/setup.tcl flow/zte_channel/chains.tcl flow/zte_channel/check.tcl flow/zte_channel/reports.tcl))
+  flow/zte_channel/setup.tcl flow/zte_channel/chains.tcl flow/zte_channel/check.tcl flow/zte_channel/reports.tcl \
+  flow/kit/unmatched.tcl))
 
 $(CHANNEL_RESULTS)/3_place.odb: $(CHANNEL_BUILD)/place.stamp | $(CHANNEL_RESULTS)/2_floorplan.odb
 	$(CHANNEL_ORFS) do-place
