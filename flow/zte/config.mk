@@ -1,0 +1,55 @@
+export DESIGN_NAME = zte
+export PLATFORM = sky130hd
+
+ZTE_FLOW = flow/zte
+ZTE_CHANNEL ?= build/zte_channel/results/sky130hd/zte_channel/base
+
+# macros
+export ZTE_CHANNEL_LEF = $(ZTE_CHANNEL)/zte_channel.lef
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(ZTE_CHANNEL_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_typical.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(ZTE_CHANNEL)/6_final.gds
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_SLOW_LIB) $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_slow.lib
+export FAST_LIB_FILES = $(KIT_FAST_LIB) $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_fast.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/zte_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 12121
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(ZTE_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(ZTE_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ZTE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(ZTE_FLOW)/blockages.tcl
+export POST_FLOORPLAN_TCL = $(ZTE_FLOW)/scan.tcl
+export PDN_TCL = $(ZTE_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.50
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+# The placer's congestion estimate counts every long net across the partitions, whose obstructions leave only met5,
+# and flags three fifths of the strip as overflowing. Inflating the few cells cannot cure that, and it made the
+# placer diverge, so the global route judges congestion instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(ZTE_FLOW)/hooks.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZTE_FLOW)/chains.tcl
+export PRE_RESIZE_TCL = $(ZTE_FLOW)/hooks.tcl
+export PRE_DETAIL_PLACE_TCL = $(ZTE_FLOW)/hooks.tcl
+export POST_DETAIL_PLACE_TCL = $(ZTE_FLOW)/reports.tcl
+
+# clock tree and repair
+export PRE_CTS_TCL = $(ZTE_FLOW)/hooks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ZTE_FLOW)/clock.tcl
+export ZTE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+

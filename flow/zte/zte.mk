@@ -1,0 +1,57 @@
+ZTE_BUILD = $(BUILD)/zte
+ZTE_RESULTS = $(ZTE_BUILD)/results/sky130hd/zte/base
+ZTE_CONFIG = flow/zte/config.mk
+# the partition is linked as its abstract, so its own sources are left out
+ZTE_RTL = $(filter-out $(filter-out rtl/zte_pkg.sv rtl/zte_clock_gate.sv,$(CHANNEL_RTL)),$(sort $(wildcard rtl/*.sv)))
+ZTE_CHANNEL ?= $(BUILD)/zte_channel/results/sky130hd/zte_channel/base
+ZTE_CHANNEL_VIEWS = $(addprefix $(ZTE_CHANNEL)/zte_channel,.lef _slow.lib _typical.lib _fast.lib)
+ZTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ZTE_CONFIG) \
+           WORK_HOME=$(ZTE_BUILD) ZTE_CHANNEL=$(ZTE_CHANNEL) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ZTE_RTL)"
+
+.PHONY: top top-synth top-floorplan top-place top-grt top-early
+top: top-grt
+top-synth: $(ZTE_RESULTS)/1_synth.odb
+top-floorplan: $(ZTE_RESULTS)/2_floorplan.odb
+top-place: $(ZTE_RESULTS)/3_place.odb
+top-grt: $(ZTE_RESULTS)/5_1_grt.odb
+
+# synthesis of the top's own logic, with the partitions and the SRAMs as macros
+$(eval $(call content_stamp,$(ZTE_BUILD)/synth.stamp,$(ZTE_RTL) $(ZTE_CONFIG) constraints/zte_func.sdc \
+  $(SRAM_LEF) $(SRAM_LIB) $(ZTE_CHANNEL_VIEWS),NUM_CORES))
+
+$(ZTE_RESULTS)/1_synth.odb: $(ZTE_BUILD)/synth.stamp | kit
+	$(ZTE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# floorplan, macros, pins, scan flops and power grid
+$(eval $(call content_stamp,$(ZTE_BUILD)/floorplan.stamp,$(ZTE_BUILD)/synth.stamp $(ZTE_CONFIG) \
+  $(addprefix flow/zte/,setup.tcl floorplan.tcl pins.tcl macros.tcl blockages.tcl scan.tcl pdn.tcl)))
+
+$(ZTE_RESULTS)/2_floorplan.odb: $(ZTE_BUILD)/floorplan.stamp | $(ZTE_RESULTS)/1_synth.odb
+	$(ZTE_ORFS) do-floorplan
+
+# placement and scan chains
+$(eval $(call content_stamp,$(ZTE_BUILD)/place.stamp,$(ZTE_BUILD)/floorplan.stamp $(ZTE_CONFIG) \
+  $(addprefix flow/zte/,hooks.tcl chains.tcl reports.tcl)))
+
+$(ZTE_RESULTS)/3_place.odb: $(ZTE_BUILD)/place.stamp | $(ZTE_RESULTS)/2_floorplan.odb
+	$(ZTE_ORFS) do-place
+
+# clock tree, then one global route with its congestion map and pictures
+$(eval $(call content_stamp,$(ZTE_BUILD)/grt.stamp,$(ZTE_BUILD)/place.stamp $(ZTE_CONFIG) \
+  $(addprefix flow/zte/,hooks.tcl clock.tcl grt.tcl congestion.tcl images.tcl)))
+
+# The flow's own route stage repairs and reroutes incrementally, and stops on congestion there, so the one global
+# route of this stage is a script of its own that keeps the overflow for the congestion map.
+$(ZTE_RESULTS)/5_1_grt.odb: $(ZTE_BUILD)/grt.stamp | $(ZTE_RESULTS)/3_place.odb
+	$(ZTE_ORFS) do-cts
+	REPORTS_DIR=$(ZTE_BUILD)/reports/sky130hd/zte/base RESULTS_DIR=$(ZTE_RESULTS) ZTE_CTS_ODB=$(ZTE_RESULTS)/4_cts.odb \
+	  ZTE_GRT_ODB=$@ openroad -exit -no_splash -threads $(NUM_CORES) flow/zte/grt.tcl \
+	  > $(ZTE_BUILD)/logs/sky130hd/zte/base/5_1_grt.log 2>&1
+	{ cat $(ZTE_BUILD)/reports/sky130hd/zte/base/zte_band_overflow.rpt; echo; \
+	  sed -n '/Final congestion report/,/^Total/p' $(ZTE_BUILD)/logs/sky130hd/zte/base/5_1_grt.log; } > $(ZTE_BUILD)/overflow.txt
+	QT_QPA_PLATFORM=offscreen ZTE_ODB=$@ ZTE_IMAGE_PREFIX=$(ZTE_BUILD)/zte ZTE_CONGESTION=1 \
+	  $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -no_init -exit -threads $(NUM_CORES) flow/zte/images.tcl
+
+# early sign-off of the placed top
+top-early: $(ZTE_RESULTS)/3_place.odb
+	signoff run signoff/zte.toml --early $< --out $(ZTE_BUILD)/early

@@ -1,0 +1,67 @@
+include = "signoff/zte.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/zte/results/sky130hd/zte/base/1_2_yosys.v"
+odb = "build/zte/results/sky130hd/zte/base/6_final.odb"
+gds = "build/zte/results/sky130hd/zte/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zte_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zte_shift.sdc"]
+
+# zone memories, with the flow's run-time views
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+
+# channel partition, placed four times
+[[macro]]
+name = "zte_channel"
+lef = "build/zte_channel/results/sky130hd/zte_channel/base/zte_channel.lef"
+gds = "build/zte_channel/results/sky130hd/zte_channel/base/6_final.gds"
+lib = { slow = "build/zte_channel/results/sky130hd/zte_channel/base/zte_channel_slow.lib", typical = "build/zte_channel/results/sky130hd/zte_channel/base/zte_channel_typical.lib", fast = "build/zte_channel/results/sky130hd/zte_channel/base/zte_channel_fast.lib" }
+
+[[timing.macro_pin]]
+name = ["zone*.u_zone_ram.u_sram/addr0*", "zone*.u_zone_ram.u_sram/addr1*", "zone*.u_zone_ram.u_sram/wmask0*"]
+reason = "the SRAM's Liberty asks 0.04 ns of slew at its address and mask pins, which no kit cell drives; the SDC's limit holds them instead"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the two-stage reset synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "the AXI reset is sampled by the two-stage synchronizer u_axi_sync_reset and taken as a synchronous reset on axi_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_sync_reset.second_stage", "u_core_sync_reset.second_stage"]
+to = ["u_axi_ready.first_stage", "u_core_ready.first_stage"]
+modes = ["func"]
+reason = "each domain learns that the other is in reset through a two-stage synchronizer of its own (u_axi_ready on clk, u_core_ready on axi_clk)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the synchronizers out of the reset path, so the reset ports reach the registers directly; the tester holds them inactive while the chains shift"
+
+# scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the top's chains 16 to 19 after global placement"
