@@ -37,3 +37,33 @@ placed standard-cell area without taps and fill.
      - not run
      - 151,544
      - first-synthesis.rst
+   * - channel, abc first, ZONES 7
+     - zte_channel
+     - placed
+     - +3.33
+     - 0
+     - -0.22 (before hold repair)
+     - not run
+     - not run
+     - 140,880
+     - first-synthesis.rst
+   * - top, ZONES 7
+     - zte
+     - placed
+     - +2.39
+     - 0
+     - not run
+     - not run
+     - not run
+     - not measured
+     - top-first-placement.rst
+   * - top, ZONES 7
+     - zte
+     - clock tree, global route
+     - -5.21
+     - -186.5
+     - not run
+     - 923 (south band 0, north 12, middle 901)
+     - not run
+     - not measured
+     - top-first-placement.rst

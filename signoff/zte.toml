@@ -15,6 +15,36 @@ sdc = ["constraints/zte_func.sdc"]
 name = "shift"
 sdc = ["constraints/zte_shift.sdc"]
 
+# port budgets the locked limits leave to the implementation: scan ports in both modes, and the functional ports
+# as the shift mode's SDC keeps them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 12.1]
+output_ns = [0.0, 12.1]
+
 # zone memories, with the flow's run-time views
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
