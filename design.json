@@ -36,7 +36,7 @@
       "+test=workload +seed=1",
       "+test=records +seed=1",
       "+test=records +seed=2",
-      "+test=records +seed=3",
+      "+test=slots +seed=1",
       "+test=long +seed=1",
       "+test=access +seed=1",
       "+test=access +seed=2",

@@ -253,10 +253,14 @@ module zte_tb;
         core_changed_edge = clock_edge;
         core_fall_edge = clock_edge;
         reference.core_reset(clock_edge);
-        if (!core_reset_seen)
+        if (!core_reset_seen) begin
           judge_from = clock_edge + 3;
+          hold_known = 0;
+        end else begin
+          held_data = 0;
+          hold_known = 1;
+        end
         core_reset_seen = 1;
-        hold_known = 0;
       end
       core_low_run++;
       core_high_run = 0;
@@ -282,10 +286,8 @@ module zte_tb;
           if (clock_edge - word_edge > latency_max)
             latency_max = int'(clock_edge - word_edge);
         end
-        if (clock_edge > core_fall_edge + 2) begin
-          held_data = evt_data;
-          hold_known = 1;
-        end
+        held_data = evt_data;
+        hold_known = 1;
       end else begin
         if (expected && !optional)
           fail($sformatf("edge %0d: missing event %s (deciding word at edge %0d)", clock_edge, event_text(data),
@@ -565,7 +567,7 @@ module zte_tb;
       reference.settings_change(new_enable, new_column / 8, modes, sources);
     end
     if (done && abort)
-      reference.abort_begin(accepted);
+      reference.abort_at(accepted);
     if (done)
       master.write_response(response, done, answered);
     last_response = response;
@@ -621,8 +623,6 @@ module zte_tb;
     end
     if (settings)
       reference.settings_settle(reg_enable, reg_column / 8, packed_modes(), packed_sources());
-    if (abort)
-      reference.abort_end(answered);
   endtask
 
   // a read checked against the register map; returns the data
@@ -1180,6 +1180,13 @@ module zte_tb;
       end
   endfunction
 
+  function automatic bit near_power(int length);
+    for (int k = 0; k < 10; k++)
+      if (length >= (1 << k) - 1 && length <= (1 << k) + 3)
+        return 1;
+    return 0;
+  endfunction
+
   // record edges: worked cases of the review, then random records
   task automatic test_records();
     longint edge_a;
@@ -1324,6 +1331,28 @@ module zte_tb;
     send_idle(LATENCY + 2);
     expect_none(edge_a, word_edge() + LATENCY, "start word while disabled");
 
+    // column lengths from one below to three above each power of two, over the last three columns, with a
+    // violation at the first sample of column 511 or a record that runs to its end
+    fill_zone(5, 509, 510, EMPTY_ZONE_WORD);
+    zone_write(5, 511, interval_word(0, 255, 255, 0));
+    fill_zone(6, 509, 511, EMPTY_ZONE_WORD);
+    zone_write(6, 510, interval_word(0, 255, 255, 0));
+    for (int z = 0; z < ZONES; z++)
+      set_zone_cfg(z, z == 6 ? MODE_MUST_INTERSECT : MODE_OFF, z == 6 ? 1 : 2);
+    set_enable(1);
+    for (int length = 1; length <= 512; length++) begin
+      if (!near_power(length))
+        continue;
+      set_column(8 * length);
+      set_zone_cfg(5, length % 2 == 0 ? MODE_MUST_NOT_INTERSECT : MODE_OFF, 2);
+      send_record(509, record_words(509, 8 * length), 5);
+      send_idle(2);
+    end
+    send_idle(LATENCY);
+    set_enable(0);
+    set_column(8);
+    wait_inactive();
+
     // random records: all zones, columns, offsets, gaps and cuts
     for (int z = 0; z < ZONES; z++) begin
       for (int c = 0; c < COLUMNS; c++)
@@ -1417,6 +1446,8 @@ module zte_tb;
     bit done;
     bit early;
     longint edge_a;
+    int read_zones [8];
+    int read_columns [8];
     watchdog_cycles = 300000;
     master.stall_percent = 30;
 
@@ -1463,6 +1494,19 @@ module zte_tb;
       zone_write(zone, column, random32(), 4'(random32()));
       zone_read(zone, column, word);
     end
+
+    // zone reads back to back, each answered with its own word
+    master.stall_percent = 0;
+    for (int i = 0; i < 8; i++) begin
+      read_zones[i] = i % ZONES;
+      read_columns[i] = random(COLUMNS);
+      zone_write(read_zones[i], read_columns[i], random32());
+    end
+    for (int i = 7; i >= 0; i--)
+      zone_read(read_zones[i], read_columns[i], word);
+    for (int i = 0; i < 8; i++)
+      zone_read(read_zones[i], read_columns[i], word);
+    master.stall_percent = 30;
 
     // a write and a read of one address in one cycle: the write goes first
     for (int i = 0; i < 4; i++) begin
@@ -1631,6 +1675,24 @@ module zte_tb;
     set_enable(0);
     send_word(1, 0, flat_word(20));
     send_idle(4);
+
+    // ABORT accepted in each cycle around a violation in flight, which decides at word 8 (column 400)
+    for (int z = 0; z < ZONES; z++)
+      set_zone_cfg(z, z == 3 ? MODE_MUST_NOT_INTERSECT : MODE_OFF, 0);
+    fill_zone(3, 384, 399, EMPTY_ZONE_WORD);
+    zone_write(3, 400, interval_word(0, 255, 255, 0));
+    master.stall_percent = 0;
+    for (int delay = 2; delay <= 20; delay++) begin
+      set_enable(1);
+      fork
+        send_record(384, 24);
+        begin
+          clk_steps(delay);
+          abort_record();
+        end
+      join
+      send_idle(LATENCY + 2);
+    end
   endtask
 
   // each reset alone and together, in mid-traffic and at the first cycle after
@@ -1744,6 +1806,19 @@ module zte_tb;
       send_idle(LATENCY + 2);
     end
 
+    // one-word records in every cycle through a core reset: events stop at the fall and resume with the word at R5
+    for (int round = 0; round < 3; round++) begin
+      fork
+        repeat (40)
+          send_word(1, 511, random_word());
+        begin
+          clk_steps(random_between(6, 14));
+          pulse_core_reset();
+        end
+      join
+      send_idle(LATENCY + 2);
+    end
+
     // zone access and CORE_READY during a long core reset
     set_enable(0);
     wait_inactive();
@@ -1831,6 +1906,305 @@ module zte_tb;
       2: set_column(8 * random_between(1, 512));
       default: read_only(STATUS);
     endcase
+  endtask
+
+  // slot probes, every zone against every source channel one slot at a time, at the edges of its intervals
+  localparam int PROBE_FIRST_COLUMN = 448;
+  localparam int BAND_PITCH = 35;
+  localparam int BAND_BOTTOM = 7;
+  localparam int HALF_BAND = 14;
+  localparam int PROBE_SAMPLES = 3 * SAMPLES;
+
+  int zone_band [ZONES][COLUMNS];
+  int item_lower [ZONES][COLUMNS][2];
+  int item_upper [ZONES][COLUMNS][2];
+  int b_half [ZONES][COLUMNS];
+  int probe_line [CHANNELS][PROBE_SAMPLES];
+  int probes_placed = 0;
+  int probes_missed = 0;
+
+  // a level in the gap below a band, or above the top band for gap ZONES
+  function automatic int gap_level(int gap);
+    return gap == ZONES ? random_between(BAND_PITCH * ZONES, 255) : BAND_PITCH * gap + random(BAND_BOTTOM);
+  endfunction
+
+  // each zone holds one band of levels in each column, and each half of that band holds a narrow interval,
+  // an interval empty by one or two levels, or none
+  function automatic void draw_bands(int first);
+    for (int c = first; c < COLUMNS; c++) begin
+      int order [ZONES];
+      for (int z = 0; z < ZONES; z++)
+        order[z] = z;
+      for (int z = ZONES - 1; z > 0; z--) begin
+        int other = random(z + 1);
+        int held = order[z];
+        order[z] = order[other];
+        order[other] = held;
+      end
+      for (int z = 0; z < ZONES; z++) begin
+        zone_band[z][c] = order[z];
+        for (int h = 0; h < 2; h++) begin
+          int bottom = BAND_PITCH * order[z] + BAND_BOTTOM + HALF_BAND * h;
+          int kind = random(20);
+          if (kind < 11) begin
+            int width = random(5);
+            item_lower[z][c][h] = random_between(bottom + 1, bottom + HALF_BAND - 2 - width);
+            item_upper[z][c][h] = item_lower[z][c][h] + width;
+          end else if (kind < 18) begin
+            item_lower[z][c][h] = random_between(bottom + 2, bottom + HALF_BAND - 2);
+            item_upper[z][c][h] = item_lower[z][c][h] - 1 - random(2);
+          end else begin
+            item_lower[z][c][h] = 255;
+            item_upper[z][c][h] = 0;
+          end
+        end
+        b_half[z][c] = random(2);
+        if (b_half[z][c] == 1)
+          zone_plan[z][c] = interval_word(item_lower[z][c][0], item_upper[z][c][0], item_lower[z][c][1],
+                                          item_upper[z][c][1]);
+        else
+          zone_plan[z][c] = interval_word(item_lower[z][c][1], item_upper[z][c][1], item_lower[z][c][0],
+                                          item_upper[z][c][0]);
+      end
+    end
+  endfunction
+
+  // extent of the segment that ends at record sample n, with the taps substituted at the record's edges
+  function automatic void segment_extent(int ch, int n, int last, output int low, output int high);
+    int a = n >= 2 ? probe_line[ch][n - 2] : probe_line[ch][0];
+    int b = probe_line[ch][n - 1];
+    int c = probe_line[ch][n];
+    int d = n == last ? c : probe_line[ch][n + 1];
+    int m = reference.midpoint(a, b, c, d);
+    low = b < c ? (b < m ? b : m) : (c < m ? c : m);
+    high = b > c ? (b > m ? b : m) : (c > m ? c : m);
+  endfunction
+
+  function automatic bit segment_hits(int ch, int n, int last, int offset);
+    int low;
+    int high;
+    if (n < 1)
+      return 0;
+    segment_extent(ch, n, last, low, high);
+    for (int z = 0; z < ZONES; z++)
+      if (reg_mode[z] != MODE_OFF && reg_source[z] == ch && reference.zone_hits(z, offset + n / 8, low, high))
+        return 1;
+    return 0;
+  endfunction
+
+  // records at 8 samples per column are cut short after their last word, or end at s7 or at s15
+  function automatic int probe_offset(int ending, int last_word);
+    case (ending)
+      1: return COLUMNS - 1 - 2 * last_word;
+      2: return COLUMNS - 2 - 2 * last_word;
+      default: return random_between(PROBE_FIRST_COLUMN, COLUMNS - 4 - 2 * last_word);
+    endcase
+  endfunction
+
+  function automatic int probe_last_sample(int ending, int last_word);
+    return ending == 1 ? SAMPLES * last_word + 7 : ending == 2 ? SAMPLES * last_word + 15 : -1;
+  endfunction
+
+  task automatic send_probe_record(int offset, int words, int ending);
+    for (int w = 0; w < words; w++) begin
+      logic [CHANNELS*WORD_BITS-1:0] word;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        for (int i = 0; i < SAMPLES; i++)
+          word[ch * WORD_BITS + i * SAMPLE_BITS +: SAMPLE_BITS] = 8'(probe_line[ch][SAMPLES * w + i]);
+      if (w > 0 && chance(5))
+        send_idle(random_between(1, 3));
+      send_word(w == 0, offset, word);
+    end
+    if (chance(10))
+      send_idle(random_between(1, 3));
+  endtask
+
+  // one record whose first chance to hit is the given slot of the given zone's source channel, with that slot's
+  // extent reaching exactly to an item's near bound or stopping one level short
+  task automatic probe_slot(int zone, int slot);
+    int ch = reg_source[zone];
+    int last_word = slot <= 0 ? random_between(1, 2) : random(3);
+    int ending = slot == 15 ? 2 : slot == 7 && chance(50) ? 1 : chance(70) ? 0 : slot < 8 && chance(50) ? 1 : 2;
+    int offset = probe_offset(ending, last_word);
+    int last = probe_last_sample(ending, last_word);
+    int samples = SAMPLES * (last_word + 1);
+    int target = SAMPLES * last_word + slot;
+    bit want_empty = chance(40);
+    bit want_b = random(2);
+    int column;
+    int band;
+    int half;
+    bit rising;
+    bit empty;
+    int goal;
+    int quiet;
+    int low;
+    int high;
+    int a;
+    int b;
+    int c;
+    int d;
+    bit placed = 0;
+
+    // a column where the zone's interval A or B is of the kind asked for, when the record's place is free
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      column = offset + target / 8;
+      half = want_b ? b_half[zone][column] : 1 - b_half[zone][column];
+      if (item_lower[zone][column][half] != 255 &&
+          (item_lower[zone][column][half] > item_upper[zone][column][half]) == want_empty || ending != 0)
+        break;
+      offset = probe_offset(ending, last_word);
+    end
+    band = zone_band[zone][column];
+
+    // the item and the side from which the extent approaches it
+    if (item_lower[zone][column][half] == 255 && item_lower[zone][column][1 - half] != 255)
+      half = 1 - half;
+    // an empty item is reached rather than missed, so that the extent spans it
+    rising = half == 0;
+    empty = item_lower[zone][column][half] > item_upper[zone][column][half];
+    if (rising) begin
+      goal = item_lower[zone][column][0] == 255 ? BAND_PITCH * band + BAND_BOTTOM + 4 : item_lower[zone][column][0];
+      goal -= chance(empty ? 20 : 50);
+      quiet = gap_level(band);
+    end else begin
+      goal = item_upper[zone][column][1] == 0 ? BAND_PITCH * band + BAND_BOTTOM + 24 : item_upper[zone][column][1];
+      goal += chance(empty ? 20 : 50);
+      quiet = gap_level(band + 1);
+    end
+
+    // other channels rest between bands
+    for (int other = 0; other < CHANNELS; other++) begin
+      int level = gap_level(random(ZONES + 1));
+      for (int n = 0; n < samples; n++)
+        probe_line[other][n] = level;
+    end
+
+    // taps of the slot, with b, c or the midpoint on the goal and nothing hit by the two segments before
+    for (int attempt = 0; attempt < 200 && !placed; attempt++) begin
+      int extreme = random(3);
+      int toward = rising ? -1 : 1;
+      int spread = chance(60) ? 4 : (rising ? goal - quiet : quiet - goal) + 1;
+      int midpoint_goal;
+
+      // b, c and the midpoint lie on the inner side of the goal, most often within three levels of it, where
+      // the comparisons of an extent are closest. The free outer tap then sets the midpoint.
+      b = goal + toward * random(spread);
+      c = goal + toward * random(spread);
+      midpoint_goal = goal + toward * random(spread);
+      if (extreme == 0)
+        b = goal;
+      else if (extreme == 1)
+        c = goal;
+      else
+        midpoint_goal = goal;
+      a = chance(50) ? b + random_between(-3, 3) : goal + toward * random(spread);
+      if (target == 1)
+        a = b;
+      d = c;
+      if (target == last)
+        a = 9 * b + 9 * c - d + 8 - 16 * midpoint_goal - random(16);
+      else
+        d = -a + 9 * b + 9 * c + 8 - 16 * midpoint_goal - random(16);
+      if (a < 0 || a > 255 || b < 0 || b > 255 || c < 0 || c > 255 || d < 0 || d > 255)
+        continue;
+      for (int n = 0; n < samples; n++)
+        probe_line[ch][n] = n < target - 1 ? quiet : d;
+      if (target >= 2)
+        probe_line[ch][target - 2] = a;
+      probe_line[ch][target - 1] = b;
+      probe_line[ch][target] = c;
+      segment_extent(ch, target, last, low, high);
+      if ((rising ? high : low) != goal)
+        continue;
+      if (segment_hits(ch, target - 1, last, offset) || segment_hits(ch, target - 2, last, offset))
+        continue;
+      placed = 1;
+    end
+    if (placed)
+      probes_placed++;
+    else
+      probes_missed++;
+
+    // samples past the record's end are not part of it
+    if (ending == 1)
+      for (int n = last + 1; n < samples; n++)
+        probe_line[ch][n] = random(256);
+    send_probe_record(offset, last_word + 1, ending);
+  endtask
+
+  // monotonic runs from a gap through several bands, on every channel, so that zones are hit in adjacent slots
+  task automatic probe_ramps(int records);
+    for (int r = 0; r < records; r++) begin
+      int last_word = random(3);
+      int ending = random(3);
+      int offset = probe_offset(ending, last_word);
+      int samples = SAMPLES * (last_word + 1);
+      bit shared = chance(30);
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        int gap = random(ZONES + 1);
+        int level = gap_level(gap);
+        int first = random(samples);
+        int step = random_between(8, 80);
+        if (gap > ZONES / 2 ? chance(80) : chance(20))
+          step = -step;
+        for (int n = 0; n < samples; n++) begin
+          int value = n < first ? level : level + step * (n - first + 1);
+          probe_line[ch][n] = shared && ch > 0 ? probe_line[0][n] : value < 0 ? 0 : value > 255 ? 255 : value;
+        end
+      end
+      send_probe_record(offset, last_word + 1, ending);
+    end
+  endtask
+
+  task automatic test_slots();
+    int rotation = random(CHANNELS);
+    watchdog_cycles = 400000;
+    master.stall_percent = 0;
+    for (int load = 0; load < 3; load++) begin
+      send_idle(LATENCY + 2);
+      abort_record();
+      wait_inactive();
+      draw_bands(PROBE_FIRST_COLUMN);
+      for (int z = 0; z < ZONES; z++)
+        load_zone(z, PROBE_FIRST_COLUMN, COLUMNS - 1);
+
+      // each zone must not intersect, its source turning through the four channels
+      for (int phase = 0; phase < CHANNELS; phase++) begin
+        send_idle(LATENCY + 2);
+
+        // new items where records end, whose columns the probes cannot choose
+        if (phase > 0) begin
+          abort_record();
+          wait_inactive();
+          draw_bands(COLUMNS - 4);
+          for (int z = 0; z < ZONES; z++)
+            load_zone(z, COLUMNS - 4, COLUMNS - 1);
+        end
+        for (int z = 0; z < ZONES; z++)
+          set_zone_cfg(z, MODE_MUST_NOT_INTERSECT, 2'(z + phase + rotation));
+        set_enable(1);
+        // slot -1 comes four times in a round, because it alone compares against the previous word's zone word
+        for (int round = 0; round < 10; round++)
+          for (int slot = -4; slot < SAMPLES; slot++)
+            for (int z = 0; z < ZONES; z++)
+              probe_slot(z, slot < 0 ? -1 : slot);
+      end
+
+      // masks at violations, with modes and sources drawn
+      for (int phase = 0; phase < 3; phase++) begin
+        send_idle(LATENCY + 2);
+        for (int z = 0; z < ZONES; z++) begin
+          int draw = random(20);
+          set_zone_cfg(z, draw < 9 ? MODE_MUST_NOT_INTERSECT : draw < 17 ? MODE_MUST_INTERSECT : MODE_OFF,
+                       2'(random(CHANNELS)));
+        end
+        probe_ramps(400);
+      end
+    end
+    send_idle(LATENCY + 2);
+    abort_record();
+    $display("slot probes: %0d placed on an edge, %0d not", probes_placed, probes_missed);
   endtask
 
   // model vectors: the design against the model's events, and the bench's reference alongside
@@ -2005,6 +2379,7 @@ module zte_tb;
       "access": test_access();
       "resets": test_resets();
       "sweep": test_sweep();
+      "slots": test_slots();
       "model": test_model();
       default: fail($sformatf("unknown test %s", test));
     endcase

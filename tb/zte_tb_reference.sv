@@ -23,7 +23,6 @@ module zte_tb_reference;
   longint open_changed_edge;
   int record_id;
   bit decided;
-  bit aborting;
   int words;
   int offset;
   int record_half_words;
@@ -33,6 +32,11 @@ module zte_tb_reference;
   int last_half_word;
   int previous_upper_column;
   logic [7:0] previous_tail [CHANNELS][3];
+
+  // record state before the word of the last edge, for an ABORT accepted at that edge
+  longint prior_edge;
+  bit prior_open;
+  int prior_record;
 
   // expected events by the edge that samples them
   logic [EVENT_BITS-1:0] expected_data [longint];
@@ -61,8 +65,10 @@ module zte_tb_reference;
     open_changed_edge = 0;
     record_id = 0;
     decided = 0;
-    aborting = 0;
     words = 0;
+    prior_edge = -1;
+    prior_open = 0;
+    prior_record = 0;
     bench_errors = 0;
     records_opened = 0;
     records_cut_short = 0;
@@ -114,7 +120,7 @@ module zte_tb_reference;
     if (expected_data.exists(clock_edge))
       bench_error($sformatf("two events fall due at edge %0d", clock_edge));
     expected_data[clock_edge] = data;
-    expected_optional[clock_edge] = optional || aborting;
+    expected_optional[clock_edge] = optional;
     expected_record[clock_edge] = record_id;
     expected_word_edge[clock_edge] = word_edge;
   endfunction
@@ -123,20 +129,16 @@ module zte_tb_reference;
     if (open)
       open_changed_edge = clock_edge;
     open = 0;
-    aborting = 0;
   endfunction
 
-  // core reset first seen low at this edge: events due at it and the next two edges may still leave
+  // core reset first seen low at this edge: evt_valid falls at once, so nothing is due from here on
   function automatic void core_reset(longint clock_edge);
     longint due [$];
     foreach (expected_data[e])
       if (e >= clock_edge)
         due.push_back(e);
     foreach (due[i])
-      if (due[i] <= clock_edge + 2)
-        expected_optional[due[i]] = 1;
-      else
-        drop_expected(due[i]);
+      drop_expected(due[i]);
     close_record(clock_edge);
   endfunction
 
@@ -147,18 +149,22 @@ module zte_tb_reference;
     expected_word_edge.delete(clock_edge);
   endfunction
 
-  // abort accepted at this axi edge: the open record's words still in the pipeline may give no event
-  function automatic void abort_begin(longint clock_edge);
-    if (!open)
-      return;
-    aborting = 1;
+  // ABORT accepted at axi edge X: the record open before the word sampled at X closes, and a start word at X
+  // opens none. Its events sampled up to X + 1 are sent, one at X + 2 may be, none from X + 3 on.
+  function automatic void abort_at(longint clock_edge);
+    longint due [$];
+    if (prior_edge != clock_edge)
+      bench_error($sformatf("abort at edge %0d, but the reference last saw edge %0d", clock_edge, prior_edge));
     foreach (expected_data[e])
-      if (e > clock_edge && expected_record[e] == record_id)
-        expected_optional[e] = 1;
-  endfunction
-
-  function automatic void abort_end(longint clock_edge);
-    if (aborting)
+      if (e > clock_edge + 1 && (expected_record[e] > prior_record || expected_record[e] == prior_record &&
+                                 prior_open))
+        due.push_back(e);
+    foreach (due[i])
+      if (due[i] == clock_edge + 2)
+        expected_optional[due[i]] = 1;
+      else
+        drop_expected(due[i]);
+    if (prior_open || record_id != prior_record)
       close_record(clock_edge);
   endfunction
 
@@ -337,6 +343,9 @@ module zte_tb_reference;
   function automatic void step(longint clock_edge, bit accepted, bit valid, bit start,
                                logic [COLUMN_BITS-1:0] start_offset,
                                logic [CHANNELS*WORD_BITS-1:0] data);
+    prior_edge = clock_edge;
+    prior_open = open;
+    prior_record = record_id;
     if (!accepted || !valid)
       return;
     if (start) begin
@@ -351,7 +360,6 @@ module zte_tb_reference;
         record_id++;
         records_opened++;
         decided = 0;
-        aborting = 0;
         words = 0;
         offset = start_offset;
         record_half_words = half_words;
