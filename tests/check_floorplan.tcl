@@ -652,7 +652,9 @@ proc check_top {} {
 
   # plan, in um
   set channel_limit 30.0
-  set bank_gap 60.0
+  # The gaps beside the bank are 100 um, not the first plan's 60, because the west gap overflowed on met4 in the
+  # first global route.
+  set bank_gap 100.0
   set column_gap 60.0
   set middle_channel 90.0
   set gap_tolerance 1.0

@@ -28,3 +28,4 @@ for {set column 0} {$column < $columns - 1} {incr column} {
     soft_blockage $x0 $lower_row_y $x1 [expr {$lower_row_y + $sram_height}]
   }
 }
+

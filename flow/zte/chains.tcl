@@ -1,10 +1,12 @@
+source [file join [file dirname [info script]] setup.tcl]
+
 # scan chains
 # The top's own flops form chains 16 to 18 on clk and chain 19 on axi_clk, so that no chain mixes the clocks.
-# The clk flops are cut from west to east into three chains of equal length, and each chain snakes north and south
-# through stripes 50 um wide, so that consecutive flops lie close together.
+# Each clock's flops are ordered in one snake along the strip, west to east through the south band, back through
+# the middle rows and west to east again through the north band, so that consecutive flops lie close together and
+# a chain crosses an SRAM row only at the strip's ends. The clk snake is then cut into three chains of equal length.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set stripe [expr {50 * $dbu}]
 set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 
 # The clock port that a clock pin hangs from, through buffers and clock gates.
@@ -58,24 +60,34 @@ if {$enable eq "NULL"} {
   error "no clock gate shows the scan enable net"
 }
 
-set clk_flops [lsort -integer -index 1 $flops(clk)]
+proc snake {flops south_top north_bottom} {
+  set bands {south {} middle {} north {}}
+  foreach flop $flops {
+    lassign $flop inst x y
+    if {$y < $south_top} {
+      dict lappend bands south $flop
+    } elseif {$y >= $north_bottom} {
+      dict lappend bands north $flop
+    } else {
+      dict lappend bands middle $flop
+    }
+  }
+  return [lmap flop [concat [lsort -integer -index 1 [dict get $bands south]] \
+    [lsort -integer -decreasing -index 1 [dict get $bands middle]] \
+    [lsort -integer -index 1 [dict get $bands north]]] {lindex $flop 0}]
+}
+
+set south_top [ord::microns_to_dbu $middle_y0]
+set north_bottom [ord::microns_to_dbu $middle_y1]
+set clk_flops [snake $flops(clk) $south_top $north_bottom]
 set length [expr {int(ceil([llength $clk_flops] / 3.0))}]
 set chains(16) [lrange $clk_flops 0 [expr {$length - 1}]]
 set chains(17) [lrange $clk_flops $length [expr {2 * $length - 1}]]
 set chains(18) [lrange $clk_flops [expr {2 * $length}] end]
-set chains(19) $flops(axi_clk)
+set chains(19) [snake $flops(axi_clk) $south_top $north_bottom]
 
 foreach chain {16 17 18 19} {
-  set members {}
-  foreach flop $chains($chain) {
-    lassign $flop inst x y
-    set column [expr {$x / $stripe}]
-    set order [expr {$column % 2 ? -$y : $y}]
-    lappend members [list $inst $column $order]
-  }
-  set members [lsort -integer -index 2 $members]
-  set members [lsort -integer -index 1 $members]
-  set members [lmap member $members {lindex $member 0}]
+  set members $chains($chain)
   if {[llength $members] == 0} {
     error "scan chain $chain has no flops"
   }

@@ -4,12 +4,12 @@ source [file join [file dirname [info script]] setup.tcl]
 # Each global routing cell is counted in the band that holds its centre, with its demand above capacity on each
 # routing layer.
 set block [ord::get_db_block]
-set grid [$block getGCellGrid]
-if {$grid eq "NULL"} {
+set gcells [$block getGCellGrid]
+if {$gcells eq "NULL"} {
   error "the global route left no routing cell grid"
 }
-set xs [$grid getGridX]
-set ys [$grid getGridY]
+set xs [$gcells getGridX]
+set ys [$gcells getGridY]
 lappend xs [[$block getDieArea] xMax]
 lappend ys [[$block getDieArea] yMax]
 set bands {south north middle}
@@ -45,8 +45,8 @@ for {set j 0} {$j < [llength $ys] - 1} {incr j} {
     incr cells($band)
     foreach layer $layers {
       set name [$layer getName]
-      set used [$grid getUsage $layer $i $j]
-      set free [$grid getCapacity $layer $i $j]
+      set used [$gcells getUsage $layer $i $j]
+      set free [$gcells getCapacity $layer $i $j]
       set usage($band,$name) [expr {$usage($band,$name) + $used}]
       set capacity($band,$name) [expr {$capacity($band,$name) + $free}]
       if {$used > $free} {

@@ -2,7 +2,7 @@ read_db $::env(ZTE_ODB)
 
 proc save_views {prefix congestion} {
   set block [ord::get_db_block]
-  set resolution [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 1600.0}]
+  set resolution [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 1000.0}]
 
   gui::fit
   gui::set_display_controls "*" visible false
@@ -15,6 +15,8 @@ proc save_views {prefix congestion} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
 
   # layout
   save_image -resolution $resolution ${prefix}_layout.png

@@ -53,4 +53,4 @@ set_io_pin_constraint -pin_names $event \
 set axi [concat [port_names {axi_clk axi_rst_n}] [port_names s_axi_*]]
 set_io_pin_constraint -pin_names $axi -region left:[edge_span [expr {$middle_y1 + 2.0}] [expr {$core_y1 - 2.0}]]
 
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers met3 -ver_layers met2

@@ -4,7 +4,9 @@ set north_band 170.0
 set middle_channel 90.0
 set partition_channel 20.0
 set west_channel 20.0
-set bank_gap 60.0
+# The gaps beside the bank carry the zone words of the middle channel's read registers up and down to the bands
+# on their way to the outer partitions. At 60 um the one beside P1 overflowed at global route.
+set bank_gap 100.0
 set column_gap 60.0
 set die_margin_x 5.52
 set die_margin_y 5.44
@@ -58,8 +60,6 @@ set upper_row_y [on_gcell [expr {$lower_row_y + $sram_height + $middle_channel}]
 set partition_y [expr {$core_y0 + floor(($lower_row_y - $core_y0) / $row_height) * $row_height}]
 set middle_y0 $partition_y
 set middle_y1 [expr {max($upper_row_y + $sram_height, $partition_y + $channel_height)}]
-set middle_channel_y0 [expr {$lower_row_y + $sram_height}]
-set middle_channel_y1 $upper_row_y
 
 # columns, west to east, on the site grid, so that the partitions' pins fall on the top's tracks
 # The partitions' clock, reset and test pins are on their west edges, so the westmost one leaves a channel too.
