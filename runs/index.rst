@@ -67,3 +67,13 @@ placed standard-cell area without taps and fill.
      - not run
      - not measured
      - top-first-placement.rst
+   * - top, ZONES 7, macros routed over, 100 um bank gaps
+     - zte
+     - clock tree, global route
+     - not re-measured
+     - not re-measured
+     - not run
+     - 322 (south band 0, north 6, middle 311)
+     - not run
+     - not measured
+     - top-first-placement.rst

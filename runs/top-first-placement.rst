@@ -54,10 +54,62 @@ bands holds at this stage. The middle rows carry 901, most of it on met4, where 
 channel climb the column gaps to the bands. The viewer's congestion heat map came out empty, because it reads the
 database, which keeps only the route guides; the band table above stands in for it.
 
+Second route: macros as core cells, wider bank gaps
+----------------------------------------------------
+
+The router kept met5 closed over every macro whose obstructions reach met4, so nothing could cross the partitions
+or the SRAMs, although the plan puts the AXI bus and the partition results there. flow/zte/grt.tcl now routes
+with the macros' class set to CORE, which keeps their obstructions and pins, and sets it back to BLOCK before the
+database is written. The gap west of the bank then still overflowed on met4, where about 127 vertical nets climb
+to the bands, so both gaps beside the bank were widened from 60 to 100 um. The die grew to 4,372.76 by
+1,253.92 um (aspect 3.49). Rerun at 8 threads (``make top-grt``):
+
+::
+
+   south    all                                           0
+   north    all                                           6
+   middle   all                                         311
+   Total          1860851        526886           28.31%             6 /  5 / 322
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - south band
+     - north band
+     - middle rows
+     - total
+   * - rules on clock nets, flow's stage
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+   * - rules off, 60 um gaps
+     - 0
+     - 12
+     - 901
+     - 923
+   * - macros routed over on met5, 100 um gaps
+     - 0
+     - 6
+     - 311
+     - 322
+
+Placed setup slack at ss stayed at +2.39 ns. A taller north band (6 to 9), a density blockage over the north band
+(detailed placement failed), a region for the AXI slave (global placement diverged) and 30 route iterations
+instead of 10 (no change) were tried and dropped. The AXI slave still sits in the north band next to its pins,
+not on met5 over the partitions as planned.
+
+At the partitions' pins, placed arrivals at ss exceed two budgets: ``zone_data`` reaches 5.75 ns at P0 and
+5.81 ns at P3 against 5.5, and ``rec_last`` 5.60 ns at P2 and 6.33 ns at P3 against 4.0, because the
+``rec_last`` register sits in the column logic about 3 mm from P3. The partition's Liberty does not carry the
+budgets, so nothing in the top's flow pulls these paths in.
+
 Open
 ----
 
-- Overflow in the middle rows (901) and the north band (12); the next step is to read the met4 overflow per
-  column gap and move the port 0 read registers and their buffers accordingly.
+- Overflow in the middle rows (311, mostly met4 at SRAM column 0 and the middle channel beside it) and the north
+  band (6, on met3 above P1).
+- The ``zone_data`` and ``rec_last`` budget misses at P0, P2 and P3.
 - The clock tree at the top and the -5.21 ns after it.
 - Detailed routing, extraction and flat timing were not run.

@@ -23,15 +23,16 @@ the full sign-off runs are not done yet. Every miss that the sign-off command re
 | throughput | 256 cycles for a 512-column screen at 8 samples per column | 256 cycles | bench `+test=workload`, 9caba0c |
 | latency, word to event | at most 10 cycles | 8 cycles | bench `+test=workload`, 9caba0c |
 | core clock at ss, partition placed | 12.121 ns, WNS no worse than -0.6 ns at this stage | +3.33 ns (ideal clock) | partition placement, e237c55 |
-| core clock at ss, top placed | same | +2.39 ns (ideal clock) | runs/top-first-placement.rst, 530b750 |
+| core clock at ss, top placed | same | +2.39 ns (ideal clock) | runs/top-first-placement.rst, 0bc249f |
+| partition port budgets at the top | one set for four instances | zone_data 5.81 ns against 5.5, rec_last 6.33 ns against 4.0 (P3) | runs/top-first-placement.rst, 0bc249f, open |
 | core clock at ss, top after its first clock tree | same | -5.21 ns | open: the tree is not yet balanced against the partitions and SRAMs |
 | hold at ff | no violation | not measured after repair | open |
 | cells | about 78,000 in all, 17,000 per partition | 75,391 synthesized (4 x 17,935 and 3,651 at the top) | runs/first-synthesis.rst, 530b750 |
 | zones | 6 to 8 | 7 | runs/first-synthesis.rst, 659af7e |
 | partition utilization | start at 50% | 52.6% of the core (54.3% with taps) | partition placement, e237c55 |
 | channels between partitions | at most 30 um | 19.8 um | floorplan checker in CI, 530b750 |
-| outline | strip about four times as long as high | 4,292.7 by 1,253.9 um (3.42) | top floorplan, 530b750 |
-| global route of the top | no overflow in the bands | south band 0, north band 12, middle rows 901 | runs/top-first-placement.rst, 530b750, open |
+| outline | strip about four times as long as high | 4,372.8 by 1,253.9 um (3.49) | top floorplan, 0bc249f |
+| global route of the top | no overflow in the bands | south band 0, north band 6, middle rows 311 | runs/top-first-placement.rst, 0bc249f, open |
 | static IR drop | 3% per rail (2% top, 1% partition) | not run | open |
 | mutants, top | 26 of 30, 14 of 20 in control | pass on two draws (17 of 20 in control) | CI, 9caba0c |
 | mutants, partition | same | all-modules draw passes, control 10 of 19 | signoff/pending, 9caba0c, open |
@@ -39,7 +40,7 @@ the full sign-off runs are not done yet. Every miss that the sign-off command re
 Closed: the specification and review table, the reference model, the RTL of both levels at full size with
 `ZONES` set to 7, the testbench (12 runs, all passing), placement of both levels on the designed floorplan at
 82.5 MHz within 5% of the period, one global route of the top, and CI. Open: the top's clock tree and the slack
-after it, the middle rows' routing overflow, detailed routing, GDS, flat timing at both corners, the budget
+after it, the routing overflow of the middle rows and the north band, the zone_data and rec_last budget misses, detailed routing, GDS, flat timing at both corners, the budget
 revision, IR drop, coverage, the scan shift and four-state simulations, and the partition's control mutants.
 Every figure above names the commit of the run that made it.
 
