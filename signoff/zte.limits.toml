@@ -70,3 +70,7 @@ max = 256
 [[goal]]
 figure = "bench_latency_cycles"  # FIGURE latency_cycles: longest word-to-event latency seen
 max = 10
+
+[[goal]]
+figure = "die_area_um2"          # outline fixed at RTL freeze: the strip with partitions at their starting 50%, 4,372.8 x 1,253.9 um
+max = 5490000
