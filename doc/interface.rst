@@ -227,13 +227,88 @@ the edge that samples the word at the top's ports.
      - 4
      - scan chain outputs (0 in the RTL)
 
-The partition has no valid output. Its results load for every valid word,
-whether or not the word belongs to an open record, and the top qualifies them
-with its own per-word flags. ``res_hit`` and ``res_first`` change only at the
-E6 edge of a valid word. In every other cycle they hold the last valid word's
-results, and a reset leaves them as they were. The partition has no ``test_mode`` port either.
-Its reset arrives already bypassed by the top in test mode, and nothing inside
-needs it.
+The partition has no ``test_mode`` port. Its reset arrives already bypassed by
+the top in test mode, and nothing inside needs it.
+
+Partition results
+-----------------
+
+The partition has no valid output. A word is taken at an edge at which
+``smp_valid`` is high and ``rst_n`` is high. A word taken at edge n (its E1)
+loads its results into ``res_hit`` and ``res_first`` at edge n + 5 (its E6),
+whether or not it belongs to an open record, and the top qualifies them with
+its own per-word flags. At every other edge both outputs keep their value, so
+between words, however long the gap, they hold the results of the last word
+that reached E6. A word's ``smp_data`` and ``smp_start`` are read at its E1
+edge, its ``rec_last`` at E3 and its ``zone_data`` at E4, and these inputs are
+ignored at every other edge.
+
+Slots -1 and 0 of a word that is not a start word read two items kept from
+earlier words. A start word reads neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Kept item
+     - Taken from
+     - Read by
+   * - s-3 to s-1
+     - s13 to s15 of the last word taken whose E2 edge came before this
+       word's E2 edge
+     - slots -1 and 0
+   * - upper-column zone words
+     - ``zone_data`` bits ``[64z+63:64z+32]`` of the last word taken whose E4
+       edge came before this word's E4 edge
+     - slot -1
+
+Without a reset between them, both items come from the previous word taken.
+After power-up the outputs are unknown until the first word taken reaches E6,
+and a word that is not a start word gives unknown results unless some other
+word passed its E4 edge before this word's E4 edge.
+
+Partition reset
+---------------
+
+``rst_n`` is asserted asynchronously. As it falls, the valid and start flags of
+every stage clear, and while it is low no word is taken. It has no minimum
+length in cycles, because a pulse that falls and rises between two ``clk``
+edges drops the words in flight exactly as a long reset does. It can fall at
+any time, and a fall inside the setup window of an edge counts either before
+or after that edge. It rises within its port budget after a ``clk`` edge, and
+a word at the next edge is taken as usual.
+
+Let F be the last ``clk`` edge before ``rst_n`` falls. For a word taken at
+edge n, a reset has this outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Word when ``rst_n`` falls
+     - Results
+     - Kept for later words
+   * - past E6 (n + 5 <= F)
+     - loaded at E6
+     - as without a reset
+   * - past E4, not E6 (n + 3 <= F < n + 5)
+     - never loaded
+     - its s13 to s15 and its upper-column zone words
+   * - past E2, not E4 (n + 1 <= F < n + 3)
+     - never loaded
+     - its s13 to s15 only
+   * - at E1 (n = F)
+     - never loaded
+     - nothing
+
+``res_hit`` and ``res_first`` have no reset. Through the reset and after it
+they hold the results of the last word that reached E6 before ``rst_n`` fell,
+up to the E6 edge of the first word taken after the release. That word can be
+any word, start word or not. A start word gives the same results as without a
+reset. A word that is not a start word reads the items kept by the table
+above, which can come from two different words and from words that never
+loaded their results. At the top such a word lies outside every record, so its
+results are not used.
 
 AXI4-Lite slave
 ===============

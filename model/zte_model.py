@@ -199,6 +199,74 @@ def result_ports(firsts):
     return res_hit, res_first
 
 
+# partition at its ports
+
+RESULT_EDGE = 6
+TAIL_EDGE = 2
+ZONE_EDGE = 4
+
+
+@dataclass(frozen=True)
+class ChannelWord:
+    samples: tuple = (0,) * SAMPLES
+    start: bool = False
+    last: int = 0
+    lower_words: tuple = (EMPTY_ZONE_WORD,) * ZONES
+    upper_words: tuple = (EMPTY_ZONE_WORD,) * ZONES
+
+
+@dataclass
+class Flight:
+    word: ChannelWord
+    stage: int = 1
+    tail: tuple = None
+    previous_upper: tuple = None
+    results: tuple = None
+
+
+class Channel:
+    # None stands for a value that the ports do not define: the outputs before the first results after
+    # power-up, and the kept items before any word has passed E2 or E4
+    def __init__(self, zone_count=ZONES):
+        self.zone_count = zone_count
+        self.flights = []
+        self.tail = None
+        self.previous_upper = None
+        self.outputs = None
+
+    def reset(self):
+        # every valid flag clears as rst_n falls, while the kept items and the outputs stay
+        self.flights = []
+
+    def step(self, word=None):
+        for flight in self.flights:
+            flight.stage += 1
+            if flight.stage == TAIL_EDGE:
+                flight.tail = self.tail
+                self.tail = tuple(flight.word.samples[13:16])
+            elif flight.stage == ZONE_EDGE:
+                flight.previous_upper = self.previous_upper
+                self.previous_upper = flight.word.upper_words
+                flight.results = self.results(flight)
+            elif flight.stage == RESULT_EDGE:
+                self.outputs = flight.results
+        self.flights = [flight for flight in self.flights if flight.stage < RESULT_EDGE]
+        if word is not None:
+            self.flights.append(Flight(word))
+        return self.outputs
+
+    def results(self, flight):
+        word = flight.word
+        if not word.start and (flight.tail is None or flight.previous_upper is None):
+            return None
+        tail = flight.tail if not word.start else (0, 0, 0)
+        previous_upper = flight.previous_upper if not word.start else (EMPTY_ZONE_WORD,) * self.zone_count
+        memories = [[previous_upper[zone], word.lower_words[zone], word.upper_words[zone]]
+                    for zone in range(self.zone_count)]
+        firsts = channel_firsts(word.samples, tail, word.start, word.last, (1, 2, 0), memories, self.zone_count)
+        return result_ports(firsts)
+
+
 # zone combine
 
 def zone_firsts(firsts_by_channel, settings, zone_count=ZONES):

@@ -17,12 +17,6 @@ sdc = ["constraints/zte_channel_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
-# the partition on its own ports, with gaps between words and resets in mid-traffic
-[[extra_bench]]
-top = "zte_channel_tb"
-files = ["tb/zte_tb_reference.sv", "tb/zte_channel_tb.sv"]
-plusargs = ["+test=gaps +seed=1", "+test=gaps +seed=2", "+test=resets +seed=1"]
-
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }

@@ -4,11 +4,26 @@ module zte_channel_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // a word sampled at E1 = edge n is judged at edge n + 6, where the zone combine registers it
+  // pipeline edges of a word, counted from E1 = 1
+  localparam int TAIL_EDGE = 2;
+  localparam int ZONE_EDGE = 4;
   localparam int RESULT_EDGE = 6;
+
   localparam int RING = 8;
   localparam int RESET_CYCLES = 8;
   localparam int MAX_ERRORS = 20;
+  localparam int SCREEN_WORDS = 256;
+
+  // reset changes within one cycle
+  localparam int NO_RESET = 0;
+  localparam int RESET_FALL = 1;
+  localparam int RESET_RISE = 2;
+  localparam int RESET_PULSE = 3;
+
+  // reset kinds for the report
+  localparam int PULSE = 0;
+  localparam int SHORT = 1;
+  localparam int LONG = 2;
 
   // run settings
   string test;
@@ -16,6 +31,7 @@ module zte_channel_tb;
   real period_ns;
   real drive_ns;
   real reset_ns;
+  real release_ns;
   real sample_ns;
   longint watchdog_cycles;
   int errors;
@@ -54,7 +70,7 @@ module zte_channel_tb;
   zte_tb_reference reference ();
 
   // random numbers
-  logic [63:0] random_state;
+  logic [63:0] random_state = 0;
 
   function automatic logic [31:0] random32();
     random_state ^= random_state << 13;
@@ -86,43 +102,69 @@ module zte_channel_tb;
 
   // words by the edge that samples them
   typedef struct {
+    bit valid;
     bit taken;
-    bit judged;
-    bit killed;
+    bit dropped;
     bit start;
     logic [1:0] last;
     logic [WORD_BITS-1:0] data;
     logic [ZONES*ZONE_DATA_BITS-1:0] zones;
+    int screen;
+    bit after_gap;
+    bit after_reset;
+    bit tail_known;
+    bit upper_known;
+    longint tail_from;
+    longint upper_from;
+    logic [SAMPLE_BITS-1:0] tail [3];
+    logic [ZONE_WORD_BITS-1:0] previous_upper [ZONES];
+    bit known;
     logic [ZONES-1:0] hit;
     logic [ZONES*SLOT_BITS-1:0] first;
     string label;
   } word_t;
 
   word_t ring [RING];
+  longint flight [$];
 
-  // the previous valid word, as slots -1 to 1 read it
-  bit previous_known = 0;
-  logic [SAMPLE_BITS-1:0] previous_tail [3];
-  logic [ZONE_WORD_BITS-1:0] previous_upper [ZONES];
+  // items kept from earlier words, and the words they come from
+  logic [SAMPLE_BITS-1:0] kept_tail [3] = '{0, 0, 0};
+  logic [ZONE_WORD_BITS-1:0] kept_upper [ZONES] = '{default: 0};
+  bit tail_known = 0;
+  bit upper_known = 0;
+  longint tail_from = -1;
+  longint upper_from = -1;
+
+  // outputs as the interface defines them after the last edge
+  bit outputs_known = 0;
+  bit capture_outputs = 0;
+  bit loaded_now = 0;
+  bit held_since_reset = 0;
+  word_t loaded;
+  logic [ZONES-1:0] expected_hit = 0;
+  logic [ZONES*SLOT_BITS-1:0] expected_first = 0;
+  longint last_taken = -1;
+  bit reset_behind = 0;
 
   // counts for the report
   int words_judged = 0;
+  int words_unknown = 0;
   int zone_hits = 0;
   int previous_slot_hits = 0;
   int after_gap_judged = 0;
   int after_reset_judged = 0;
-  int resets_in_gap = 0;
-  int resets_in_traffic = 0;
-  int resets_before_results = 0;
-  bit reset_behind = 0;
-
-  // results that the outputs must hold until the next valid word's E6 edge
-  bit held_known = 0;
-  bit held_from_reset = 0;
-  logic [ZONES-1:0] held_hit;
-  logic [ZONES*SLOT_BITS-1:0] held_first;
+  int after_reset_slot_hits = 0;
+  int split_judged = 0;
   int cycles_held = 0;
   int cycles_held_from_reset = 0;
+  int resets [3] = '{0, 0, 0};
+  int dropped_at [3][RESULT_EDGE] = '{default: '{default: 0}};
+
+  // screens of the workload
+  int screen_good [int];
+  longint screen_first_edge [int];
+  longint screen_last_edge [int];
+  int screens_sent = 0;
 
   function automatic bit interval_hit(int low, int high, logic [ZONE_WORD_BITS-1:0] word);
     return reference.overlaps(low, high, word[7:0], word[15:8]) ||
@@ -130,14 +172,14 @@ module zte_channel_tb;
   endfunction
 
   // expected results of one word, from the slot, tap and enable rules of the specification
-  function automatic void expect_word(ref word_t item);
+  function automatic word_t with_results(word_t item);
     int sample [20];
     int low [17];
     int high [17];
     bit enabled [17];
 
     for (int i = 0; i < 3; i++)
-      sample[i] = previous_tail[i];
+      sample[i] = item.tail[i];
     for (int i = 0; i < SAMPLES; i++)
       sample[i + 3] = item.data[i * SAMPLE_BITS +: SAMPLE_BITS];
     sample[19] = sample[18];
@@ -164,18 +206,153 @@ module zte_channel_tb;
       logic [ZONE_WORD_BITS-1:0] lower_word = item.zones[z * ZONE_DATA_BITS +: ZONE_WORD_BITS];
       logic [ZONE_WORD_BITS-1:0] upper_word = item.zones[z * ZONE_DATA_BITS + ZONE_WORD_BITS +: ZONE_WORD_BITS];
       for (int j = -1; j <= 15 && !item.hit[z]; j++) begin
-        logic [ZONE_WORD_BITS-1:0] column_word = j < 0 ? previous_upper[z] : j < 8 ? lower_word : upper_word;
+        logic [ZONE_WORD_BITS-1:0] column_word = j < 0 ? item.previous_upper[z] : j < 8 ? lower_word : upper_word;
         if (enabled[j + 1] && interval_hit(low[j + 1], high[j + 1], column_word)) begin
           item.hit[z] = 1;
           item.first[z * SLOT_BITS +: SLOT_BITS] = SLOT_BITS'(j + 1);
         end
       end
     end
+    item.known = item.start || (item.tail_known && item.upper_known);
+    return item;
+  endfunction
 
-    for (int i = 0; i < 3; i++)
-      previous_tail[i] = item.data[(13 + i) * SAMPLE_BITS +: SAMPLE_BITS];
-    for (int z = 0; z < ZONES; z++)
-      previous_upper[z] = item.zones[z * ZONE_DATA_BITS + ZONE_WORD_BITS +: ZONE_WORD_BITS];
+  // the partition model at the edge that has just passed
+  function automatic void model_edge();
+    longint still [$];
+    int slot = int'(cycle % RING);
+    loaded_now = 0;
+
+    foreach (flight[i]) begin
+      longint sampled = flight[i];
+      int stage = int'(cycle - sampled) + 1;
+      int at = int'(sampled % RING);
+      if (stage == TAIL_EDGE) begin
+        ring[at].tail = kept_tail;
+        ring[at].tail_known = tail_known;
+        ring[at].tail_from = tail_from;
+        for (int i = 0; i < 3; i++)
+          kept_tail[i] = ring[at].data[(13 + i) * SAMPLE_BITS +: SAMPLE_BITS];
+        tail_known = 1;
+        tail_from = sampled;
+      end else if (stage == ZONE_EDGE) begin
+        ring[at].previous_upper = kept_upper;
+        ring[at].upper_known = upper_known;
+        ring[at].upper_from = upper_from;
+        for (int z = 0; z < ZONES; z++)
+          kept_upper[z] = ring[at].zones[z * ZONE_DATA_BITS + ZONE_WORD_BITS +: ZONE_WORD_BITS];
+        upper_known = 1;
+        upper_from = sampled;
+        ring[at] = with_results(ring[at]);
+      end else if (stage == RESULT_EDGE) begin
+        load(ring[at], sampled);
+        continue;
+      end
+      still.push_back(sampled);
+    end
+    flight = still;
+
+    // a word is taken when valid is high at an edge where rst_n is high
+    if (rst_n && ring[slot].valid) begin
+      ring[slot].taken = 1;
+      ring[slot].after_gap = last_taken >= 0 && cycle - last_taken > 1;
+      ring[slot].after_reset = reset_behind;
+      last_taken = cycle;
+      reset_behind = 0;
+      flight.push_back(cycle);
+    end
+  endfunction
+
+  function automatic void load(word_t item, longint sampled);
+    loaded = item;
+    loaded_now = 1;
+    held_since_reset = 0;
+    if (!item.known) begin
+      capture_outputs = 1;
+      outputs_known = 0;
+      return;
+    end
+    expected_hit = item.hit;
+    expected_first = item.first;
+    outputs_known = 1;
+  endfunction
+
+  // every valid flag clears as rst_n falls, and the kept items stay
+  function automatic void model_reset(int kind);
+    resets[kind]++;
+    foreach (flight[i]) begin
+      int stage = int'(cycle - flight[i]) + 1;
+      ring[flight[i] % RING].dropped = 1;
+      dropped_at[kind][stage]++;
+    end
+    flight.delete();
+    reset_behind = 1;
+    held_since_reset = 1;
+  endfunction
+
+  function automatic string word_text(word_t item, longint sampled);
+    string text = $sformatf("word of edge %0d%s", sampled, item.label);
+    if (item.start)
+      text = {text, ", start"};
+    if (item.after_gap)
+      text = {text, ", after a gap"};
+    if (item.after_reset)
+      text = {text, ", after a reset"};
+    if (!item.start)
+      text = {text, $sformatf(", s-1 from edge %0d, slot -1 zones from edge %0d", item.tail_from, item.upper_from)};
+    return text;
+  endfunction
+
+  // outputs at the sample point before the next edge
+  function automatic void check_outputs();
+    if (capture_outputs) begin
+      expected_hit = res_hit;
+      expected_first = res_first;
+      outputs_known = 1;
+      capture_outputs = 0;
+      words_unknown++;
+      return;
+    end
+    if (!outputs_known)
+      return;
+
+    if (loaded_now) begin
+      longint sampled = cycle + 1 - RESULT_EDGE;
+      bit good = res_hit === expected_hit && res_first === expected_first;
+      words_judged++;
+      if (!good)
+        fail($sformatf("edge %0d: %s: res_hit %b res_first %h, expected %b and %h", cycle,
+                       word_text(loaded, sampled), res_hit, res_first, expected_hit, expected_first));
+      for (int z = 0; z < ZONES; z++) begin
+        bit at_previous = loaded.hit[z] && loaded.first[z * SLOT_BITS +: SLOT_BITS] == 0;
+        zone_hits += loaded.hit[z];
+        previous_slot_hits += at_previous;
+        if (loaded.after_reset && !loaded.start)
+          after_reset_slot_hits += at_previous;
+      end
+      if (!loaded.start) begin
+        after_gap_judged += loaded.after_gap;
+        after_reset_judged += loaded.after_reset;
+        split_judged += loaded.tail_from != loaded.upper_from;
+      end
+      if (loaded.screen >= 0 && good) begin
+        if (!screen_good.exists(loaded.screen)) begin
+          screen_good[loaded.screen] = 0;
+          screen_first_edge[loaded.screen] = cycle;
+        end
+        screen_good[loaded.screen]++;
+        screen_last_edge[loaded.screen] = cycle;
+      end
+    end else begin
+      string since = "";
+      if (held_since_reset)
+        since = " since a reset";
+      cycles_held++;
+      cycles_held_from_reset += held_since_reset;
+      if (res_hit !== expected_hit || res_first !== expected_first)
+        fail($sformatf("edge %0d: results not held%s: res_hit %b res_first %h, held %b and %h", cycle, since,
+                       res_hit, res_first, expected_hit, expected_first));
+    end
   endfunction
 
   // sample words
@@ -222,107 +399,100 @@ module zte_channel_tb;
     return word;
   endfunction
 
-  function automatic word_t draw_word(bit start, logic [1:0] last);
+  function automatic word_t blank_word();
     word_t item;
-    item.taken = 1;
-    item.judged = 1;
-    item.killed = 0;
+    item.valid = 0;
+    item.taken = 0;
+    item.dropped = 0;
+    item.start = 0;
+    item.last = 0;
+    item.data = 0;
+    item.zones = 0;
+    item.screen = -1;
+    item.after_gap = 0;
+    item.after_reset = 0;
+    item.tail_known = 0;
+    item.upper_known = 0;
+    item.tail_from = -1;
+    item.upper_from = -1;
+    item.tail = '{0, 0, 0};
+    item.previous_upper = '{default: 0};
+    item.known = 0;
+    item.hit = 0;
+    item.first = 0;
+    item.label = "";
+    return item;
+  endfunction
+
+  function automatic word_t draw_word(bit start, logic [1:0] last);
+    word_t item = blank_word();
+    item.valid = 1;
     item.start = start;
     item.last = last;
     item.data = draw_samples();
     for (int z = 0; z < ZONES; z++)
       item.zones[z * ZONE_DATA_BITS +: ZONE_DATA_BITS] = {draw_zone_word(), draw_zone_word()};
-    item.label = "";
     return item;
   endfunction
 
+  // idle cycles carry random values on every input but valid
   function automatic word_t idle_word();
-    word_t item;
-    item.taken = 0;
-    item.judged = 0;
-    item.killed = 0;
+    word_t item = blank_word();
     item.start = random32() % 2;
     item.last = 2'(random32());
     for (int i = 0; i < WORD_BITS / 32; i++)
       item.data[32 * i +: 32] = random32();
     for (int i = 0; i < ZONES * ZONE_DATA_BITS / 32; i++)
       item.zones[32 * i +: 32] = random32();
-    item.label = "";
     return item;
   endfunction
 
   // one clk cycle from the drive point after edge k: the word for edge k + 1, rec_last of the word sampled at
-  // edge k - 1 (its E3) and zone_data of the word sampled at edge k - 2 (its E4), with idle words as noise
-  task automatic clk_cycle(word_t next, int reset_change = -1);
-    word_t at_e3 = ring[(cycle - 1) % RING];
-    word_t at_e4 = ring[(cycle - 2) % RING];
-    word_t due = ring[(cycle + 1 - RESULT_EDGE) % RING];
-    bit loaded = due.taken && !due.killed;
-    bit low_at_next = reset_change >= 0 ? !reset_change[0] : !rst_n;
+  // edge k - 1 (its E3) and zone_data of the word sampled at edge k - 2 (its E4)
+  task automatic clk_cycle(word_t next, int reset_change = NO_RESET, int reset_kind = LONG);
+    word_t at_e3;
+    word_t at_e4;
+    bit low_at_next;
 
-    // a word that is not judged still loads, and its results are held from here on
-    if (loaded && !due.judged) begin
-      held_hit = res_hit;
-      held_first = res_first;
-      held_known = 1;
-      held_from_reset = 0;
-    end
-    if (reset_change == 0)
-      held_from_reset = held_known;
+    model_edge();
+    at_e3 = ring[(cycle - 1) % RING];
+    at_e4 = ring[(cycle - 2) % RING];
 
-    // words sampled in reset are not taken, so they carry valid half the time
+    // valid is high in half the cycles that sample in reset
+    low_at_next = reset_change == RESET_FALL || (reset_change == NO_RESET && !rst_n);
+    if (low_at_next && !next.valid)
+      next.valid = chance(50);
     ring[(cycle + 1) % RING] = next;
-    smp_valid = next.taken || (low_at_next && chance(50));
+    smp_valid = next.valid;
     smp_start = next.start;
     smp_data = next.data;
     rec_last = at_e3.last;
     zone_data = at_e4.zones;
 
-    // resets change a quarter period after the edge
-    if (reset_change >= 0) begin
-      #(reset_ns - drive_ns);
-      rst_n = reset_change[0];
-      #(sample_ns - reset_ns);
-    end else
-      #(sample_ns - drive_ns);
-
-    if (loaded && due.judged) begin
-      words_judged++;
-      if (res_hit !== due.hit || res_first !== due.first)
-        fail($sformatf("edge %0d: word of edge %0d%s: res_hit %b res_first %h, expected %b and %h", cycle + 1,
-                       cycle + 1 - RESULT_EDGE, due.label, res_hit, res_first, due.hit, due.first));
-      for (int z = 0; z < ZONES; z++) begin
-        zone_hits += due.hit[z];
-        if (due.hit[z] && due.first[z * SLOT_BITS +: SLOT_BITS] == 0)
-          previous_slot_hits++;
+    // rst_n changes a quarter period after the edge, and a pulse ends before its budget of 6 ns
+    case (reset_change)
+      RESET_FALL, RESET_RISE: begin
+        #(reset_ns - drive_ns);
+        rst_n = reset_change == RESET_RISE;
+        if (reset_change == RESET_FALL)
+          model_reset(reset_kind);
+        #(sample_ns - reset_ns);
       end
-      held_hit = due.hit;
-      held_first = due.first;
-      held_known = 1;
-      held_from_reset = 0;
-    end else if (held_known) begin
-      cycles_held++;
-      cycles_held_from_reset += held_from_reset;
-      if (res_hit !== held_hit || res_first !== held_first)
-        fail($sformatf("edge %0d: results not held%s: res_hit %b res_first %h, held %b and %h", cycle + 1,
-                       held_from_reset ? " since a reset" : "", res_hit, res_first, held_hit, held_first));
-    end
+      RESET_PULSE: begin
+        #(reset_ns - drive_ns);
+        rst_n = 0;
+        model_reset(PULSE);
+        #(release_ns - reset_ns);
+        rst_n = 1;
+        #(sample_ns - release_ns);
+      end
+      default:
+        #(sample_ns - drive_ns);
+    endcase
 
+    check_outputs();
     @(posedge clk);
     #(drive_ns);
-  endtask
-
-  // every taken word becomes the previous word of the next one, judged or not
-  function automatic void prepare(ref word_t item);
-    if (!previous_known && !item.start)
-      item.judged = 0;
-    expect_word(item);
-    previous_known = 1;
-  endfunction
-
-  task automatic send(word_t item, int reset_change = -1);
-    prepare(item);
-    clk_cycle(item, reset_change);
   endtask
 
   task automatic send_idle(int count = 1);
@@ -335,66 +505,32 @@ module zte_channel_tb;
     return draw < 7 ? 2'b00 : draw < 9 ? 2'b01 : 2'b10;
   endfunction
 
-  function automatic word_t traffic_word(int idle_before);
-    word_t item = draw_word(chance(15), draw_last());
-    if (idle_before > 0)
-      item.label = $sformatf(" after a gap of %0d", idle_before);
-    if (reset_behind)
-      item.label = {item.label, " after a reset"};
-    if (!item.start && previous_known) begin
-      if (idle_before > 0)
-        after_gap_judged++;
-      if (reset_behind)
-        after_reset_judged++;
-    end
-    reset_behind = 0;
-    return item;
-  endfunction
-
   // traffic with gaps of every length from none to eight cycles
   task automatic send_traffic(int words);
     int gap_percent = random_between(0, 70);
-    int idle_before = 0;
     for (int w = 0; w < words; w++) begin
+      int idle = 0;
       if (w % 64 == 0)
         gap_percent = random_between(0, 70);
-      send(traffic_word(idle_before));
-      idle_before = 0;
-      while (chance(gap_percent) && idle_before < 8) begin
+      clk_cycle(draw_word(chance(15), draw_last()));
+      while (chance(gap_percent) && idle < 8) begin
         send_idle();
-        idle_before++;
+        idle++;
       end
     end
   endtask
 
-  // core reset: words still in flight are not judged, and only a start word is judged next
-  task automatic pulse_reset(int length);
-    bit in_flight = 0;
-
-    // the reset falls just after the E6 edge of the word sampled five edges back, so only later words are lost
-    for (int n = 0; n < RESULT_EDGE; n++)
-      if (ring[(cycle - n) % RING].taken) begin
-        in_flight = 1;
-        ring[(cycle - n) % RING].judged = 0;
-        ring[(cycle - n) % RING].killed = n < RESULT_EDGE - 1;
-      end
-    if (in_flight) begin
-      previous_known = 0;
-      resets_in_traffic++;
-    end else
-      resets_in_gap++;
-    if (ring[(cycle + 2 - RESULT_EDGE) % RING].taken)
-      resets_before_results++;
-    clk_cycle(idle_word(), 0);
+  // a reset of the given length in edges, 0 for a pulse between two edges, then the first word after it
+  task automatic send_reset(int length);
+    word_t after = chance(60) ? draw_word(chance(30), draw_last()) : idle_word();
+    if (length == 0) begin
+      clk_cycle(after, RESET_PULSE);
+      return;
+    end
+    clk_cycle(idle_word(), RESET_FALL, length < RESET_CYCLES ? SHORT : LONG);
     repeat (length - 1)
       clk_cycle(idle_word());
-    reset_behind = 1;
-
-    // the first edge after the release may sample a word
-    if (chance(50))
-      send(traffic_word(0), 1);
-    else
-      clk_cycle(idle_word(), 1);
+    clk_cycle(after, RESET_RISE);
   endtask
 
   // hand-worked extents: the midpoint table of the specification as slot 8 of a start word, which is the first
@@ -405,6 +541,7 @@ module zte_channel_tb;
     int extent [5][2] = '{'{20, 30}, '{0, 1}, '{0, 0}, '{250, 255}, '{0, 10}};
     for (int row = 0; row < 5; row++) begin
       word_t item = draw_word(1, 2'b00);
+      word_t worked;
       int low = extent[row][0];
       int high = extent[row][1];
       for (int i = 0; i < SAMPLES; i++)
@@ -418,13 +555,98 @@ module zte_channel_tb;
       if (low > 0)
         item.zones[3 * ZONE_DATA_BITS + ZONE_WORD_BITS +: ZONE_WORD_BITS] = {16'h00FF, 8'(low - 1), 8'(0)};
       item.label = $sformatf(" (worked row %0d)", row);
-      prepare(item);
+      worked = with_results(item);
       for (int z = 0; z < 4; z++)
-        if ((item.first[z * SLOT_BITS +: SLOT_BITS] == 9) != (z < 2))
+        if ((worked.first[z * SLOT_BITS +: SLOT_BITS] == 9) != (z < 2))
           fail($sformatf("worked row %0d: the reference gives zone %0d its first hit at slot %0d", row, z,
-                         int'(item.first[z * SLOT_BITS +: SLOT_BITS]) - 1));
+                         int'(worked.first[z * SLOT_BITS +: SLOT_BITS]) - 1));
       clk_cycle(item);
       send_idle(random(3));
+    end
+  endtask
+
+  // sustained workload: full screens back to back at 8 samples per column from offset 0, so word w reads
+  // columns 2w and 2w + 1 and the screen ends at s15 of word 255
+  logic [ZONE_WORD_BITS-1:0] screen_zones [ZONES][COLUMNS];
+  int wave_amplitude;
+  int wave_period;
+  int wave_phase;
+
+  function automatic int wave_level(int sample);
+    real angle = 6.283185307 * real'(sample + wave_phase) / real'(wave_period);
+    return 128 + int'($rtoi(real'(wave_amplitude) * $sin(angle)));
+  endfunction
+
+  function automatic int clamp_code(int value);
+    return value < 0 ? 0 : value > 255 ? 255 : value;
+  endfunction
+
+  // zone 0 and 4 follow the trace, 1 and 5 are masks above and below it, 2 and 6 catch peaks in a few
+  // columns, 3 is drawn anywhere
+  function automatic void draw_screen_zones();
+    for (int c = 0; c < COLUMNS; c++) begin
+      int level = wave_level(8 * c + 4);
+      for (int z = 0; z < ZONES; z++) begin
+        int lower_a = 255;
+        int upper_a = 0;
+        int lower_b = 255;
+        int upper_b = 0;
+        case (z % 4)
+          0: begin
+            lower_a = level - random_between(2, 10);
+            upper_a = lower_a + random(8);
+          end
+          1: begin
+            lower_a = level + random_between(8, 40);
+            upper_a = 255;
+            lower_b = 0;
+            upper_b = level - random_between(8, 40);
+          end
+          2:
+            if (chance(20)) begin
+              lower_a = level + random_between(0, 6);
+              upper_a = lower_a + random(4);
+            end
+          default: begin
+            lower_a = random(256);
+            upper_a = lower_a + random(32);
+          end
+        endcase
+        if (upper_b < 0) begin
+          lower_b = 255;
+          upper_b = 0;
+        end
+        screen_zones[z][c] = {8'(clamp_code(upper_b)), 8'(clamp_code(lower_b)), 8'(clamp_code(upper_a)),
+                              8'(clamp_code(lower_a))};
+      end
+    end
+  endfunction
+
+  function automatic word_t screen_word(int screen, int w);
+    word_t item = blank_word();
+    item.valid = 1;
+    item.start = w == 0;
+    item.last = w == SCREEN_WORDS - 1 ? 2'b10 : 2'b00;
+    item.screen = screen;
+    for (int i = 0; i < SAMPLES; i++)
+      item.data[i * SAMPLE_BITS +: SAMPLE_BITS] = 8'(clamp_code(wave_level(SAMPLES * w + i) + random_between(-3, 3)));
+    for (int z = 0; z < ZONES; z++)
+      item.zones[z * ZONE_DATA_BITS +: ZONE_DATA_BITS] = {screen_zones[z][2 * w + 1], screen_zones[z][2 * w]};
+    return item;
+  endfunction
+
+  task automatic test_workload();
+    watchdog_cycles = 20000;
+    for (int set = 0; set < 3; set++) begin
+      wave_amplitude = random_between(40, 110);
+      wave_period = random_between(64, 900);
+      wave_phase = random(1024);
+      draw_screen_zones();
+      for (int screen = 0; screen < 8; screen++) begin
+        for (int w = 0; w < SCREEN_WORDS; w++)
+          clk_cycle(screen_word(screens_sent, w));
+        screens_sent++;
+      end
     end
   endtask
 
@@ -434,13 +656,18 @@ module zte_channel_tb;
     send_traffic(6000);
   endtask
 
+  // resets of every kind with words in flight at every stage, and in gaps
   task automatic test_resets();
     watchdog_cycles = 40000;
-    for (int round = 0; round < 120; round++) begin
-      send_traffic(random_between(1, 30));
-      if (chance(50))
-        send_idle(random_between(RESULT_EDGE, RESULT_EDGE + 4));
-      pulse_reset(random_between(RESET_CYCLES, RESET_CYCLES + 4));
+    for (int round = 0; round < 240; round++) begin
+      send_traffic(random_between(1, 24));
+      if (chance(20))
+        send_idle(random_between(1, RESULT_EDGE + 2));
+      case (round % 4)
+        0, 1: send_reset(0);
+        2: send_reset(random_between(1, 3));
+        default: send_reset(random_between(RESET_CYCLES, RESET_CYCLES + 4));
+      endcase
     end
     send_traffic(20);
   endtask
@@ -453,21 +680,48 @@ module zte_channel_tb;
     end
 
   task automatic finish_run();
+    int screen_cycles = 0;
     send_idle(RESULT_EDGE + 2);
-    $display("words judged %0d, zone hits %0d of %0d, first hit at slot -1 %0d, after a gap %0d, after a reset %0d",
-             words_judged, zone_hits, ZONES * words_judged, previous_slot_hits, after_gap_judged, after_reset_judged);
-    $display("resets in a gap %0d, in traffic %0d, one edge before a word's results %0d", resets_in_gap,
-             resets_in_traffic, resets_before_results);
+    $display("words judged %0d, unknown %0d, zone hits %0d of %0d, first hit at slot -1 %0d", words_judged,
+             words_unknown, zone_hits, ZONES * words_judged, previous_slot_hits);
+    $display("judged after a gap %0d, after a reset %0d (slot -1 hits %0d), kept items from two words %0d",
+             after_gap_judged, after_reset_judged, after_reset_slot_hits, split_judged);
     $display("cycles with results held %0d, %0d of them from a reset to the next results", cycles_held,
              cycles_held_from_reset);
+    if (test == "resets")
+      for (int kind = PULSE; kind <= LONG; kind++) begin
+        string name = "pulse";
+        if (kind == SHORT)
+          name = "short";
+        else if (kind == LONG)
+          name = "long";
+        $display("%s resets %0d, words dropped at E1 to E5: %0d %0d %0d %0d %0d", name, resets[kind],
+                 dropped_at[kind][1], dropped_at[kind][2], dropped_at[kind][3], dropped_at[kind][4],
+                 dropped_at[kind][5]);
+      end
 
     // the run must have reached what it is for
-    if (words_judged < 100 || previous_slot_hits == 0 || after_gap_judged == 0 || cycles_held < 100)
-      fail("too few words judged, or no slot -1 hit, or no judged word after a gap, or too few cycles held");
-    if (test == "resets" && (resets_in_gap == 0 || resets_in_traffic == 0 || after_reset_judged == 0))
-      fail("no reset in a gap, none in traffic, or no word after a reset that reads the previous word");
-    if (test == "resets" && (resets_before_results == 0 || cycles_held_from_reset == 0))
-      fail("no reset one edge before a word's results, or no cycle held from a reset");
+    if (words_judged < 100)
+      fail("fewer than 100 words judged");
+    if (test != "workload" && (previous_slot_hits == 0 || after_gap_judged == 0 || cycles_held < 100))
+      fail("no slot -1 hit, no judged word after a gap, or fewer than 100 cycles held");
+    if (test == "resets") begin
+      if (after_reset_judged == 0 || after_reset_slot_hits == 0 || split_judged == 0 || cycles_held_from_reset == 0)
+        fail("no judged word after a reset, no slot -1 hit there, none with kept items of two words, or no hold");
+      for (int kind = PULSE; kind <= LONG; kind++)
+        for (int stage = 1; stage < RESULT_EDGE; stage++)
+          if (dropped_at[kind][stage] == 0)
+            fail($sformatf("no word dropped at E%0d by a reset of kind %0d", stage, kind));
+    end
+    if (test == "workload") begin
+      foreach (screen_good[s])
+        if (screen_good[s] == SCREEN_WORDS && screen_last_edge[s] - screen_first_edge[s] + 1 > screen_cycles)
+          screen_cycles = int'(screen_last_edge[s] - screen_first_edge[s] + 1);
+      if (screen_cycles == 0)
+        fail("no screen had all its words judged right");
+      $display("FIGURE screen_cycles %0d", screen_cycles);
+    end
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -492,6 +746,7 @@ module zte_channel_tb;
     high_ps = period_ps / 2;
     drive_ns = period_ps / 8 / 1000.0;
     reset_ns = period_ps / 4 / 1000.0;
+    release_ns = period_ps * 3 / 8 / 1000.0;
     sample_ns = period_ps * 7 / 8 / 1000.0;
     for (int i = 0; i < RING; i++)
       ring[i] = idle_word();
@@ -515,6 +770,7 @@ module zte_channel_tb;
     rst_n = 1;
     #(drive_ns - reset_ns + period_ns);
     case (test)
+      "workload": test_workload();
       "gaps": test_gaps();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test));

@@ -97,6 +97,41 @@ def run_engine(check):
     return events
 
 
+def channel_word(spec):
+    lower = [zte.EMPTY_ZONE_WORD] * zte.ZONES
+    upper = [zte.EMPTY_ZONE_WORD] * zte.ZONES
+    for zone, interval in spec.get("lower", {}).items():
+        lower[int(zone)] = zone_word(interval, EMPTY_INTERVAL)
+    for zone, interval in spec.get("upper", {}).items():
+        upper[int(zone)] = zone_word(interval, EMPTY_INTERVAL)
+    return zte.ChannelWord(samples_from(spec["samples"]), bool(spec.get("start", 0)), spec.get("last", 0),
+                           tuple(lower), tuple(upper))
+
+
+def run_channel(check):
+    channel = zte.Channel()
+    outputs = []
+    for spec in check["steps"] + [{"idle": 8}]:
+        if "idle" in spec:
+            outputs.extend(channel.step() for _ in range(spec["idle"]))
+        elif "reset" in spec:
+            channel.reset()
+            outputs.extend(channel.step() for _ in range(spec["reset"]))
+        else:
+            outputs.append(channel.step(channel_word(spec)))
+    return outputs
+
+
+def expected_outputs(check, edges):
+    changes = {spec["edge"]: (number(spec["res_hit"]), number(spec["res_first"])) for spec in check["outputs"]}
+    outputs = []
+    held = None
+    for edge in range(1, edges + 1):
+        held = changes.get(edge, held)
+        outputs.append(held)
+    return outputs
+
+
 def expected_event(spec):
     return zte.Event(spec["cycle"], spec["qualify"], number(spec["hit_mask"]),
                      number(spec["violation_mask"]), spec["position"])
@@ -129,6 +164,10 @@ class HandCases(unittest.TestCase):
     def check_engine(self, check):
         expected = [expected_event(spec) for spec in check["events"]]
         self.assertEqual(run_engine(check), expected)
+
+    def check_channel(self, check):
+        outputs = run_channel(check)
+        self.assertEqual(outputs, expected_outputs(check, len(outputs)))
 
     def run_case(self, path):
         case = json.loads(path.read_text())
