@@ -18,9 +18,18 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # port budgets
-# The functional budgets hold in shift as well, where the 40 ns period leaves them wide margin.
-set outside [at_mean_arrival clk]
+# The scan ports take their shift budgets, and the functional ports keep theirs, where the 40 ns period leaves
+# them wide margin.
+set shift_patterns [lmap {direction pattern max min} $channel_shift_budgets {set pattern}]
+set budgets {}
 foreach {direction pattern max min} $channel_budgets {
+  if {$pattern ni $shift_patterns} {
+    lappend budgets $direction $pattern $max $min
+  }
+}
+lappend budgets {*}$channel_shift_budgets
+set outside [at_mean_arrival clk]
+foreach {direction pattern max min} $budgets {
   set ports [get_ports $pattern]
   if {![llength $ports]} {
     error "budget for $pattern matches no port"

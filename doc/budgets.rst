@@ -10,9 +10,9 @@ is the time that the top needs after the pin and min its hold requirement.
 First set
 ---------
 
-The table below is the first set. The constraints of both modes read it from
-``constraints/zte_channel_budgets.tcl``, and mode ``shift`` applies the same
-figures against its 40 ns clock.
+The first set was written from the floorplan estimates of *Quornet-ZTE
+specification*, section Timing budgets. Both modes applied it, mode ``shift``
+with the same figures against its 40 ns clock.
 
 .. list-table::
    :header-rows: 1
@@ -69,13 +69,6 @@ mode holds ``scan_en`` by case analysis, while the flow leaves it free so that
 its fanout of over 2,000 pins gets a buffer tree. Its budget bounds that tree.
 ``clk`` has no driving cell, so that the partition's timing views do not count
 one into every arc.
-
-Revision
---------
-
-The set is revised once from flat timing with extracted parasitics across both
-levels, and both levels then close on the revised set. The first set is still
-the one in force.
 
 Flat boundary figures before the revision
 -----------------------------------------
@@ -162,3 +155,270 @@ instance still met its own paths flat, because the partition's registers
 behind these pins had slack beyond the budgets. These figures are the input to
 the one revision.
 
+Boundary paths at ss
+--------------------
+
+The worst flat path of each group was reported through the instance's pins at
+ss in mode ``func``, with the session of ``make flat`` and the same netlists and
+parasitics. The table splits its delay outside the partition into four parts.
+The clock part is the launch register's clock arrival against the mean arrival
+at the instance's registers. For an output it is that mean less the arrival at
+the capturing register, and it also holds the setup time less the clock
+reconvergence credit. The port part is the top's own input or output delay,
+where the path starts or ends at a port of the top. Cells include the launch
+register's clock-to-output and the port's driving cell, and wire is the sum of
+the net delays up to the first cell inside the instance (for an output, from the
+driver inside the instance). Route is the sum of the Manhattan distances from
+each driver to its load. Every delay carries the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 6 8 8 8 7 8 9 31
+
+   * - Ports
+     - Worst
+     - Clock (ns)
+     - Port (ns)
+     - Cells (ns)
+     - Wire (ns)
+     - Route (mm)
+     - Outside (ns)
+     - Pins over their limit
+   * - ``smp_data``
+     - P3
+     - +0.26
+     - 4.80
+     - 0.47
+     - 0.00
+     - 0.18
+     - 5.53
+     - none
+   * - ``smp_valid``, ``smp_start``
+     - P0
+     - +0.14
+     - 4.80
+     - 3.85
+     - 0.22
+     - 2.32
+     - 9.01
+     - none
+   * - ``rec_last``
+     - P3
+     - -1.77
+     -
+     - 5.65
+     - 0.36
+     - 3.45
+     - 4.24
+     - none
+   * - ``zone_data``
+     - P3
+     - -0.32
+     -
+     - 7.96
+     - 1.01
+     - 3.89
+     - 8.65
+     - read register output, slew 1.53 ns (limit 1.50) and 345 fF (limit 342);
+       input of the first repeater, slew 1.66 ns (limit 1.50)
+   * - ``res_hit``, ``res_first``
+     - P3
+     - +0.69
+     -
+     - 5.32
+     - 0.34
+     - 2.69
+     - 6.35
+     - none
+   * - ``rst_n``
+     - P3
+     - -1.89
+     -
+     - 5.33
+     - 0.30
+     - 2.90
+     - 3.75
+     - none
+   * - ``scan_in``
+     - P1
+     - +0.14
+     - 6.00
+     - 1.83
+     - 0.20
+     - 0.90
+     - 8.17
+     - none
+   * - ``scan_out``
+     - P1
+     - -0.14
+     - 6.00
+     - 0.95
+     - 0.15
+     - 0.33
+     - 6.96
+     - output of the partition's chain 1 buffer, slew 1.58 ns (limit 1.50)
+       and 208 fF (limit 199); input of the top's repeater, slew 1.59 ns
+       (limit 1.50)
+
+In mode ``shift`` the scan paths are the same, and the top's port delay of
+10 ns gives 12.17 ns for ``scan_in`` and 10.96 ns for ``scan_out`` at P1.
+
+The long nets of the top are repeated by ``buf_2`` and ``buf_4`` cells about
+550 to 720 um apart, and the ``buf_4`` stages take 1.51 ns/mm at the median
+(0.84 to 2.06 ns/mm). Only the zone word path carries faults. Its read
+register drives 449 um of wire itself (1.63 ns with 0.36 ns of wire), and the
+``buf_2`` behind it takes 1.47 ns at its input slew of 1.66 ns. The
+``scan_out`` fault lies at the boundary, because the partition's ``buf_2``
+chain buffer drives 295 um of the top's wire. The column logic and the reset
+synchronizer are clocked 1.77 to 2.00 ns before the partitions' registers, so
+``rec_last`` and ``rst_n`` arrive well inside their budgets.
+
+The flat session takes the top's port delays from the register nearest the
+mean arrival over all registers, which is a partition register
+(``u_channel_1/lower_e4[83]``). At ss its mean arrival is 0.54 ns later than
+that of the top's own reference register
+(``zone[1].u_zone_read.upper_word[22]``), so the flat figures of the sample
+and scan inputs hold these 0.54 ns.
+
+Repeated wire
+-------------
+
+The stages of the zone word path load their drivers with 0.28 fF per um of
+route and give a net delay of 0.42 ns/mm\ :sup:`2` times the square of the
+stage length. With these figures and the kit's ss tables, a
+``sky130_fd_sc_hd__buf_12`` every 600 um takes 0.70 ns per stage, 1.17 ns/mm
+with derate (estimate). A ``buf_8`` every 500 um gives 1.34 ns/mm. The median
+figures of all long stages of the top (0.27 fF/um, 0.21 ns/mm\ :sup:`2`) give
+0.94 ns/mm with ``buf_12``, so the estimate lies on the slow side.
+
+The longest zone word routes run 4.10 mm (an upper half-word of zone 4 from
+the middle channel to the north edge of P3) and 3.69 mm (zone 0 to P3),
+counted from each read register to the farther end of the partition's edge.
+With repeaters at 1.17 ns/mm, the longest zone word path becomes -0.25 ns of
+clock (as measured for these registers at P0), 0.85 ns of clock-to-output into
+a near repeater and 4.10 x 1.17 = 4.80 ns of wire, 5.4 ns in all (estimate,
+6.1 ns with ``buf_8``). The sample controls at P3 become 0.26 + 4.80 + 0.18 +
+2.33 x 1.17 = 8.0 ns (estimate).
+
+Partition figures
+-----------------
+
+The partition alone was timed on its sign-off netlist and parasitics with its
+own constraints of mode ``func``. The internal figure of a group is the part of
+the 12.121 ns period that its worst path behind the pins needs at ss, the period
+less the largest budget at which the path still closes (the budget plus the
+slack). It holds the 0.36 ns uncertainty, the setup time, the skew of the
+capturing register against the mean and the partition's delay cells from hold
+repair (1.20 ns on ``smp_start``, 1.08 ns on ``rst_n`` and 1.60 ns on
+``scan_in``). On the minimum side, the partition's hold and removal slack under
+the first set binds at ff for every group but ``zone_data``, which binds at ss
+(0.13 ns).
+
+Revised set
+-----------
+
+The set is revised once from the flat figures above, and both levels close on
+the revised set. Where a flat figure holds a fault or a stage that the top's
+repeater plan replaces, the maximum is set from the path as it will be. The
+flat figures after the revision follow from the flat run once both levels have
+closed, and are recorded beside the figures before it. Each margin is given
+for the top (against the flat figure or the estimate) and for the partition
+(against its internal figure, or its hold slack for the minimum), in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 10 39 24
+
+   * - Ports
+     - Max / min (ns)
+     - Internal figure (ns)
+     - Derivation
+     - Margin, top / partition
+   * - ``smp_data``
+     - 6.0 / -0.2
+     - 2.82
+     - flat 5.53 at P3 without a fault, flat minimum -0.14 at P0 at ss
+     - max 0.47 / 3.30, min 0.06 / 0.06
+   * - ``smp_valid``, ``smp_start``
+     - 8.5 / 0.25
+     - 2.80
+     - flat 9.01 at P0 on ``buf_4`` repeaters, 8.0 with the repeater plan
+       (estimate), flat minimum 0.34 at P2 at ff
+     - max 0.5 / 0.82, min 0.09 / 0.54
+   * - ``rec_last``
+     - 6.0 / 0.2
+     - 1.75
+     - flat 4.24 at P3, which still meets 6.0 without the 1.77 ns of early
+       launch clock, flat minimum 0.33 at P1 at ff
+     - max 1.76 / 4.37, min 0.13 / 0.14
+   * - ``zone_data``
+     - 7.5 / 0.2
+     - 1.65
+     - flat 8.65 at P3 with faults at the read register, 5.4 with the
+       repeater plan (estimate), flat minimum 0.08 at P1 at ff
+     - max 2.1 / 2.97, min -0.12 / 0.03
+   * - ``res_hit``, ``res_first``
+     - 7.0 / 0.0
+     - 1.72
+     - flat 6.35 at P3 without a fault, flat minimum 0.71 at P1 at ff
+     - max 0.65 / 3.40, min 0.71 / 0.29
+   * - ``rst_n``
+     - 6.0 / -0.25
+     - 3.27
+     - flat 3.75 at P3, which still meets 6.0 without the 1.89 ns of early
+       launch clock, flat minimum -0.20 at P0 at ss
+     - max 2.25 / 2.85, min 0.05 / -0.12
+   * - ``scan_en``
+     - 6.0 / 0.0
+     - not timed
+     - unchanged, since case analysis holds it in both modes, and the figure
+       bounds the flow's buffer tree
+     -
+   * - ``scan_in``
+     - 8.4 / 0.0
+     - 3.35
+     - flat 8.17 at P1 from the top's 6.0 ns port delay, flat minimum 0.04 at
+       P0 at ff
+     - max 0.24 / 0.37, min 0.04 / 0.12
+   * - ``scan_out``
+     - 7.5 / 0.0
+     - 2.02
+     - flat 6.96 at P1 with the boundary fault, flat minimum 0.31 at P3 at ff
+     - max 0.54 / 2.60, min 0.31 / 0.25
+
+Two minimums cannot be met by both levels as they stand, and each is assigned
+to the level with room for it. The earliest ``zone_data`` bits at ff arrive up
+to 0.12 ns before 0.2 ns, on 43 pins of P1 and P2, and the top delays them. The
+partition's ``rst_n`` removal slack at ff is 0.13 ns under a minimum of 0.0, so
+it adds about 0.12 ns on its reset input against the minimum of -0.25 ns. Its
+recovery margin of 2.85 ns covers that delay.
+
+In mode ``shift`` the scan ports have their own budgets against the 40 ns
+clock, and every other port keeps its budget from mode ``func``. The internal
+figures are those of mode ``func``, because the paths are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 10 39 24
+
+   * - Ports
+     - Max / min (ns)
+     - Internal figure (ns)
+     - Derivation
+     - Margin, top / partition
+   * - ``scan_in``
+     - 16.0 / 0.0
+     - 3.35
+     - flat 12.17 at P1 from the top's 10 ns port delay
+     - max 3.84 / 20.65
+   * - ``scan_out``
+     - 16.0 / 0.0
+     - 2.02
+     - flat 10.96 at P1 from the top's 10 ns port delay
+     - max 5.04 / 21.98
+   * - ``scan_en``
+     - 16.0 / 0.0
+     - not timed
+     - the figure of the other scan inputs, since it only bounds the flow's
+       buffer tree
+     -

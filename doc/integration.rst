@@ -106,7 +106,7 @@ The four partition instances share one abstract and one constraint set. The
 mode ``func`` constraints (``constraints/zte_channel_func.sdc``) and the mode
 ``shift`` constraints (``constraints/zte_channel_shift.sdc``) both read the
 port budgets from ``constraints/zte_channel_budgets.tcl``, which holds the
-table of *Partition port budgets*, section First set. A budget counts from the
+table of *Partition port budgets*, section Revised set. A budget counts from the
 mean clock arrival at the partition's registers, and the top must meet it at
 every instance, the nearest and the farthest alike. The partition's timing
 views are written with no driving cell on ``clk`` and with its clock tree

@@ -898,8 +898,9 @@ Partition port budgets
 
 One set of partition port budgets serves all four instances. It is written
 from the floorplan and revised once from flat timing with extracted
-parasitics. The budgets and their binding contexts are given in *Partition
-port budgets*, section First set, and they were written from these estimates.
+parasitics. The first budgets and their binding contexts are given in
+*Partition port budgets*, section First set, and they were written from these
+estimates. The set in force is the one in section Revised set.
 
 .. list-table::
    :header-rows: 1

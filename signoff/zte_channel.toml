@@ -31,40 +31,58 @@ load_ff = 20
 
 [[timing.port]]
 name = "smp_data*"
-input_ns = [0.0, 5.8]
+input_ns = [-0.2, 6.0]
 
 [[timing.port]]
 name = "smp_valid"
-input_ns = [0.0, 7.5]
+input_ns = [0.25, 8.5]
 
 [[timing.port]]
 name = "smp_start"
-input_ns = [0.0, 7.5]
+input_ns = [0.25, 8.5]
 
 [[timing.port]]
 name = "rec_last*"
-input_ns = [0.3, 4.0]
+input_ns = [0.2, 6.0]
 
 [[timing.port]]
 name = "zone_data*"
-input_ns = [0.3, 5.5]
+input_ns = [0.2, 7.5]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 6.0]
+input_ns = [-0.25, 6.0]
+
+[[timing.port]]
+name = "res_*"
+output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "scan_en"
+modes = ["func"]
 input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 6.0]
-
-[[timing.port]]
-name = "res_*"
-output_ns = [0.0, 6.0]
+modes = ["func"]
+input_ns = [0.0, 8.4]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 6.0]
+modes = ["func"]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]

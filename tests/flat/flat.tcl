@@ -169,13 +169,20 @@ proc outside_delay {instance pins direction latency} {
   return [list $late $early]
 }
 
+# In mode shift the scan ports take their shift budgets, as the partition's shift constraints do.
 proc budget_of {patterns} {
+  set tables [list $::channel_budgets]
+  if {$::mode eq "shift"} {
+    set tables [list $::channel_budgets $::channel_shift_budgets]
+  }
   set found ""
   foreach pattern $patterns {
     set entry ""
-    foreach {direction name max min} $::channel_budgets {
-      if {$name eq $pattern} {
-        set entry [list $direction $max $min]
+    foreach table $tables {
+      foreach {direction name max min} $table {
+        if {$name eq $pattern} {
+          set entry [list $direction $max $min]
+        }
       }
     }
     if {$entry eq ""} {
