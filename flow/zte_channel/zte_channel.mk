@@ -66,6 +66,14 @@ $(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_BUILD)/route.stamp | $(CHANNEL_RESULTS
 
 $(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_RESULTS)/6_final.gds
 
+# trial global route of the clock tree stage, with its usage map
+.PHONY: channel-trial-route
+channel-trial-route: $(CHANNEL_RESULTS)/4_cts.odb
+	CHANNEL_TRIAL_ODB=$< CHANNEL_TRIAL_MAP=$(CHANNEL_BUILD)/trial_route.map \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/zte_channel/trial_route.tcl > $(CHANNEL_BUILD)/trial_route.log 2>&1
+	sed -n '/Final congestion report/,/^Total/p' $(CHANNEL_BUILD)/trial_route.log
+	python3 flow/zte_channel/congestion_map.py $(CHANNEL_BUILD)/trial_route.map $(CHANNEL_BUILD)/trial_route.png
+
 # early sign-off of the placed partition
 channel-early: $(CHANNEL_RESULTS)/3_place.odb
 	signoff run signoff/zte_channel.toml --early $< --out $(CHANNEL_BUILD)/early
