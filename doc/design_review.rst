@@ -8,10 +8,13 @@ with a failing case is listed below with the fix that the plan now carries and
 the testbench run or flow run that covers it. Rows R1 to R9 come from the
 review of the first plan, and rows S1 to S5 from a second review of the
 revised plan, which looked at stopped acquisition, resets against zone
-accesses, and settings and masks at record edges. Testbench runs are named by
-their plusargs. The run ``+test=long`` covers the longest record and no review
-case. Flat timing has not been run yet, and no global route of the top at
-seven zones is recorded, so rows R4, R5, R8 and R9 are still open.
+accesses, and settings and masks at record edges. Rows F1 and F2 come from a
+review of a proposed change of the partition's pin sides, given the
+requirements and the change alone. Testbench runs are named by their plusargs.
+The run ``+test=long`` covers the longest record and no review case. The flat
+run before the budget revision is recorded in *Partition port budgets*. The
+flat figures after the revision wait for both levels to close, so rows R4 and
+R8 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +176,23 @@ seven zones is recorded, so rows R4, R5, R8 and R9 are still open.
        or before the deciding slot, besides the hits of earlier words.
      - ``+test=access`` (a later hit of another zone in the deciding word),
        ``+test=model``
+   * - F1
+     - The proposed pin order brings every zone's lower half-word to the
+       partition's south edge. The lower half-words of zones 0 to 3 are
+       registered in the north band, so each of those 128 nets would cross
+       both SRAM rows through the gaps, 1,083 um more wire to every
+       partition. Zone 3 to P0 would grow from 2.76 to 3.84 mm, about
+       0.45 ns more at ss on the one group that already missed its budget.
+     - medium
+     - Not adopted, since no placement at 50% routed with the new order
+       (*Partition utilization*). Had it been, the upper SRAM row would be
+       placed MX like the lower row, so that its port 1 registers face the
+       middle channel and each half-word crosses one row at most.
+     - the partition's trial global routes at 50%
+   * - F2
+     - The flat figures before the revision were measured on the routes that
+       the proposed order replaces, so a budget revised from them would fit
+       a different top.
+     - low
+     - Not adopted with F1. The revision is taken from the routes that stay.
+     - flat timing at ss and ff after the revision
