@@ -41,7 +41,7 @@ A fifth setup held the registers of each half in an inclusive region covering th
 placer stopped at once (GPL-0301, utilization "inf"), because regions that cover the core leave the rest of the
 design no area of its own. It was not pursued.
 
-The scripts of the attempts are kept in commit ATTEMPTS_COMMIT under ``flow/zte_channel/attempts/``, where
+The scripts of the attempts are kept in commit d6c330d under ``flow/zte_channel/attempts/``, where
 ``pins_halves.tcl`` stands for ``pins.tcl`` in A to C, ``pins_interleaved.tcl`` in D, ``anchors.tcl`` ran before
 global placement in B and ``release.tcl`` after detailed placement, and ``regions.tcl`` is the fifth setup. Each
 ran at 4 threads with ``CHANNEL_CORE_UTILIZATION=50`` on the command line.
