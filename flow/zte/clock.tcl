@@ -1,16 +1,18 @@
 source [file join [file dirname [info script]] hooks.tcl]
 
-# branch alignment
-# The partitions' flops see their own tree's insertion delay on top of the trunk's, so the bank's tap, the AXI
-# root and the partition drivers are each delayed until the mean clock arrival at every branch's registers is the
-# latest of them, within one delay cell. The partition's internal delay is the mean of its Liberty view's
-# minimum and maximum clock tree path at the slow corner.
+# After the tree builder the clock trees are reworked in place: the bank's ungated tree moves beside the gates,
+# crowded leaves are split, and clkbuf_1 cells then balance the bank's trees to each other, each leaf to its
+# clock's mean, and the bank, the AXI tree and the partitions to the latest of them. Every step compares the
+# mean late clock arrival at the slow corner.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
 set tolerance 0.08
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# partition's internal latency
+# A partition's registers are reached at its clock pin's arrival plus the mean of its Liberty view's minimum and
+# maximum clock tree path at the slow corner.
 set internal_latency {}
 foreach library $::env(SLOW_LIB_FILES) {
   if {[file tail $library] ne "zte_channel_slow.lib"} {
@@ -32,6 +34,17 @@ if {[llength $internal_latency] != 2} {
 }
 set internal_latency [expr {([lindex $internal_latency 0] + [lindex $internal_latency 1]) / 2.0}]
 
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -40,37 +53,52 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "zte_channel"} {
-      lappend pins $pin
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        return [$other getInst]
+      }
     }
   }
-  return $pins
+  return NULL
 }
 
-# branch name, the driver whose input takes the delay cells, and its registers' mean arrival
-proc branch_arrivals {internal_latency} {
-  set arrivals [dict create]
-  dict set arrivals bank clock_bank [mean_arrival [register_clock_pins clk]]
-  dict set arrivals axi axi_clock_root [mean_arrival [register_clock_pins axi_clk]]
-  foreach index {0 1 2 3} {
-    set arrival [expr {[get_property [get_pins u_channel_$index/clk] arrival_max_rise] + $internal_latency}]
-    dict set arrivals partition_$index clock_partition_$index $arrival
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    if {[$inst findITerm $name] ne "NULL"} {
+      return $name
+    }
   }
-  return $arrivals
+  error "no clock input on [$inst getName]"
 }
 
-proc delay_driver {driver_name master} {
+# The root of the tree that an instance hangs in, with its clock input: the clock gate above it, one of the given
+# roots, or the instance whose input is on one of the taps' nets.
+proc tree_root {inst taps roots} {
+  while {$inst ne "NULL"} {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return [list $inst CLK]
+    }
+    set input [clock_input $inst]
+    if {[[$inst findITerm $input] getNet] in $taps || [$inst getName] in $roots} {
+      return [list $inst $input]
+    }
+    set inst [driver_of [$inst findITerm $input]]
+  }
+  return {}
+}
+
+# One more delay cell between an instance's clock input and the net that fed it, placed on the instance.
+proc delay_input {inst_name input_name master} {
   set block [ord::get_db_block]
-  set driver [$block findInst $driver_name]
-  set input [$driver findITerm A]
+  set driver [$block findInst $inst_name]
+  set input [$driver findITerm $input_name]
   set net [$input getNet]
-  set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${driver_name}_delay_*]]
-  set name ${driver_name}_delay_$count
+  set name ${inst_name}_delay_[llength [dict get [dict lappend ::clock_delays $inst_name $inst_name] $inst_name]]
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $net
   [$inst findITerm X] connect $output
@@ -80,61 +108,243 @@ proc delay_driver {driver_name master} {
   $inst setPlacementStatus PLACED
 }
 
-set report [open [file join $::env(REPORTS_DIR) zte_clock_branches.rpt] w]
-puts $report [format "partition internal clock latency at ss: %.3f ns" $internal_latency]
-set before [branch_arrivals $internal_latency]
-set target [tcl::mathfunc::max {*}[lmap {name entry} $before {lindex $entry 1}]]
-puts $report [format "target arrival: %.3f ns" $target]
-
-# Each early branch takes cells in rounds. A cell's delay depends on what it drives and on what drives it, so
-# every branch measures its own from the previous round and takes the whole number of cells that its lag still
-# holds, at least one while the lag exceeds the tolerance.
-set added [dict create]
-set step [dict create]
-dict for {name entry} $before {
-  dict set added $name 0
-  dict set step $name 0.25
+# entry: instance, clock input, the pins it clocks and an offset added to their mean arrival
+proc entry_arrival {entry} {
+  lassign $entry inst input pins offset
+  return [expr {[mean_arrival $pins] + $offset}]
 }
-set arrivals $before
-for {set round 0} {$round < 6} {incr round} {
-  set moved 0
-  set inserted [dict create]
-  dict for {name entry} $arrivals {
-    set lag [expr {$target - [lindex $entry 1]}]
-    dict set inserted $name 0
-    if {$lag <= $tolerance} {
-      continue
-    }
-    set cells [expr {max(1, int(floor($lag / [dict get $step $name])))}]
-    for {set cell 0} {$cell < $cells} {incr cell} {
-      delay_driver [lindex $entry 0] $delay_master
-    }
-    dict set inserted $name $cells
-    dict incr added $name $cells
-    set moved 1
+
+# Each early entry takes cells in rounds. A cell's delay depends on what it drives, on what drives it and on
+# where the legalizer puts it, so every entry measures its own cells' delay after each round and takes the whole
+# number of cells nearest to its remaining lag. The target is a time, or the latest entry.
+proc align {entries target tolerance master} {
+  set arrivals [dict map {name entry} $entries {entry_arrival $entry}]
+  if {$target eq "latest"} {
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   }
-  if {!$moved} {
-    break
-  }
-  estimate_parasitics -placement
-  set previous $arrivals
-  set arrivals [branch_arrivals $internal_latency]
-  dict for {name cells} $inserted {
-    if {$cells > 0} {
-      set shift [expr {[lindex [dict get $arrivals $name] 1] - [lindex [dict get $previous $name] 1]}]
+  set before $arrivals
+  set added [dict map {name entry} $entries {expr 0}]
+  set step [dict map {name entry} $entries {expr 0.2}]
+  for {set round 0} {$round < 6} {incr round} {
+    set inserted [dict create]
+    dict for {name arrival} $arrivals {
+      set lag [expr {$target - $arrival}]
+      set cells [expr {round($lag / [dict get $step $name])}]
+      if {$lag <= $tolerance || $cells < 1} {
+        continue
+      }
+      lassign [dict get $entries $name] inst input
+      for {set cell 0} {$cell < $cells} {incr cell} {
+        delay_input $inst $input $master
+      }
+      dict set inserted $name $cells
+      dict incr added $name $cells
+    }
+    if {![dict size $inserted]} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $arrivals
+    set arrivals [dict map {name entry} $entries {entry_arrival $entry}]
+    dict for {name cells} $inserted {
+      set shift [expr {[dict get $arrivals $name] - [dict get $previous $name]}]
       dict set step $name [expr {max(0.02, $shift / $cells)}]
     }
   }
+  set rows {}
+  dict for {name entry} $entries {
+    lappend rows [list $name [lindex $entry 0] [dict get $before $name] [dict get $arrivals $name] [dict get $added $name]]
+  }
+  return [list $target $rows]
+}
+
+proc report_rows {report title result} {
+  lassign $result target rows
+  puts $report [format "%s, target %.3f ns" $title $target]
+  puts $report [format "%-40s %-40s %8s %8s %6s" entry driver before after cells]
+  foreach row $rows {
+    puts $report [format "%-40s %-40s %8.3f %8.3f %6d" {*}$row]
+  }
+  puts $report ""
+}
+
+set report [open [file join $::env(REPORTS_DIR) zte_clock_branches.rpt] w]
+puts $report [format "partition internal clock latency at ss: %.3f ns" $internal_latency]
+puts $report ""
+
+# ungated registers beside the gates
+# The tree builder hangs the bank's ungated registers straight from its tap, and the gated ones below two levels
+# of wide wire and the gate. Balanced with delay cells alone, the ungated registers came out 0.3 ns late against
+# the gated ones once routed, since the routed wire was faster than estimated and the cells were not. Their tree is
+# moved to the net that feeds the gates' leaf nearest to it, so that it sees the same wire as the gates.
+set bank_net [[[$block findInst clock_bank] findITerm X] getNet]
+set ungated_roots {}
+foreach pin [register_clock_pins clk] {
+  set root [lindex [tree_root [driver_of [sta::sta_to_db_pin $pin]] [list $bank_net] {}] 0]
+  if {$root eq ""} {
+    error "[get_full_name $pin] is not below the bank's tap"
+  }
+  if {[$root findITerm GCLK] eq "NULL" && [$root getName] ni $ungated_roots} {
+    lappend ungated_roots [$root getName]
+  }
+}
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm CLK] getNet] ni $gate_leaves} {
+    lappend gate_leaves [[$inst findITerm CLK] getNet]
+  }
+}
+foreach name $ungated_roots {
+  set root [$block findInst $name]
+  lassign [$root getLocation] root_x root_y
+  set shortest 1e12
+  foreach net $gate_leaves {
+    set driver [driver_of [lindex [$net getITerms] 0]]
+    lassign [$driver getLocation] x y
+    if {abs($x - $root_x) + abs($y - $root_y) < $shortest} {
+      set shortest [expr {abs($x - $root_x) + abs($y - $root_y)}]
+      set parent [[$driver findITerm [clock_input $driver]] getNet]
+    }
+  }
+  set input [$root findITerm [clock_input $root]]
+  $input disconnect
+  $input connect $parent
+  puts $report "ungated tree $name moved to [$parent getName]"
 }
 estimate_parasitics -placement
-set after [branch_arrivals $internal_latency]
 
-puts $report [format "%-12s %-16s %10s %10s %6s" branch driver before after cells]
-dict for {name entry} $before {
-  puts $report [format "%-12s %-16s %10.3f %10.3f %6d" $name [lindex $entry 0] [lindex $entry 1] \
-    [lindex [dict get $after $name] 1] [dict get $added $name]]
+# leaf clusters
+# The tree builder clusters sinks only on nets of more than 200, so on the sparse trees here a leaf spread over up
+# to 1.2 mm and its registers saw up to 0.45 ns of clock slew at tt. In every tree with a leaf whose registers see
+# more than 0.15 ns at the slow corner (about 0.1 ns at tt), each leaf is split into squares of 80 um with at
+# most 16 registers, each driven by a clkbuf_16 at its centre, so that the tree keeps one depth. The other trees
+# keep theirs, which keeps the gated registers close to their gates.
+set taps [lmap name {clock_bank axi_clock_tap} {[[$block findInst $name] findITerm X] getNet}]
+set cluster_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set leaves [dict create]
+set trees [dict create]
+set crowded [dict create]
+foreach clock {clk axi_clk} {
+  foreach pin [register_clock_pins $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [driver_of $iterm]
+    set root [tree_root $driver $taps $ungated_roots]
+    if {![llength $root]} {
+      error "[get_full_name $pin] is not below a tap or a clock gate"
+    }
+    set tree [[lindex $root 0] getName]
+    dict lappend leaves [$driver getName] $iterm
+    dict set trees [$driver getName] $tree
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.15} {
+      dict set crowded $tree 1
+    }
+  }
 }
+set clusters 0
+set split 0
+dict for {driver iterms} $leaves {
+  if {![dict exists $crowded [dict get $trees $driver]]} {
+    continue
+  }
+  set points {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend points [list $iterm [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  }
+  set points [lsort -real -index 1 $points]
+  set groups {}
+  while {[llength $points]} {
+    lassign [lindex $points 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach point $points {
+      lassign $point iterm x y
+      if {[llength $group] < 16 && $x - $seed_x <= 80.0 && abs($y - $seed_y) <= 40.0} {
+        lappend group $point
+      } else {
+        lappend rest $point
+      }
+    }
+    lappend groups $group
+    set points $rest
+  }
+  incr split
+  set leaf_net [[lindex $iterms 0] getNet]
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach point $group {
+      set x [expr {$x + [lindex $point 1] / [llength $group]}]
+      set y [expr {$y + [lindex $point 2] / [llength $group]}]
+    }
+    set inst [odb::dbInst_create $block $cluster_master clkbuf_cluster_$clusters]
+    set net [odb::dbNet_create $block clknet_cluster_$clusters]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $leaf_net
+    [$inst findITerm X] connect $net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    incr clusters
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts $report "leaf clusters: $split leaves of [dict size $crowded] trees split into $clusters clusters"
+puts $report ""
+
+# trees of the bank
+# The gates sit at different depths of the tree above them and drive trees of their own, so the bank's trees
+# arrived from 4.6 to 5.3 ns at the slow corner. Each is delayed at its root (the gate's clock input, or the
+# ungated tree's root) until its mean is the latest tree's.
+set inputs [dict create]
+set members [dict create]
+foreach pin [register_clock_pins clk] {
+  lassign [tree_root [driver_of [sta::sta_to_db_pin $pin]] $taps $ungated_roots] inst input
+  dict set inputs [$inst getName] $input
+  dict lappend members [$inst getName] $pin
+}
+set groups [dict map {name clocked} $members {list $name [dict get $inputs $name] $clocked 0.0}]
+report_rows $report "bank trees" [align $groups latest $tolerance $delay_master]
+
+# leaves
+# Within a group the leaves differ by their wire and by the clusters above, so each leaf whose registers arrive
+# early is delayed at its own driver up to its clock's mean.
+foreach clock {clk axi_clk} {
+  set pins [register_clock_pins $clock]
+  set members [dict create]
+  foreach pin $pins {
+    dict lappend members [[driver_of [sta::sta_to_db_pin $pin]] getName] $pin
+  }
+  set leaves [dict map {name clocked} $members {list $name [clock_input [$block findInst $name]] $clocked 0.0}]
+  lassign [align $leaves [mean_arrival $pins] $tolerance $delay_master] target rows
+  set delayed [llength [lsearch -all -index 4 -not -exact $rows 0]]
+  set cells [tcl::mathop::+ {*}[lmap row $rows {lindex $row 4}]]
+  puts $report [format "%s leaves: %d of %d delayed by %d cells to %.3f ns" $clock $delayed [llength $rows] $cells $target]
+}
+puts $report ""
+
+# branches
+# The bank's tap, the AXI root and the partition drivers are delayed until every branch's mean is the latest.
+set branches [dict create]
+dict set branches bank [list clock_bank A [register_clock_pins clk] 0.0]
+dict set branches axi [list axi_clock_root A [register_clock_pins axi_clk] 0.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "zte_channel"} {
+    set pin [get_pins [$inst getName]/clk]
+    set driver [driver_of [sta::sta_to_db_pin $pin]]
+    dict set branches [$inst getName] [list [$driver getName] A [list $pin] $internal_latency]
+  }
+}
+report_rows $report "branches" [align $branches latest $tolerance $delay_master]
 close $report
+global_connect
 detailed_placement
 
 # port budgets against the built tree

@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # clock trunks
 # clk enters at the south edge below the bank and must reach four partitions at the ends of the strip, whose own
 # trees add about 2.6 ns, as well as the SRAMs and the top's registers in the bank. A trunk of placed buffers
-# runs up the column gap to the SRAMs' middle channel, then along that channel to a driver beside each partition's
-# clock pin. The tree builder then only builds the trees below the bank's tap and the AXI clock's root, and
-# clock.tcl aligns the branches after it.
+# runs up the column gap to the SRAMs' middle channel and east along it, and west along the south band and up the
+# bank's gap, to a driver beside each partition's clock pin. The tree builder then only builds the trees below the
+# bank's tap and the AXI clock's tap, and clock.tcl balances them after it.
 set block [ord::get_db_block]
 
 # The flow sources this file inside a procedure, so the procedures here take the grid as arguments.
@@ -30,6 +30,24 @@ proc move_loads {to iterms} {
     $iterm disconnect
     $iterm connect $to
   }
+}
+
+# A trunk buffer that would fall on a macro goes to the nearer of the macro's lower and upper edges.
+proc outside_macros {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    if {$x > $x0 && $x < $x1 && $y > $y0 - 5.0 && $y < $y1 + 5.0} {
+      set y [expr {$y - $y0 < $y1 - $y ? $y0 - 10.0 : $y1 + 5.0}]
+    }
+  }
+  return [list $x $y]
 }
 
 proc loads_of {net} {
@@ -73,7 +91,13 @@ set bank [trunk_buffer clock_bank $middle [expr {$port_x + 10.0}] $channel_y $gr
 move_loads $bank $bank_loads
 
 # west and east arms to the bank gaps, with one repeater each on the way
-set west [trunk_buffer clock_west_repeater $middle [expr {($port_x + $west_gap_x) / 2}] $channel_y $grid]
+# The middle channel west of the bank carries the zone access's 224 read bits, and the global route took the west
+# arm from there down a column gap and along the south band, which made the west partitions 0.23 ns later than
+# the tree was balanced for. The west arm therefore leaves the root along the south band itself and rises in the
+# bank's gap.
+set south_y [expr {$partition_y - 2 * $row_height}]
+set west [trunk_buffer clock_west_repeater $root [expr {($port_x + $west_gap_x) / 2}] $south_y $grid]
+set west [trunk_buffer clock_west_riser $west $west_gap_x $south_y $grid]
 set west [trunk_buffer clock_west $west $west_gap_x $channel_y $grid]
 set east [trunk_buffer clock_east_repeater $middle [expr {($port_x + $east_gap_x) / 2}] $channel_y $grid]
 set east [trunk_buffer clock_east $east $east_gap_x $channel_y $grid]
@@ -89,20 +113,49 @@ dict for {name iterm} $partition_loads {
   lappend partition_taps [$tap getName]
 }
 
-# axi_clk: one root buffer at its port, with the tree below it
+# axi_clk: a root buffer at its port, repeaters along the band of the port and a tap in the middle of its registers
+# The AXI registers spread over half the strip. The tree builder moves the driver of each net that it is given to
+# the middle of that net's loads, so a root at the port alone would leave the port's driver a wire of about 1 mm.
 set axi_net [[$block findBTerm axi_clk] getNet]
 set axi_loads [loads_of $axi_net]
+set xs {}
+set ys {}
+foreach iterm $axi_loads {
+  lappend xs [ord::dbu_to_microns [[$iterm getBBox] xCenter]]
+  lappend ys [ord::dbu_to_microns [[$iterm getBBox] yCenter]]
+}
+set tap_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set tap_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 set axi_port_y [ord::dbu_to_microns [[[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox] yCenter]]
-set axi_root [trunk_buffer axi_clock_root $axi_net [expr {$core_x0 + 4.0}] [expr {$axi_port_y - $row_height}] $grid]
-move_loads $axi_root $axi_loads
+set band_y [expr {$axi_port_y - $row_height}]
+set axi_root [trunk_buffer axi_clock_root $axi_net [expr {$core_x0 + 4.0}] $band_y $grid]
+
+# repeaters at most 500 um apart, along the band and then straight towards the tap
+set run [expr {abs($tap_x - $core_x0 - 4.0)}]
+set length [expr {$run + abs($band_y - $tap_y)}]
+set repeaters [expr {int(ceil($length / 500.0)) - 1}]
+set axi_trunk $axi_root
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set along [expr {$length * $index / ($repeaters + 1)}]
+  if {$along <= $run} {
+    set x [expr {$core_x0 + 4.0 + ($tap_x > $core_x0 ? $along : -$along)}]
+    set y $band_y
+  } else {
+    set x $tap_x
+    set y [expr {$band_y + ($tap_y > $band_y ? 1 : -1) * ($along - $run)}]
+  }
+  set axi_trunk [trunk_buffer axi_clock_repeater_$index $axi_trunk {*}[outside_macros $x $y] $grid]
+}
+set axi_tap [trunk_buffer axi_clock_tap $axi_trunk {*}[outside_macros $tap_x $tap_y] $grid]
+move_loads $axi_tap $axi_loads
 
 global_connect
 detailed_placement
 
 # tree nets
-# The builder gets the bank's tap, the AXI root and every gated clock below them. A gated net that is left out gets
+# The builder gets the bank's tap, the AXI tap and every gated clock below them. A gated net that is left out gets
 # no tree.
-set tree_nets [list [$bank getName] [$axi_root getName]]
+set tree_nets [list [$bank getName] [$axi_tap getName]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]

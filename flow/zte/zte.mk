@@ -83,3 +83,19 @@ $(ZTE_BUILD)/names.done: $(ZTE_BUILD)/names.stamp | $(ZTE_RESULTS)/6_final.gds
 # early sign-off of the placed top
 top-early: $(ZTE_RESULTS)/3_place.odb
 	signoff run signoff/zte.toml --early $< --out $(ZTE_BUILD)/early
+
+# clock latency and skew of the tree's database at both levels, one session a corner
+ZTE_CLOCK_REPORT = $(ZTE_BUILD)/reports/sky130hd/zte/base/zte_clock_report.rpt
+
+.PHONY: top-clock-report
+top-clock-report: $(ZTE_RESULTS)/4_cts.odb
+	rm -f $(ZTE_CLOCK_REPORT)
+	for corner in slow:$(KIT_SLOW_LIB) typical:$(KIT_TYPICAL_LIB) fast:$(KIT_FAST_LIB); do \
+	  name=$${corner%%:*}; log=$(ZTE_BUILD)/logs/sky130hd/zte/base/clock_report_$$name.log; \
+	  ZTE_ODB=$< ZTE_SDC_FILE=constraints/zte_func.sdc ZTE_RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	    ZTE_CORNER=$$name ZTE_LIBS="$${corner#*:} $(SRAM_LIB)" ZTE_PARTITION_LIBS=$(ZTE_CHANNEL)/zte_channel_$$name.lib \
+	    ZTE_CLOCKS="clk axi_clk" ZTE_CLOCK_REPORT=$(ZTE_CLOCK_REPORT) \
+	    openroad -exit -no_splash -threads $(ZTE_NUM_CORES) flow/zte/clock_report.tcl > $$log 2>&1 \
+	    || { tail -n 3 $$log; exit 1; }; \
+	done
+	cat $(ZTE_CLOCK_REPORT)
