@@ -677,19 +677,29 @@ Clock trees
 Each partition builds its own tree from its ``clk`` pin, which reaches its
 registers 2.40 to 2.69 ns later at ss (the clock tree paths of its Liberty
 view). The top's ``clk`` enters at the south edge below the bank. A trunk of
-placed buffers runs up the column gap to the middle channel and then along it,
-with one repeater on each arm, to a buffer in each gap beside the bank and to a
-driver beside each partition's clock pin. The tree builder makes the trees of
-the top's own registers, clock gates and SRAM clock pins below one tap at the
-middle channel, and the ``axi_clk`` tree below a root buffer at its port.
+placed buffers runs up the column gap to the middle channel and east along it,
+and west along the south band and up the gap beside the bank, to a driver
+beside each partition's clock pin. The tree builder makes the trees of the
+top's own registers, clock gates and SRAM clock pins below one tap at the
+middle channel. ``axi_clk`` has a root buffer at its port, repeaters at most
+500 um apart along the band that holds its port, and a tap at the centre of
+its registers, since the tree builder would otherwise move the root to the
+middle of its loads and leave the port's buffer driving 1.1 mm of wire.
 
-The branches are then aligned on the mean clock arrival at their registers,
-where a partition's registers count with its internal delay. Each early
-branch is delayed by ``clkbuf_1`` cells at its driver's input until it lies
-within 0.08 ns of the latest, so that both levels' port budgets count from the
-same instant and ``axi_clk`` rises with ``clk`` at the registers that exchange
-settings. The alignment is reported as ``zte_clock_branches.rpt``
-(*Top clock tree*).
+The tree builder balances the bank's clock gates against each other but not
+against the registers hung straight off the tap, which arrived up to 1.4 ns
+early (the event registers among them). The ungated registers are therefore
+moved onto the net that feeds the nearest gate, so that they see the same
+wire. Leaves of trees whose registers see more than 0.15 ns of clock slew at
+ss are split into clusters of 80 um, each driven by a ``clkbuf_16``. Delay
+cells (``clkbuf_1``) then balance each of the bank's trees at its root, each
+early leaf to its clock's mean, and the bank, the ``axi_clk`` tree and the
+partitions to the latest of them, where a partition's registers count with
+its internal delay. Both levels' port budgets then count from the same
+instant, and ``axi_clk`` rises with ``clk`` at the registers that exchange
+settings. ``make top-clock-report`` gives the latency and skew of each clock
+at the top's registers, at each partition and over both levels, one session a
+corner.
 
 Floorplan
 =========

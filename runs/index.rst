@@ -137,3 +137,53 @@ placed standard-cell area without taps and fill.
      - 5 router markers of one short; DRC deck clean
      - 85,103
      - top-signoff.rst
+   * - channel, 50%, first pin order, reference
+     - zte_channel
+     - clock tree, trial global route
+     - not measured
+     - not measured
+     - not measured
+     - 14,233
+     - not run
+     - not measured
+     - partition-utilization.rst
+   * - channel, 50%, A: pins by half-word
+     - zte_channel
+     - clock tree, trial global route
+     - not measured
+     - not measured
+     - not measured
+     - 3,002
+     - not run
+     - not measured
+     - partition-utilization.rst
+   * - channel, 50%, B: A with anchored compare array
+     - zte_channel
+     - clock tree, trial global route
+     - not measured
+     - not measured
+     - not measured
+     - 2,741
+     - not run
+     - not measured
+     - partition-utilization.rst
+   * - channel, 50%, C: A with routability mode off
+     - zte_channel
+     - clock tree, trial global route
+     - not measured
+     - not measured
+     - not measured
+     - 602 (693 after 60 rounds)
+     - not run
+     - not measured
+     - partition-utilization.rst
+   * - channel, 50%, D: C with zone bits spread
+     - zte_channel
+     - clock tree, trial global route
+     - not measured
+     - not measured
+     - not measured
+     - 1,326
+     - not run
+     - not measured
+     - partition-utilization.rst
