@@ -1,3 +1,87 @@
+# branch balance
+# The tree builder balances each clock gate's tree on its own, and the gates' trees ended 0.57 ns apart at ss, with
+# the zone registers that take zone_data among them, so the port registers missed their skew limit. Each branch
+# (a clock gate's tree, or a leaf buffer of the ungated registers) whose registers' mean arrival lies more than
+# 0.08 ns before the latest branch gets a clkbuf_1 at its clock input, one a round, until the branches' means lie
+# within 0.16 ns. The delay cells load the tree above them, so the latest branch moves a little each round too.
+set_propagated_clock [all_clocks]
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+set block [ord::get_db_block]
+set delay_count 0
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        return [$other getInst]
+      }
+    }
+  }
+  return NULL
+}
+
+# the clock gate above a register, else the leaf buffer that drives it, with the input that takes the delay
+proc branch_of {register} {
+  set leaf [driver_of [$register findITerm CLK]]
+  set inst $leaf
+  while {$inst ne "NULL"} {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return [list $inst CLK]
+    }
+    set inst [driver_of [$inst findITerm A]]
+  }
+  if {$leaf eq "NULL"} {
+    error "no clock driver for [$register getName]"
+  }
+  return [list $leaf A]
+}
+
+proc branch_means {} {
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    set branch [branch_of $inst]
+    set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_max_rise]
+    dict lappend sums $branch $arrival
+  }
+  set means [dict create]
+  dict for {branch arrivals} $sums {
+    dict set means $branch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+for {set round 0} {$round < 10} {incr round} {
+  estimate_parasitics -placement
+  set means [branch_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  set early [dict filter $means script {branch mean} {expr {$mean < $latest - 0.08}}]
+  puts [format "clock branches, round %d: %d branches, %.3f to %.3f ns, %d early" $round [dict size $means] \
+    $earliest $latest [dict size $early]]
+  if {$latest - $earliest <= 0.16} {
+    break
+  }
+  dict for {branch mean} $early {
+    lassign $branch inst input_name
+    set input [$inst findITerm $input_name]
+    set name clock_delay_[incr delay_count]
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    [$delay findITerm X] connect $output
+    $input disconnect
+    $input connect $output
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
 # port budgets against the built tree
 # The SDC is read again now that the tree exists, so that every port budget counts from the registers' mean clock
 # arrival. The timing repair that the tree step skipped runs after it.

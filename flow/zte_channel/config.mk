@@ -39,6 +39,8 @@ export POST_DETAIL_PLACE_TCL = flow/zte_channel/reports.tcl
 
 # clock tree
 export CHANNEL_SDC = $(SDC_FILE)
+# Leaves of up to 20 registers reached 157 ps of clock slew at tt against the limit of 150 once extracted.
+export CTS_CLUSTER_SIZE = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/zte_channel/setup.tcl
 export POST_CTS_TCL = flow/zte_channel/clock.tcl
