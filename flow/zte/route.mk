@@ -10,9 +10,8 @@ export SETUP_SLACK_MARGIN = 0.05
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(ZTE_FLOW)/hooks.tcl
 export SKIP_REPORT_METRICS = 1
-# The detailed router reached 5 violations, and the check after it found 1,391 antenna violations on the top's
-# long nets. The flow's repair then placed diodes among the routed wires and the next pass started from 135,830
-# violations. Until antennas are repaired at the global route, the route stops after its own passes, at most 24,
-# and the antenna violations stand in the sign-off run.
+# Antennas are repaired at the global route (grt.tcl), after which check_antennas finds none. The flow's repair
+# after detailed routing stays off: on the former route it placed diodes among the routed wires, and the next pass
+# started from 135,830 violations. The route stops after its own passes, at most 24.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 24
