@@ -187,3 +187,23 @@ placed standard-cell area without taps and fill.
      - not run
      - not measured
      - partition-utilization.rst
+   * - channel, 38%, revised budgets, fanout limit 32
+     - zte_channel
+     - sign-off, FAIL (clocks)
+     - +0.417
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 158,370
+     - partition-signoff.rst
+   * - channel, 38%, revised budgets, clock branches balanced
+     - zte_channel
+     - sign-off, OPEN
+     - +0.436
+     - 0
+     - +0.077 ff
+     - 0
+     - 0
+     - 156,172
+     - partition-signoff.rst

@@ -78,3 +78,40 @@ that splits the net, is the next fix. The run with ``--record`` then ended:
    * - power, static drop
      - 3.48 mW, 0.013%
      - 3.48 mW, 0.013%
+
+Revised budgets
+---------------
+
+The partition was built again from synthesis with the revised budgets (*Partition port budgets*, section Revised
+set), a fanout limit of 32 in the flow and the partition's own bench as its design bench (``make channel-route``
+at 6bc397a, and again at c916ecd with the clock tree balance below). The first of these runs ended:
+
+::
+
+   fail port_skew/func/ss_100C_1v60/clk: 0.38784 ns (at most 0.3), g_zone[2].zone_upper_e4[14]$_DFF_P_/CLK at 3.748,
+        mean 3.36; 128 of 636 port registers over
+   fail slew/func/tt_025C_1v80: 156.58 ps (at most 150), g_zone[6].zone_upper_e4[4]$_DFF_P_/CLK; 10 of 1993 pins over
+
+The scan-enable slew passed, since the tree now ends in branches of at most 32 loads. The port skew came from the
+tree builder, which balances each clock gate's tree on its own: the zone gates' trees ended 0.57 ns apart, with the
+zone registers that take ``zone_data`` among them. flow/zte_channel/clock.tcl now delays each early branch by
+``clkbuf_1`` cells until the branches' means lie within 0.16 ns (3.283 to 3.597 ns before, 3.708 to 3.855 ns
+after, at ss with placement parasitics), and the leaves hold at most 12 registers. The run with those changes and
+``--record``:
+
+::
+
+   SIGNOFF OPEN zte_channel (not signed off): 25 passed; open: clocks, electrical; not applicable: frozen, macros,
+   rebuilt, levels, goals, faults, record
+
+Port skew passed. Setup slack is +0.436 ns at ss (the revised budgets leave the partition less than the first set
+did) and hold +0.077 ns at ff. Power on the partition bench's workload is 30.5 mW, against 3.48 mW for the idle
+instance of the top's bench that the earlier runs used. Two items stay open in signoff/pending:
+
+- clock slew at tt of up to 226 ps on 12 pins of one leaf of 17 registers spread over 157 by 136 um, which the
+  cluster size alone did not bound;
+- slew (8 pins, 1.625 ns) and capacitance (215.1 fF) on one net, a ``buf_2`` driving 430 um of met2 to four loads,
+  on which the antenna repair placed three diodes after the slew and capacitance repair.
+
+A bound on the leaves' extent and a second repair after the diodes are the next fixes. The top of this round was
+built on this partition.
