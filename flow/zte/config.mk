@@ -34,10 +34,10 @@ export PDN_TCL = $(ZTE_FLOW)/pdn.tcl
 
 # placement
 # At 0.50 the zone combine packed 1,356 pins into 50 by 50 um of the north band, and the detailed router still had
-# 1,734 violations there after ten passes. Its cells are padded instead (hooks.tcl), so that the rest of the top
-# keeps a density near the platform's 0.60. At 0.50 the densest 50 um square then holds 1,251 instance pins,
-# against 1,314 with every cell at 0.30.
-export PLACE_DENSITY = 0.50
+# 1,734 violations there after ten passes. Its cells are now padded as well (hooks.tcl). With the global route's
+# repeater plan, the rest of the top at 0.50 still left the detailed router 12,361 violations after its fourth pass,
+# against 6,493 at 0.30, so every cell stays at 0.30.
+export PLACE_DENSITY = 0.30
 # The partition's repair against estimated parasitics left pins up to 25% over their slew limit once extracted,
 # and the top's nets are longer, so repair aims at three fifths of each limit.
 export SLEW_MARGIN = 40
