@@ -111,4 +111,25 @@ changed (3.94 to 3.92 m), so the denser placement did not shorten the long nets 
 Routing
 -------
 
-ROUTING_RESULTS
+The top was routed on the partition of the revised budgets (commit 1fbccfb's global route, placed at 0.30) in ``make top-route`` at 6 threads. A first run at 0.50 with the padded combine left 37,118,
+23,476, 22,610 and 12,361 violations after its first four passes and was stopped. At 0.30 the passes went 33,607,
+19,310, 18,027, 6,493, 3,999 and down to 1 after pass 21, which stayed through pass 24: one met1 spacing marker
+between ``_0135_`` and ``_2288_`` in the north band. The global route before it had no overflow, no antenna net and
+no guide over an SRAM below met5, setup +0.535 ns at ss and hold +0.100 ns at ff (estimates).
+
+The sign-off run (``signoff run signoff/zte.toml -j 10 --record``, 15 minutes) ended:
+
+::
+
+   SIGNOFF FAIL zte (not signed off): 21 passed; failed: drc, lvs, clocks, electrical; open: routing, antenna,
+   slack, levels, goals
+
+The failures of lvs, clocks and electrical are pending rows that no longer fail: LVS is clean with the short
+gone, every slew and capacitance limit is met, and port skew and clock slew pass. Setup is +0.481 ns at ss. Left
+open, each in signoff/pending: the one met1 spacing marker (routing, and DRC m1.2 at the same spot), 304 antenna
+nets made by the detailed router's own wires (1,391 before), hold of -0.028 ns at tt and -0.025 ns at ff on 8
+endpoints from ``u_axi.cfg_source`` to the delay line's settings, the partition's OPEN run and the outline goal.
+Power on the top's workload is 229.7 mW, with the partitions' instances now active in it.
+
+Not run on these databases: flat timing, the scan shift and four-state simulations and the target script, and the
+ECO round for the last markers.
