@@ -15,3 +15,4 @@ include tests/ci.mk
 include tests/flat.mk
 include tests/sims.mk
 include flow/signoff.mk
+include flow/views.mk

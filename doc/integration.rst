@@ -115,38 +115,38 @@ built, so that the top sees the tree's own insertion delay.
 Views
 =====
 
-The Makefile builds these views.
+``make views`` writes the hand-off views of both levels under
+``build/views/LEVEL`` from the databases that sign-off reads, which are the
+routed databases after their ECO stage (``make channel-eco``, ``make
+top-eco``). Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 70
 
-   * - View
-     - Target
+   * - File
      - Source and state
-   * - ``zte_channel`` LEF abstract
-     - ``make channel-abstract``
-     - written from the routed partition, with the antenna areas of its pins
-       added
-   * - ``zte_channel`` Liberty at slow, typical and fast
-     - ``make channel-abstract``
-     - written from the routed partition, one corner a session, with the
-       clock tree propagated and parasitics extracted with the kit's rules
-       for that corner
-   * - ``zte_channel`` GDS, netlist and SPEF
-     - ``make channel-route``
-     - ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` of the partition
-   * - ``zte`` GDS and netlist
-     - ``make top-route``
-     - the routed top with all four partitions and seven SRAMs merged into
-       ``6_final.gds``
-   * - SPEF at ss and ff, final netlists of both levels
-     - ``make signoff``
-     - written by the sign-off command into ``build/signoff/LEVEL``, and read
-       by ``make flat``
+   * - ``LEVEL.gds``
+     - the level's final GDS; the top's holds the four partition instances
+       and the seven SRAMs, merged by the flow, and the sign-off command's
+       DRC and LVS read that merged GDS
+   * - ``LEVEL.lef``
+     - for the partition, the abstract on which the top was built, with the
+       antenna areas of its pins; for the top, the abstract of the routed top
+   * - ``LEVEL.v``
+     - the final netlist without physical-only cells
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics extracted with the kit's rules for that corner
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing view of mode ``func``, one corner a session, with the clock
+       tree propagated and no driving cell on the clock
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the committed constraints of each mode, read on the final database
+       and written out whole: for the partition, the one constraint set of
+       all four placed instances, with the revised budgets in it
 
-The constraints of each mode are the files in ``constraints/`` and are not
-generated. Neither level is signed off, and every miss stands in signoff/pending.
+The timing views of the partition that the top reads are those of ``make
+channel-abstract``, written from the same database one corner a session.
 
 Scan
 ====

@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= $(NUM_CORES)
 
 signoff: signoff-zte signoff-checks
 
-signoff-zte_channel: $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_RESULTS)/zte_channel.lef
+signoff-zte_channel: $(CHANNEL_FINAL)/6_final.gds $(CHANNEL_VIEWS)/zte_channel.lef
 	signoff run signoff/zte_channel.toml -j $(SIGNOFF_JOBS)
 
 signoff-zte: signoff-zte_channel $(ZTE_BUILD)/names.done

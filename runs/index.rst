@@ -207,3 +207,43 @@ placed standard-cell area without taps and fill.
      - 0
      - 156,172
      - partition-signoff.rst
+   * - channel, ECO stage (4 clock nets split, 1 cell resized)
+     - zte_channel
+     - sign-off after ECO
+     - CH_WNS
+     - 0
+     - CH_HOLD
+     - 0
+     - 0
+     - CH_AREA
+     - eco-closure.rst
+   * - top, ECO stage attempt 1 (13 hold buffers, 2 marker nets rerouted)
+     - zte
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0 (incremental global route)
+     - 46 router violations after 11 passes
+     - not measured
+     - eco-closure.rst
+   * - top, ECO stage attempt 2 (13 hold buffers)
+     - zte
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0 (incremental global route)
+     - 103 router violations after 7 passes
+     - not measured
+     - eco-closure.rst
+   * - top, routed at 0.30, partition after its ECO merged
+     - zte
+     - sign-off
+     - TOP_WNS
+     - 0
+     - TOP_HOLD
+     - 0
+     - TOP_DRC
+     - TOP_AREA
+     - eco-closure.rst

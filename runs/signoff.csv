@@ -19,15 +19,15 @@ zte,timed_endpoints,9658
 zte,wire_length_um,3.74573e+06
 zte_channel,bench_cycles,6161
 zte_channel,bench_screen_cycles,256
-zte_channel,cell_area_um2,156172
+zte_channel,cell_area_um2,156277
 zte_channel,core_area_um2,352503
 zte_channel,die_area_um2,359685
 zte_channel,excepted_endpoints,0
 zte_channel,exceptions,2
-zte_channel,hold_slack_ns,0.077117
+zte_channel,hold_slack_ns,0.073189
 zte_channel,period_ns,12.121
-zte_channel,power_mw,30.506
-zte_channel,setup_slack_ns,0.435687
+zte_channel,power_mw,30.5967
+zte_channel,setup_slack_ns,0.445319
 zte_channel,synth_cells,17935
 zte_channel,timed_endpoints,8114
-zte_channel,wire_length_um,1.08393e+06
+zte_channel,wire_length_um,1.08443e+06

@@ -55,9 +55,9 @@ gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1
 # channel partition, placed four times
 [[macro]]
 name = "zte_channel"
-lef = "build/zte_channel/results/sky130hd/zte_channel/base/zte_channel.lef"
-gds = "build/zte_channel/results/sky130hd/zte_channel/base/6_final.gds"
-lib = { slow = "build/zte_channel/results/sky130hd/zte_channel/base/zte_channel_slow.lib", typical = "build/zte_channel/results/sky130hd/zte_channel/base/zte_channel_typical.lib", fast = "build/zte_channel/results/sky130hd/zte_channel/base/zte_channel_fast.lib" }
+lef = "build/zte_channel/results/sky130hd/zte_channel/eco/zte_channel.lef"
+gds = "build/zte_channel/results/sky130hd/zte_channel/eco/6_final.gds"
+lib = { slow = "build/zte_channel/results/sky130hd/zte_channel/eco/zte_channel_slow.lib", typical = "build/zte_channel/results/sky130hd/zte_channel/eco/zte_channel_typical.lib", fast = "build/zte_channel/results/sky130hd/zte_channel/eco/zte_channel_fast.lib" }
 
 [[timing.macro_pin]]
 name = ["zone*.u_zone_ram.u_sram/addr0*", "zone*.u_zone_ram.u_sram/addr1*", "zone*.u_zone_ram.u_sram/wmask0*"]

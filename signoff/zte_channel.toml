@@ -3,8 +3,8 @@ design = "designs/zte_channel.json"
 
 [files]
 synth = "build/zte_channel/results/sky130hd/zte_channel/base/1_2_yosys.v"
-odb = "build/zte_channel/results/sky130hd/zte_channel/base/6_final.odb"
-gds = "build/zte_channel/results/sky130hd/zte_channel/base/6_final.gds"
+odb = "build/zte_channel/results/sky130hd/zte_channel/eco/6_final.odb"
+gds = "build/zte_channel/results/sky130hd/zte_channel/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,9 +3,9 @@ FLAT_BUILD = $(BUILD)/flat
 # stages and sources
 # Each level is taken at its latest stage among these, so the final databases serve once they exist.
 FLAT_STAGES = 6_final 4_cts 3_place
-flat_latest = $(firstword $(foreach stage,$(FLAT_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))) 6_final)
-FLAT_TOP_STAGE ?= $(call flat_latest,$(ZTE_RESULTS))
-FLAT_CHANNEL_STAGE ?= $(call flat_latest,$(CHANNEL_RESULTS))
+flat_latest = $(firstword $(foreach stage,$(FLAT_STAGES),$(if $(wildcard $(call $(1),$(stage))),$(stage))) 6_final)
+FLAT_TOP_STAGE ?= $(call flat_latest,zte_stage)
+FLAT_CHANNEL_STAGE ?= $(call flat_latest,channel_stage)
 
 # A sign-off run's own netlist and parasitics serve for a final database, so that flat timing reads the layout as
 # sign-off does. Other stages get netlists and parasitics written here from the flow's database.
@@ -55,8 +55,8 @@ define flat_views
 endef
 
 flat-views:
-	$(if $(flat_top_signoff),,$(call flat_views,zte,$(ZTE_RESULTS)/$(FLAT_TOP_STAGE).odb,$(SRAM_LIB)))
-	$(if $(flat_channel_signoff),,$(call flat_views,zte_channel,$(CHANNEL_RESULTS)/$(FLAT_CHANNEL_STAGE).odb,))
+	$(if $(flat_top_signoff),,$(call flat_views,zte,$(call zte_stage,$(FLAT_TOP_STAGE)),$(SRAM_LIB)))
+	$(if $(flat_channel_signoff),,$(call flat_views,zte_channel,$(call channel_stage,$(FLAT_CHANNEL_STAGE)),))
 
 # one session for each mode and corner
 # $(call flat_command,MODE,CORNER,CELL_LIBERTY,TOP_SPEF,CHANNEL_SPEF,OUTPUT)
@@ -94,8 +94,8 @@ flat-cases: flat-views
 	$(call flat_case,no_pin_group,FLAT_GROUPS=tests/cases/flat/no_pin_group.tcl,zone_valid: u_channel_0/zone_valid matches no pin)
 
 # targets that sign-off does not measure, on both levels' final databases and a bench run of the workload
-TARGETS_TOP_DATABASE ?= $(ZTE_RESULTS)/6_final.odb
-TARGETS_CHANNEL_DATABASE ?= $(CHANNEL_RESULTS)/6_final.odb
+TARGETS_TOP_DATABASE ?= $(ZTE_SIGNED)/6_final.odb
+TARGETS_CHANNEL_DATABASE ?= $(CHANNEL_FINAL)/6_final.odb
 # The workload's log comes from a sign-off run, or else from the function checks of CI.
 TARGETS_WORKLOAD = bench/run.test=workload,seed=1.log
 TARGETS_BENCH_LOG ?= $(firstword $(wildcard $(BUILD)/signoff/zte/$(TARGETS_WORKLOAD) $(CI_BUILD)/zte-function/$(TARGETS_WORKLOAD)) \

@@ -17,7 +17,7 @@ scan-damaged: scan-damaged-cut_chain scan-damaged-swap_flops scan-damaged-databa
 
 # netlists and chain tables
 # The databases are named by absolute path, so that make takes them as they are and never runs the flow for them.
-$(SIMS_SCAN)/zte_channel.v $(SIMS_SCAN)/zte_channel.chains &: $(abspath $(CHANNEL_RESULTS)/$(SIMS_STAGE).odb) \
+$(SIMS_SCAN)/zte_channel.v $(SIMS_SCAN)/zte_channel.chains &: $(abspath $(call channel_stage,$(SIMS_STAGE))) \
   tests/scan/chains.tcl
 	@mkdir -p $(@D)
 	SCAN_DATABASE=$< SCAN_NETLIST=$(SIMS_SCAN)/zte_channel.v SCAN_CHAINS=$(SIMS_SCAN)/zte_channel.chains \
@@ -25,7 +25,7 @@ $(SIMS_SCAN)/zte_channel.v $(SIMS_SCAN)/zte_channel.chains &: $(abspath $(CHANNE
 	  || { cat $(SIMS_SCAN)/zte_channel.chains.log; false; }
 	grep -E '^(chain|scan flops)' $(SIMS_SCAN)/zte_channel.chains.log
 
-$(SIMS_SCAN)/zte.v $(SIMS_SCAN)/zte.chains &: $(abspath $(ZTE_RESULTS)/$(SIMS_STAGE).odb) tests/scan/chains.tcl \
+$(SIMS_SCAN)/zte.v $(SIMS_SCAN)/zte.chains &: $(abspath $(call zte_stage,$(SIMS_STAGE))) tests/scan/chains.tcl \
   $(SIMS_SCAN)/zte_channel.chains
 	@mkdir -p $(@D)
 	SCAN_DATABASE=$< SCAN_NETLIST=$(SIMS_SCAN)/zte.v SCAN_CHAINS=$(SIMS_SCAN)/zte.chains \
@@ -60,7 +60,7 @@ scan-damaged-%: $(SIMS_SCAN)/zte_channel.v $(SIMS_SCAN)/zte_channel.chains
 # The chain trace itself must refuse a database in which a chain is cut.
 scan-damaged-database:
 	@mkdir -p $(SIMS_SCAN)/database
-	DAMAGE_INPUT=$(CHANNEL_RESULTS)/$(SIMS_STAGE).odb DAMAGE_OUTPUT=$(SIMS_SCAN)/database/cut_chain.odb \
+	DAMAGE_INPUT=$(call channel_stage,$(SIMS_STAGE)) DAMAGE_OUTPUT=$(SIMS_SCAN)/database/cut_chain.odb \
 	  openroad -exit -no_splash -threads 1 tests/cases/floorplan/cut_chain.tcl
 	! SCAN_DATABASE=$(SIMS_SCAN)/database/cut_chain.odb SCAN_NETLIST=$(SIMS_SCAN)/database/cut_chain.v \
 	  SCAN_CHAINS=$(SIMS_SCAN)/database/cut_chain.chains openroad -exit -no_splash -threads 1 tests/scan/chains.tcl \

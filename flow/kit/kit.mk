@@ -9,6 +9,8 @@ export KIT_FAST_LIB = $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export KIT_TYPICAL_LIB = $(CELL_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export SRAM_LEF = $(KIT_DIR)/$(SRAM_NAME).lef
 export SRAM_LIB = $(KIT_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
+# contact and via resistances in ohms a cut, from the kit's resistance tables, for extraction in the ECO stages
+KIT_CUT_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 
 # content stamps
 # A stamp holds one hash of its files' contents and of the named variables' values, and is rewritten only when

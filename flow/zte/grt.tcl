@@ -38,17 +38,7 @@ source [file join $flow_dir setup.tcl]
 # over an SRAM.
 set_placement_padding -instances $combine -left 0 -right 0
 
-# routing resources
-# Nothing at this level has a pin on met5, so its tracks need no reserve for pin access. Over the partitions it is
-# the only layer left, and it carries the wires that cross them. With the platform's reserve of a fifth on met1 to
-# met4, the middle channel overflowed by 185 west of the bank, where the zone access gathers the 224 read bits of
-# the upper read registers. A tenth left 7 routing cells over by one track. Once the SRAMs were closed below met5,
-# the same corner under zone 0 went 13 cells over on met3, so met3, which holds no cell pin, keeps no reserve.
-set_global_routing_layer_adjustment met1-met4 0.10
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met5 0.0
-set_routing_layers -clock met3-met5
-set_routing_layers -signal met1-met5
+source [file join $flow_dir resources.tcl]
 
 # clock non-default rules
 # The router drops the rule of one congested clock net at a time and reruns all its congestion iterations for each,

@@ -1,16 +1,22 @@
 ZTE_BUILD = $(BUILD)/zte
 ZTE_RESULTS = $(ZTE_BUILD)/results/sky130hd/zte/base
+# the routed top after its ECO stage (make top-eco); its detailed route did not converge (runs/eco-closure.rst), so
+# sign-off, the views and the project's checks read the routed top of ZTE_SIGNED
+ZTE_FINAL = $(ZTE_BUILD)/results/sky130hd/zte/eco
+ZTE_SIGNED = $(ZTE_RESULTS)
+# database of a stage: $(call zte_stage,STAGE)
+zte_stage = $(if $(filter 6_final,$(1)),$(ZTE_SIGNED),$(ZTE_RESULTS))/$(1).odb
 ZTE_CONFIG = flow/zte/config.mk
 # the partition is linked as its abstract, so its own sources are left out
 ZTE_RTL = $(filter-out $(filter-out rtl/zte_pkg.sv rtl/zte_clock_gate.sv,$(CHANNEL_RTL)),$(sort $(wildcard rtl/*.sv)))
-ZTE_CHANNEL ?= $(BUILD)/zte_channel/results/sky130hd/zte_channel/base
+ZTE_CHANNEL ?= $(CHANNEL_VIEWS)
 ZTE_CHANNEL_VIEWS = $(addprefix $(ZTE_CHANNEL)/zte_channel,.lef _slow.lib _typical.lib _fast.lib)
 # The top's runs are pinned at 6 threads, whatever NUM_CORES says, since the router's result depends on the count.
 ZTE_NUM_CORES = 6
 ZTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ZTE_CONFIG) \
            WORK_HOME=$(ZTE_BUILD) ZTE_CHANNEL=$(ZTE_CHANNEL) NUM_CORES=$(ZTE_NUM_CORES) VERILOG_FILES="$(ZTE_RTL)"
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-early
 top: top-route
 top-synth: $(ZTE_RESULTS)/1_synth.odb
 top-floorplan: $(ZTE_RESULTS)/2_floorplan.odb
@@ -18,6 +24,7 @@ top-place: $(ZTE_RESULTS)/3_place.odb
 top-cts: $(ZTE_RESULTS)/4_cts.odb
 top-grt: $(ZTE_RESULTS)/5_1_grt.odb
 top-route: $(ZTE_BUILD)/names.done
+top-eco: $(ZTE_BUILD)/eco_names.done
 
 # synthesis of the top's own logic, with the partitions and the SRAMs as macros
 $(eval $(call content_stamp,$(ZTE_BUILD)/synth.stamp,$(ZTE_RTL) $(ZTE_CONFIG) constraints/zte_func.sdc \
@@ -49,7 +56,7 @@ $(ZTE_RESULTS)/4_cts.odb: $(ZTE_BUILD)/cts.stamp | $(ZTE_RESULTS)/3_place.odb
 
 # one global route with its congestion map and pictures
 $(eval $(call content_stamp,$(ZTE_BUILD)/grt.stamp,$(ZTE_BUILD)/cts.stamp \
-  $(addprefix flow/zte/,route.mk grt.tcl congestion.tcl images.tcl)))
+  $(addprefix flow/zte/,route.mk grt.tcl resources.tcl congestion.tcl images.tcl)))
 
 # The flow's own route stage repairs and reroutes incrementally, and stops on congestion there, so the one global
 # route of this stage is a script of its own that keeps the overflow for the congestion map.
@@ -79,6 +86,31 @@ $(ZTE_BUILD)/names.done: $(ZTE_BUILD)/names.stamp | $(ZTE_RESULTS)/6_final.gds
 	ZTE_ODB=$(ZTE_RESULTS)/6_final.odb ZTE_NETLIST=$(ZTE_RESULTS)/6_final.v \
 	  openroad -exit -no_splash flow/zte/names.tcl > $(ZTE_BUILD)/logs/sky130hd/zte/base/6_names.log 2>&1
 	touch $@
+
+# ECO on the routed top, written as the flow's variant eco, with its final report, GDS and net names
+# (flow/kit/eco.tcl). Hold is repaired to a margin of 0.05 ns against the extracted parasitics.
+ZTE_ECO_LIBS = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_$(1).lib
+$(eval $(call content_stamp,$(ZTE_BUILD)/eco.stamp,$(ZTE_BUILD)/names.stamp flow/kit/eco.tcl flow/kit/extract.tcl \
+  flow/zte/zte.mk flow/zte/resources.tcl))
+
+$(ZTE_BUILD)/eco_names.done: $(ZTE_BUILD)/eco.stamp | $(ZTE_BUILD)/names.done
+	mkdir -p $(ZTE_FINAL) $(ZTE_BUILD)/logs/sky130hd/zte/eco
+	EXTRACT_ODB=$(ZTE_RESULTS)/6_final.odb EXTRACT_DIR=$(ZTE_FINAL) EXTRACT_CUT_OHMS="$(KIT_CUT_OHMS)" \
+	  openroad -exit -no_splash flow/kit/extract.tcl > $(ZTE_BUILD)/logs/sky130hd/zte/eco/6_0_extract.log 2>&1
+	$(ZTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/kit/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(abspath $(ZTE_RESULTS)/6_final.odb) ECO_SDC=$(abspath $(ZTE_RESULTS)/6_final.sdc) \
+	  ECO_DRC_REPORT=$(abspath $(ZTE_BUILD)/reports/sky130hd/zte/base/5_route_drc.rpt) \
+	  ECO_LIBS_SS="$(KIT_SLOW_LIB) $(call ZTE_ECO_LIBS,slow)" ECO_LIBS_TT="$(KIT_TYPICAL_LIB) $(call ZTE_ECO_LIBS,typical)" \
+	  ECO_LIBS_FF="$(KIT_FAST_LIB) $(call ZTE_ECO_LIBS,fast)" ECO_SPEF_DIR=$(abspath $(ZTE_FINAL)) \
+	  ECO_ROUTE_TCL=flow/zte/resources.tcl ECO_CLOCK_SLEW=0.150 ECO_HOLD_MARGIN=0.05 \
+	  ECO_CLOCK_BUFFERS="sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
+	cp $(ZTE_FINAL)/6_1_fill.sdc $(ZTE_FINAL)/6_final.sdc
+	$(ZTE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	ZTE_ODB=$(ZTE_FINAL)/6_final.odb ZTE_NETLIST=$(ZTE_FINAL)/6_final.v \
+	  openroad -exit -no_splash flow/zte/names.tcl > $(ZTE_BUILD)/logs/sky130hd/zte/eco/6_names.log 2>&1
+	touch $@
+
+$(ZTE_FINAL)/6_final.odb $(ZTE_FINAL)/6_final.gds: $(ZTE_BUILD)/eco_names.done
 
 # early sign-off of the placed top
 top-early: $(ZTE_RESULTS)/3_place.odb

@@ -2,20 +2,32 @@ include flow/zte_channel/sources.mk
 
 CHANNEL_BUILD = $(BUILD)/zte_channel
 CHANNEL_RESULTS = $(CHANNEL_BUILD)/results/sky130hd/zte_channel/base
+# the routed partition after its ECO, from which its views and sign-off are taken
+CHANNEL_FINAL = $(CHANNEL_BUILD)/results/sky130hd/zte_channel/eco
+# database of a stage: $(call channel_stage,STAGE)
+channel_stage = $(if $(filter 6_final,$(1)),$(CHANNEL_FINAL),$(CHANNEL_RESULTS))/$(1).odb
+# The views are written from the routed partition after its ECO, with extracted parasitics. CI writes them from the
+# clock tree stage (CHANNEL_ABSTRACT_SOURCE=4_cts) to reach the top's placement without routing; before the tree,
+# the unbuffered clock net would stand in them as an insertion delay of several nanoseconds.
+CHANNEL_ABSTRACT_SOURCE ?= 6_final
+CHANNEL_VARIANT = $(if $(filter 6_final,$(CHANNEL_ABSTRACT_SOURCE)),eco,base)
+CHANNEL_VIEWS = $(CHANNEL_BUILD)/results/sky130hd/zte_channel/$(CHANNEL_VARIANT)
 CHANNEL_CONFIG = flow/zte_channel/config.mk
 CHANNEL_CONSTRAINTS = constraints/zte_channel_func.sdc constraints/zte_channel_shift.sdc constraints/zte_channel_budgets.tcl
 CHANNEL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHANNEL_CONFIG) \
                WORK_HOME=$(CHANNEL_BUILD) NUM_CORES=$(NUM_CORES)
 CHANNEL_CORNERS = slow typical fast
 
-.PHONY: channel channel-synth channel-floorplan channel-place channel-cts channel-abstract channel-route channel-early
-channel: channel-abstract channel-route
+.PHONY: channel channel-synth channel-floorplan channel-place channel-cts channel-abstract channel-route channel-eco \
+  channel-early
+channel: channel-abstract channel-eco
 channel-synth: $(CHANNEL_RESULTS)/1_synth.odb
 channel-floorplan: $(CHANNEL_RESULTS)/2_floorplan.odb
 channel-place: $(CHANNEL_RESULTS)/3_place.odb
 channel-cts: $(CHANNEL_RESULTS)/4_cts.odb
-channel-abstract: $(CHANNEL_RESULTS)/zte_channel.lef
+channel-abstract: $(CHANNEL_VIEWS)/zte_channel.lef
 channel-route: $(CHANNEL_RESULTS)/6_final.gds
+channel-eco: $(CHANNEL_FINAL)/6_final.gds
 
 # synthesis
 $(eval $(call content_stamp,$(CHANNEL_BUILD)/synth.stamp,$(CHANNEL_RTL) $(CHANNEL_CONFIG) flow/zte_channel/sources.mk $(CHANNEL_CONSTRAINTS),NUM_CORES))
@@ -45,17 +57,15 @@ $(eval $(call content_stamp,$(CHANNEL_BUILD)/cts.stamp,$(CHANNEL_BUILD)/place.st
 $(CHANNEL_RESULTS)/4_cts.odb: $(CHANNEL_BUILD)/cts.stamp | $(CHANNEL_RESULTS)/3_place.odb
 	$(CHANNEL_ORFS) do-cts
 
-# abstract
-# The views are written from the routed partition with extracted parasitics. CI writes them from the clock tree
-# stage (CHANNEL_ABSTRACT_SOURCE=4_cts) to reach the top's placement without routing; before the tree, the
-# unbuffered clock net would stand in them as an insertion delay of several nanoseconds.
-CHANNEL_ABSTRACT_SOURCE ?= 6_final
+# abstract, one session a corner
 $(eval $(call content_stamp,$(CHANNEL_BUILD)/abstract.stamp,$(CHANNEL_BUILD)/cts.stamp $(CHANNEL_CONFIG) \
-  flow/zte_channel/route.mk flow/zte_channel/abstract.tcl $(CHANNEL_CONSTRAINTS),CHANNEL_ABSTRACT_SOURCE))
+  flow/zte_channel/route.mk flow/zte_channel/abstract.tcl $(CHANNEL_CONSTRAINTS) \
+  $(if $(filter eco,$(CHANNEL_VARIANT)),$(CHANNEL_BUILD)/eco.stamp),CHANNEL_ABSTRACT_SOURCE))
 
-$(CHANNEL_RESULTS)/zte_channel.lef: $(CHANNEL_BUILD)/abstract.stamp | $(CHANNEL_RESULTS)/$(CHANNEL_ABSTRACT_SOURCE).odb
-	$(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_ORFS) run RUN_SCRIPT=flow/zte_channel/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) &&) true
+$(CHANNEL_VIEWS)/zte_channel.lef: $(CHANNEL_BUILD)/abstract.stamp | $(CHANNEL_VIEWS)/$(CHANNEL_ABSTRACT_SOURCE).odb
+	$(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_ORFS) FLOW_VARIANT=$(CHANNEL_VARIANT) run \
+	  RUN_SCRIPT=flow/zte_channel/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) \
+	  ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) &&) true
 
 # routing, fill and GDS
 $(eval $(call content_stamp,$(CHANNEL_BUILD)/route.stamp,$(CHANNEL_BUILD)/cts.stamp $(CHANNEL_CONFIG) \
@@ -65,6 +75,26 @@ $(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_BUILD)/route.stamp | $(CHANNEL_RESULTS
 	$(CHANNEL_ORFS) do-route do-finish do-gds
 
 $(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_RESULTS)/6_final.gds
+
+# ECO on the routed partition, written as the flow's variant eco, with its final report and GDS
+# (flow/kit/eco.tcl). The clock slew bound is the sign-off's limit at tt.
+$(eval $(call content_stamp,$(CHANNEL_BUILD)/eco.stamp,$(CHANNEL_BUILD)/route.stamp flow/kit/eco.tcl flow/kit/extract.tcl \
+  flow/zte_channel/zte_channel.mk flow/zte_channel/resources.tcl))
+
+$(CHANNEL_FINAL)/6_final.gds: $(CHANNEL_BUILD)/eco.stamp | $(CHANNEL_RESULTS)/6_final.gds
+	mkdir -p $(CHANNEL_FINAL) $(CHANNEL_BUILD)/logs/sky130hd/zte_channel/eco
+	EXTRACT_ODB=$(CHANNEL_RESULTS)/6_final.odb EXTRACT_DIR=$(CHANNEL_FINAL) EXTRACT_CUT_OHMS="$(KIT_CUT_OHMS)" \
+	  openroad -exit -no_splash flow/kit/extract.tcl > $(CHANNEL_BUILD)/logs/sky130hd/zte_channel/eco/6_0_extract.log 2>&1
+	$(CHANNEL_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/kit/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(abspath $(CHANNEL_RESULTS)/6_final.odb) ECO_SDC=$(abspath $(CHANNEL_RESULTS)/6_final.sdc) \
+	  ECO_DRC_REPORT=$(abspath $(CHANNEL_BUILD)/reports/sky130hd/zte_channel/base/5_route_drc.rpt) \
+	  ECO_LIBS_SS="$(KIT_SLOW_LIB)" ECO_LIBS_TT="$(KIT_TYPICAL_LIB)" ECO_LIBS_FF="$(KIT_FAST_LIB)" \
+	  ECO_ROUTE_TCL=flow/zte_channel/resources.tcl ECO_CLOCK_SLEW=0.150 ECO_SPEF_DIR=$(abspath $(CHANNEL_FINAL)) \
+	  ECO_CLOCK_BUFFERS="sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
+	cp $(CHANNEL_FINAL)/6_1_fill.sdc $(CHANNEL_FINAL)/6_final.sdc
+	$(CHANNEL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+$(CHANNEL_FINAL)/6_final.odb: $(CHANNEL_FINAL)/6_final.gds
 
 # trial global route of the clock tree stage, with its usage map
 .PHONY: channel-trial-route

@@ -1,0 +1,244 @@
+# Usage: make ... FLOW_VARIANT=eco run RUN_SCRIPT=flow/kit/eco.tcl ECO_SOURCE=6_final.odb ECO_SDC=6_final.sdc
+#        ECO_DRC_REPORT=5_route_drc.rpt ECO_LIBS_SS="..." ECO_LIBS_TT="..." ECO_LIBS_FF="..." ECO_SPEF_DIR=folder
+#        ECO_CLOCK_SLEW=ns ECO_CLOCK_BUFFERS="..." [ECO_ROUTE_TCL=file] [ECO_HOLD_MARGIN=ns]
+# ECO on a routed database
+# With the routed database's parasitics at each corner, the misses left after routing are mended in place: slew and
+# capacitance at ss, clock slew at tt, hold at ff and tt. Only new and resized cells move; the wires of the nets
+# whose pins changed are routed again, antennas are repaired on the new wires, and the result is written as the
+# filled database of the flow's variant, from which the flow's final report and GDS follow.
+set results $::env(RESULTS_DIR)
+set block_corners {ss tt ff}
+
+define_corners {*}$block_corners
+foreach corner $block_corners {
+  foreach library $::env(ECO_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(ECO_SOURCE)
+# The platform's parasitic estimate rescales the layers' resistances in the database, so the database's own values
+# are kept for the written result.
+set resistances [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  dict set resistances [$layer getName] [$layer getResistance]
+}
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+if {[info exists ::env(ECO_ROUTE_TCL)]} {
+  source $::env(ECO_ROUTE_TCL)
+}
+set block [ord::get_db_block]
+
+# parasitics of each corner, extracted from the routed database (flow/kit/extract.tcl)
+foreach corner $block_corners {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+
+# register and clock gate clock pins of one net whose slew at tt exceeds the bound; macros' clock pins keep the
+# limits of their own views
+proc clock_slew_misses {net bound} {
+  set misses {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    with_output_to_variable text [list report_slews -scenes tt -digits 4 $pin]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      error "eco: no slew read for [get_full_name $pin]: $text"
+    }
+    set worst [expr {max($worst, $rise, $fall)}]
+    if {max($rise, $fall) > $bound} {
+      lappend misses $pin
+    }
+  }
+  if {[llength $misses] > 0} {
+    puts [format "eco: %s, %d pins over %.3f ns at tt, worst %.3f ns" [$net getName] [llength $misses] $bound $worst]
+  }
+  return $misses
+}
+
+proc report_state {title} {
+  puts "eco: $title"
+  foreach corner {ss tt ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco:   %s setup %.3f ns, hold %.3f ns" $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  }
+  report_check_types -max_slew -max_capacitance -violators -scenes ss
+}
+
+report_state "as routed"
+
+# Every change from here on is recorded by the global router, which routes the changed nets again at its end.
+remove_fillers
+global_route -start_incremental
+
+# clock nets over the bound at tt
+# The sign-off's clock slew limit holds at the clock pins of registers and clock gates, and the bound is that limit
+# itself: with a twentieth in hand, a leaf at 145 ps was split as well, and one half, spread over 470 um, came out
+# at 241 ps. A clock buffer's net over the bound is split in two: a second buffer of the same cell beside the
+# driver takes the loads of one half, cut across the longer side of the loads' extent, so that both halves keep the
+# driver's arrival.
+set clock_bound $::env(ECO_CLOCK_SLEW)
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::env(ECO_CLOCK_BUFFERS)} {
+    continue
+  }
+  if {[llength [clock_slew_misses $net $clock_bound]] > 0} {
+    lappend split_nets $net
+  }
+}
+
+set changed [dict create]
+set dirty [dict create]
+set count 0
+foreach net $split_nets {
+  set driver_inst NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_inst [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set order [lsort -integer -index $axis [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]]
+  set half [lrange $order [expr {[llength $order] / 2}] end]
+  set master [$driver_inst getMaster]
+  set name eco_clock_[incr count]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$buffer findITerm X] connect $output
+  foreach entry $half {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}[$driver_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  dict set changed $name 1
+  dict set dirty [$net getName] 1
+  puts "eco: [$net getName] split, [llength $half] of [llength $loads] loads to $name"
+}
+
+# nets that the detailed router left with a violation
+set channel [open $::env(ECO_DRC_REPORT) r]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*srcs:} $line]} {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[$block findNet $name] eq "NULL"} {
+        error "eco: net $name of the router's report is not in the database"
+      }
+      dict set dirty $name 1
+    }
+  }
+}
+close $channel
+puts "eco: [dict size $dirty] nets with a split or a router violation"
+
+# the cells as routed
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# slew and capacitance at ss, then hold
+# The extracted parasitics stay loaded; the nets that repair changes are estimated from the placement.
+repair_design
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# new and resized cells
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+puts "eco: [dict size $changed] new or resized cells"
+
+# Only the changed cells are legalised; every other cell stays where it was routed.
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# The changed cells' nets lose their wires and are routed again.
+set rerouted [dict create]
+dict for {name flag} $dirty {
+  set net [$block findNet $name]
+  dict set rerouted $name 1
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+dict for {name flag} $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $rerouted [$net getName]]} {
+      dict set rerouted [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "eco: [dict size $rerouted] nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# antennas on the new wires, one repair and route a round
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+dict for {name ohms} $resistances {
+  [[ord::get_db_tech] findLayer $name] setResistance $ohms
+}
+write_db $results/6_1_fill.odb
+file copy -force $::env(ECO_SDC) $results/6_1_fill.sdc

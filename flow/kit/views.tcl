@@ -1,0 +1,51 @@
+# Usage: VIEW_ODB=6_final.odb VIEW_NAME=zte_channel VIEW_DIR=folder VIEW_LIBS="..." VIEW_SDC=file VIEW_MODE=func
+#        VIEW_KIND=timing|constraints [VIEW_CORNER=ss VIEW_CUT_OHMS="..."] openroad -exit flow/kit/views.tcl
+# hand-off views of one level, one session for each corner and for each mode
+# timing: the named corner's parasitics (SPEF) and timing view (Liberty), from mode func, with that corner alone
+#   loaded, so that each view gets its own corner's delays; the views count from the built tree with no driving cell
+#   on the clock, as the partition's views for the top do.
+# constraints: the mode's SDC, read from the committed constraints and written out whole, so that it needs neither
+#   the project's scripts nor the sign-off's helpers; mode func also writes the netlist and the LEF.
+set name $::env(VIEW_NAME)
+set dir $::env(VIEW_DIR)
+set mode $::env(VIEW_MODE)
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(VIEW_ODB)
+set ::clock_tree_built 1
+
+if {$::env(VIEW_KIND) eq "timing"} {
+  set corner $::env(VIEW_CORNER)
+  dict for {layer ohms} $::env(VIEW_CUT_OHMS) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file \
+    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max tt nom ff min} $corner].calibre
+  write_spef $dir/${name}_$corner.spef
+  set ::channel_views 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ${name}_$corner $dir/${name}_$corner.lib
+} elseif {$::env(VIEW_KIND) eq "constraints"} {
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $dir/${name}_$mode.sdc
+  if {$mode eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $dir/$name.lef
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {__(decap|fill)} [$master getName]]} {
+          lappend physical [$master getName]
+        }
+      }
+    }
+    write_verilog -remove_cells $physical $dir/$name.v
+  }
+} else {
+  error "views: VIEW_KIND is $::env(VIEW_KIND), not timing or constraints"
+}
+puts "views: $name $::env(VIEW_KIND) written"
