@@ -422,3 +422,98 @@ figures are those of mode ``func``, because the paths are the same.
      - the figure of the other scan inputs, since it only bounds the flow's
        buffer tree
      -
+
+After the revision
+------------------
+
+``make flat`` timed both levels flat again on the databases of this round's
+sign-off runs: the partition after its ECO stage (its SIGNOFF PASS run) and the
+routed top of 656826b's flow with that partition merged (its SIGNOFF OPEN run),
+at commit 80897a9, with the revised set, at ss with maximum RC and at ff with
+minimum RC, in both modes. The partition's floorplan is the same as for the
+"before" column (38%, first pin order). Every figure through an SRAM rests on
+its typical-only view and is an estimate.
+
+For each instance and port group, the table gives the delay outside the
+partition over both modes and corners, latest and earliest, against the mean
+clock arrival at that instance's registers, and the worst setup and hold slack
+of the paths through its pins. The budget column is the revised set (the scan
+ports: mode ``shift`` maximum, mode ``func`` minimum).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Ports
+     - Budget max / min (ns)
+     - P0 outside max / min, setup / hold
+     - P1
+     - P2
+     - P3
+   * - ``smp_data``
+     - 6.0 / -0.2
+     - 5.32 / -0.28, 3.09 / 0.21
+     - 5.34 / -0.27, 3.06 / 0.21
+     - 5.65 / 0.01, 2.80 / 0.34
+     - 5.68 / 0.01, 2.77 / 0.34
+   * - ``smp_control``
+     - 8.5 / 0.25
+     - 7.46 / 0.48, 2.48 / 0.50
+     - 7.46 / 0.48, 2.48 / 0.49
+     - 8.12 / 0.72, 1.85 / 0.75
+     - 8.06 / 0.67, 1.84 / 0.70
+   * - ``rec_last``
+     - 6.0 / 0.2
+     - 1.68 / 0.18, 9.10 / 0.24
+     - 1.65 / 0.17, 9.15 / 0.23
+     - 3.11 / 0.64, 7.82 / 0.74
+     - 3.16 / 0.66, 7.75 / 0.76
+   * - ``zone_data``
+     - 7.5 / 0.2
+     - 4.87 / -0.01, 5.61 / 0.03
+     - 4.49 / -0.03, 5.62 / 0.01
+     - 5.90 / 0.09, 4.20 / 0.15
+     - 5.93 / 0.12, 4.17 / 0.19
+   * - ``results``
+     - 7.0 / 0.0
+     - 5.13 / 0.95, 4.96 / 1.11
+     - 4.51 / 0.77, 5.29 / 0.98
+     - 4.70 / 1.03, 5.42 / 1.20
+     - 5.22 / 1.19, 4.90 / 1.34
+   * - ``rst_n``
+     - 6.0 / -0.25
+     - 2.14 / 0.35, 6.14 / 0.78
+     - 2.14 / 0.35, 6.14 / 0.79
+     - 4.05 / 0.95, 4.31 / 1.41
+     - 4.06 / 0.95, 4.30 / 1.41
+   * - ``scan_in``
+     - 16.0 / 0.0
+     - 11.06 / -0.12, 2.29 / 0.03
+     - 11.09 / -0.12, 2.29 / 0.03
+     - 12.11 / 0.12, 1.92 / 0.27
+     - 12.14 / 0.11, 1.97 / 0.23
+   * - ``scan_out``
+     - 16.0 / 0.0
+     - 10.91 / 0.36, 2.02 / 0.64
+     - 10.92 / 0.34, 1.76 / 0.57
+     - 10.60 / 0.23, 2.12 / 0.52
+     - 10.60 / 0.24, 2.33 / 0.53
+
+``smp_control`` stands for ``smp_valid`` and ``smp_start``. Every pin of
+every instance has positive setup and hold slack at both corners, and every
+maximum is covered by its budget. Four minimums fall under their budgets:
+``smp_data`` at P0 and P1 (down to -0.285 ns against -0.2), ``rec_last`` at P0
+and P1 (down to 0.169 against 0.2), ``zone_data`` at all four instances (down
+to -0.025 against 0.2) and ``scan_in`` at P0 and P1 (down to -0.117 against
+0.0). The partition
+still meets hold behind them (0.01 to 0.03 ns at ``zone_data`` and
+``scan_in``), so these are contexts that the revised set does not cover, and
+the hold margin there is thin; they stand in signoff/pending.
+
+The whole design meets setup flat in every mode and corner (worst +0.481 ns at
+ss in mode ``func``). Hold misses flat at ff by -0.050 ns in both modes at the
+event outputs: ``u_combine.event_position[14]`` to ``evt_data[14]``, whose
+output delay counts from a partition register's clock, 0.31 ns later than the
+top's own registers in the flat netlist. The top's own sign-off, which times
+the partition as its view, does not show that path; its hold misses are the 8
+endpoints of signoff/pending.

@@ -12,9 +12,10 @@ accesses, and settings and masks at record edges. Rows F1 and F2 come from a
 review of a proposed change of the partition's pin sides, given the
 requirements and the change alone. Testbench runs are named by their plusargs.
 The run ``+test=long`` covers the longest record and no review case. The flat
-run before the budget revision is recorded in *Partition port budgets*. The
-flat figures after the revision wait for both levels to close, so rows R4 and
-R8 are still open.
+runs before and after the budget revision are recorded in *Partition port
+budgets*, sections Flat boundary figures before the revision and After the revision. After the revision,
+every maximum budget is covered and four minimums are not, and the top is not
+signed off, so rows R4 and R8 stay open.
 
 .. list-table::
    :header-rows: 1

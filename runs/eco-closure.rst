@@ -57,7 +57,10 @@ ECO log (build/zte_channel/logs/sky130hd/zte_channel/eco/6_0_eco.log) on the rou
    * - antenna rounds
      - 1 net found, 1 diode, routed again to 0 violations; 0 antenna nets after
 
-Sign-off of the partition after the ECO: PARTITION_SIGNOFF
+Sign-off of the partition after the ECO (``signoff run signoff/zte_channel.toml``, recorded at 80897a9):
+SIGNOFF PASS, 27 checks passed. Setup +0.445 ns at ss, hold +0.073 ns, clock slew at tt 149.8 ps against 150
+(0 of 1,993 pins over; the margin is 0.2 ps), electrical 0 pins over at every corner, 0 antenna nets, DRC and LVS
+pass, power 30.6 mW on the partition's own workload, static IR drop 0.032% (VDD).
 
 Top
 ---
@@ -96,3 +99,9 @@ passes. The marker nets are not the cause, since attempt 2 left them alone. The 
 and spacing, attempt 1 at its tenth pass: 25 met1, 21 met2) were not located by position in this round; the next
 step is to read the router's marker report at a fixed pass (``-droute_end_iter``) and see whether they lie at the 13
 hold buffers, in the dense rows of the delay line, or elsewhere.
+
+Sign-off of the top (``signoff run signoff/zte.toml``, recorded at 80897a9) on the routed top of 656826b's flow,
+its GDS merged again with the partition after its ECO: SIGNOFF OPEN, 25 checks passed (21 before, with the
+partition's OPEN run). The level check now passes on the partition's PASS run. Open, as before: the met1 spacing
+marker (routing, DRC), 304 antenna nets, hold -0.028 ns at tt and -0.025 ns at ff on 8 endpoints, and the outline
+goal. Setup +0.481 ns at ss; power 230.0 mW on the workload.

@@ -209,13 +209,13 @@ placed standard-cell area without taps and fill.
      - partition-signoff.rst
    * - channel, ECO stage (4 clock nets split, 1 cell resized)
      - zte_channel
-     - sign-off after ECO
-     - CH_WNS
+     - sign-off, PASS
+     - +0.445
      - 0
-     - CH_HOLD
+     - +0.073
      - 0
      - 0
-     - CH_AREA
+     - 156,280
      - eco-closure.rst
    * - top, ECO stage attempt 1 (13 hold buffers, 2 marker nets rerouted)
      - zte
@@ -239,11 +239,11 @@ placed standard-cell area without taps and fill.
      - eco-closure.rst
    * - top, routed at 0.30, partition after its ECO merged
      - zte
-     - sign-off
-     - TOP_WNS
+     - sign-off, OPEN
+     - +0.481
      - 0
-     - TOP_HOLD
+     - -0.025 ff (-0.028 tt)
      - 0
-     - TOP_DRC
-     - TOP_AREA
+     - 2 m1.2 markers (one router marker)
+     - 138,530
      - eco-closure.rst

@@ -12,7 +12,7 @@ zte,exceptions,8
 zte,hold_slack_ns,-0.027861
 zte,max_delays_ns,52.121
 zte,period_ns,12.121
-zte,power_mw,229.662
+zte,power_mw,230.025
 zte,setup_slack_ns,0.480654
 zte,synth_cells,3651
 zte,timed_endpoints,9658

@@ -9,45 +9,50 @@ is placed four times. The specification is doc/plan.rst, the ports and registers
 
 ![Top level](doc/images/zte_layout.png)
 
-The picture shows the routed top (`6_final.odb` of `make top-route` at 863b0b5, cells only): the four
-partitions at the ends, the bank of seven SRAMs between them with the lower row's fourth place empty, and the
-top's logic in the north and south bands and the middle channel.
+The picture shows the routed top that sign-off reads (`6_final.odb` of `make top-route` at 656826b's flow, cells
+only, drawn by flow/zte/images.tcl): the four partitions at the ends, the bank of seven SRAMs between them with
+the lower row's fourth place empty, and the top's logic spread at a density of 0.30 over the north and south bands
+and the middle channel.
 
 ## Status
 
-The design is not signed off. Both levels were routed to GDS again in this round and taken through the sign-off
-command in full (partition at c916ecd's flow, top at 656826b's flow). The partition ends SIGNOFF OPEN (25 passed) with one clock leaf's slew at tt and one
-diode-loaded net's slew and capacitance. The top ends with 21 checks passed and these misses in signoff/pending:
-one met1 spacing marker (routing and DRC), 304 antenna nets, hold of -0.028 ns on 8 endpoints, the partition's open
-run, and the outline goal, which needs partitions at 50% (runs/partition-utilization.rst: four attempts, none
-routed). The budgets were revised once (doc/budgets.rst). Flat timing, the scan shift and four-state simulations
-and the target script were not run again on this round's databases; their last figures are those of 863b0b5.
+The partition `zte_channel` is signed off: SIGNOFF PASS, 27 checks passed, after its ECO stage (commit 80897a9's
+flow; runs/eco-closure.rst). The top `zte` is not signed off: it ends SIGNOFF OPEN with every miss listed in
+signoff/pending (25 checks passed; open are one met1 spacing marker in routing and DRC, 304 antenna nets, hold of -0.028 ns on 8 endpoints, and the outline goal). The top's ECO stage was written and tried twice, and its detailed route did not
+converge (46 and 103 violations when stopped), so sign-off reads the routed top without an ECO, with the partition
+after its ECO merged into its GDS. `make signoff` was not run from a clean checkout at this commit: the figures
+come from the build folder of the working copy, in which the partition was routed at c916ecd's flow (a clean
+clone at a39bcac routed it again to an identical DEF) and the top at 656826b's flow. No release run
+(`signoff run --release`) has been made.
 
 The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 256 cycles for a 512-column screen at 8 samples per column | 256 cycles | bench `+test=workload`, top sign-off, 656826b |
+| throughput | 256 cycles for a 512-column screen at 8 samples per column | 256 cycles | bench `+test=workload`, top sign-off, 80897a9 |
 | latency, word to event | at most 10 cycles | 8 cycles | same |
-| core clock, partition | 12.121 ns, setup and hold at every corner | setup +0.436 ns at ss, hold +0.077 ns at ff, extracted | runs/partition-signoff.rst, c916ecd |
-| core clock, top | same | setup +0.481 ns at ss; hold -0.025 ns at ff and -0.028 ns at tt on 8 endpoints | runs/top-closure.rst, 656826b, open |
-| flat timing, both levels | every mode at ss and ff | not run on this round; func ss -0.252 ns at 863b0b5 | doc/budgets.rst, open |
-| partition port budgets | one set for four instances, revised once | revised from the flat run; after-figures not yet taken | doc/budgets.rst, a0fa014, open |
-| partition utilization | start at 50% | 50% does not route (best 602 cells of overflow); set to 38% | runs/partition-utilization.rst, d6c330d, open |
-| outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,800 um2 | top sign-off, 656826b, open |
-| routing, partition | no violation | 0, DRC and LVS pass | partition sign-off, c916ecd |
-| routing, top | no violation | 1 met1 spacing marker; LVS passes | top sign-off, 656826b, open |
-| antennas | no violation | partition 0, top 304 nets | sign-off runs, open |
-| clocks | port skew and clock slew limits | top pass; partition 226 ps slew at tt on 12 pins | sign-off runs, open |
-| static IR drop | 3% per rail (2% top, 1% partition) | pass at both levels | sign-off runs |
-| power on the workload | not specified | top 229.7 mW with 10 mW per SRAM, partition 30.5 mW on its own bench | sign-off runs |
-| coverage | 90% of lines and branches | top and partition pass | sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control | pass at both levels; partition 19 of 19 in control with its own bench | sign-off runs |
-| scan shift, four-state run | every chain; no unknown control output | pass at 863b0b5, not run on this round | tests/README.rst |
+| core clock, partition | 12.121 ns, setup and hold at every corner | setup +0.445 ns at ss, hold +0.073 ns, extracted; pass | partition sign-off, 80897a9 |
+| core clock, top | same | setup +0.481 ns at ss; hold -0.028 ns at tt and -0.025 ns at ff on 8 endpoints | top sign-off, 80897a9, open |
+| flat timing, both levels | every mode at ss and ff | setup met in every mode and corner; hold -0.050 ns at ff at the event outputs | `make flat`, 80897a9, open |
+| partition port budgets | one set for four instances, revised once | revised once; after the revision every maximum is covered and four minimums are not | `make flat`, doc/budgets.rst, 80897a9, open |
+| partition utilization | start at 50% | 50% does not route (best 602 cells of overflow); set to 38%, 44.3% routed | runs/partition-utilization.rst, d6c330d; `make targets`, 80897a9, open |
+| outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,800 um2 | top sign-off, 80897a9, open |
+| routing, partition | no violation | 0, DRC and LVS pass | partition sign-off, 80897a9 |
+| routing, top | no violation | 1 met1 spacing marker; LVS passes | top sign-off, 80897a9, open |
+| antennas | no violation | partition 0, top 304 nets | sign-off runs, 80897a9 |
+| clocks | port skew and clock slew limits | both levels pass; partition clock slew 149.8 ps at tt against 150 | sign-off runs, 80897a9 |
+| static IR drop | 3% per rail (2% top, 1% partition) | pass at both levels | sign-off runs, 80897a9 |
+| power on the workload | not specified | top 230.0 mW with 10 mW per SRAM, partition 30.6 mW on its own bench | sign-off runs, 80897a9 |
+| coverage | 90% of lines and branches | top and partition pass | sign-off runs, 80897a9 |
+| mutants | 26 of 30, 14 of 20 in control | pass at both levels | sign-off runs, 80897a9 |
+| scan shift, four-state run | every chain; no unknown control output | pass: 4 partition chains, 20 top chains; four-state run on the RTL and the final netlist | `make sims SIMS_STAGE=6_final`, 80897a9 |
 
-Closed in this round: the partition's bench counts at a release, the budget revision, the scan-enable tree, the
-partition's port skew, the top's short, slew and capacitance and setup, and its clock trees (port skew, AXI clock
-slew). Open: everything in signoff/pending, and the flat, simulation and target runs on the new databases.
+Closed in this round: the partition's clock slew and its diode-loaded net, by its ECO stage, and with them the
+partition's sign-off; the top's level check; the hand-off views (`make views`). Open: everything in
+signoff/pending, the top's ECO stage, and the clean-checkout and release runs.
+
+The partition's clock slew passes by 0.2 ps at tt: the ECO splits only nets over the limit itself, and a leaf
+split at 0.95 of it came out worse (runs/eco-closure.rst).
 
 Every figure above names the run and commit that made it.
 
