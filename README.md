@@ -48,7 +48,8 @@ The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 | scan shift, four-state run | every chain; no unknown control output | pass: 4 partition chains, 20 top chains; four-state run on the RTL and the final netlist | `make sims SIMS_STAGE=6_final`, 80897a9 |
 
 Closed in this round: the partition's clock slew and its diode-loaded net, by its ECO stage, and with them the
-partition's sign-off; the top's level check; the hand-off views (`make views`). Open: everything in
+partition's sign-off; the top's level check; the hand-off views (`make views` wrote every view of both levels in
+the working copy's build folder at 9adbf23; it has not been run from a clean checkout). Open: everything in
 signoff/pending, the top's ECO stage, and the clean-checkout and release runs.
 
 The partition's clock slew passes by 0.2 ps at tt: the ECO splits only nets over the limit itself, and a leaf
