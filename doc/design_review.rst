@@ -92,7 +92,11 @@ signed off, so rows R4 and R8 stay open.
      - The bands carry the broadcast alone, on met1 and met3. The AXI bus and
        the partition results run on met5 over the partitions, between the
        power straps.
-     - the top's global route
+     - the top's global route of 656826b, whose band report shows no
+       overflow in the south band, the north band or the middle rows, with
+       the north band's met1 at 72% and met3 at 52% of capacity, and its
+       detailed route, which left one met1 spacing marker in the north band
+       at (1502, 1111) um (open, see the README)
    * - R6
      - With records back to back, a zone load held its handshake for as long
        as records came and blocked every later AXI write behind it.
@@ -124,7 +128,11 @@ signed off, so rows R4 and R8 stay open.
      - minor
      - Ratio and distance restated, with the reason why the strip stays
        under four to one.
-     - the top's placement and global route (outline at RTL freeze)
+     - the top's placement and global route. The outline at RTL freeze,
+       4,372.8 by 1,253.9 um, is 3.5 to 1. The routed strip of 656826b is
+       4,742.6 by 1,253.9 um (3.8 to 1), wider because its partitions are
+       built at 38% utilization, and misses the die area goal (open, see
+       the README)
    * - S1
      - Acquisition stops in mid-record. No further word ends the record, so
        ACTIVE stays high after the host clears ENABLE, and every zone load is

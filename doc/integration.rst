@@ -2,13 +2,22 @@
 Quornet-ZTE integration notes
 =============================
 
-Quornet-ZTE is delivered as one block, ``zte``, a strip placed between the
+Quornet-ZTE is delivered as one hard block, ``zte``, a strip placed between the
 acquisition front end (south) and the timebase and acquisition memory
 controller (north). It holds four instances of the channel partition
 ``zte_channel``, hardened once and placed as ``u_channel_0`` to
 ``u_channel_3``, seven zone SRAMs and the top's own logic. Its function is
 specified in *Quornet-ZTE specification* and its ports and registers in
 *Quornet-ZTE ports and registers*.
+
+Positions are given in um from the strip's south-west corner. They were read
+from the routed top that sign-off reads (``6_final.odb`` of ``make top-route``
+at 656826b's flow), and the hand-off abstract holds the same pins. Results
+come from two sign-off runs recorded at 80897a9, unless a section names
+another run: the top's (``build/signoff/zte``, on that routed top) and the
+partition's after its ECO stage (``build/signoff/zte_channel``). The partition is signed off. The top
+ends sign-off open, with one met1 spacing marker, 304 antenna nets, hold
+misses of up to 0.028 ns on 8 endpoints and the outline goal.
 
 Instance
 ========
@@ -21,6 +30,326 @@ cells appear only inside the wrappers ``zte_zone_ram``, ``zte_clock_gate``,
 models of ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
 ``sky130_fd_sc_hd__sdlclkp_1`` and nothing else from the kit.
 
+Outline
+=======
+
+The strip is 4,742.6 by 1,253.92 um (5,946,841 um\ :sup:`2`), with its long
+edges facing the two neighbours. The partitions and the SRAM bank fill the
+middle rows. The south band (y 5.44 to 155.04) and the north band (y 1,077.65
+to 1,248.48) hold the top's logic along the edges that face the neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 4,742.6
+     - 0 to 1,253.92
+   * - core
+     - 5.52 to 4,737.08
+     - 5.44 to 1,248.48
+   * - ``u_channel_0``
+     - 25.30 to 415.38
+     - 155.04 to 1,077.12
+   * - ``u_channel_1``
+     - 435.16 to 825.24
+     - 155.04 to 1,077.12
+   * - SRAMs of zones 0 to 3 (R0)
+     - 925.59 to 3,837.85
+     - 661.11 to 1,077.65
+   * - SRAMs of zones 4 to 6 (MX)
+     - 925.59 to 3,094.49
+     - 157.23 to 573.77
+   * - ``u_channel_2``
+     - 3,937.14 to 4,327.22
+     - 155.04 to 1,077.12
+   * - ``u_channel_3``
+     - 4,347.00 to 4,737.08
+     - 155.04 to 1,077.12
+
+The locked sign-off limits take the strip at 4,372.8 by 1,253.9 um (at most
+5,490,000 um\ :sup:`2`), with the partitions at their starting utilization of
+50%. The partitions route only at 38%, so the strip is 369.8 um longer at the
+same height, and the outline goal stays open in the top's sign-off. The
+outline is derived in *Quornet-ZTE specification*, section Outline and the
+sections that follow it.
+
+Pins
+====
+
+Signal pins lie on the die edge, on met2 along the long edges and on met3 at
+the west end. Supply pins are on met5 at both ends (see Power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Edge, neighbour
+     - Layer
+     - Pins
+   * - south, acquisition front end
+     - met2
+     - ``smp_data``, each channel's 128 bits straight below the sample pins
+       of its own partition. ``clk``, ``rst_n``, ``scan_en``,
+       ``smp_offset``, ``smp_start``, ``smp_valid``, ``test_mode`` and the
+       top's scan chains 16 to 19 at the centre, below the bank. The scan
+       chains of each partition below that partition.
+   * - north, timebase and acquisition memory controller
+     - met2
+     - ``evt_data`` and ``evt_valid``, above the centre of the bank
+   * - west
+     - met3
+     - ``s_axi_*``, ``axi_clk`` and ``axi_rst_n``, within the height of the
+       north band (y 1,080.18 to 1,246.10)
+   * - east
+     - none
+     - supply pins only
+
+Sample bus
+----------
+
+The bits of ``smp_data`` increase from west to east in every channel, and
+every channel has the same pattern relative to its partition. Pins are 0.14 um
+wide on met2 and reach 1.0 um into the die. The x figures below are pin
+centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Channel
+     - Bits
+     - Lowest bit, x (um)
+     - Highest bit, x (um)
+     - Partition above
+   * - 0
+     - ``[127:0]``
+     - 28.75
+     - 397.67
+     - ``u_channel_0``
+   * - 1
+     - ``[255:128]``
+     - 438.61
+     - 807.53
+     - ``u_channel_1``
+   * - 2
+     - ``[383:256]``
+     - 3,940.59
+     - 4,309.51
+     - ``u_channel_2``
+   * - 3
+     - ``[511:384]``
+     - 4,350.45
+     - 4,719.37
+     - ``u_channel_3``
+
+Within a channel each sample occupies 8.28 um, with its bits 0.92 or 1.38 um
+apart and bit 0 at the west end. The samples start 23.46 to 23.92 um apart,
+with a step of 28.52 um between samples 7 and 8, where the partition has its
+``smp_valid``, ``smp_start`` and ``rec_last`` pins. For sample i of channel k,
+bits ``[128k+8i+7:128k+8i]``, the x range runs from bit 0 to bit 7 of the
+sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Sample
+     - Channel 0, x (um)
+     - Channel 1, x (um)
+     - Channel 2, x (um)
+     - Channel 3, x (um)
+   * - s0
+     - 28.75 to 37.03
+     - 438.61 to 446.89
+     - 3,940.59 to 3,948.87
+     - 4,350.45 to 4,358.73
+   * - s1
+     - 52.21 to 60.49
+     - 462.07 to 470.35
+     - 3,964.05 to 3,972.33
+     - 4,373.91 to 4,382.19
+   * - s2
+     - 76.13 to 84.41
+     - 485.99 to 494.27
+     - 3,987.97 to 3,996.25
+     - 4,397.83 to 4,406.11
+   * - s3
+     - 100.05 to 108.33
+     - 509.91 to 518.19
+     - 4,011.89 to 4,020.17
+     - 4,421.75 to 4,430.03
+   * - s4
+     - 123.51 to 131.79
+     - 533.37 to 541.65
+     - 4,035.35 to 4,043.63
+     - 4,445.21 to 4,453.49
+   * - s5
+     - 147.43 to 155.71
+     - 557.29 to 565.57
+     - 4,059.27 to 4,067.55
+     - 4,469.13 to 4,477.41
+   * - s6
+     - 170.89 to 179.17
+     - 580.75 to 589.03
+     - 4,082.73 to 4,091.01
+     - 4,492.59 to 4,500.87
+   * - s7
+     - 194.81 to 203.09
+     - 604.67 to 612.95
+     - 4,106.65 to 4,114.93
+     - 4,516.51 to 4,524.79
+   * - s8
+     - 223.33 to 231.61
+     - 633.19 to 641.47
+     - 4,135.17 to 4,143.45
+     - 4,545.03 to 4,553.31
+   * - s9
+     - 247.25 to 255.53
+     - 657.11 to 665.39
+     - 4,159.09 to 4,167.37
+     - 4,568.95 to 4,577.23
+   * - s10
+     - 270.71 to 278.99
+     - 680.57 to 688.85
+     - 4,182.55 to 4,190.83
+     - 4,592.41 to 4,600.69
+   * - s11
+     - 294.63 to 302.91
+     - 704.49 to 712.77
+     - 4,206.47 to 4,214.75
+     - 4,616.33 to 4,624.61
+   * - s12
+     - 318.09 to 326.37
+     - 727.95 to 736.23
+     - 4,229.93 to 4,238.21
+     - 4,639.79 to 4,648.07
+   * - s13
+     - 342.01 to 350.29
+     - 751.87 to 760.15
+     - 4,253.85 to 4,262.13
+     - 4,663.71 to 4,671.99
+   * - s14
+     - 365.93 to 374.21
+     - 775.79 to 784.07
+     - 4,277.77 to 4,286.05
+     - 4,687.63 to 4,695.91
+   * - s15
+     - 389.39 to 397.67
+     - 799.25 to 807.53
+     - 4,301.23 to 4,309.51
+     - 4,711.09 to 4,719.37
+
+Event bus and centre pins
+-------------------------
+
+The pins of each centre group follow each other at a pitch of 0.92 um, and
+every bus in them increases from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Edge
+     - x (um)
+     - Pins, west to east
+   * - north
+     - 2,351.75 to 2,395.91
+     - ``evt_data[0]`` to ``evt_data[47]`` (bit 47 at 2,394.99), then
+       ``evt_valid``
+   * - south
+     - 2,363.71 to 2,376.59
+     - ``clk``, ``rst_n``, ``scan_en``, ``smp_offset[0]`` to
+       ``smp_offset[8]``, ``smp_start``, ``smp_valid``, ``test_mode``
+   * - south
+     - 2,377.51 to 2,383.95
+     - ``scan_in[16]``, ``scan_out[16]`` and so on to ``scan_in[19]``,
+       ``scan_out[19]``
+
+AXI pins
+--------
+
+The west end carries the AXI port, its clock and its reset at a pitch of
+1.36 um on met3. The pin placer put the buses in the character order of their
+names (bit 10 before bit 2), not in bit order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - y (um)
+     - Pins, south to north
+   * - 1,080.18
+     - ``axi_rst_n``
+   * - 1,081.54 to 1,099.22
+     - ``s_axi_araddr`` bits 10 to 15, then bits 2 to 9
+   * - 1,100.58 to 1,101.94
+     - ``s_axi_arready``, ``s_axi_arvalid``
+   * - 1,103.30 to 1,120.98
+     - ``s_axi_awaddr`` bits 10 to 15, then bits 2 to 9
+   * - 1,122.34 to 1,129.14
+     - ``s_axi_awready``, ``s_axi_awvalid``, ``s_axi_bready``,
+       ``s_axi_bresp[0]``, ``s_axi_bresp[1]``, ``s_axi_bvalid``
+   * - 1,130.50 to 1,172.66
+     - ``s_axi_rdata`` bits 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 to 9
+   * - 1,174.02 to 1,178.10
+     - ``s_axi_rready``, ``s_axi_rresp[0]``, ``s_axi_rresp[1]``,
+       ``s_axi_rvalid``
+   * - 1,179.46 to 1,221.62
+     - ``s_axi_wdata`` in the bit order of ``s_axi_rdata``
+   * - 1,222.98 to 1,231.14
+     - ``s_axi_wready``, ``s_axi_wstrb[0]`` to ``s_axi_wstrb[3]``,
+       ``s_axi_wvalid``, ``axi_clk``
+   * - 1,242.02 to 1,246.10
+     - ``s_axi_awaddr[1]``, ``s_axi_awaddr[0]``, ``s_axi_araddr[1]``,
+       ``s_axi_araddr[0]``
+
+Partition scan pins
+-------------------
+
+Each partition's chains enter and leave through eight pins below its west end,
+0.92 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Partition
+     - x (um)
+     - Pins, west to east
+   * - ``u_channel_0``
+     - 36.11 to 43.47
+     - ``scan_out[2]``, ``scan_in[3]``, ``scan_in[1]``, ``scan_out[3]``,
+       ``scan_in[2]``, ``scan_out[0]``, ``scan_out[1]``, ``scan_in[0]``
+   * - ``u_channel_1``
+     - 446.43 to 452.87
+     - the order of ``u_channel_0`` with 4 added to every index
+   * - ``u_channel_2``
+     - 3,947.95 to 3,955.31
+     - ``scan_out[8]``, ``scan_in[9]``, ``scan_in[11]``, ``scan_out[9]``,
+       ``scan_in[8]``, ``scan_out[10]``, ``scan_out[11]``, ``scan_in[10]``
+   * - ``u_channel_3``
+     - 4,358.27 to 4,364.71
+     - the order of ``u_channel_0`` with 12 added to every index
+
+Pins out of bit order
+---------------------
+
+``smp_data``, ``evt_data``, ``smp_offset``, ``s_axi_wstrb``,
+``s_axi_bresp``, ``s_axi_rresp`` and the top's scan chains 16 to 19 are in
+bit order. These pins are not:
+
+- ``s_axi_araddr`` and ``s_axi_awaddr``. Bits 10 to 15 lie south of bits 2
+  to 9, and bits 1 and 0 lie apart at the north end of the west edge, beyond
+  ``axi_clk``.
+- ``s_axi_rdata`` and ``s_axi_wdata``, in the character order of the names
+  (0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 to 9).
+- ``scan_in[15:0]`` and ``scan_out[15:0]``, mixed under each partition as
+  given above.
+
 Clocks
 ======
 
@@ -28,10 +357,85 @@ Clocks
 ``axi_clk`` is ``clk`` divided by two, and its rising edges are aligned with
 every other rising edge of ``clk`` at the strip's pins. Paths between the two
 clocks are timed as synchronous paths one ``clk`` period long, so the chip's
-clock tree must balance the two clocks against each other like one clock.
-The AXI ports are timed against ``axi_clk`` at the boundary, and the sample
-and event ports against ``clk``. Uncertainty and port delays are given in
-*Quornet-ZTE specification*, section Clocks.
+clock tree must balance the two clocks against each other like one clock. The
+``clk`` pin is at x 2,363.71 on the south edge and the ``axi_clk`` pin at
+y 1,231.14 on the west end, about 2.4 mm apart. Uncertainty, port delays,
+drivers and loads are given in *Quornet-ZTE specification*, section Clocks.
+
+The port delays count from the clock arrival at the block's own registers,
+not from the clock pin. Each is referred to the register nearest the mean
+arrival of its clock at the top's registers, ``clk`` for the sample and event
+ports and scan chains 0 to 18, and ``axi_clk`` for the AXI port and scan chain
+19. A chip register that exchanges data with the block is therefore timed
+against an edge that reaches the block's registers one insertion delay after
+the pin.
+
+Insertion delay
+---------------
+
+The table gives the delay from each clock pin to the clock pins inside, in ns.
+The top's registers are taken from the clock arrival of every register clock
+pin in the top sign-off's timing runs, with extracted parasitics. The
+partitions' registers are taken from flat timing across both levels (``make
+flat`` at 80897a9, on the netlists and parasitics of the two sign-off runs),
+which gives the mean, midway between early and late arrival, of each
+instance's registers at ss and ff only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 18 18 18
+
+   * - Clock pins
+     - ss
+     - tt
+     - ff
+     - Run
+   * - ``clk`` registers of the top (820), min / mean / max
+     - 4.915 / 5.303 / 5.740
+     - 2.765 / 2.950 / 3.183
+     - 1.796 / 1.912 / 2.055
+     - top sign-off
+   * - ``axi_clk`` registers of the top (134), min / mean / max
+     - 4.507 / 4.734 / 5.367
+     - 2.481 / 2.614 / 2.961
+     - 1.644 / 1.728 / 1.947
+     - top sign-off
+   * - registers of ``u_channel_0`` to ``u_channel_3``, mean
+     - 6.110, 6.102, 5.778, 5.774
+     - not run
+     - 2.256, 2.253, 2.135, 2.134
+     - ``make flat``
+   * - ``clk0`` of the SRAMs of zones 2, 3 and 6
+     - 3.438 to 3.509
+     - not reported
+     - not reported
+     - top sign-off
+
+The top sign-off's port skew check passes at every corner. At ss the port
+register farthest from its clock's mean lies 0.234 ns from it for ``clk``
+(limit 0.5 ns) and 0.633 ns for ``axi_clk`` (limit 0.727 ns).
+
+The SRAM figures are the early capture-clock arrivals in the worst setup paths
+of the top sign-off at ss, so they are reported for three pins at one corner
+only. No report of the project covers the other SRAM clock pins, and the
+partitions' registers were not timed at tt. The project's clock report
+(``make top-clock-report``) has not been run on this database. At the clock
+tree stage of the routed top (``zte_clock_branches.rpt`` of ``make top-cts`` at
+656826b's flow) the branches were balanced at ss with placement parasitics to 5.219 ns at the
+bank, 5.183 ns on the ``axi_clk`` branch and 5.214 to 5.221 ns at the
+partitions, counting each partition's internal delay from its timing view.
+
+Phase of ``axi_clk``
+--------------------
+
+The block is signed off with the rising edges of the two clocks coincident at
+their pins. Inside, the ``axi_clk`` registers are clocked earlier than the
+``clk`` registers, by 0.569 ns at ss, 0.336 ns at tt and 0.184 ns at ff
+between the means above, and sign-off times the paths between the clocks with
+that offset. Any skew between the two pins adds to it. An ``axi_clk`` edge
+that arrives before its ``clk`` edge shortens the hold of the settings paths
+from the AXI registers to the core, which already miss by 0.028 ns at tt and
+0.025 ns at ff on 8 endpoints in the top sign-off.
 
 Resets
 ======
@@ -63,41 +467,147 @@ keeps the AXI registers, and an AXI reset lets an open record run to its end.
 ``evt_valid`` falls as soon as ``rst_n`` falls. What each reset shows at the
 ports is given in *Quornet-ZTE ports and registers*, section Reset behaviour.
 
-With ``test_mode`` high the synchronizers are bypassed and the reset ports
-drive every internal reset directly, which serves scan test only. The zone
-memories are not initialized at power-up, so the host must load every zone
-that it enables.
+The reset ports are timed only by a maximum delay from the pin, one ``clk``
+period (12.121 ns) in mode ``func`` and 40 ns in mode ``shift``, and their
+hold is not checked. With ``test_mode`` high the synchronizers are bypassed
+and the reset ports drive every internal reset directly, which serves scan
+test only. The zone memories are not initialized at power-up, so the host must
+load every zone that it enables.
 
-Pins
-====
+Power
+=====
 
-The pins of the strip are placed by the top's floorplan on these edges. Their
-exact positions follow from the top's placement.
+The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain. The
+SRAMs' ``vccd1`` and ``vssd1`` and the partitions' supplies are joined to these
+nets inside the strip. The top's grid is built by ``flow/zte/pdn.tcl``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 12 44 44
 
-   * - Edge
-     - Pins
-   * - south
-     - ``smp_data``, with each channel's 128 bits straight below the sample
-       pins of its own partition. ``smp_valid``, ``smp_start``,
-       ``smp_offset``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the
-       top's own scan chains sit at the centre, below the bank. Each
-       partition's scan chains sit below that partition.
-   * - north
-     - ``evt_valid`` and ``evt_data``, above the centre of the bank
-   * - west
-     - ``s_axi_*``, ``axi_clk`` and ``axi_rst_n``, within the height of the
-       north band
-   * - east
-     - none
+   * - Layer
+     - Shapes
+     - Joins
+   * - met1
+     - 0.48 um rails along the standard cell rows
+     - the top's cells
+   * - met4
+     - 1.6 um vertical straps at a pitch of 27.14 um, kept 2 um clear of
+       every SRAM and partition
+     - the met1 rails
+   * - met5
+     - 8.4 um horizontal straps from the west edge to the east edge,
+       ``VDD`` and ``VSS`` alternating 54.4 um apart (108.8 um per net)
+     - the met4 straps, and the met4 supply pins of the SRAMs and the
+       partitions
 
-The outline and the order of partitions and SRAMs along the strip are given in
-*Quornet-ZTE specification*, section Floorplan. Power enters on the top's
-horizontal met5 straps, which the chip grid continues at the strip's west and
-east ends (same document, section Power).
+Supply pins
+-----------
+
+Every met5 strap ends in a supply pin at both ends of the strip, 23 at each
+end and none on the long edges. The chip grid must join every one of them on
+met5 at both ends, because the drop below was computed with ideal supplies at
+all 46 pin shapes. Each pin is 8.4 um high and reaches 1.6 um into the die
+(x 0 to 1.6 at the west end and 4,741.0 to 4,742.6 at the east end).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Net
+     - Pins per end
+     - Centres, y (um)
+   * - ``VSS``
+     - 12
+     - 45.9 + 108.8 n for n = 0 to 11 (45.9 to 1,242.7)
+   * - ``VDD``
+     - 11
+     - 100.3 + 108.8 n for n = 0 to 10 (100.3 to 1,188.3)
+
+IR drop and power
+-----------------
+
+The specification allows the block a static drop of 3% per rail and takes
+10 mW for each SRAM (*Quornet-ZTE specification*, section Power). The locked
+sign-off limits share the 3% as 2% for the top level and 1% for each
+partition, because the drop inside a partition adds to the top's drop at its
+pins. Both runs compute the static drop at tt (1.8 V) from the power of the
+bench's workload run (``+test=workload``), each level with ideal supplies at
+its own supply pins. The chip's drop up to the strip's pins therefore comes on
+top of these figures, and it is the chip's own budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level, run
+     - Power
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Limit
+   * - top, ``build/signoff/zte``, 80897a9
+     - 230.0 mW (estimate)
+     - 19.3 mV, 1.07% (estimate)
+     - 18.2 mV, 1.01% (estimate)
+     - 2%
+   * - partition, ``build/signoff/zte_channel``, 80897a9
+     - 30.6 mW per instance
+     - 0.57 mV, 0.032%
+     - 0.33 mV, 0.018%
+     - 1%
+   * - both levels added
+     -
+     - 1.10%
+     - 1.03%
+     - 3%
+
+The top's worst drops lie at the SRAMs in the middle of the strip, farthest
+from both ends (``VDD`` at zone 5's SRAM, x 2,009.58, y 365.5, and ``VSS`` at
+zone 1's, x 2,009.58, y 869.38). Of the top's 230.0 mW, the four partitions
+count 122.4 mW (30.6 mW each, from the partition's own workload run), the
+seven SRAMs about 102 mW (4.58 mW each from their typical view plus the
+specification's 10 mW each), and the top's own cells 5.6 mW.
+
+Keep-outs
+=========
+
+The hand-off abstract of the top obstructs li1 and met1 to met5 over the whole
+outline. The top routes signals on met1 to met5 and its clock trees on met3 to
+met5, and met5 carries both the supply straps and the wires that cross the
+partitions (136 mm of signal wire on met5 in the top sign-off). Because met5
+is the kit's top routing layer, the chip may route on no layer over the strip
+and must reach every pin from outside the outline. The block's DRC was run on the
+strip alone, and spacing between its edge pins and the neighbours' shapes is
+left to the chip's DRC.
+
+The floorplan step sets only the die and the core. The areas below are kept
+free inside the strip and need nothing from the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Keep-out
+     - Where
+     - Made by
+   * - soft placement blockage, which admits repair buffers only
+     - the 20 um channel west of ``u_channel_0`` and between the partitions
+       of each pair, the 100 um gaps beside the bank, and the column gaps
+       between SRAMs (three in the upper row, two in the lower), 10 in all,
+       over the height of the middle rows
+     - ``flow/zte/blockages.tcl``
+   * - no standard cell rows
+     - 2.19 to 2.87 um around every SRAM, and 2.30 um at the west and east
+       edges and 2.72 um at the north and south edges of every partition, as
+       measured on the routed top
+     - the flow's row cutting around macros
+   * - no met1 rail or met4 strap of the top's grid
+     - 2 um around every SRAM and partition
+     - ``flow/zte/pdn.tcl``
+   * - met1 to met4 over each SRAM's interior, and met5 over one row of
+       routing cells along its north and south edges
+     - during the global route only, removed before detailed routing
+     - ``flow/zte/grt.tcl``
 
 Partition constraints
 =====================
@@ -111,42 +621,6 @@ mean clock arrival at the partition's registers, and the top must meet it at
 every instance, the nearest and the farthest alike. The partition's timing
 views are written with no driving cell on ``clk`` and with its clock tree
 built, so that the top sees the tree's own insertion delay.
-
-Views
-=====
-
-``make views`` writes the hand-off views of both levels under
-``build/views/LEVEL`` from the databases that sign-off reads, which are the
-routed databases after their ECO stage (``make channel-eco``, ``make
-top-eco``). Nothing of it is committed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - File
-     - Source and state
-   * - ``LEVEL.gds``
-     - the level's final GDS; the top's holds the four partition instances
-       and the seven SRAMs, merged by the flow, and the sign-off command's
-       DRC and LVS read that merged GDS
-   * - ``LEVEL.lef``
-     - for the partition, the abstract on which the top was built, with the
-       antenna areas of its pins; for the top, the abstract of the routed top
-   * - ``LEVEL.v``
-     - the final netlist without physical-only cells
-   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
-     - parasitics extracted with the kit's rules for that corner
-   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - timing view of mode ``func``, one corner a session, with the clock
-       tree propagated and no driving cell on the clock
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the committed constraints of each mode, read on the final database
-       and written out whole: for the partition, the one constraint set of
-       all four placed instances, with the revised budgets in it
-
-The timing views of the partition that the top reads are those of ``make
-channel-abstract``, written from the same database one corner a session.
 
 Scan
 ====
@@ -179,10 +653,12 @@ its scan twin before placement and stitches the chains by location.
      - at the top after global placement, 134 flops
 
 In the RTL ``scan_out`` is tied to 0. The chains are shifted end to end in a
-gate-level simulation of each level (``make scan``). In functional operation
-``scan_en`` and
-``test_mode`` must be held low. Scan shift is described in *Quornet-ZTE
-specification*, section Scan.
+gate-level simulation of each level (``make scan``), which passed on the final
+netlists at 80897a9. In mode ``func`` the scan ports are timed with input and
+output delays of 6.0 ns, and in mode ``shift`` (both clocks at 25 MHz) with
+10.0 ns, against the mean arrival of their chain's clock. In functional
+operation ``scan_en`` and ``test_mode`` must be held low. Scan shift is
+described in *Quornet-ZTE specification*, section Scan.
 
 Zone memories
 =============
@@ -190,8 +666,19 @@ Zone memories
 Each zone memory is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` from
 ``sky130_sram_macros``. The kit gives its Liberty view at the typical corner
 only (1.8 V, 25 C). Timing at ss and ff uses that view with a 10% derate on
-the macro's delays, so every figure of a path through an SRAM at those corners
-is an estimate. The build also adjusts two kit views at run time.
+the macro's delays. These figures rest on that view and are estimates:
+
+- the setup and hold slack at ss and ff of every path that starts or ends at
+  an SRAM pin, in sign-off and in flat timing, among them the top's worst
+  setup path (+0.481 ns at ss, ``u_axi.zone_req`` to ``addr0[8]`` of zone 3's
+  SRAM) and the ``zone_data`` rows of *Partition port budgets*
+- the SRAMs' share of the top's power, 4.58 mW each from the typical view
+  plus the 10 mW that the specification assumes for each, and with it the
+  top's 230.0 mW
+- the top's static drop, which follows from that power
+- the arcs through the SRAMs in the top's timing views at ss and ff
+
+The build also adjusts two kit views at run time.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +695,51 @@ is an estimate. The build also adjusts two kit views at run time.
        which no kit cell can drive, is dropped. The slew at those pins is then
        bounded only by the design-wide transition limit of the top's
        constraints.
+
+Views
+=====
+
+``make views`` writes the hand-off views of both levels under
+``build/views/LEVEL`` from the databases that sign-off reads. For the
+partition that is the routed database after its ECO stage (``make
+channel-eco``). For the top it is the routed database without an ECO, because
+the top's ECO stage did not converge, with the partition after its ECO merged
+into its GDS. The views in the working copy's build folder were written at
+9adbf23, and nothing of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Source and state
+   * - ``LEVEL.gds``
+     - the level's final GDS. The top's holds the four partition instances
+       and the seven SRAMs, merged by the flow, and the sign-off command's
+       DRC and LVS read that merged GDS.
+   * - ``LEVEL.lef``
+     - for the partition, the abstract on which the top was built, with the
+       antenna areas of its pins, and for the top, the abstract of the routed
+       top
+   * - ``LEVEL.v``
+     - the final netlist without physical-only cells
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics extracted with the kit's rules for that corner
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing view of mode ``func``, one corner per tool run, with the clock
+       tree propagated and no driving cell on the clock
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the committed constraints of each mode, read on the final database
+       and written out whole. The partition's are the one constraint set of
+       all four placed instances, with the revised budgets in it.
+
+The timing views of the partition that the top reads are those of ``make
+channel-abstract``, written from the same database one corner per tool run.
+
+The clock tree paths in the top's timing views do not agree with the sign-off
+figures. At ss ``zte_ss.lib`` gives 1.389 to 1.615 ns for ``clk`` and 3.230
+to 3.632 ns for ``axi_clk``, against 4.915 to 5.740 ns and 4.507 to 5.367 ns
+at the registers in the top sign-off (section Insertion delay). The timing
+views therefore do not give the block's insertion delay or port timing. Those
+of the sign-off runs apply, and the block can be timed flat from its netlists
+and parasitics, as ``make flat`` does.

@@ -31,7 +31,7 @@ timebase and acquisition memory controller (north). It is built on two levels.
      - ``zte``
      - the strip
      - 10,000 of its own, 78,000 with the partitions
-     - about 3,900 of its own, about 75,600 with the partitions (estimate)
+     - 3,651 of its own, 75,391 with the partitions
    * - partition
      - ``zte_channel``
      - ``u_channel_0`` to ``u_channel_3``, channel k in instance k, west to
@@ -47,9 +47,12 @@ The number of zones is ``ZONES``, one ``localparam`` in the package
 ``zte_pkg``, which both levels import, so the partition is instantiated without
 a parameter override. The rules of this document hold for any ``ZONES`` from 6
 to 8, and throughput does not depend on it. ``ZONES`` is 7, set from the first
-synthesis (*First synthesis and the zone count*) because 7 is the only setting
-within 6% of both planned sizes in the table. The synthesized counts are those
-of that run, with the top's count at 7 zones derived from its 8-zone run.
+synthesis (*First synthesis and the zone count*, 659af7e) because 7 is the
+only setting within 6% of both planned sizes in the table. The partition's
+synthesized count is that of that run. The run estimated the top's own count
+at seven zones from its 8-zone run as about 3,900, and the top's first
+synthesis at seven zones measured 3,651 (*First top placement and global
+route*, d1c194a). The choice holds with either figure.
 
 Each zone has one
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` (512 words of 32 bits, one read-write
@@ -64,7 +67,7 @@ ports and registers*.
 
 The RTL is frozen at commit 659af7e, after the first routed pass of both levels
 called for no change to it. A later RTL change needs a reason from a report, a
-review or a failing test, and the outline of the strip (4,742.6 by 1,253.92 um)
+review or a failing test, and the outline goal of the strip (section Outline)
 is fixed with it.
 
 Normal operation
@@ -707,11 +710,14 @@ Floorplan
 Outline
 -------
 
-The strip is about 1,245 um high and 4,323 um long. From north to south it
-holds a 170 um band, the upper SRAM row (416.54 um), a 90 um middle channel,
-the lower SRAM row (416.54 um) and a 150 um band. The two rows and the middle
-channel give 923 um, and the height is 923 + 170 + 150 = 1,243 um, taken as
-1,245 um.
+The strip is 4,742.6 um long and 1,253.92 um high (5.95 mm\ :sup:`2`, aspect
+3.78). Its core lies 5.52 um (12 sites) inside the die at the ends and 5.44 um
+(two rows) at the long edges. From north to south it holds the north band, the
+upper SRAM row, the middle channel, the lower SRAM row and the south band. The
+four partitions, two on each side of the bank, are about as high as both SRAM
+rows and the middle channel together. The contents below are those of the
+routed top (*Top closure round* record, 656826b), whose database gives every
+position under Floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -719,85 +725,321 @@ channel give 923 um, and the height is 923 + 170 + 150 = 1,243 um, taken as
 
    * - Region
      - Contents, west to east
-   * - north band, 170 um
+   * - north band
      - broadcast of zones 0 to 3 (port 1 read registers of the upper SRAM
-       row, and port 0 data brought up the column gaps), zone combine and
-       event logic over the bank's centre, with the ``evt_*`` pins above it
-   * - middle rows, 923 um
-     - P0, 20 um channel, P1, 100 um gap, bank, 100 um gap, P2, 20 um
-       channel, P3
+       row, and port 0 data brought up the column gaps), the delay line of
+       the word flags and captured settings, the zone combine and the event
+       registers over the bank's centre with the ``evt_*`` pins above them,
+       and 59 of the AXI slave's 130 registers, towards its pins at the west
+       end
+   * - middle rows
+     - 20 um channel, P0, 20 um channel, P1, 100 um gap, bank, 100 um gap,
+       P2, 20 um channel, P3
    * - bank
      - four SRAM places wide by two high with 60 um column gaps, upper row
-       R0 and lower row MX, so the 1RW sides of both rows face the 90 um
-       middle channel, which holds the port 0 read registers, write data,
-       addresses, column logic and the AXI slave
-   * - south band, 150 um
-     - broadcast of zones 4 to 6, sample port buffers, ``smp_data`` pins under
-       each channel's partition, ``smp_valid``, ``smp_start`` and
-       ``smp_offset`` pins at the centre
+       R0 and lower row MX, so the 1RW sides of both rows face the middle
+       channel, which holds the port 0 read registers, write data, addresses,
+       column logic, reset synchronizers and the other 71 AXI registers
+   * - south band
+     - broadcast of zones 4 to 6, sample port buffers, ``smp_data`` pins and
+       each partition's scan pins under that partition, and ``smp_valid``,
+       ``smp_start``, ``smp_offset``, ``clk``, ``rst_n``, ``scan_en``,
+       ``test_mode`` and the top's own scan pins at the centre
    * - west end
      - ``s_axi_*``, ``axi_clk`` and ``axi_rst_n`` pins, on the north band's
        height
 
 Zone z sits in column z mod 4 of the bank. The upper row holds zones 0 to 3
 and the lower row zones 4 to 6, so the lower row's fourth place from the west
-holds no SRAM. The bank is 4 x 683.1 + 3 x 60 = 2,912.4 um wide. With
-partitions of width W (390.08 um, see Partition size) the length is ::
+holds no SRAM.
 
-    4W + 2 x 20 + 2 x 100 + 2,912.4 + 2 x 5.5 = 4,743 um
+The outline joined the targets at RTL freeze as the strip with partitions at
+their starting 50% utilization, 4,372.8 by 1,253.9 um (at most
+5,490,000 um\ :sup:`2`). No placement of the partition at 50% routed (see
+Partition size), so the partitions are 92.46 um wider each and the strip is
+369.84 um longer than that outline. It misses the area goal by 8.3%, and the
+miss stays open at the top's sign-off. The neighbours suggest about four to
+one. Two SRAM rows and three channels fix the height, and the partitions with
+the bank fix the length, so the strip is not stretched to four to one, which
+would only lengthen the broadcast and the sample control wires.
 
-The 20 um channels lie west of P0 and between the partitions of each pair, since
-the partitions' clock pins are on their west edges. The gaps beside the bank
-carry the zone words of the middle channel up and down to the bands, and at
-60 um the one beside P1 overflowed at the first global route
-(*First top placement and global route*). The die is 4,742.6 by 1,253.92 um,
-and the ratio is 3.78. The neighbours suggest about four to one, but two SRAM
-rows and three channels fix the height, and the partitions with the bank fix
-the length. The outline is fixed at RTL freeze from these measured figures.
+Strip height
+------------
 
-The partitions sit two on each side of the central bank. The farthest partition
-pin then lies about 0.68 mm beyond the bank's edge (P0 and P1 with their
-channel and gap, 675 um), against 1.3 mm with the bank at one end. The 20 um
-channels meet the 30 um limit for plain channels between partitions. A 60 um
-column gap holds 130 met2 and 65 met4 tracks, enough for the 64 port 0 data
-bits of the two macros beside it.
+The plan took the middle channel as 90 um, the south band as 150 um and the
+north band as 170 um (see Channels and gaps, and Bands and layers), which gives
+2 x 416.54 + 90 + 150 + 170 = 1,243.08 um. The floorplan then moves each SRAM
+row by up to half a global routing cell (6.9 um), so that the row's top edge
+lies 1 um above a cell boundary, because a row edge a few um above a boundary
+leaves too little routing capacity at the macro's pins. The core is rounded up
+to whole rows of 2.72 um, and the die adds its margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region, north to south
+     - Planned (um)
+     - As built (um)
+     - From y (um)
+   * - north band
+     - 170
+     - 170.83
+     - 1,077.65
+   * - upper SRAM row
+     - 416.54
+     - 416.54
+     - 661.11
+   * - middle channel
+     - 90
+     - 87.34
+     - 573.77
+   * - lower SRAM row
+     - 416.54
+     - 416.54
+     - 157.23
+   * - south band
+     - 150
+     - 151.79
+     - 5.44
+   * - core
+     - 1,243.08
+     - 1,243.04 (457 rows)
+     - 5.44
+   * - die
+     - about 1,245 (estimate)
+     - 1,253.92
+     - 0
+
+The partitions stand on the row grid just below the lower SRAM row, from 155.04
+to 1,077.12 um, so the south band is 149.6 um high under them and the north
+band 171.36 um above them. The height of 1,253.92 um was set by the top's first
+floorplan (*First top placement and global route* record, d1c194a) and has not
+changed since.
+
+Strip length
+------------
+
+The length is the sum of the strip's columns ::
+
+    L = 2 x 5.52 + 3 x 20 + 4W + 2 x 100 + (4 x 683.1 + 3 x 60)
+      = 11.04 + 60 + 4W + 200 + 2,912.4 um
+
+The terms are the die margins at both ends, the 20 um channels west of P0, P1
+and P3, the four partitions of width W, the gaps beside the bank and the bank
+itself. P3 ends at the core's east edge. With W = 390.08 um (see Partition
+size), L is 4,743.8 um. Rounding each column's start to the site grid
+(0.46 um) gives 4,742.6 um. The macro placement moves the SRAMs by up to
+0.53 um from their planned positions, so the gaps beside them are not exactly
+60 and 100 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Column
+     - From x (um)
+     - To x (um)
+     - Gap to the west (um)
+   * - P0
+     - 25.30
+     - 415.38
+     - 19.78 to the core's edge
+   * - P1
+     - 435.16
+     - 825.24
+     - 19.78
+   * - SRAM column 0
+     - 925.59
+     - 1,608.69
+     - 100.35
+   * - SRAM column 1
+     - 1,668.03
+     - 2,351.13
+     - 59.34
+   * - SRAM column 2
+     - 2,411.39
+     - 3,094.49
+     - 60.26
+   * - SRAM column 3
+     - 3,154.75
+     - 3,837.85
+     - 60.26
+   * - P2
+     - 3,937.14
+     - 4,327.22
+     - 99.29
+   * - P3
+     - 4,347.00
+     - 4,737.08
+     - 19.78
+
+The length grew twice from the first top floorplan, once for routing at the
+top and once for routing inside the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 12 20 10 8
+
+   * - Run
+     - Partition width (um)
+     - Bank gaps (um)
+     - Strip (um)
+     - Area (mm\ :sup:`2`)
+     - Aspect
+   * - *First top placement and global route*, first route (d1c194a)
+     - 297.62 (50%)
+     - 60
+     - 4,292.72 x 1,253.92
+     - 5.38
+     - 3.42
+   * - same record, second route (2b9d147)
+     - 297.62 (50%)
+     - 100
+     - 4,372.76 x 1,253.92
+     - 5.48
+     - 3.49
+   * - *Partition routing* (a7e217a), in force
+     - 390.08 (38%)
+     - 100
+     - 4,742.6 x 1,253.92
+     - 5.95
+     - 3.78
+
+With the partitions two on each side of the bank, P0's far edge lies 0.90 mm
+beyond the bank's edge (2 x 390.08 + 20 + 100 = 900 um), against about 1.7 mm
+(4 x 390.08 + 3 x 20 + 100 um) with the bank at one end. Every 10 um of W adds
+40 um to the strip.
+
+Channels and gaps
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 44 22
+
+   * - Channel
+     - Width (um), planned / as built
+     - Reason
+     - Fixed by
+   * - west of P0, P1 and P3
+     - 20 / 19.78
+     - The partitions' clock, reset and scan pins are on their west edges.
+       Each channel holds the wires to them and the clock driver beside the
+       clock pin (see Clock trees). The specification allows at most 30 um
+       for a plain channel between partitions.
+     - *First top placement and global route* (d1c194a), unchanged since
+   * - beside the bank
+     - 60, then 100 / 100.35 west and 99.29 east
+     - The gaps carry the zone words of the middle channel's read registers
+       up and down to the bands on their way to the outer partitions. At
+       60 um the gap west of the bank overflowed on met4, where about 127
+       vertical nets climb to the bands.
+     - *First top placement and global route*, second route (2b9d147),
+       overflow from 923 to 322
+   * - between SRAM columns
+     - 60 / 59.34 and 60.26
+     - A 60 um gap holds 130 met2 and 65 met4 tracks, enough for the 64
+       port 0 data bits of the two macros beside it.
+     - planned, with no overflow at the global route of *Top closure round*
+       (1fbccfb)
+   * - middle channel
+     - 90 / 87.34
+     - The port 0 sides of both SRAM rows face it. West of the bank the zone
+       access gathers the 224 read bits of the upper read registers, and
+       with the platform's routing reserve of a fifth the channel overflowed
+       by 185 routing cells there. With a tenth 7 were left.
+     - *Top routing* (863b0b5), reserve of a tenth on met1 to met4, and no
+       overflow at *Top closure round* (1fbccfb)
+
+The middle channel is narrower than planned only because the SRAM rows are
+moved onto the global routing grid (see Strip height).
 
 Partition size
 --------------
 
-Each partition is placed at 38% utilization in the middle rows. It started at
-50%, where the global route asked 117% of met2's capacity, because every data
-path of the partition runs north or south across its full height
-(*Partition routing*). Its die is 922.08 um high, and its core, one row
-(2.72 um) inside the die at the top and bottom and six sites (2.76 um) at the
-sides, is 916.64 um high. The core width follows from the standard cell area
-A_cells and the utilization U ::
+Each partition is 390.08 by 922.08 um (0.360 mm\ :sup:`2`) and is placed at
+38% utilization. The specification starts partitions at 50%, and the
+partition was first built at that figure.
+
+The partition's die is as high as the planned bank. Two SRAM rows and the 90 um
+middle channel give 923.08 um, which holds 339 whole rows of 2.72 um, so the
+die is 922.08 um high in every run since *First synthesis and the zone count*
+(659af7e). Its core, one row inside the die at the top and bottom and six sites
+(2.76 um) at the sides, is 916.64 um high (337 rows). The core width follows
+from the standard cell area A_cells and the utilization U, and is rounded up to
+the site grid (0.46 um) ::
 
     W_core = A_cells / (U x 916.64 um)
+    W      = W_core + 2 x 2.76 um
 
 The plan started from 17,000 cells at about 9 um\ :sup:`2` each, which gave W
 = 330 um (estimate). The floorplan counts the cells of the first synthesis at
-seven zones (*First synthesis and the zone count*) with every flop taken as
-its scan flop, which gives 133,817 um\ :sup:`2` with 1,993 flops. At 50% the
-partition was 297.62 by 922.08 um. At 38% W_core is 384.2 um, rounded up to the
-site grid as 384.56 um, and with the side margins the partition is 390.08 by
-922.08 um, 0.360 mm\ :sup:`2`. Every 10 um of W adds 40 um to the strip.
-
-The partition's placed run at seven zones (``make channel-place``) measured
-these figures on that outline.
+seven zones (*First synthesis and the zone count* record, 659af7e) with every
+flop taken as its scan flop, which gives A_cells = 133,817 um\ :sup:`2` with
+1,993 flops. The partition's floorplan in force (c916ecd's flow) counts the
+same area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 8 12 18 18 10 34
 
-   * - Figure
-     - Value
-   * - placed cells
-     - 18,754 (141,259 um\ :sup:`2`)
-   * - utilization
-     - 40.1%, 41.7% with taps
-   * - setup slack at ss, placed
-     - +3.33 ns, bound by the ``smp_valid`` input budget
+   * - U
+     - W_core (um)
+     - On the site grid (um)
+     - Partition (um)
+     - Area (mm\ :sup:`2`)
+     - Global route (*Partition routing*, a7e217a)
+   * - 50%
+     - 291.97
+     - 292.10 (635 sites)
+     - 297.62 x 922.08
+     - 0.274
+     - met2 at 117%, 15,909 routing cells of overflow
+   * - 38%
+     - 384.17
+     - 384.56 (836 sites)
+     - 390.08 x 922.08
+     - 0.360
+     - met2 at 81%, 2 cells of overflow, none with the routing reserves
+
+At 50% every data path of the partition runs north or south across its full
+height, and the design asked for 714 mm of vertical wire against 242 mm
+horizontal. On a partition as high as the strip only a wider core adds vertical
+tracks. Settings of 44% and 40% still overflowed by 2,538 and 542 cells, and
+38% left 2, which the routing reserves cleared. Four more attempts at 50%
+changed the pin order, anchored the compare array, turned off the placer's
+routability mode or spread the zone bits over the edge (*Partition utilization*
+record, d6c330d). The best left 602 routing cells of overflow on met2 and met4
+inside the compare array, so the partition stays at 38%. The 4 x 92.46 um that
+this adds to the strip is the whole of the miss against the outline (see
+Outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Run
+     - Cells
+     - Cell area (um\ :sup:`2`)
+     - Utilization
+     - Setup slack at ss
+   * - placed at 38% (*Partition routing*, a7e217a)
+     - 18,754
+     - 141,259
+     - 40.1% (41.7% with taps)
+     - +3.33 ns, placed, first budget set
+   * - routed after its ECO (*ECO stages*, 80897a9)
+     - 20,133
+     - 156,277
+     - 44.3%
+     - +0.445 ns, extracted, revised set
+
+The flow's buffers, hold cells and antenna diodes add 22,460 um\ :sup:`2` to
+the synthesized area. The floorplan check holds the partition to 38% within 5
+points. The routed figure misses it, at 43.7% in *Top sign-off and flat
+timing* (863b0b5) and at 44.3% after the ECO (80897a9), and the miss stays
+open.
 
 All four partitions are placed R0 with the same pins. The pins of each edge
 are spread evenly over the core's width, one to a track, on met2 on the long
@@ -829,9 +1071,12 @@ north edge towards the zone combine. Inside, extents flow north through the
 compare array, whose rows for zones 4 to 6 can sit near the south edge and
 those for zones 0 to 3 near the north edge, each beside its zone pins.
 
-The strip of 5.95 mm\ :sup:`2` holds four partitions of 0.360 mm\ :sup:`2`,
-seven SRAMs of 0.285 mm\ :sup:`2` (1.99 mm\ :sup:`2`), top logic of about 0.2
-mm\ :sup:`2` (estimate), and the bands and channels.
+The strip of 5.95 mm\ :sup:`2` holds four partitions of 0.360 mm\ :sup:`2`
+(1.44 mm\ :sup:`2`) and seven SRAMs of 0.285 mm\ :sup:`2` (1.99
+mm\ :sup:`2`). Of the 2.52 mm\ :sup:`2` left for the bands, channels, gaps and
+the empty SRAM place, the top's own cells take 0.139 mm\ :sup:`2` (138,530
+um\ :sup:`2` as routed, sign-off at 80897a9). The height is set by the SRAM
+rows and the bands' tracks, not by the top's cell area.
 
 Bands and layers
 ----------------
@@ -840,30 +1085,127 @@ Partitions route met1 to met4, with their power pins on met4 straps. The top
 routes met1 to met5. Horizontal tracks are 0.34 um apart on met1, 0.68 um on
 met3 and 3.4 um on met5.
 
-Each band carries the broadcast of its SRAM row on met1 and met3, 4 x 64 = 256
-nets in the north band and 3 x 64 = 192 nets in the south band. The 150 um
-south band has 220 met3 tracks and 441 met1 tracks, of which the band's own
-cells (read registers, sample port buffers) take about half, so some 440 tracks
-serve 192 nets. The north band has 250 met3 and 500 met1 tracks for 256 nets,
-and its extra 20 um hold the zone combine and the event registers over the
-bank's centre. The sample bits cross the south band vertically on met2 and
-met4.
+The band heights come from the broadcast. Each band carries the zone words of
+its SRAM row to all four partitions on met1 and met3, 4 x 64 = 256 nets in the
+north band and 3 x 64 = 192 nets in the south band. The 150 um south band has
+220 met3 tracks and 441 met1 tracks. The band's own cells (read registers,
+sample port buffers) take about half of the met1 tracks (estimate), so some
+440 tracks serve 192 nets. The north band has 250 met3 and 500 met1 tracks for
+256 nets, and its extra 20 um hold the zone combine and the event registers
+over the bank's centre. The sample bits cross the south band vertically on
+met2 and met4.
 
-The bands have no routing room left for other buses. The AXI bus (114 nets) and
-the partition results (42 nets per partition) therefore run east and west on
-met5 over the partitions, on tracks between the power straps. The busiest cut,
-west of the bank, carries the AXI bus and the results of P0 and P1, 198 nets,
-against 271 met5 tracks over 923 um before the straps take their share. The
-top's global route checks this split.
+The top's global routes bore the band heights out. A taller north band, tried
+at the second route of *First top placement and global route*, raised its
+overflow from 6 to 9 routing cells and was dropped. The table gives the
+routing cells of overflow by band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Global route of the top
+     - South band
+     - North band
+     - Middle rows
+     - Total
+     - Commit
+   * - *First top placement and global route*, 60 um gaps
+     - 0
+     - 12
+     - 901
+     - 923
+     - d1c194a
+   * - same record, macros routed over on met5, 100 um gaps
+     - 0
+     - 6
+     - 311
+     - 322
+     - 2b9d147
+   * - *Top routing*, reserve of a tenth on met1 to met4
+     - 0
+     - 11
+     - 23
+     - 34
+     - 863b0b5
+   * - *Top closure round*, repeaters and SRAM interiors closed, and the
+       route of the routed top
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1fbccfb, 656826b
+
+In the global route of the routed top (656826b) the south band's met1 and met3
+are 56% and 22% used, and the north band's 72% and 52%, so the bands keep a
+margin. The middle rows are the fullest, with met1, met2 and met4 at 87 to 89%.
+The last two routes close every routing cell wholly inside an SRAM on met1 to
+met4, after a guide through zone 0's obstructions had made a short at the
+first sign-off. The partition's global route keeps a tenth of met2 and met4
+and three fifths of met1 in reserve (*Partition routing*, a7e217a), and the
+partition's repair works to three fifths of each slew and capacitance limit
+(*Partition sign-off* record, 271531f).
+
+The top's cells are placed at a density of 0.30 (*Top routing*, 863b0b5). At
+0.50 the zone combine's pins were packed at 1,356 to a 50 by 50 um square in
+the north band above the bank's centre, and the detailed router stalled with
+1,734 violations. At 0.30 the densest square held 899 pins. A second run at
+0.50 with the combine padded was stopped with 12,361 violations after four
+passes, against 6,493 at 0.30 (*Top closure round*, 656826b). That record's
+detailed route at 0.30 leaves one met1 spacing marker in the north band at
+(1,502.31, 1,110.78 um), which stays open.
+
+The bands have no routing room left for other buses. The AXI bus (114 nets)
+and the partition results (42 nets per partition) are therefore planned to
+cross the partitions on met5, between the power straps. The busiest cut, west
+of the bank, carries the AXI bus and the results of P0 and P1, 198 nets. Over
+the 922 um of a partition met5 has 271 tracks, and the straps, one every
+54.4 um, take three each, which leaves about 220 (estimate). The router kept
+met5 closed over every macro until the second route of *First top placement
+and global route* (2b9d147), which routes with the macros treated as core
+cells. As placed, the AXI slave's registers lie partly in the middle channel
+and partly in the north band towards its pins (see Outline).
 
 Power
 -----
 
-The top's grid runs horizontal met5 straps over the whole strip, which join the
-partitions' and the SRAMs' met4 pins. The chip grid continues those straps at
-the strip's west and east ends, where they are fed. The static drop limit of 3%
-per rail is shared as 2% for the top and 1% for a partition, because the drops
-of the two levels add. Each SRAM is taken at 10 mW.
+The top's grid has met1 rails along the standard cell rows, met4 straps of
+1.6 um every 27.14 um, and met5 straps of 8.4 um over the whole strip, one
+every 54.4 um, VDD and VSS in turn. The met5 straps join the partitions' and
+the SRAMs' met4 pins. They reach the strip's west and east ends, where the
+chip grid continues and feeds them. A gap between two met5 straps is centred
+on the partitions' west edge pins, whose wires cross the partitions on met5.
+
+The static drop limit of 3% per rail is shared as 2% for the top and 1% for a
+partition, because the drops of the two levels add. Each SRAM is taken at
+10 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Power on the workload
+     - Static drop
+     - Share
+   * - partition, first run of *Partition sign-off* (271531f)
+     - 3.48 mW, idle instance of the top's bench
+     - 0.013%
+     - 1%
+   * - partition after its ECO, *ECO stages* (80897a9)
+     - 30.6 mW, partition bench
+     - 0.032% (VDD)
+     - 1%
+   * - top, *Top sign-off and flat timing* (863b0b5)
+     - 120.6 mW
+     - 0.90% (16.2 mV)
+     - 2%
+   * - top, sign-off at 80897a9 (*ECO stages*)
+     - 230.0 mW, partitions active
+     - 1.07% (19.3 mV)
+     - 2%
+
+The drops together stay under 1.2% against the limit of 3%.
 
 Timing budgets
 ==============
@@ -887,37 +1229,50 @@ derate for the view this is 0.42 to 0.58 ns (estimate). The latest data are at
 the macro pins at 6.06 + 0.58 = 6.64 ns. A read register at E3 needs them by
 12.121 - 0.36 - 0.45 = 11.31 ns, which leaves 4.67 ns, about 4.4 ns after
 derate, for the wire to the read registers. The read registers sit at the macro
-pins, so this margin mostly covers the gap between the typical view and ss, and
-it stays an estimate until flat timing confirms it.
+pins, so this margin mostly covers the gap between the typical view and ss.
+Flat timing found no failing path into the read registers, before the budget
+revision (*Top sign-off and flat timing*, 863b0b5) or after it (80897a9). The
+window stays an estimate, because it rests on the typical-only view.
 
 Zone broadcast
 --------------
 
 The broadcast runs from the read registers (E3) to the partitions' zone
-registers (E4). Repeated met3 wire costs about 0.75 ns/mm at ss, with a
-``sky130_fd_sc_hd__buf_8`` every 600 um (estimate). The longest path runs from
-the port 0 read register of SRAM column 3 up a column gap and west along the
-north band to the far pins of P0, about 4.0 mm. That is 3.0 ns of wire after
-0.8 ns of clock-to-output. The branches to the nearer partitions and the derate
-bring the estimate at P0 to 4.8 to 5.3 ns. Figures that rest on the SRAM's
-typical-only view or on a partition's abstract are estimates until flat timing
-with extracted parasitics confirms them.
+registers (E4). The plan took repeated met3 wire at about 0.75 ns/mm at ss,
+with a ``sky130_fd_sc_hd__buf_8`` every 600 um (estimate). The longest path was
+taken from the port 0 read register of SRAM column 3 up a column gap and west
+along the north band to the far pins of P0, about 4.0 mm. That is 3.0 ns of
+wire after 0.8 ns of clock-to-output, and the branches to the nearer
+partitions and the derate bring the estimate at P0 to 4.8 to 5.3 ns.
+
+Flat timing with extracted parasitics (*Top sign-off and flat timing*,
+863b0b5) measured 7.75 ns at P0, and 8.65 ns over 3.89 mm of route at P3. The
+placement's ``buf_2`` and ``buf_4`` repeaters, 550 to 720 um apart, took
+1.51 ns/mm at the median, twice the plan's rate, and the read register driving
+449 um of wire itself exceeded its slew and capacitance limits. With a
+``buf_12`` every 600 um the rate is 1.17 ns/mm and the longest path 5.4 ns
+(estimate, *Partition port budgets*, section Repeated wire). The closure round
+buffered the long nets again with ``buf_8`` at most 1 mm apart (*Top closure
+round*, 1fbccfb). Flat timing after the revision (80897a9) measures
+``zone_data`` at 5.93 ns at most, at P3. Figures that rest on the SRAM's
+typical-only view are estimates.
 
 Partition port budgets
 ----------------------
 
-One set of partition port budgets serves all four instances. It is written
-from the floorplan and revised once from flat timing with extracted
-parasitics. The first budgets and their binding contexts are given in
-*Partition port budgets*, section First set, and they were written from these
-estimates. The set in force is the one in section Revised set.
+One set of partition port budgets serves all four instances. The first set
+was written from the floorplan estimates below, and it was revised once from
+flat timing with extracted parasitics. Both sets, their binding contexts and
+the flat figures of every instance before and after the revision are given in
+*Partition port budgets*, and the set in force is the one in section Revised
+set.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - Group
-     - Estimate at the binding context
+     - Estimate at the binding context, for the first set
    * - ``smp_data``
      - 5.3 ns at every instance, from the 4.8 ns input delay, the port buffer
        and 0.2 mm of wire with derate
@@ -934,10 +1289,21 @@ estimates. The set in force is the one in section Revised set.
      - 3.2 ns at P0 and P3 for about 2.2 mm of met5, the source selection and
        setup at E7, with derate
 
-Every figure in this table is an estimate until flat timing. The minimum
-budgets of ``rec_last`` and ``zone_data`` bind at the nearest instances, P1
-and P2. At ff a port 1 read register of an outer SRAM column reaches them in
-little more than its clock-to-output of about 0.2 ns, so the top adds delay on
-those bits. Within a partition an input leaves 12.121 - 0.36 - 0.45 - max for
-the path from the pin to the first register, and an output leaves 12.121 -
-0.36 - max from the E6 register to the pin.
+Every figure in this table is an estimate. The minimum budgets of ``rec_last``
+and ``zone_data`` bind at the nearest instances, P1 and P2. At ff a port 1 read
+register of an outer SRAM column reaches them in little more than its
+clock-to-output of about 0.2 ns, so the top adds delay on those bits. Within a
+partition an input leaves 12.121 - 0.36 - 0.45 - max for the path from the pin
+to the first register, and an output leaves 12.121 - 0.36 - max from the E6
+register to the pin.
+
+The first set (commit b0a2c7f) added a margin to each estimate (``zone_data``
+5.5 ns, ``smp_valid`` and ``smp_start`` 7.5 ns). Flat timing before the
+revision (*Top sign-off and flat timing*, 863b0b5) left ``zone_data`` uncovered
+at every instance and the sample controls at three, mainly because repeated
+wire cost about twice the plan's rate. The revision (commit a0fa014) set each
+maximum from the flat figure, or from the repeater plan where the flat path
+held a fault, so ``zone_data`` rose to 7.5 ns and the sample controls to 8.5
+ns. After the revision (80897a9) every maximum is covered at every instance.
+Four minimums (``smp_data``, ``rec_last``, ``zone_data`` and ``scan_in``) are
+not, while every partition pin keeps positive hold slack, and these stay open.

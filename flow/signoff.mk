@@ -12,7 +12,7 @@ signoff: signoff-zte signoff-checks
 signoff-zte_channel: $(CHANNEL_FINAL)/6_final.gds $(CHANNEL_VIEWS)/zte_channel.lef
 	signoff run signoff/zte_channel.toml -j $(SIGNOFF_JOBS)
 
-signoff-zte: signoff-zte_channel $(ZTE_BUILD)/names.done
+signoff-zte: signoff-zte_channel $(ZTE_SIGNED_DONE)
 	signoff run signoff/zte.toml -j $(SIGNOFF_JOBS)
 
 signoff-checks: signoff-zte

@@ -37,7 +37,7 @@ views-zte_channel: $(CHANNEL_FINAL)/6_final.gds $(CHANNEL_VIEWS)/zte_channel.lef
 	cp $(CHANNEL_VIEWS)/zte_channel.lef $(VIEWS_DIR)/zte_channel/zte_channel.lef
 	ls $(VIEWS_DIR)/zte_channel
 
-views-zte: $(ZTE_BUILD)/names.done
+views-zte: $(ZTE_SIGNED_DONE)
 	$(call views_level,zte,$(ZTE_SIGNED)/6_final.odb,$(ZTE_SIGNED)/6_final.gds,constraints/zte_func.sdc,\
 	  constraints/zte_shift.sdc,views_top_libs)
 	ls $(VIEWS_DIR)/zte

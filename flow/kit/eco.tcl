@@ -1,6 +1,7 @@
 # Usage: make ... FLOW_VARIANT=eco run RUN_SCRIPT=flow/kit/eco.tcl ECO_SOURCE=6_final.odb ECO_SDC=6_final.sdc
 #        ECO_DRC_REPORT=5_route_drc.rpt ECO_LIBS_SS="..." ECO_LIBS_TT="..." ECO_LIBS_FF="..." ECO_SPEF_DIR=folder
-#        ECO_CLOCK_SLEW=ns ECO_CLOCK_BUFFERS="..." [ECO_ROUTE_TCL=file] [ECO_HOLD_MARGIN=ns]
+#        ECO_CLOCK_SLEW=ns ECO_CLOCK_BUFFERS="..." [ECO_ROUTE_TCL=file] [ECO_HOLD_MARGIN=ns ECO_HOLD_CELL=cell]
+#        [ECO_ANTENNA_ROUNDS=3]
 # ECO on a routed database
 # With the routed database's parasitics at each corner, the misses left after routing are mended in place: slew and
 # capacitance at ss, clock slew at tt, hold at ff and tt. Only new and resized cells move; the wires of the nets
@@ -174,8 +175,38 @@ foreach inst [$block getInsts] {
 # slew and capacitance at ss, then hold
 # The extracted parasitics stay loaded; the nets that repair changes are estimated from the placement.
 repair_design
+# Hold: each register data pin with less hold slack than the margin at ff or tt gets a delay cell of its own,
+# beside it, between the pin and its net. The net keeps its route to the driver and the other loads, and only the
+# short branch to the pin is new. repair_timing -hold buffers at the driver instead, and at the top that sent long
+# nets through crowded channels back to the router, which did not converge (runs/eco-closure.rst).
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set hold_pins [dict create]
+  set hold_iterms [dict create]
+  foreach corner {ff tt} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_HOLD_MARGIN)] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {[dict exists $hold_pins $name]} {
+        set slack [expr {min($slack, [dict get $hold_pins $name])}]
+      }
+      dict set hold_pins $name $slack
+      dict set hold_iterms $name [sta::sta_to_db_pin $pin]
+    }
+  }
+  set count 0
+  dict for {name slack} $hold_pins {
+    set iterm [dict get $hold_iterms $name]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || ![[[$iterm getInst] getMaster] isSequential]} {
+      error "eco: hold endpoint $name (slack $slack ns) is not a register's data pin"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set buffer_name eco_hold_[incr count]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts [format "eco: %s hold slack %.3f ns, delay cell %s" $name $slack $buffer_name]
+  }
 }
 
 # new and resized cells
@@ -227,8 +258,20 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # antennas on the new wires, one repair and route a round
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+# Every routed cell is held while the diodes are legalised, so that no routed pin moves.
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   repair_antennas
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

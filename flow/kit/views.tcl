@@ -24,6 +24,7 @@ if {$::env(VIEW_KIND) eq "timing"} {
   extract_parasitics -ext_model_file \
     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max tt nom ff min} $corner].calibre
   write_spef $dir/${name}_$corner.spef
+  read_spef $dir/${name}_$corner.spef
   set ::channel_views 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]

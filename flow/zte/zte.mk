@@ -1,9 +1,9 @@
 ZTE_BUILD = $(BUILD)/zte
 ZTE_RESULTS = $(ZTE_BUILD)/results/sky130hd/zte/base
-# the routed top after its ECO stage (make top-eco); its detailed route did not converge (runs/eco-closure.rst), so
-# sign-off, the views and the project's checks read the routed top of ZTE_SIGNED
+# sign-off, the views and the project's checks read the routed top after its ECO stage (make top-eco)
 ZTE_FINAL = $(ZTE_BUILD)/results/sky130hd/zte/eco
-ZTE_SIGNED = $(ZTE_RESULTS)
+ZTE_SIGNED = $(ZTE_FINAL)
+ZTE_SIGNED_DONE = $(ZTE_BUILD)/eco_names.done
 # database of a stage: $(call zte_stage,STAGE)
 zte_stage = $(if $(filter 6_final,$(1)),$(ZTE_SIGNED),$(ZTE_RESULTS))/$(1).odb
 ZTE_CONFIG = flow/zte/config.mk
@@ -88,7 +88,9 @@ $(ZTE_BUILD)/names.done: $(ZTE_BUILD)/names.stamp | $(ZTE_RESULTS)/6_final.gds
 	touch $@
 
 # ECO on the routed top, written as the flow's variant eco, with its final report, GDS and net names
-# (flow/kit/eco.tcl). Hold is repaired to a margin of 0.05 ns against the extracted parasitics.
+# (flow/kit/eco.tcl)
+# Antennas are not repaired here: at the top, one round of repair_antennas sent 316 long nets back to the router,
+# which began again at 26,894 violations (runs/eco-closure.rst).
 ZTE_ECO_LIBS = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_$(1).lib
 $(eval $(call content_stamp,$(ZTE_BUILD)/eco.stamp,$(ZTE_BUILD)/names.stamp flow/kit/eco.tcl flow/kit/extract.tcl \
   flow/zte/zte.mk flow/zte/resources.tcl))
@@ -102,7 +104,7 @@ $(ZTE_BUILD)/eco_names.done: $(ZTE_BUILD)/eco.stamp | $(ZTE_BUILD)/names.done
 	  ECO_DRC_REPORT=$(abspath $(ZTE_BUILD)/reports/sky130hd/zte/base/5_route_drc.rpt) \
 	  ECO_LIBS_SS="$(KIT_SLOW_LIB) $(call ZTE_ECO_LIBS,slow)" ECO_LIBS_TT="$(KIT_TYPICAL_LIB) $(call ZTE_ECO_LIBS,typical)" \
 	  ECO_LIBS_FF="$(KIT_FAST_LIB) $(call ZTE_ECO_LIBS,fast)" ECO_SPEF_DIR=$(abspath $(ZTE_FINAL)) \
-	  ECO_ROUTE_TCL=flow/zte/resources.tcl ECO_CLOCK_SLEW=0.150 ECO_HOLD_MARGIN=0.05 \
+	  ECO_ROUTE_TCL=flow/zte/resources.tcl ECO_CLOCK_SLEW=0.150 ECO_HOLD_MARGIN=0.02 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_ANTENNA_ROUNDS=0 \
 	  ECO_CLOCK_BUFFERS="sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
 	cp $(ZTE_FINAL)/6_1_fill.sdc $(ZTE_FINAL)/6_final.sdc
 	$(ZTE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
