@@ -18,12 +18,15 @@ Stage
   driver takes the loads of one half, cut across the longer side of the loads' extent. The SRAMs' clock pins keep
   the limits of their own views and are not counted.
 - Slew and capacitance at ss: ``repair_design`` against the extracted parasitics.
-- Hold (top only): ``repair_timing -hold`` to a margin of 0.05 ns against the extracted parasitics.
+- Hold (top only): each register data pin with less than 0.02 ns of hold slack at ff or tt against the
+  extracted parasitics gets a ``dlygate4sd1_1`` of its own, beside it, between the pin and its net. The first two
+  top attempts used ``repair_timing -hold`` to a margin of 0.05 ns instead (see Top).
 - Router markers: the nets that the detailed router's report names lose their wires.
 - Placement: every cell but the new and resized ones is held in place around ``detailed_placement``.
 - Routing: the global router records every change from ``global_route -start_incremental`` on; the changed nets
   lose their wires; ``detailed_route`` routes them, and antennas on the new wires are repaired and routed again,
-  at most three rounds. Fill and supplies follow.
+  at most three rounds, with every routed cell held while the diodes are legalised. The top runs no antenna
+  round (see Top). Fill and supplies follow.
 
 Two partition runs before the recorded one each found a cause:
 
@@ -66,8 +69,9 @@ Top
 ---
 
 The same stage on the routed top of 656826b's flow (``make top-eco``), with the partition's views after its ECO
-(pins and outline unchanged; the LEF is identical). Two attempts, both stopped because the detailed router did not
-converge; neither is used, and sign-off reads the routed top without an ECO.
+(pins and outline unchanged; the LEF is identical). Attempts 1 and 2 buffered hold at the drivers; attempts 3
+and 4 put a delay cell at each failing data pin. Attempt 4 is the stage as committed, and sign-off reads its
+result.
 
 .. list-table::
    :header-rows: 1
@@ -75,33 +79,54 @@ converge; neither is used, and sign-off reads the routed top without an ECO.
    * - item
      - attempt 1
      - attempt 2
+     - attempt 3
+     - attempt 4
    * - as routed, extracted
      - setup +0.481 ns at ss; hold -0.028 ns at tt, -0.025 ns at ff
      - same
-   * - clock nets split
-     - none (the SRAMs' clock pins are not counted; with them, 7 bank leaves were split in a first try, stopped)
-     - none
-   * - repair_timing -hold
-     - 16 endpoints found, 13 hold buffers inserted
+     - same
+     - same
+   * - hold repair
+     - ``repair_timing -hold``, margin 0.05 ns: 16 endpoints, 13 buffers
+     - same
+     - delay cells at 9 data pins under 0.02 ns
      - same
    * - router markers
      - 2 nets (``_0135_``, ``_2288_``) lose their wires
      - none
+     - 2 nets
+     - 2 nets
    * - nets routed again
      - 28
      - 26
+     - 20
+     - 20
    * - detailed route, violations after each pass
-     - 246, 153, 168, 147, 131, 115, 115, 106, 63, 46, 46; stopped in the twelfth pass, about 4 minutes a pass
+     - 246, 153, 168, 147, 131, 115, 115, 106, 63, 46, 46; stopped
      - 259, 156, 152, 133, 112, 103, 103; stopped
+     - 4,240, 1,410, 1,227, 741, 545, 459, 367, 358, 352, 260, 108, 38, 32, 28, 28, 10, 10, 48, 0
+     - the same figures, pass for pass
+   * - antenna rounds
+     - not reached
+     - not reached
+     - 316 nets found, 501 diodes; the router began again at 26,894 violations, 13,345 after its second pass;
+       stopped
+     - none (ECO_ANTENNA_ROUNDS=0)
 
-Both attempts began near 250 violations and fell slowly, where the partition's began near 340 and cleared in six
-passes. The marker nets are not the cause, since attempt 2 left them alone. The violations (met1 and met2 shorts
-and spacing, attempt 1 at its tenth pass: 25 met1, 21 met2) were not located by position in this round; the next
-step is to read the router's marker report at a fixed pass (``-droute_end_iter``) and see whether they lie at the 13
-hold buffers, in the dense rows of the delay line, or elsewhere.
+Attempt 1's own figures, repeated with the router's report written after each pass (``-drc_report_iter_step
+1``), put its violations in two places: 107 of 153 after the first pass within 100 um of (1,500, 1,100) um, the
+AXI slave's settings registers and the delay line's first settings stage north of zone 0's SRAM, and 22 near
+(1,300, 600) um in the middle channel. The nets were the buffered ``cfg_source``, ``cfg_half_words`` and
+``cfg_mode`` bits, their new buffer nets and the clock leaves beside them. ``repair_timing -hold`` had buffered the
+drivers' nets, ``cfg_half_words`` among them, which reach across the middle channel, so whole nets went back to
+the router in its two most crowded spots. The 8 hold endpoints of sign-off are the D pins of
+``u_delay_line.settings[1].stage_source`` and ``stage_mode``, each fed straight from a ``u_axi.cfg_*`` register
+clocked by ``axi_clk`` (slack -0.025 ns at ff, with the capture clock 0.25 ns after the launch clock). A delay
+cell at the D pin leaves the driver's net and its other loads as they were, and attempts 3 and 4 inserted 9
+(slack before: -0.028 to +0.019 ns).
 
-Sign-off of the top (``signoff run signoff/zte.toml``, recorded at 80897a9) on the routed top of 656826b's flow,
-its GDS merged again with the partition after its ECO: SIGNOFF OPEN, 25 checks passed (21 before, with the
-partition's OPEN run). The level check now passes on the partition's PASS run. Open, as before: the met1 spacing
-marker (routing, DRC), 304 antenna nets, hold -0.028 ns at tt and -0.025 ns at ff on 8 endpoints, and the outline
-goal. Setup +0.481 ns at ss; power 230.0 mW on the workload.
+The router's first pass still rose to 4,240 violations, and the count fell to 0 in the nineteenth pass, 25
+minutes at 6 threads. Attempt 3 then ran the antenna round. ``repair_antennas`` found 316 nets and inserted 501
+diodes, and the router began again at 26,894 violations, near its figure for a full route. Attempt 4 leaves
+antennas to the detailed route, and the antenna nets stand as before.
+

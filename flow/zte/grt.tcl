@@ -12,12 +12,7 @@ proc flow_setting {file name} {
 
 # views and constraints
 # The stage runs outside the flow's scripts, so it reads both corners' Liberty and the tree's constraints itself.
-# The partition's views come from the same folder as in the flow's configuration.
-set build [file dirname [file dirname [file dirname [file dirname [file dirname $::env(RESULTS_DIR)]]]]]
-set channel_views [file join $build zte_channel results sky130hd zte_channel base]
-if {[info exists ::env(ZTE_CHANNEL)]} {
-  set channel_views $::env(ZTE_CHANNEL)
-}
+set channel_views $::env(ZTE_CHANNEL)
 define_corners slow fast
 foreach corner {slow fast} {
   read_liberty -corner $corner $::env(KIT_[string toupper $corner]_LIB)

@@ -62,7 +62,7 @@ $(eval $(call content_stamp,$(ZTE_BUILD)/grt.stamp,$(ZTE_BUILD)/cts.stamp \
 # route of this stage is a script of its own that keeps the overflow for the congestion map.
 $(ZTE_RESULTS)/5_1_grt.odb: $(ZTE_BUILD)/grt.stamp | $(ZTE_RESULTS)/4_cts.odb
 	REPORTS_DIR=$(ZTE_BUILD)/reports/sky130hd/zte/base RESULTS_DIR=$(ZTE_RESULTS) ZTE_CTS_ODB=$(ZTE_RESULTS)/4_cts.odb \
-	  ZTE_GRT_ODB=$@ openroad -exit -no_splash -threads $(ZTE_NUM_CORES) flow/zte/grt.tcl \
+	  ZTE_CHANNEL=$(ZTE_CHANNEL) ZTE_GRT_ODB=$@ openroad -exit -no_splash -threads $(ZTE_NUM_CORES) flow/zte/grt.tcl \
 	  > $(ZTE_BUILD)/logs/sky130hd/zte/base/5_1_grt.log 2>&1
 	cp $(ZTE_RESULTS)/4_cts.sdc $(ZTE_RESULTS)/5_1_grt.sdc
 	{ cat $(ZTE_BUILD)/reports/sky130hd/zte/base/zte_band_overflow.rpt; echo; \
