@@ -130,3 +130,52 @@ minutes at 6 threads. Attempt 3 then ran the antenna round. ``repair_antennas`` 
 diodes, and the router began again at 26,894 violations, near its figure for a full route. Attempt 4 leaves
 antennas to the detailed route, and the antenna nets stand as before.
 
+Sign-off of attempt 4's result (``signoff run signoff/zte.toml`` in the working build, not recorded): routing and
+DRC pass with no marker, LVS passes, and the 8 hold endpoints are met. Hold now misses by 0.011 ns at ff at two
+partition pins, ``u_channel_0/scan_in[2]`` and ``u_channel_1/scan_in[2]``, from the port ``scan_in[2]``; the
+port's reference register moved with the rerouted clock wires. Antennas and the outline goal stay open.
+
+Antenna rounds on attempt 4's result
+------------------------------------
+
+A trial session read attempt 4's routed database, held every routed cell, and ran the stage's antenna round by
+hand (``repair_antennas``, then ``detailed_route``) up to three times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - found
+     - repair
+     - detailed route, violations after each pass
+   * - 1
+     - 316 nets, 374 pins
+     - 501 diodes; no routed cell moved; 314 nets lost their wires
+     - 10,633, 1,743, 1,375, 818, 638, 535, 489, 433, 403, 374, 161, 145, 131, 100, 88, 25, 25, 25, 1, 0
+   * - 2
+     - 55 nets
+     - diodes on the 55 nets, which lost their wires
+     - 6,803, 2,426, 2,090, 1,533, 1,319, 1,300, 1,261, 1,231, 1,177, 1,177, 420, 295, 267, 208, 155, 155, 155,
+       550, 81, 61, 51, 34, 34, 34, 34, 34, 34; stopped
+
+``repair_antennas`` takes the wires off every net that it repairs, so each round routes those nets again from
+the global route, and at the top they are long nets through the crowded bands. Holding the routed cells brought
+the first pass from 26,894 to 10,633 violations and let the first round converge. The second round was stopped
+after 27 passes at 34 violations, so the stage keeps ECO_ANTENNA_ROUNDS=0 at the top.
+
+Clean build
+-----------
+
+A clean build of the top (empty build folder, 5368a30's flow) routed to 0 violations in 22 passes, where the
+working build's top had left one marker. The two tops differ from the global route on. The working build's
+global route stage had read the partition's timing views from the folder of the partition without its ECO, left
+there by an earlier flow, since the stage took a fixed path; the clean build stopped on the missing folder, and the
+stage now reads the views that the rest of the flow reads, those of the partition after its ECO.
+
+The top's ECO stage on the clean build found hold misses of -0.176 ns at ss, -0.220 ns at tt and -0.107 ns at ff
+against the extracted parasitics (the global route had reported +0.253 ns at ss and +0.102 ns at ff against its
+estimate), and stopped on the hold endpoint ``u_channel_1/scan_in[2]`` (-0.044 ns), a partition pin, which the
+stage does not mend. The first three endpoints it had listed were ``u_zone_access.zone_ack`` (-0.209 ns),
+``u_axi_ready.first_stage`` (-0.220 ns) and ``u_column.word_opens`` (-0.176 ns), all on paths between ``clk``
+and ``axi_clk``. The clock trees are balanced against each other at the tree stage with placement parasitics,
+and routing moves them apart. Sign-off therefore reads the clean build's routed top without its ECO.
