@@ -247,3 +247,53 @@ placed standard-cell area without taps and fill.
      - 2 m1.2 markers (one router marker)
      - 138,530
      - eco-closure.rst
+   * - top, ECO stage attempt 3 (9 delay cells at data pins, antenna round)
+     - zte
+     - detailed route 0 after 19 passes; antenna round stopped
+     - +0.481 (before the ECO)
+     - 0
+     - -0.025 ff before the ECO
+     - 0 (incremental global route)
+     - 13,345 router violations after the antenna round's second pass
+     - not measured
+     - eco-closure.rst
+   * - top, ECO stage attempt 4 (9 delay cells, no antenna round), working build
+     - zte
+     - sign-off, FAIL on stale pending rows (routing and DRC pass)
+     - +0.480
+     - 0
+     - -0.011 ff (2 partition scan pins)
+     - 0
+     - 0
+     - 138,610
+     - eco-closure.rst
+   * - top, antenna rounds on attempt 4 with routed cells held
+     - zte
+     - detailed route, second round stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0 (incremental global route)
+     - round 1: 0 violations, 55 of 316 antenna nets left; round 2: 34 violations after 27 passes
+     - not measured
+     - eco-closure.rst
+   * - top, clean build at 36f60a2 (release run)
+     - zte
+     - sign-off, OPEN
+     - +0.703
+     - 0
+     - -0.107 ff (-0.220 tt, -0.176 ss)
+     - 253 on met5 in the middle rows (global route)
+     - 0
+     - 138,180
+     - eco-closure.rst
+   * - channel, clean build at 36f60a2 (release run)
+     - zte_channel
+     - sign-off, PASS
+     - +0.445
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 156,280
+     - eco-closure.rst

@@ -67,6 +67,7 @@ flat_command = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/zte_$(1).sdc
 
 define flat_session
 $(FLAT_BUILD)/$(1)_$(2).csv: flat-views
+	@mkdir -p $(FLAT_BUILD)
 	@rm -f $$@
 	$(call flat_command,$(1),$(2),$(3),$(4),$(5),$$@) sta -no_splash -exit tests/flat/flat.tcl \
 	  > $(FLAT_BUILD)/$(1)_$(2).log 2>&1 || { tail -n 20 $(FLAT_BUILD)/$(1)_$(2).log; false; }

@@ -7,55 +7,64 @@ trigger event per record. The top level `zte` holds seven zone SRAMs, the column
 AXI4-Lite slave. The hardened partition `zte_channel` computes one channel's midpoints, extents and zone hits, and
 is placed four times. The specification is doc/plan.rst, the ports and registers are in doc/interface.rst.
 
+**Release 1.0.** The partition `zte_channel` is signed off (SIGNOFF PASS, also under the release bars). The top
+`zte` is not signed off: it ends SIGNOFF OPEN, with 281 antenna nets, hold misses of up to 0.220 ns between the two
+clocks, port skew of 0.651 ns against 0.5 and the outline goal open (signoff/pending). Its release run
+(`signoff run --release`) fails on those items.
+
 ![Top level](doc/images/zte_layout.png)
 
-The picture shows the routed top that sign-off reads (`6_final.odb` of `make top-route` at 656826b's flow, cells
-only, drawn by flow/zte/images.tcl): the four partitions at the ends, the bank of seven SRAMs between them with
-the lower row's fourth place empty, and the top's logic spread at a density of 0.30 over the north and south bands
-and the middle channel.
+The picture shows the routed top of the release run (`6_final.odb` of `make top-route` at 36f60a2, cells only,
+drawn by flow/zte/images.tcl): the four partitions at the ends, the bank of seven SRAMs between them with the
+lower row's fourth place empty, and the top's logic spread at a density of 0.30 over the north and south bands and
+the middle channel.
 
 ## Status
 
-The partition `zte_channel` is signed off: SIGNOFF PASS, 27 checks passed, after its ECO stage (commit 80897a9's
-flow; runs/eco-closure.rst). The top `zte` is not signed off: it ends SIGNOFF OPEN with every miss listed in
-signoff/pending (25 checks passed; open are one met1 spacing marker in routing and DRC, 304 antenna nets, hold of -0.028 ns on 8 endpoints, and the outline goal). The top's ECO stage was written and tried twice, and its detailed route did not
-converge (46 and 103 violations when stopped), so sign-off reads the routed top without an ECO, with the partition
-after its ECO merged into its GDS. `make signoff` was not run from a clean checkout at this commit: the figures
-come from the build folder of the working copy, in which the partition was routed at c916ecd's flow (a clean
-clone at a39bcac routed it again to an identical DEF) and the top at 656826b's flow. No release run
-(`signoff run --release`) has been made.
+Every figure below comes from the release run: `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an
+empty build folder, at commit 36f60a2, with the partition's runs pinned at 8 threads and the top's at 6. The clone
+was started at 12336fb for the partition's stages up to its routing and was fast-forwarded to 36f60a2 before
+the partition's ECO stage and the top; between those commits no input of the partition's earlier stages changed,
+and make, which rebuilds a stage when the content of its inputs changes, rebuilt every later stage. The partition's
+routed database of that run equals the working build's (identical DEF); the top differs from the working build's
+from its global route on (runs/eco-closure.rst, section Clean build). `signoff run --release` was run on both
+levels of that build. Release 1.0 is the commit that adds this paragraph; its flow, constraints and RTL equal
+those of 36f60a2.
 
 The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 
-| target | specification | measured | run, commit |
+| target | specification | measured | result |
 |---|---|---|---|
-| throughput | 256 cycles for a 512-column screen at 8 samples per column | 256 cycles | bench `+test=workload`, top sign-off, 80897a9 |
-| latency, word to event | at most 10 cycles | 8 cycles | same |
-| core clock, partition | 12.121 ns, setup and hold at every corner | setup +0.445 ns at ss, hold +0.073 ns, extracted; pass | partition sign-off, 80897a9 |
-| core clock, top | same | setup +0.481 ns at ss; hold -0.028 ns at tt and -0.025 ns at ff on 8 endpoints | top sign-off, 80897a9, open |
-| flat timing, both levels | every mode at ss and ff | setup met in every mode and corner; hold -0.050 ns at ff at the event outputs | `make flat`, 80897a9, open |
-| partition port budgets | one set for four instances, revised once | revised once; after the revision every maximum is covered and four minimums are not | `make flat`, doc/budgets.rst, 80897a9, open |
-| partition utilization | start at 50% | 50% does not route (best 602 cells of overflow); set to 38%, 44.3% routed | runs/partition-utilization.rst, d6c330d; `make targets`, 80897a9, open |
-| outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,800 um2 | top sign-off, 80897a9, open |
-| routing, partition | no violation | 0, DRC and LVS pass | partition sign-off, 80897a9 |
-| routing, top | no violation | 1 met1 spacing marker; LVS passes | top sign-off, 80897a9, open |
-| antennas | no violation | partition 0, top 304 nets | sign-off runs, 80897a9 |
-| clocks | port skew and clock slew limits | both levels pass; partition clock slew 149.8 ps at tt against 150 | sign-off runs, 80897a9 |
-| static IR drop | 3% per rail (2% top, 1% partition) | pass at both levels | sign-off runs, 80897a9 |
-| power on the workload | not specified | top 230.0 mW with 10 mW per SRAM, partition 30.6 mW on its own bench | sign-off runs, 80897a9 |
-| coverage | 90% of lines and branches | top and partition pass | sign-off runs, 80897a9 |
-| mutants | 26 of 30, 14 of 20 in control | pass at both levels | sign-off runs, 80897a9 |
-| scan shift, four-state run | every chain; no unknown control output | pass: 4 partition chains, 20 top chains; four-state run on the RTL and the final netlist | `make sims SIMS_STAGE=6_final`, 80897a9 |
+| throughput | 256 cycles for a 512-column screen at 8 samples per column | 256 cycles (bench `+test=workload`) | pass |
+| latency, word to event | at most 10 cycles | 8 cycles | pass |
+| core clock, partition | 12.121 ns, setup and hold at every corner | setup +0.445 ns at ss, hold +0.073 ns | pass |
+| core clock, top | same | setup +0.703 ns at ss; hold -0.176 ns at ss, -0.220 ns at tt, -0.107 ns at ff | open |
+| clocks, partition | port skew, clock slew | port skew 0.235 ns, clock slew 149.8 ps at tt against 150 | pass |
+| clocks, top | same | port skew 0.651 ns at ss against 0.5; clock slew 85.3 ps | open |
+| flat timing, both levels | every mode at ss and ff | see `make flat` below | see below |
+| partition port budgets | one set for four instances, revised once | revised once (doc/budgets.rst) | see below |
+| partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst); built at 38%, 46.0% routed | open |
+| outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,841 um2 | open |
+| routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass at both levels | pass |
+| antennas | no violation | partition 0, top 281 nets | open |
+| static IR drop | 3% per rail (2% top, 1% partition) | top 1.07%, partition 0.032% | pass |
+| power on the workload | not specified | top 230.2 mW with 10 mW per SRAM (estimate), partition 30.6 mW on its own bench | |
+| coverage | 90% of lines and branches | top 100% and 98.4%, partition 100% and 100% | pass |
+| mutants | 26 of 30, 14 of 20 in control | top 100%, control 85%; partition 100%, control 100% | pass |
+| scan shift, four-state run | every chain; no unknown control output | see `make sims` below | see below |
 
-Closed in this round: the partition's clock slew and its diode-loaded net, by its ECO stage, and with them the
-partition's sign-off; the top's level check; the hand-off views (`make views` wrote every view of both levels in
-the working copy's build folder at 9adbf23; it has not been run from a clean checkout). Open: everything in
-signoff/pending, the top's ECO stage, and the clean-checkout and release runs.
+FLATROWS
+
+Closed in this release: routing, DRC and LVS of the top (the clean build routes to 0 violations), the partition
+under the release bars, the hand-off views from a clean checkout (`make views`, doc/integration.rst, section
+Views). Open, each in signoff/pending with its cause and the attempts made: the top's antennas, hold between
+`clk` and `axi_clk` and port skew, all three after detailed routing; the outline goal and the partition's
+utilization, since no partition at 50% routed; FLATOPEN. The top's ECO stage (`make top-eco`) mends hold with
+delay cells and routed clean on the working build, but on the clean build it stops on a hold endpoint at a
+partition pin, so sign-off reads the top without it.
 
 The partition's clock slew passes by 0.2 ps at tt: the ECO splits only nets over the limit itself, and a leaf
 split at 0.95 of it came out worse (runs/eco-closure.rst).
-
-Every figure above names the run and commit that made it.
 
 ## Building and testing
 
@@ -68,6 +77,7 @@ HOME.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the partition and
 then on the top, and then the project's own checks: the scan shift and four-state simulations, flat timing across
 both levels, and the targets that the command does not measure. It takes about three hours on 8 threads.
+`make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a release run does.
 
 | target | result |
 |---|---|
