@@ -426,94 +426,214 @@ figures are those of mode ``func``, because the paths are the same.
 After the revision
 ------------------
 
-``make flat`` timed both levels flat again on the databases of this round's
-sign-off runs: the partition after its ECO stage (its SIGNOFF PASS run) and the
-routed top of 656826b's flow with that partition merged (its SIGNOFF OPEN run),
-at commit 80897a9, with the revised set, at ss with maximum RC and at ff with
-minimum RC, in both modes. The partition's floorplan is the same as for the
-"before" column (38%, first pin order). Every figure through an SRAM rests on
-its typical-only view and is an estimate.
+The release run's ``make flat`` (clean build at 36f60a2) timed both levels flat
+again with the revised set. It read the netlists and parasitics of that build's
+two sign-off runs, the partition after its ECO stage (SIGNOFF PASS) and the top
+as routed without its ECO stage (SIGNOFF OPEN). Flat timing ran at the next
+commit, 7ab5d04, whose only change to the flow creates the flat build folder.
+Both modes were timed at ss with maximum RC and at ff with minimum RC. The
+partition's floorplan is the one of the figures before the revision (38%, first
+pin order). The 721 drivers that have no parasitics drive no load. Every
+figure through an SRAM rests on its typical-only view and is an estimate.
 
-For each instance and port group, the table gives the delay outside the
-partition over both modes and corners, latest and earliest, against the mean
-clock arrival at that instance's registers, and the worst setup and hold slack
-of the paths through its pins. The budget column is the revised set (the scan
-ports: mode ``shift`` maximum, mode ``func`` minimum).
+For each instance, port group and corner, the table gives the delay outside the
+partition against the mean clock arrival at that instance's registers, latest
+and earliest, and the worst setup and hold slack of the paths through its pins.
+The two modes are combined by taking the worse figure of each. The scan ports
+take their maximum from mode ``shift`` and their minimum from mode ``func``, and
+the budget column shows the revised set in the same way. The figures of
+``rst_n`` are those of mode ``func``, because in mode ``shift`` the test mode
+brings the reset straight from its port under a maximum delay and without a
+hold check. ``smp_control`` stands for ``smp_valid`` and ``smp_start``, and
+``results`` for ``res_hit`` and ``res_first``. ``scan_en`` is held by case
+analysis in both modes and has no timed path.
+
+The figures before the revision are given only over both corners together and
+without slack figures, so each of them compares with the worse of the two
+corners here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 18 18 18 18
+   :widths: 14 6 12 17 17 17 17
 
    * - Ports
+     - Corner
      - Budget max / min (ns)
-     - P0 outside max / min, setup / hold
+     - P0 outside max / min, setup / hold (ns)
      - P1
      - P2
      - P3
    * - ``smp_data``
+     - ss
      - 6.0 / -0.2
-     - 5.32 / -0.28, 3.09 / 0.21
-     - 5.34 / -0.27, 3.06 / 0.21
-     - 5.65 / 0.01, 2.80 / 0.34
-     - 5.68 / 0.01, 2.77 / 0.34
+     - 5.36 / -0.28, 3.05 / 0.79
+     - 5.40 / -0.26, 3.04 / 0.81
+     - 5.71 / 0.04, 2.77 / 1.14
+     - 5.69 / 0.05, 2.73 / 1.12
+   * - ``smp_data``
+     - ff
+     - 6.0 / -0.2
+     - 4.98 / -0.11, 5.73 / 0.20
+     - 4.99 / -0.10, 5.72 / 0.21
+     - 5.10 / 0.00, 5.63 / 0.33
+     - 5.10 / 0.01, 5.61 / 0.32
    * - ``smp_control``
+     - ss
      - 8.5 / 0.25
-     - 7.46 / 0.48, 2.48 / 0.50
-     - 7.46 / 0.48, 2.48 / 0.49
-     - 8.12 / 0.72, 1.85 / 0.75
-     - 8.06 / 0.67, 1.84 / 0.70
+     - 7.04 / 0.99, 2.69 / 1.34
+     - 7.41 / 1.00, 2.52 / 1.35
+     - 8.14 / 1.73, 1.74 / 2.01
+     - 8.16 / 1.80, 1.72 / 2.10
+   * - ``smp_control``
+     - ff
+     - 8.5 / 0.25
+     - 5.59 / 0.38, 5.52 / 0.43
+     - 5.66 / 0.39, 5.46 / 0.43
+     - 5.93 / 0.64, 5.18 / 0.66
+     - 5.94 / 0.67, 5.17 / 0.70
    * - ``rec_last``
+     - ss
      - 6.0 / 0.2
-     - 1.68 / 0.18, 9.10 / 0.24
-     - 1.65 / 0.17, 9.15 / 0.23
-     - 3.11 / 0.64, 7.82 / 0.74
-     - 3.16 / 0.66, 7.75 / 0.76
+     - 2.78 / 1.24, 8.10 / 1.71
+     - 2.75 / 1.22, 8.15 / 1.67
+     - 4.22 / 2.44, 6.76 / 3.00
+     - 4.29 / 2.47, 6.67 / 3.03
+   * - ``rec_last``
+     - ff
+     - 6.0 / 0.2
+     - 0.90 / 0.40, 10.58 / 0.51
+     - 0.89 / 0.39, 10.61 / 0.48
+     - 1.40 / 0.86, 10.12 / 0.99
+     - 1.42 / 0.87, 10.09 / 1.00
    * - ``zone_data``
+     - ss
      - 7.5 / 0.2
-     - 4.87 / -0.01, 5.61 / 0.03
-     - 4.49 / -0.03, 5.62 / 0.01
-     - 5.90 / 0.09, 4.20 / 0.15
-     - 5.93 / 0.12, 4.17 / 0.19
+     - 4.84 / 0.19, 5.16 / 0.40
+     - 4.82 / 0.16, 5.18 / 0.36
+     - 5.80 / 0.43, 4.24 / 0.71
+     - 5.87 / 0.51, 4.18 / 0.82
+   * - ``zone_data``
+     - ff
+     - 7.5 / 0.2
+     - 1.56 / -0.01, 9.62 / 0.03
+     - 1.55 / -0.02, 9.63 / 0.01
+     - 1.77 / 0.10, 9.40 / 0.15
+     - 1.83 / 0.14, 9.35 / 0.21
    * - ``results``
+     - ss
      - 7.0 / 0.0
-     - 5.13 / 0.95, 4.96 / 1.11
-     - 4.51 / 0.77, 5.29 / 0.98
-     - 4.70 / 1.03, 5.42 / 1.20
-     - 5.22 / 1.19, 4.90 / 1.34
+     - 4.82 / 2.63, 4.89 / 3.23
+     - 4.32 / 2.27, 5.34 / 2.81
+     - 4.70 / 2.81, 5.18 / 3.45
+     - 5.14 / 3.19, 4.63 / 3.79
+   * - ``results``
+     - ff
+     - 7.0 / 0.0
+     - 1.50 / 0.90, 9.60 / 1.09
+     - 1.34 / 0.78, 9.76 / 0.93
+     - 1.57 / 1.01, 9.65 / 1.19
+     - 1.68 / 1.17, 9.50 / 1.32
    * - ``rst_n``
+     - ss
      - 6.0 / -0.25
-     - 2.14 / 0.35, 6.14 / 0.78
-     - 2.14 / 0.35, 6.14 / 0.79
-     - 4.05 / 0.95, 4.31 / 1.41
-     - 4.06 / 0.95, 4.30 / 1.41
+     - 3.01 / 2.11, 5.26 / 3.34
+     - 3.03 / 2.12, 5.25 / 3.35
+     - 4.78 / 3.50, 3.58 / 5.04
+     - 4.79 / 3.51, 3.56 / 5.06
+   * - ``rst_n``
+     - ff
+     - 6.0 / -0.25
+     - 0.96 / 0.60, 9.61 / 1.03
+     - 0.96 / 0.60, 9.60 / 1.03
+     - 1.54 / 1.15, 9.04 / 1.61
+     - 1.54 / 1.15, 9.03 / 1.61
    * - ``scan_in``
+     - ss
      - 16.0 / 0.0
-     - 11.06 / -0.12, 2.29 / 0.03
-     - 11.09 / -0.12, 2.29 / 0.03
-     - 12.11 / 0.12, 1.92 / 0.27
-     - 12.14 / 0.11, 1.97 / 0.23
+     - 11.99 / 0.00, 2.25 / 0.50
+     - 11.12 / -0.01, 2.23 / 0.49
+     - 12.31 / 0.29, 2.00 / 0.83
+     - 12.24 / 0.32, 1.95 / 0.86
+   * - ``scan_in``
+     - ff
+     - 16.0 / 0.0
+     - 10.71 / -0.01, 4.65 / 0.12
+     - 10.42 / -0.01, 4.65 / 0.08
+     - 10.83 / 0.10, 4.55 / 0.24
+     - 10.80 / 0.10, 4.55 / 0.25
    * - ``scan_out``
+     - ss
      - 16.0 / 0.0
-     - 10.91 / 0.36, 2.02 / 0.64
-     - 10.92 / 0.34, 1.76 / 0.57
-     - 10.60 / 0.23, 2.12 / 0.52
-     - 10.60 / 0.24, 2.33 / 0.53
+     - 10.81 / 1.18, 2.02 / 2.03
+     - 10.90 / 1.09, 2.13 / 1.90
+     - 10.57 / 0.84, 2.14 / 1.71
+     - 10.59 / 0.86, 2.34 / 1.72
+   * - ``scan_out``
+     - ff
+     - 16.0 / 0.0
+     - 10.30 / 0.36, 4.64 / 0.64
+     - 10.31 / 0.34, 4.68 / 0.60
+     - 10.21 / 0.24, 4.69 / 0.55
+     - 10.20 / 0.25, 4.76 / 0.53
 
-``smp_control`` stands for ``smp_valid`` and ``smp_start``. Every pin of
-every instance has positive setup and hold slack at both corners, and every
-maximum is covered by its budget. Four minimums fall under their budgets:
-``smp_data`` at P0 and P1 (down to -0.285 ns against -0.2), ``rec_last`` at P0
-and P1 (down to 0.169 against 0.2), ``zone_data`` at all four instances (down
-to -0.025 against 0.2) and ``scan_in`` at P0 and P1 (down to -0.117 against
-0.0). The partition
-still meets hold behind them (0.01 to 0.03 ns at ``zone_data`` and
-``scan_in``), so these are contexts that the revised set does not cover, and
-the hold margin there is thin; they stand in signoff/pending.
+Every maximum is covered at both corners. The closest are ``smp_control`` at
+P3 (8.161 ns against 8.5) and ``smp_data`` at P2 (5.706 ns against 6.0), both
+at ss. Every other maximum keeps at least 1.2 ns. In mode ``func`` the scan
+ports also meet their own maximums, ``scan_in`` at 8.310 ns at P2 against 8.4
+and ``scan_out`` at 6.901 ns at P1 against 7.5.
 
-The whole design meets setup flat in every mode and corner (worst +0.481 ns at
-ss in mode ``func``). Hold misses flat at ff by -0.050 ns in both modes at the
-event outputs: ``u_combine.event_position[14]`` to ``evt_data[14]``, whose
-output delay counts from a partition register's clock, 0.31 ns later than the
-top's own registers in the flat netlist. The top's own sign-off, which times
-the partition as its view, does not show that path; its hold misses are the 8
-endpoints of signoff/pending.
+Three minimums are not covered:
+
+* ``smp_data`` at P0 and P1 at ss (-0.282 and -0.255 ns against -0.2). At ff
+  they are covered (-0.110 and -0.102 ns).
+* ``zone_data`` at P0 and P1 at ss (0.188 and 0.164 ns against 0.2), and at
+  every instance at ff (-0.010, -0.023, 0.104 and 0.139 ns at P0 to P3).
+* ``scan_in`` at P1 at ss (-0.008 ns against 0.0), and at P0 and P1 at ff
+  (-0.009 and -0.013 ns). P0 at ss lies just inside at 0.001 ns.
+
+Every other minimum is covered, the closest being ``scan_out`` at P2 at ff
+(0.237 ns against 0.0) and ``rec_last`` at P1 at ff (0.391 ns against 0.2).
+
+Every pin of every instance keeps positive setup and hold slack at both
+corners. The worst setup slack is +1.717 ns (``smp_control`` at P3, ss) and the
+worst hold slack +0.008 ns (``zone_data`` at P1, ff). The uncovered minimums
+are therefore contexts that the revised set does not describe, while the
+partition still meets hold behind them. At ff that hold slack is thin, 0.008 ns
+at P1 and 0.028 ns at P0 for ``zone_data``, and 0.079 ns at P1 and 0.121 ns at
+P0 for ``scan_in``.
+
+The whole design meets setup flat in every mode and corner (worst +0.703 ns at
+ss in mode ``func``). Hold misses flat in every session, on paths of the top
+between ``axi_clk`` and ``clk``. The log of each session reports the worst path
+of each path group, so the number of failing endpoints is not given flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 12 70
+
+   * - Mode
+     - Corner
+     - Hold (ns)
+     - Worst path, launch (``axi_clk``) to capture (``clk``)
+   * - ``func``
+     - ss
+     - -0.176
+     - ``u_axi_sync_reset.second_stage`` to ``u_axi_ready.first_stage``
+   * - ``func``
+     - ff
+     - -0.107
+     - ``u_axi.zone_req`` to ``u_zone_access.zone_ack``
+   * - ``shift``
+     - ss
+     - -0.134
+     - ``u_axi.zone_req`` to ``u_zone_access.zone_ack``
+   * - ``shift``
+     - ff
+     - -0.107
+     - ``u_axi.zone_req`` to ``u_zone_access.zone_ack``
+
+No partition pin and no event output is on these paths. They are the hold
+misses of the top's own sign-off in the release run (-0.176 ns at ss and
+-0.107 ns at ff), because both read the routed top without its ECO stage, which
+stops on the clean build at a partition pin (*ECO stages*, section Clean
+build).

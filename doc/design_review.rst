@@ -14,7 +14,7 @@ requirements and the change alone. Testbench runs are named by their plusargs.
 The run ``+test=long`` covers the longest record and no review case. The flat
 runs before and after the budget revision are recorded in *Partition port
 budgets*, sections Flat boundary figures before the revision and After the revision. After the revision,
-every maximum budget is covered and four minimums are not, and the top is not
+every maximum budget is covered and three minimums are not (release run, clean build at 36f60a2), and the top is not
 signed off, so rows R4 and R8 stay open.
 
 .. list-table::

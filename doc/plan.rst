@@ -1253,8 +1253,8 @@ placement's ``buf_2`` and ``buf_4`` repeaters, 550 to 720 um apart, took
 ``buf_12`` every 600 um the rate is 1.17 ns/mm and the longest path 5.4 ns
 (estimate, *Partition port budgets*, section Repeated wire). The closure round
 buffered the long nets again with ``buf_8`` at most 1 mm apart (*Top closure
-round*, 1fbccfb). Flat timing after the revision (80897a9) measures
-``zone_data`` at 5.93 ns at most, at P3. Figures that rest on the SRAM's
+round*, 1fbccfb). Flat timing in the release run (clean build at 36f60a2)
+measures ``zone_data`` at 5.87 ns at most, at P3. Figures that rest on the SRAM's
 typical-only view are estimates.
 
 Partition port budgets
@@ -1304,6 +1304,7 @@ at every instance and the sample controls at three, mainly because repeated
 wire cost about twice the plan's rate. The revision (commit a0fa014) set each
 maximum from the flat figure, or from the repeater plan where the flat path
 held a fault, so ``zone_data`` rose to 7.5 ns and the sample controls to 8.5
-ns. After the revision (80897a9) every maximum is covered at every instance.
-Four minimums (``smp_data``, ``rec_last``, ``zone_data`` and ``scan_in``) are
-not, while every partition pin keeps positive hold slack, and these stay open.
+ns. In the release run (clean build at 36f60a2) every maximum is covered at
+every instance. Three minimums (``smp_data``, ``zone_data`` and ``scan_in``)
+are not, while every partition pin keeps positive setup and hold slack, and
+these stay open.

@@ -179,3 +179,15 @@ stage does not mend. The first three endpoints it had listed were ``u_zone_acces
 ``u_axi_ready.first_stage`` (-0.220 ns) and ``u_column.word_opens`` (-0.176 ns), all on paths between ``clk``
 and ``axi_clk``. The clock trees are balanced against each other at the tree stage with placement parasitics,
 and routing moves them apart. Sign-off therefore reads the clean build's routed top without its ECO.
+
+The release run's sign-off of that top (``make signoff SIGNOFF_FLAGS=--record``, 36f60a2): SIGNOFF OPEN, 25
+checks passed. Routing (0 router violations), DRC and LVS pass. Open: 281 antenna nets, hold (-0.176 ns at ss,
+-0.220 ns at tt, -0.107 ns at ff), port skew 0.651 ns at ss against 0.5 on 3 of 54 port registers (the latest
+``u_column.word_opens``, 6.205 ns against a mean of 5.555 ns), and the outline goal. Setup +0.703 ns at ss, power
+230.2 mW, static IR drop 1.07%. The partition in the same run: SIGNOFF PASS, 26 checks passed, and 27 under the
+release bars (``signoff run --release``); the top under the release bars fails on its four open checks.
+
+The hand-off view of the partition (``make views``), which reads its SPEF back, gives a maximum clock tree path of
+3.149 ns at ss, where the view on which the top was built gives 2.561 ns: that view is timed after an in-session
+extraction whose SPEF is not read back, so it lacks the wires' resistance, and the top's tree was balanced to it.
+This is listed in the pending list; flat timing, which reads both levels' own parasitics, stands as the check.

@@ -28,8 +28,11 @@ the partition's ECO stage and the top; between those commits no input of the par
 and make, which rebuilds a stage when the content of its inputs changes, rebuilt every later stage. The partition's
 routed database of that run equals the working build's (identical DEF); the top differs from the working build's
 from its global route on (runs/eco-closure.rst, section Clean build). `signoff run --release` was run on both
-levels of that build. Release 1.0 is the commit that adds this paragraph; its flow, constraints and RTL equal
-those of 36f60a2.
+levels of that build. `make signoff` stopped after both sign-off runs and the simulations, at flat timing, which
+wrote into a folder that a clean build lacked; with that fixed at 7ab5d04, `make flat`, `make targets` and `make views` ran in the
+same build; flat timing and the targets end in an error on their listed misses. The recorded figures are in
+runs/signoff.csv. Release 1.0 is the commit that adds this paragraph; its
+flow, constraints and RTL equal those of 7ab5d04.
 
 The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 
@@ -41,9 +44,9 @@ The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 | core clock, top | same | setup +0.703 ns at ss; hold -0.176 ns at ss, -0.220 ns at tt, -0.107 ns at ff | open |
 | clocks, partition | port skew, clock slew | port skew 0.235 ns, clock slew 149.8 ps at tt against 150 | pass |
 | clocks, top | same | port skew 0.651 ns at ss against 0.5; clock slew 85.3 ps | open |
-| flat timing, both levels | every mode at ss and ff | see `make flat` below | see below |
-| partition port budgets | one set for four instances, revised once | revised once (doc/budgets.rst) | see below |
-| partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst); built at 38%, 46.0% routed | open |
+| flat timing, both levels | every mode at ss and ff | setup +0.703 ns at ss; hold -0.176 ns at ss and -0.107 ns at ff on the top's own paths between the clocks | open |
+| partition port budgets | one set for four instances, revised once | revised once; every partition pin keeps positive slack and every maximum is covered; minimums of `smp_data`, `zone_data` and `scan_in` are not (doc/budgets.rst) | open |
+| partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst); built at 38%, 44.3% of the core routed (`make targets`, against 38% +- 5) | open |
 | outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,841 um2 | open |
 | routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass at both levels | pass |
 | antennas | no violation | partition 0, top 281 nets | open |
@@ -51,15 +54,15 @@ The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 | power on the workload | not specified | top 230.2 mW with 10 mW per SRAM (estimate), partition 30.6 mW on its own bench | |
 | coverage | 90% of lines and branches | top 100% and 98.4%, partition 100% and 100% | pass |
 | mutants | 26 of 30, 14 of 20 in control | top 100%, control 85%; partition 100%, control 100% | pass |
-| scan shift, four-state run | every chain; no unknown control output | see `make sims` below | see below |
-
-FLATROWS
+| scan shift, four-state run | every chain; no unknown control output | 4 partition chains and 20 top chains shift; no unknown control output on the RTL and the final netlist | pass |
 
 Closed in this release: routing, DRC and LVS of the top (the clean build routes to 0 violations), the partition
 under the release bars, the hand-off views from a clean checkout (`make views`, doc/integration.rst, section
 Views). Open, each in signoff/pending with its cause and the attempts made: the top's antennas, hold between
 `clk` and `axi_clk` and port skew, all three after detailed routing; the outline goal and the partition's
-utilization, since no partition at 50% routed; FLATOPEN. The top's ECO stage (`make top-eco`) mends hold with
+utilization, since no partition at 50% routed; hold in flat timing and three minimum budgets. A weakness is
+listed too: the partition's timing views on which the top was built were timed without the wires' resistance
+(clock tree path 2.56 ns at ss against 3.15 ns in the hand-off view), and flat timing stands as the check. The top's ECO stage (`make top-eco`) mends hold with
 delay cells and routed clean on the working build, but on the clean build it stops on a hold endpoint at a
 partition pin, so sign-off reads the top without it.
 
