@@ -10,14 +10,20 @@ controller (north). It holds four instances of the channel partition
 specified in *Quornet-ZTE specification* and its ports and registers in
 *Quornet-ZTE ports and registers*.
 
-Positions are given in um from the strip's south-west corner. They were read
-from the routed top that sign-off reads (``6_final.odb`` of ``make top-route``
-at 656826b's flow), and the hand-off abstract holds the same pins. Results
-come from two sign-off runs recorded at 80897a9, unless a section names
-another run: the top's (``build/signoff/zte``, on that routed top) and the
-partition's after its ECO stage (``build/signoff/zte_channel``). The partition is signed off. The top
-ends sign-off open, with one met1 spacing marker, 304 antenna nets, hold
-misses of up to 0.028 ns on 8 endpoints and the outline goal.
+The figures of these notes that come from a run are taken from the release
+run, a clean build at 36f60a2 (*Quornet-ZTE*, section Status), and each table
+or paragraph names the part of that run that gave them. Positions are given
+in um from the strip's south-west corner. They were read from the release
+run's routed top (``6_final.odb`` of ``make top-route``), which sign-off reads
+without the ECO stage, and the hand-off abstract holds the same pins. Timing,
+power and drop come from the two sign-off runs of the release run, the top's
+(``build/signoff/zte``, on that routed top) and the partition's after its ECO
+stage (``build/signoff/zte_channel``), and from flat timing (``make flat``) on
+the netlists and parasitics of both. The partition is signed off. The top
+ends sign-off open on 281 antenna nets, hold misses between ``clk`` and
+``axi_clk`` of 0.176 ns at ss, 0.220 ns at tt and 0.107 ns at ff, a port
+skew of 0.651 ns at ss against its limit of 0.5 ns, and the outline goal.
+Routing, DRC and LVS pass at both levels.
 
 Instance
 ========
@@ -373,13 +379,15 @@ the pin.
 Insertion delay
 ---------------
 
-The table gives the delay from each clock pin to the clock pins inside, in ns.
-The top's registers are taken from the clock arrival of every register clock
-pin in the top sign-off's timing runs, with extracted parasitics. The
-partitions' registers are taken from flat timing across both levels (``make
-flat`` at 80897a9, on the netlists and parasitics of the two sign-off runs),
-which gives the mean, midway between early and late arrival, of each
-instance's registers at ss and ff only.
+The table gives the delay from each clock pin to the clock pins inside, in ns,
+as the mean of early and late arrival with extracted parasitics. The top's
+registers are taken from the clock arrival of every register clock pin in the
+top sign-off's timing runs. The partitions' registers are taken from flat
+timing across both levels, which gives the mean of each instance's registers
+at ss and ff only. Sign-off gives no figure for the SRAM clock pins as a
+group, so they were read in a separate timing query on the top sign-off's
+database, parasitics and mode ``func`` constraints, with sign-off's own
+arrival measure, which gives the top's register figures of the table exactly.
 
 .. list-table::
    :header-rows: 1
@@ -391,51 +399,66 @@ instance's registers at ss and ff only.
      - ff
      - Run
    * - ``clk`` registers of the top (820), min / mean / max
-     - 4.915 / 5.303 / 5.740
-     - 2.765 / 2.950 / 3.183
-     - 1.796 / 1.912 / 2.055
+     - 5.230 / 5.555 / 6.207
+     - 2.922 / 3.090 / 3.501
+     - 1.896 / 1.994 / 2.245
      - top sign-off
    * - ``axi_clk`` registers of the top (134), min / mean / max
-     - 4.507 / 4.734 / 5.367
-     - 2.481 / 2.614 / 2.961
-     - 1.644 / 1.728 / 1.947
+     - 4.846 / 5.048 / 5.689
+     - 2.668 / 2.787 / 3.142
+     - 1.765 / 1.840 / 2.064
      - top sign-off
    * - registers of ``u_channel_0`` to ``u_channel_3``, mean
-     - 6.110, 6.102, 5.778, 5.774
+     - 6.301, 6.285, 5.985, 5.975
      - not run
-     - 2.256, 2.253, 2.135, 2.134
+     - 2.319, 2.313, 2.207, 2.205
      - ``make flat``
-   * - ``clk0`` of the SRAMs of zones 2, 3 and 6
-     - 3.438 to 3.509
-     - not reported
-     - not reported
-     - top sign-off
+   * - ``clk0`` and ``clk1`` of the seven SRAMs, min to max
+     - 3.657 to 4.346
+     - 2.054 to 2.473
+     - 1.321 to 1.598
+     - timing query on the top sign-off's inputs
 
-The top sign-off's port skew check passes at every corner. At ss the port
-register farthest from its clock's mean lies 0.234 ns from it for ``clk``
-(limit 0.5 ns) and 0.633 ns for ``axi_clk`` (limit 0.727 ns).
+Zone 0's ``clk0`` is the latest SRAM pin at every corner. Sign-off's reports
+name one SRAM clock pin only, zone 3's ``clk0``, as the capture clock of the
+worst setup path at ss, with an early arrival of 3.587 ns, which the query
+gives too. The partitions' registers were not timed at tt, and the project's
+clock report (``make top-clock-report``) has not been run on the release run's
+database.
 
-The SRAM figures are the early capture-clock arrivals in the worst setup paths
-of the top sign-off at ss, so they are reported for three pins at one corner
-only. No report of the project covers the other SRAM clock pins, and the
-partitions' registers were not timed at tt. The project's clock report
-(``make top-clock-report``) has not been run on this database. At the clock
-tree stage of the routed top (``zte_clock_branches.rpt`` of ``make top-cts`` at
-656826b's flow) the branches were balanced at ss with placement parasitics to 5.219 ns at the
-bank, 5.183 ns on the ``axi_clk`` branch and 5.214 to 5.221 ns at the
-partitions, counting each partition's internal delay from its timing view.
+Sign-off checks the skew of the port registers against the mean of their
+clock. It fails for ``clk`` at ss, where 3 of 54 port registers lie more than
+0.5 ns from the mean, the latest ``u_column.word_opens`` at 6.205 ns, 0.651 ns
+after it. This register is clocked through the start gate's branch, which
+routing moved late. At tt and ff the ``clk`` figure is 0.408 ns and 0.251 ns.
+For ``axi_clk`` the check passes at every corner, with 0.639 ns at ss against
+a limit of 0.727 ns.
+
+At the clock tree stage of the release run (``zte_clock_branches.rpt`` of
+``make top-cts``) the branches were balanced at ss with placement parasitics
+to 5.469 ns at the bank, 5.526 ns on the ``axi_clk`` branch and 5.377 to
+5.384 ns at the partitions, counting 2.230 ns inside each partition from its
+timing view (see Views for what that view leaves out). Routing then moved the
+branches apart, to the spread of the table above.
 
 Phase of ``axi_clk``
 --------------------
 
 The block is signed off with the rising edges of the two clocks coincident at
 their pins. Inside, the ``axi_clk`` registers are clocked earlier than the
-``clk`` registers, by 0.569 ns at ss, 0.336 ns at tt and 0.184 ns at ff
+``clk`` registers, by 0.507 ns at ss, 0.303 ns at tt and 0.153 ns at ff
 between the means above, and sign-off times the paths between the clocks with
 that offset. Any skew between the two pins adds to it. An ``axi_clk`` edge
-that arrives before its ``clk`` edge shortens the hold of the settings paths
-from the AXI registers to the core, which already miss by 0.028 ns at tt and
-0.025 ns at ff on 8 endpoints in the top sign-off.
+that arrives before its ``clk`` edge shortens the hold of the paths from the
+AXI registers to the core. Every hold miss of the top sign-off lies on such a
+path, on 3, 10 and 9 of 4,670 endpoints of mode ``func`` at ss, tt and ff. The
+worst are -0.176 ns at ss and -0.220 ns at tt, from
+``u_axi_sync_reset.second_stage`` to ``u_axi_ready.first_stage``, and
+-0.107 ns at ff, from ``u_axi.zone_req`` to ``u_zone_access.zone_ack``. Every
+capture register of these misses is clocked later than the ``clk`` mean, and
+``u_axi_ready.first_stage`` is the latest ``clk`` register, at 6.207 ns at ss.
+The top's ECO stage, which mends such misses with delay cells, stops on the
+release run's database (*ECO stages*, section Clean build).
 
 Resets
 ======
@@ -545,12 +568,12 @@ top of these figures, and it is the chip's own budget.
      - ``VDD`` drop
      - ``VSS`` drop
      - Limit
-   * - top, ``build/signoff/zte``, 80897a9
-     - 230.0 mW (estimate)
+   * - top, ``build/signoff/zte``, release run
+     - 230.2 mW (estimate)
      - 19.3 mV, 1.07% (estimate)
      - 18.2 mV, 1.01% (estimate)
      - 2%
-   * - partition, ``build/signoff/zte_channel``, 80897a9
+   * - partition, ``build/signoff/zte_channel``, release run
      - 30.6 mW per instance
      - 0.57 mV, 0.032%
      - 0.33 mV, 0.018%
@@ -563,10 +586,10 @@ top of these figures, and it is the chip's own budget.
 
 The top's worst drops lie at the SRAMs in the middle of the strip, farthest
 from both ends (``VDD`` at zone 5's SRAM, x 2,009.58, y 365.5, and ``VSS`` at
-zone 1's, x 2,009.58, y 869.38). Of the top's 230.0 mW, the four partitions
+zone 1's, x 2,009.58, y 869.38). Of the top's 230.2 mW, the four partitions
 count 122.4 mW (30.6 mW each, from the partition's own workload run), the
 seven SRAMs about 102 mW (4.58 mW each from their typical view plus the
-specification's 10 mW each), and the top's own cells 5.6 mW.
+specification's 10 mW each), and the top's own cells 5.8 mW.
 
 Keep-outs
 =========
@@ -574,7 +597,7 @@ Keep-outs
 The hand-off abstract of the top obstructs li1 and met1 to met5 over the whole
 outline. The top routes signals on met1 to met5 and its clock trees on met3 to
 met5, and met5 carries both the supply straps and the wires that cross the
-partitions (136 mm of signal wire on met5 in the top sign-off). Because met5
+partitions (139 mm of signal wire on met5 in the top sign-off). Because met5
 is the kit's top routing layer, the chip may route on no layer over the strip
 and must reach every pin from outside the outline. The block's DRC was run on the
 strip alone, and spacing between its edge pins and the neighbours' shapes is
@@ -620,7 +643,8 @@ table of *Partition port budgets*, section Revised set. A budget counts from the
 mean clock arrival at the partition's registers, and the top must meet it at
 every instance, the nearest and the farthest alike. The partition's timing
 views are written with no driving cell on ``clk`` and with its clock tree
-built, so that the top sees the tree's own insertion delay.
+built, so that the top sees the tree's own insertion delay. Their parasitics
+leave out the wires' resistance (see Partition views of the top's build).
 
 Scan
 ====
@@ -653,11 +677,11 @@ its scan twin before placement and stitches the chains by location.
      - at the top after global placement, 134 flops
 
 In the RTL ``scan_out`` is tied to 0. The chains are shifted end to end in a
-gate-level simulation of each level (``make scan``), which passed on the final
-netlists at 80897a9. In mode ``func`` the scan ports are timed with input and
-output delays of 6.0 ns, and in mode ``shift`` (both clocks at 25 MHz) with
-10.0 ns, against the mean arrival of their chain's clock. In functional
-operation ``scan_en`` and ``test_mode`` must be held low. Scan shift is
+gate-level simulation of each level (``make scan``), which passed on the
+final netlists of the release run. In mode ``func`` the scan ports are timed
+with input and output delays of 6.0 ns, and in mode ``shift`` (both clocks at
+25 MHz) with 10.0 ns, against the mean arrival of their chain's clock. In
+functional operation ``scan_en`` and ``test_mode`` must be held low. Scan shift is
 described in *Quornet-ZTE specification*, section Scan.
 
 Zone memories
@@ -670,11 +694,11 @@ the macro's delays. These figures rest on that view and are estimates:
 
 - the setup and hold slack at ss and ff of every path that starts or ends at
   an SRAM pin, in sign-off and in flat timing, among them the top's worst
-  setup path (+0.481 ns at ss, ``u_axi.zone_req`` to ``addr0[8]`` of zone 3's
-  SRAM) and the ``zone_data`` rows of *Partition port budgets*
+  setup path (+0.703 ns at ss, ``u_column.word_start`` to ``csb0`` of zone
+  3's SRAM) and the ``zone_data`` rows of *Partition port budgets*
 - the SRAMs' share of the top's power, 4.58 mW each from the typical view
   plus the 10 mW that the specification assumes for each, and with it the
-  top's 230.0 mW
+  top's 230.2 mW
 - the top's static drop, which follows from that power
 - the arcs through the SRAMs in the top's timing views at ss and ff
 
@@ -702,10 +726,11 @@ Views
 ``make views`` writes the hand-off views of both levels under
 ``build/views/LEVEL`` from the databases that sign-off reads. For the
 partition that is the routed database after its ECO stage (``make
-channel-eco``). For the top it is the routed database without an ECO, because
-the top's ECO stage did not converge, with the partition after its ECO merged
-into its GDS. The views in the working copy's build folder were written at
-9adbf23, and nothing of them is committed.
+channel-eco``). For the top it is the routed top without its ECO stage, with
+the partition after its ECO merged into its GDS, because the top's ECO stage
+stops on the release run's database (*ECO stages*, section Clean build). The
+views of the release run were written by ``make views`` in its build folder,
+and nothing of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -724,22 +749,48 @@ into its GDS. The views in the working copy's build folder were written at
    * - ``LEVEL.v``
      - the final netlist without physical-only cells
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
-     - parasitics extracted with the kit's rules for that corner
+     - parasitics extracted with the kit's rules and via resistances for that
+       corner
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - timing view of mode ``func``, one corner per tool run, with the clock
-       tree propagated and no driving cell on the clock
+     - timing view of mode ``func``, one corner per tool run, timed on that
+       corner's SPEF as read back from the file, with the clock tree
+       propagated and no driving cell on the clock
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the committed constraints of each mode, read on the final database
        and written out whole. The partition's are the one constraint set of
        all four placed instances, with the revised budgets in it.
 
-The timing views of the partition that the top reads are those of ``make
-channel-abstract``, written from the same database one corner per tool run.
+The clock tree paths of the top's timing views agree with the top sign-off
+(section Insertion delay). They span 3.657 to 6.207 ns for ``clk`` and 4.846
+to 5.689 ns for ``axi_clk`` at ss, 2.054 to 3.501 ns and 2.668 to 3.142 ns at
+tt, and 1.321 to 2.245 ns and 1.765 to 2.064 ns at ff. The lower ``clk`` figure
+is the earliest SRAM clock pin and every other bound a register of the table.
 
-The clock tree paths in the top's timing views do not agree with the sign-off
-figures. At ss ``zte_ss.lib`` gives 1.389 to 1.615 ns for ``clk`` and 3.230
-to 3.632 ns for ``axi_clk``, against 4.915 to 5.740 ns and 4.507 to 5.367 ns
-at the registers in the top sign-off (section Insertion delay). The timing
-views therefore do not give the block's insertion delay or port timing. Those
-of the sign-off runs apply, and the block can be timed flat from its netlists
-and parasitics, as ``make flat`` does.
+Partition views of the top's build
+----------------------------------
+
+The top's clock tree, global route and sign-off do not read the partition's
+hand-off views. They read the timing views of ``make channel-abstract``
+(``flow/zte_channel/abstract.tcl``), written from the same database one corner
+per tool run. These views are timed on the extraction held in the tool run,
+and the SPEF is not read back, so they carry the wires' extracted capacitance
+but not their resistance. This is a known weakness of the top's own timing.
+Its size shows in the partition's clock tree paths, which the abstract puts at
+1.900 to 2.561 ns at ss and 0.706 to 0.964 ns at ff, and the hand-off view at
+2.505 to 3.149 ns and 0.923 to 1.161 ns. The clock tree stage of the top
+balanced its branches against the abstract's figure (section Insertion delay),
+and the top sign-off times every path through a partition pin on it.
+
+The check that stands is flat timing (``make flat``), which reads the final
+netlists and the extracted parasitics of both levels. On the release run it
+meets setup in every mode and corner. Its worst setup slack, +0.703 ns at ss
+in mode ``func``, ends at an SRAM pin and is an estimate (section Zone
+memories). Its worst hold slacks, -0.176 ns at ss and -0.107 ns at ff, are
+those of the top sign-off, on the top's own paths between ``clk`` and
+``axi_clk`` (section Phase of ``axi_clk``). Every path through a partition pin
+keeps positive hold slack, the least 0.008 ns (``zone_data`` of
+``u_channel_1`` at ff, an estimate). Every maximum budget of *Partition port
+budgets*, section Revised set, is covered, and three minimum budgets are not:
+``smp_data`` down to -0.282 ns against -0.2 ns, ``zone_data`` down to
+-0.023 ns against 0.2 ns (an estimate) and ``scan_in`` down to -0.013 ns
+against 0 ns. Flat timing was run at ss and ff only.
