@@ -15,11 +15,18 @@ read_sdc $::env(CHANNEL_SDC)
 
 # parasitics
 # A routed partition is extracted with the kit's rules for the corner, maximum RC at the slow corner and minimum at
-# the fast one. Before routing, the placement estimate stands in.
+# the fast one, and the cuts take the kit's contact resistances. The SPEF is read back: timed straight after the
+# extraction, the view carried the wires' capacitance but not their resistance, and its clock tree path at ss was
+# 2.56 ns against 3.15 ns with the SPEF read. Before routing, the placement estimate stands in.
 if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
+  dict for {layer ohms} $::env(ABSTRACT_CUT_OHMS) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   set rules [dict get {slow max typical nom fast min} $corner]
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  write_spef $results/zte_channel_$corner.spef
+  read_spef $results/zte_channel_$corner.spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

@@ -65,7 +65,7 @@ $(eval $(call content_stamp,$(CHANNEL_BUILD)/abstract.stamp,$(CHANNEL_BUILD)/cts
 $(CHANNEL_VIEWS)/zte_channel.lef: $(CHANNEL_BUILD)/abstract.stamp | $(CHANNEL_VIEWS)/$(CHANNEL_ABSTRACT_SOURCE).odb
 	$(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_ORFS) FLOW_VARIANT=$(CHANNEL_VARIANT) run \
 	  RUN_SCRIPT=flow/zte_channel/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) \
-	  ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) &&) true
+	  ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) ABSTRACT_CUT_OHMS="$(KIT_CUT_OHMS)" &&) true
 
 # routing, fill and GDS
 $(eval $(call content_stamp,$(CHANNEL_BUILD)/route.stamp,$(CHANNEL_BUILD)/cts.stamp $(CHANNEL_CONFIG) \
