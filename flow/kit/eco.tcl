@@ -1,11 +1,12 @@
 # Usage: make ... FLOW_VARIANT=eco run RUN_SCRIPT=flow/kit/eco.tcl ECO_SOURCE=6_final.odb ECO_SDC=6_final.sdc
 #        ECO_DRC_REPORT=5_route_drc.rpt ECO_LIBS_SS="..." ECO_LIBS_TT="..." ECO_LIBS_FF="..." ECO_SPEF_DIR=folder
 #        ECO_CLOCK_SLEW=ns ECO_CLOCK_BUFFERS="..." [ECO_ROUTE_TCL=file] [ECO_HOLD_MARGIN=ns ECO_HOLD_CELL=cell]
-#        [ECO_ANTENNA_ROUNDS=3]
+#        [ECO_HOLD_CORNERS="ff tt"] [ECO_CLOCK_TCL=file] [ECO_ANTENNA_ROUNDS=3]
 # ECO on a routed database
 # With the routed database's parasitics at each corner, the misses left after routing are mended in place: slew and
-# capacitance at ss, clock slew at tt, hold at ff and tt. Only new and resized cells move; the wires of the nets
-# whose pins changed are routed again, antennas are repaired on the new wires, and the result is written as the
+# capacitance at ss, clock slew at tt, hold at ff and tt or the named corners. A level's own clock script
+# (ECO_CLOCK_TCL) may rework its trees first, against the same parasitics. Only new and resized cells move; the
+# wires of the nets whose pins changed are routed again, antennas are repaired on the new wires, and the result is written as the
 # filled database of the flow's variant, from which the flow's final report and GDS follow.
 set results $::env(RESULTS_DIR)
 set block_corners {ss tt ff}
@@ -151,6 +152,11 @@ foreach net $split_nets {
   puts "eco: [$net getName] split, [llength $half] of [llength $loads] loads to $name"
 }
 
+# the level's own clock rework, which adds the nets that it changes to dirty and the cells to changed
+if {[info exists ::env(ECO_CLOCK_TCL)]} {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 # nets that the detailed router left with a violation
 set channel [open $::env(ECO_DRC_REPORT) r]
 foreach line [split [read $channel] \n] {
@@ -175,14 +181,15 @@ foreach inst [$block getInsts] {
 # slew and capacitance at ss, then hold
 # The extracted parasitics stay loaded; the nets that repair changes are estimated from the placement.
 repair_design
-# Hold: each register data pin with less hold slack than the margin at ff or tt gets a delay cell of its own,
-# beside it, between the pin and its net. The net keeps its route to the driver and the other loads, and only the
-# short branch to the pin is new. repair_timing -hold buffers at the driver instead, and at the top that sent long
+# Hold: each register or macro data pin with less hold slack than the margin at ff and tt, or at the named corners,
+# gets a delay cell of its own, beside it, between the pin and its net. The net keeps its route to the driver and
+# the other loads, and only the short branch to the pin is new. repair_timing -hold buffers at the driver instead, and at the top that sent long
 # nets through crowded channels back to the router, which did not converge (runs/eco-closure.rst).
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_pins [dict create]
   set hold_iterms [dict create]
-  foreach corner {ff tt} {
+  set hold_corners [expr {[info exists ::env(ECO_HOLD_CORNERS)] ? $::env(ECO_HOLD_CORNERS) : {ff tt}}]
+  foreach corner $hold_corners {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 -endpoint_path_count 1 \
                     -slack_max $::env(ECO_HOLD_MARGIN)] {
       set pin [get_property $path endpoint]
@@ -198,8 +205,9 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set count 0
   dict for {name slack} $hold_pins {
     set iterm [dict get $hold_iterms $name]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || ![[[$iterm getInst] getMaster] isSequential]} {
-      error "eco: hold endpoint $name (slack $slack ns) is not a register's data pin"
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || \
+        !([[[$iterm getInst] getMaster] isBlock] || [[[$iterm getInst] getMaster] isSequential])} {
+      error "eco: hold endpoint $name (slack $slack ns) is not a register's or a macro's data pin"
     }
     lassign [$iterm getAvgXY] found x y
     set buffer_name eco_hold_[incr count]

@@ -254,6 +254,61 @@ for {set round 0} {1} {incr round} {
   repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion
   legalize
 }
+
+# diodes at the inputs of long nets
+# The global route left no antenna violation at a margin of 30%, yet the detailed router's own wires broke the rule
+# on 281 nets of the release build's top, 314 of their 330 pins without a diode. A repair at a margin of 75% on
+# that build's global route gave diodes to only 15 of those nets: the global route does not foresee which inputs the
+# detailed router reaches by a long stub on one layer. As in the heuristic diode insertion of other flows, every
+# input of a signal net whose pins span more than 100 um therefore gets a diode of its own beside it; one diode
+# lifts the allowed ratio from 400 to 2,774, which would have covered 234 of the 281 nets.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_span [ord::microns_to_dbu 100]
+set long_net_diodes 0
+global_route -start_incremental
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode_master} {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend xs [[$bpin getBBox] xCenter]
+      lappend ys [[$bpin getBBox] yCenter]
+    }
+  }
+  if {[llength $xs] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $diode_span} {
+    continue
+  }
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set diode [odb::dbInst_create $block $diode_master long_net_diode_$long_net_diodes]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr long_net_diodes
+  }
+}
+global_connect
+detailed_placement
+global_route -end_incremental -allow_congestion
+puts "diodes at the inputs of long nets: $long_net_diodes"
+check_antennas -report_file $report
+
 source [file join $flow_dir congestion.tcl]
 check_placement -verbose
 

@@ -91,11 +91,13 @@ $(ZTE_BUILD)/names.done: $(ZTE_BUILD)/names.stamp | $(ZTE_RESULTS)/6_final.gds
 
 # ECO on the routed top, written as the flow's variant eco, with its final report, GDS and net names
 # (flow/kit/eco.tcl)
-# Antennas are not repaired here: at the top, one round of repair_antennas sent 316 long nets back to the router,
-# which began again at 26,894 violations (runs/eco-closure.rst).
+# The top's own clock script aligns its leaves and trees against the extracted parasitics first (clock_eco.tcl),
+# and hold is mended at all three corners, since routing moved the trees by up to 1.2 ns at ss. One antenna round
+# with every routed cell held: on an earlier top it took 316 nets to 55 and routed clean, where a second round
+# stalled at 34 router violations (runs/eco-closure.rst).
 ZTE_ECO_LIBS = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_$(1).lib
 $(eval $(call content_stamp,$(ZTE_BUILD)/eco.stamp,$(ZTE_BUILD)/names.stamp flow/kit/eco.tcl flow/kit/extract.tcl \
-  flow/zte/zte.mk flow/zte/resources.tcl))
+  flow/zte/zte.mk flow/zte/resources.tcl flow/zte/clock_eco.tcl))
 
 $(ZTE_BUILD)/eco_names.done: $(ZTE_BUILD)/eco.stamp | $(ZTE_BUILD)/names.done
 	mkdir -p $(ZTE_FINAL) $(ZTE_BUILD)/logs/sky130hd/zte/eco
@@ -106,7 +108,8 @@ $(ZTE_BUILD)/eco_names.done: $(ZTE_BUILD)/eco.stamp | $(ZTE_BUILD)/names.done
 	  ECO_DRC_REPORT=$(abspath $(ZTE_BUILD)/reports/sky130hd/zte/base/5_route_drc.rpt) \
 	  ECO_LIBS_SS="$(KIT_SLOW_LIB) $(call ZTE_ECO_LIBS,slow)" ECO_LIBS_TT="$(KIT_TYPICAL_LIB) $(call ZTE_ECO_LIBS,typical)" \
 	  ECO_LIBS_FF="$(KIT_FAST_LIB) $(call ZTE_ECO_LIBS,fast)" ECO_SPEF_DIR=$(abspath $(ZTE_FINAL)) \
-	  ECO_ROUTE_TCL=flow/zte/resources.tcl ECO_CLOCK_SLEW=0.150 ECO_HOLD_MARGIN=0.02 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_ANTENNA_ROUNDS=0 \
+	  ECO_ROUTE_TCL=flow/zte/resources.tcl ECO_CLOCK_SLEW=0.150 ECO_HOLD_MARGIN=0.02 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 \
+	  ECO_HOLD_CORNERS="ss tt ff" ECO_CLOCK_TCL=flow/zte/clock_eco.tcl ECO_ANTENNA_ROUNDS=1 \
 	  ECO_CLOCK_BUFFERS="sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
 	cp $(ZTE_FINAL)/6_1_fill.sdc $(ZTE_FINAL)/6_final.sdc
 	$(ZTE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
