@@ -11,68 +11,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # partition's internal latency
-# A partition's registers are reached at its clock pin's arrival plus the mean of its Liberty view's minimum and
-# maximum clock tree path at the slow corner.
-set internal_latency {}
-foreach library $::env(SLOW_LIB_FILES) {
-  if {[file tail $library] ne "zte_channel_slow.lib"} {
-    continue
-  }
-  set channel [open $library r]
-  set text [read $channel]
-  close $channel
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "no ${kind}_clock_tree_path in $library"
-    }
-    lappend internal_latency $value
-  }
-}
-if {[llength $internal_latency] != 2} {
-  error "the partition's slow view is not among SLOW_LIB_FILES"
-}
-set internal_latency [expr {([lindex $internal_latency 0] + [lindex $internal_latency 1]) / 2.0}]
-
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-proc driver_of {iterm} {
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        return [$other getInst]
-      }
-    }
-  }
-  return NULL
-}
-
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    if {[$inst findITerm $name] ne "NULL"} {
-      return $name
-    }
-  }
-  error "no clock input on [$inst getName]"
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
+set internal_latency [partition_internal_latency $::env(SLOW_LIB_FILES)]
 
 # The root of the tree that an instance hangs in, with its clock input: the clock gate above it, one of the given
 # roots, or the instance whose input is on one of the taps' nets.
@@ -92,20 +32,8 @@ proc tree_root {inst taps roots} {
 
 # One more delay cell between an instance's clock input and the net that fed it, placed on the instance.
 proc delay_input {inst_name input_name master} {
-  set block [ord::get_db_block]
-  set driver [$block findInst $inst_name]
-  set input [$driver findITerm $input_name]
-  set net [$input getNet]
   set name ${inst_name}_delay_[llength [dict get [dict lappend ::clock_delays $inst_name $inst_name] $inst_name]]
-  set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $output
-  $input disconnect
-  $input connect $output
-  $inst setLocation {*}[$driver getLocation]
-  $inst setPlacementStatus PLACED
+  insert_delay_cell [[ord::get_db_block] findInst $inst_name] $input_name $master $name
 }
 
 # entry: instance, clock input, the pins it clocks and an offset added to their mean arrival

@@ -8,58 +8,12 @@
 # gains cells, a late one loses cells of its chain. A leaf that is late with no chain stays, so the leaves of a
 # clock are aligned to its mean or to 0.25 ns before the latest such leaf, whichever is later; the trees are then
 # aligned to the mean of the clk registers. The cells stand on their root, so only short nets are new, and their
-# delay is read with no wire.
+# delay is read with no wire. Arrivals are the late ones of the slowest corner loaded, ss.
 set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
 set clock_tolerance 0.08
-set clock_scene [sta::find_scene ss]
 
-# the partition's internal latency at ss, the mean of its view's minimum and maximum clock tree path
-set internal_latency {}
-foreach library $::env(ECO_LIBS_SS) {
-  if {[file tail $library] ne "zte_channel_slow.lib"} {
-    continue
-  }
-  set channel [open $library r]
-  set text [read $channel]
-  close $channel
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "clock eco: no ${kind}_clock_tree_path in $library"
-    }
-    lappend internal_latency $value
-  }
-}
-if {[llength $internal_latency] != 2} {
-  error "clock eco: the partition's slow view is not among ECO_LIBS_SS"
-}
-set internal_latency [expr {([lindex $internal_latency 0] + [lindex $internal_latency 1]) / 2.0}]
-
-proc clock_eco_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        return [$other getInst]
-      }
-    }
-  }
-  return NULL
-}
-
-proc clock_eco_input {inst} {
-  foreach name {A CLK} {
-    if {[$inst findITerm $name] ne "NULL"} {
-      return $name
-    }
-  }
-  error "clock eco: no clock input on [$inst getName]"
-}
-
-# late arrival of a clock pin, at ss as the slowest corner
-proc clock_eco_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
+set internal_latency [partition_internal_latency $::env(ECO_LIBS_SS)]
 
 # The root of a register's tree: the clock gate above it, or a named root.
 proc clock_eco_root {inst roots} {
@@ -67,7 +21,7 @@ proc clock_eco_root {inst roots} {
     if {[$inst findITerm GCLK] ne "NULL" || [$inst getName] in $roots} {
       return $inst
     }
-    set inst [clock_eco_driver [$inst findITerm [clock_eco_input $inst]]]
+    set inst [driver_of [$inst findITerm [clock_input $inst]]]
   }
   return NULL
 }
@@ -83,12 +37,8 @@ foreach inst [$block getInsts] {
 set clock_entries [dict create]
 set clk_pins {}
 foreach clock {clk axi_clk} {
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-      continue
-    }
-    set root [clock_eco_root [clock_eco_driver [sta::sta_to_db_pin $pin]] $named_roots]
+  foreach pin [register_clock_pins $clock] {
+    set root [clock_eco_root [driver_of [sta::sta_to_db_pin $pin]] $named_roots]
     if {$root eq "NULL"} {
       error "clock eco: [get_full_name $pin] is below no clock gate and no root of $named_roots"
     }
@@ -97,7 +47,7 @@ foreach clock {clk axi_clk} {
       set root [$block findInst axi_clock_root]
     }
     if {![dict exists $clock_entries $name]} {
-      dict set clock_entries $name [list $root [clock_eco_input $root] {} 0.0]
+      dict set clock_entries $name [list $root [clock_input $root] {} 0.0]
     }
     dict set clock_entries $name [lreplace [dict get $clock_entries $name] 2 2 \
       [concat [lindex [dict get $clock_entries $name] 2] [list $pin]]]
@@ -108,27 +58,19 @@ foreach clock {clk axi_clk} {
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "zte_channel"} {
-    set driver [clock_eco_driver [$inst findITerm clk]]
+    set driver [driver_of [$inst findITerm clk]]
     dict set clock_entries [$inst getName] [list $driver A [list [get_pins [$inst getName]/clk]] $internal_latency]
   }
 }
 
-proc clock_eco_mean {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [clock_eco_arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
 proc clock_eco_entry_arrival {entry} {
   lassign $entry root input pins offset
-  return [expr {[clock_eco_mean $pins] + $offset}]
+  return [expr {[mean_arrival $pins] + $offset}]
 }
 
 # the delay cell of a root's chain that drives a pin of the chain, or NULL
 proc clock_eco_chain_driver {root iterm} {
-  set driver [clock_eco_driver $iterm]
+  set driver [driver_of $iterm]
   if {$driver eq "NULL" || [$driver getMaster] ne $::clock_master} {
     return NULL
   }
@@ -159,19 +101,7 @@ proc clock_eco_remove {root input} {
 
 # one cell more in a root's chain, on the root
 proc clock_eco_insert {root input} {
-  set block [ord::get_db_block]
-  set pin [$root findITerm $input]
-  set feed [$pin getNet]
-  set name [$root getName]_eco_delay_[incr ::clock_eco_count]
-  set cell [odb::dbInst_create $block $::clock_master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$cell findITerm A] connect $feed
-  [$cell findITerm X] connect $output
-  $pin disconnect
-  $pin connect $output
-  $cell setLocation {*}[$root getLocation]
-  $cell setPlacementStatus PLACED
+  insert_delay_cell $root $input $::clock_master [$root getName]_eco_delay_[incr ::clock_eco_count]
 }
 
 set clock_eco_count 0
@@ -224,27 +154,23 @@ set entry_roots [dict values [dict map {name entry} $clock_entries {[lindex $ent
 set touched [dict create]
 foreach clock {clk axi_clk} {
   set leaves [dict create]
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-      continue
-    }
-    set driver [clock_eco_driver [sta::sta_to_db_pin $pin]]
+  foreach pin [register_clock_pins $clock] {
+    set driver [driver_of [sta::sta_to_db_pin $pin]]
     if {[$driver findITerm GCLK] ne "NULL" || [$driver getName] in $entry_roots} {
       continue
     }
     if {![dict exists $leaves [$driver getName]]} {
-      dict set leaves [$driver getName] [list $driver [clock_eco_input $driver] {} 0.0]
+      dict set leaves [$driver getName] [list $driver [clock_input $driver] {} 0.0]
     }
     dict set leaves [$driver getName] [lreplace [dict get $leaves [$driver getName]] 2 2 \
       [concat [lindex [dict get $leaves [$driver getName]] 2] [list $pin]]]
   }
-  set mean [clock_eco_mean [concat {*}[lmap item [dict values $leaves] {lindex $item 2}]]]
+  set mean [mean_arrival [concat {*}[lmap item [dict values $leaves] {lindex $item 2}]]]
   set fixed {}
   dict for {name item} $leaves {
     lassign $item root input pins
     if {[clock_eco_chain_driver $root [$root findITerm $input]] eq "NULL"} {
-      lappend fixed [clock_eco_mean $pins]
+      lappend fixed [mean_arrival $pins]
     }
   }
   set target [expr {[llength $fixed] ? max($mean, [tcl::mathfunc::max {*}$fixed] - 0.25) : $mean}]
@@ -265,10 +191,10 @@ foreach clock {clk axi_clk} {
 }
 
 # trees and partitions, to the mean of the clk registers
-set target [clock_eco_mean $clk_pins]
+set target [mean_arrival $clk_pins]
 set result [clock_eco_align $clock_entries $target]
 puts [format "clock eco: trees to the clk registers' mean at ss, %.3f ns; after, %.3f ns" $target \
-  [clock_eco_mean $clk_pins]]
+  [mean_arrival $clk_pins]]
 puts [format "clock eco: %-50s %8s %8s %6s" tree before after cells]
 dict for {name row} $result {
   puts [format "clock eco: %-50s %8.3f %8.3f %6d" $name {*}$row]

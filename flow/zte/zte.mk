@@ -51,7 +51,7 @@ $(ZTE_RESULTS)/3_place.odb: $(ZTE_BUILD)/place.stamp | $(ZTE_RESULTS)/2_floorpla
 
 # clock tree
 $(eval $(call content_stamp,$(ZTE_BUILD)/cts.stamp,$(ZTE_BUILD)/place.stamp flow/zte/route.mk \
-  $(addprefix flow/zte/,setup.tcl hooks.tcl trunk.tcl clock.tcl)))
+  $(addprefix flow/zte/,setup.tcl hooks.tcl trunk.tcl clock.tcl clock_procs.tcl)))
 
 $(ZTE_RESULTS)/4_cts.odb: $(ZTE_BUILD)/cts.stamp | $(ZTE_RESULTS)/3_place.odb
 	$(ZTE_ORFS) do-cts
@@ -97,7 +97,7 @@ $(ZTE_BUILD)/names.done: $(ZTE_BUILD)/names.stamp | $(ZTE_RESULTS)/6_final.gds
 # stalled at 34 router violations (runs/eco-closure.rst).
 ZTE_ECO_LIBS = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_$(1).lib
 $(eval $(call content_stamp,$(ZTE_BUILD)/eco.stamp,$(ZTE_BUILD)/names.stamp flow/kit/eco.tcl flow/kit/extract.tcl \
-  flow/zte/zte.mk flow/zte/resources.tcl flow/zte/clock_eco.tcl))
+  flow/zte/zte.mk flow/zte/resources.tcl flow/zte/clock_eco.tcl flow/zte/clock_procs.tcl))
 
 $(ZTE_BUILD)/eco_names.done: $(ZTE_BUILD)/eco.stamp | $(ZTE_BUILD)/names.done
 	mkdir -p $(ZTE_FINAL) $(ZTE_BUILD)/logs/sky130hd/zte/eco
