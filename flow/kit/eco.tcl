@@ -2,12 +2,6 @@
 #        ECO_DRC_REPORT=5_route_drc.rpt ECO_LIBS_SS="..." ECO_LIBS_TT="..." ECO_LIBS_FF="..." ECO_SPEF_DIR=folder
 #        ECO_CLOCK_SLEW=ns ECO_CLOCK_BUFFERS="..." [ECO_ROUTE_TCL=file] [ECO_HOLD_MARGIN=ns ECO_HOLD_CELL=cell]
 #        [ECO_HOLD_CORNERS="ff tt"] [ECO_CLOCK_TCL=file] [ECO_ANTENNA_ROUNDS=3]
-# ECO on a routed database
-# With the routed database's parasitics at each corner, the misses left after routing are mended in place: slew and
-# capacitance at ss, clock slew at tt, hold at ff and tt or the named corners. A level's own clock script
-# (ECO_CLOCK_TCL) may rework its trees first, against the same parasitics. Only new and resized cells move; the
-# wires of the nets whose pins changed are routed again, antennas are repaired on the new wires, and the result is written as the
-# filled database of the flow's variant, from which the flow's final report and GDS follow.
 set results $::env(RESULTS_DIR)
 set block_corners {ss tt ff}
 
@@ -18,8 +12,8 @@ foreach corner $block_corners {
   }
 }
 read_db $::env(ECO_SOURCE)
-# The platform's parasitic estimate rescales the layers' resistances in the database, so the database's own values
-# are kept for the written result.
+# The platform's estimate rescales the layer resistances in the database, so the original values are restored
+# before writing.
 set resistances [dict create]
 foreach layer [[ord::get_db_tech] getLayers] {
   dict set resistances [$layer getName] [$layer getResistance]
@@ -38,8 +32,7 @@ foreach corner $block_corners {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
 
-# register and clock gate clock pins of one net whose slew at tt exceeds the bound; macros' clock pins keep the
-# limits of their own views
+# register and clock gate pins of a net over the clock slew bound at tt
 proc clock_slew_misses {net bound} {
   set misses {}
   set worst 0.0
@@ -76,16 +69,13 @@ proc report_state {title} {
 
 report_state "as routed"
 
-# Every change from here on is recorded by the global router, which routes the changed nets again at its end.
 remove_fillers
 global_route -start_incremental
 
 # clock nets over the bound at tt
-# The sign-off's clock slew limit holds at the clock pins of registers and clock gates, and the bound is that limit
-# itself: with a twentieth in hand, a leaf at 145 ps was split as well, and one half, spread over 470 um, came out
-# at 241 ps. A clock buffer's net over the bound is split in two: a second buffer of the same cell beside the
-# driver takes the loads of one half, cut across the longer side of the loads' extent, so that both halves keep the
-# driver's arrival.
+# A net over the bound gets a second buffer of the same cell beside its driver, which takes the half of the loads
+# across the longer side of their extent. The bound is the sign-off limit itself, since a margin also split a leaf
+# at 145 ps whose far half then came out at 241 ps.
 set clock_bound $::env(ECO_CLOCK_SLEW)
 set split_nets {}
 foreach net [$block getNets] {
@@ -152,7 +142,7 @@ foreach net $split_nets {
   puts "eco: [$net getName] split, [llength $half] of [llength $loads] loads to $name"
 }
 
-# the level's own clock rework, which adds the nets that it changes to dirty and the cells to changed
+# level's own clock rework
 if {[info exists ::env(ECO_CLOCK_TCL)]} {
   source $::env(ECO_CLOCK_TCL)
 }
@@ -178,13 +168,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# slew and capacitance at ss, then hold
-# The extracted parasitics stay loaded; the nets that repair changes are estimated from the placement.
+# slew and capacitance at ss
 repair_design
-# Hold: each register or macro data pin with less hold slack than the margin at ff and tt, or at the named corners,
-# gets a delay cell of its own, beside it, between the pin and its net. The net keeps its route to the driver and
-# the other loads, and only the short branch to the pin is new. repair_timing -hold buffers at the driver instead, and at the top that sent long
-# nets through crowded channels back to the router, which did not converge (runs/eco-closure.rst).
+
+# hold
+# Each failing register or macro data pin gets its own delay cell beside it, so the driver's net keeps its route.
+# repair_timing -hold buffers at the driver instead, which at the top sent long nets back to the router.
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_pins [dict create]
   set hold_iterms [dict create]
@@ -211,7 +200,8 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     }
     lassign [$iterm getAvgXY] found x y
     set buffer_name eco_hold_[incr count]
-    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] -buffer_name $buffer_name \
+    set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $load -buffer_name $buffer_name \
       -net_name ${buffer_name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     puts [format "eco: %s hold slack %.3f ns, delay cell %s" $name $slack $buffer_name]
   }
@@ -226,7 +216,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] new or resized cells"
 
-# Only the changed cells are legalised; every other cell stays where it was routed.
+# legalize the changed cells only
 set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -239,7 +229,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# The changed cells' nets lose their wires and are routed again.
+# unroute the changed nets
 set rerouted [dict create]
 dict for {name flag} $dirty {
   set net [$block findNet $name]
@@ -265,8 +255,8 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# antennas on the new wires, one repair and route a round
-# Every routed cell is held while the diodes are legalised, so that no routed pin moves.
+# antenna rounds
+# Routed cells are locked while the diodes are legalized, so no routed pin moves.
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
   set held {}
