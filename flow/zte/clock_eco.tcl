@@ -1,21 +1,15 @@
-# Usage: sourced by flow/kit/eco.tcl (ECO_CLOCK_TCL) on the routed top, with the extracted parasitics loaded
-# trees against the routed wires
-# The tree stage balances the leaves, the bank's trees, the AXI tree and the partitions with placement parasitics,
-# mostly by chains of clkbuf_1 at each root. Routed, the release build's trees came apart: at ss the leaves of the
-# ungated tree spread from 5.94 to 6.52 ns, port registers among the latest, and the clk registers were clocked up
-# to 1.2 ns after the axi_clk registers that launch into them, which missed hold. Here every leaf and then every
-# tree is measured at ss against the extracted parasitics and moved by clkbuf_1 cells on its root: an early one
-# gains cells, a late one loses cells of its chain. A leaf that is late with no chain stays, so the leaves of a
-# clock are aligned to its mean or to 0.25 ns before the latest such leaf, whichever is later; the trees are then
-# aligned to the mean of the clk registers. The cells stand on their root, so only short nets are new, and their
-# delay is read with no wire. Arrivals are the late ones of the slowest corner loaded, ss.
+# Usage: sourced by flow/kit/eco.tcl (ECO_CLOCK_TCL) with the extracted parasitics loaded
+# The tree stage balances the clocks with placement parasitics, and routing moves them apart by up to 1.2 ns at ss.
+# Every leaf and then every tree is moved back by clkbuf_1 cells at its root: early ones gain cells, late ones lose
+# cells of their chain. A late leaf with no chain cannot move, so each clock's leaves are aligned to its mean or to
+# 0.25 ns before the latest such leaf, whichever is later, and the trees then to the mean of the clk registers.
 set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
 set clock_tolerance 0.08
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 set internal_latency [partition_internal_latency $::env(ECO_LIBS_SS)]
 
-# The root of a register's tree: the clock gate above it, or a named root.
+# tree root: the clock gate above, or a named root
 proc clock_eco_root {inst roots} {
   while {$inst ne "NULL"} {
     if {[$inst findITerm GCLK] ne "NULL" || [$inst getName] in $roots} {
@@ -26,7 +20,7 @@ proc clock_eco_root {inst roots} {
   return NULL
 }
 
-# entries: root instance, its clock input, the clock pins whose mean arrival counts and an offset to that mean
+# trees and partitions: root, clock input, clock pins, latency offset
 set block [ord::get_db_block]
 set named_roots {axi_clock_root}
 foreach inst [$block getInsts] {
@@ -68,7 +62,7 @@ proc clock_eco_entry_arrival {entry} {
   return [expr {[mean_arrival $pins] + $offset}]
 }
 
-# the delay cell of a root's chain that drives a pin of the chain, or NULL
+# chain cell driving a pin of a root's chain
 proc clock_eco_chain_driver {root iterm} {
   set driver [driver_of $iterm]
   if {$driver eq "NULL" || [$driver getMaster] ne $::clock_master} {
@@ -106,8 +100,7 @@ proc clock_eco_insert {root input} {
 
 set clock_eco_count 0
 
-# Each item of a set is moved in rounds toward the target; an item's step is its measured shift per cell.
-# items: name -> {root input pins offset}; returns name -> {before after cells}
+# Items move in rounds, each step being the item's measured shift per cell.
 proc clock_eco_align {items target} {
   set arrivals [dict map {name item} $items {clock_eco_entry_arrival $item}]
   set before $arrivals
@@ -149,7 +142,7 @@ proc clock_eco_align {items target} {
   return [dict map {name item} $items {list [dict get $before $name] [dict get $arrivals $name] [dict get $moved $name]}]
 }
 
-# leaves: every driver of a register's clock pin other than a clock gate or a tree's root
+# leaves
 set entry_roots [dict values [dict map {name entry} $clock_entries {[lindex $entry 0] getName}]]
 set touched [dict create]
 foreach clock {clk axi_clk} {
@@ -190,7 +183,7 @@ foreach clock {clk axi_clk} {
     $clock $count [dict size $leaves] $target $mean $spread_before $spread_after]
 }
 
-# trees and partitions, to the mean of the clk registers
+# trees and partitions
 set target [mean_arrival $clk_pins]
 set result [clock_eco_align $clock_entries $target]
 puts [format "clock eco: trees to the clk registers' mean at ss, %.3f ns; after, %.3f ns" $target \
@@ -203,7 +196,7 @@ dict for {name row} $result {
   }
 }
 
-# The new cells are changed, and every net of a changed chain is routed again.
+# changed cells and chain nets
 foreach chain [dict values $touched] {
   lassign $chain root input
   set pin [$root findITerm $input]

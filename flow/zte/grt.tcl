@@ -11,7 +11,6 @@ proc flow_setting {file name} {
 }
 
 # views and constraints
-# The stage runs outside the flow's scripts, so it reads both corners' Liberty and the tree's constraints itself.
 set channel_views $::env(ZTE_CHANNEL)
 define_corners slow fast
 foreach corner {slow fast} {
@@ -28,16 +27,15 @@ set_dont_use $excluded
 source [file join $flow_dir hooks.tcl]
 source [file join $flow_dir setup.tcl]
 
-# The zone combine keeps the spacing that the placement gave it, and the repeaters and diodes of this stage may
-# use its gaps. With the padding kept, the route ended two cells over capacity in the north band, with two guides
-# over an SRAM.
+# The combine's padding is released so that this stage's repeaters and diodes can use its gaps. Kept, it left the
+# north band two routing cells over capacity.
 set_placement_padding -instances $combine -left 0 -right 0
 
 source [file join $flow_dir resources.tcl]
 
 # clock non-default rules
-# The router drops the rule of one congested clock net at a time and reruns all its congestion iterations for each,
-# which took over an hour here, so the tree's nets take the default rule from the start.
+# Removed, because the router drops them one congested net at a time and reruns its congestion iterations for each
+# (over an hour here).
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -46,10 +44,8 @@ foreach net [$block getNets] {
 }
 
 # placement repeaters
-# The placement's repeaters were chosen against estimated wires, and most are buf_2 and buf_4. Such an input (0.16
-# to 0.25 um2 of gate) behind more than 300 to 450 um of met3 breaks the antenna rule, and diodes could not mend
-# some 600 of them. They are taken out, except at the ports and in the clock tree, and the nets are buffered again
-# before the route.
+# Most are buf_2 and buf_4, whose small input gate breaks the antenna rule behind 300 to 450 um of met3, so they
+# are removed (except at ports and in the clock tree) and the nets are buffered again below.
 set repeaters {}
 foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__buf_*"] {
   set kept 0
@@ -68,14 +64,9 @@ if {[llength $repeaters] > 0} {
 }
 
 # repeater plan
-# The zone broadcast, the results and the AXI bus run 1 to 4 mm on met3 to met5. Their repeaters are buf_8, whose
-# input gate of 0.74 um2 takes some 1.5 mm of met3 within the antenna rule. Left free to choose, the repair took
-# buf_16 for three in four, which doubled the area of the top's own cells. At ss a buf_8 driving 1 mm of met3
-# (0.215 pF) takes 0.58 ns and gives 0.53 ns of slew. At 0.5 mm the delay is 0.80 ns a mm, and at 2 mm it is
-# 0.47 ns a mm, but the slew of 1.04 ns passes the 0.9 ns that the slew margin aims at. The resistance of met3 to
-# met5 adds under 20 ps a mm. Longer wires are therefore broken at 1 mm.
-# test_mode is held by case analysis, which hides its net from repair, and its port drives the reset bypass
-# across the strip.
+# Long nets get buf_8 only, at most 1 mm apart (doc/plan.rst, section Zone broadcast). Left free, the repair chose
+# buf_16 for three nets in four and doubled the top's cell area. The case analysis on test_mode is lifted during
+# repair, since its net crosses the strip to the reset bypass.
 set slew_margin [flow_setting [file join $flow_dir config.mk] SLEW_MARGIN]
 set cap_margin [flow_setting [file join $flow_dir config.mk] CAP_MARGIN]
 set other_buffers {}
@@ -90,18 +81,14 @@ unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length 1000 -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint -verbose
 set_case_analysis 0 [get_ports test_mode]
 
-# The repeaters of nets that leave neighbouring read registers land side by side, and 79 of them filled one 50 um
-# square of the north band to a cell density of 0.96. Two sites on either side spread them.
+# Two sites of padding spread the repeaters of neighbouring read registers, which filled one 50 um square to 0.96.
 set_placement_padding -masters sky130_fd_sc_hd__buf_8 -left 2 -right 2
 detailed_placement
 
 # SRAM interiors
-# The SRAM's met4 obstructions cover 97.8% of it in 143 rectangles, and the router counted tracks in the gaps. It
-# sent north-south nets over the macro and down to met4 inside its top edge, where the detailed router found no
-# way out and shorted one to the macro's supply ring. Every routing cell that lies wholly inside an SRAM, less the
-# depth of its pins from the edge, is blocked on met1 to met4 for the global route only, so that the guides reach
-# the pins from outside and cross the macro on met5. The rows along the long edges are closed on met5 as well: the
-# nets repaired one at a time still dropped through them from met5 into the crowded middle channel.
+# The global router counts tracks in the gaps of the SRAM's met4 obstructions, and a net sent down to met4 inside
+# one was shorted to its supply ring. The interior is blocked on met1 to met4 for the global route only, and its
+# rows along the long edges on met5 too, so that nets cross on met5 and reach the pins from outside.
 set gcell_size [ord::microns_to_dbu $gcell]
 set interiors {}
 foreach name $srams {
@@ -139,11 +126,8 @@ foreach interior $interiors {
 }
 
 # macros seen as plain obstructions
-# The global router blocks every layer up to the top of the routing range above a macro whose obstructions reach
-# the layer below it, so with met5 as the top layer it would route nothing over the partitions and the SRAMs. The
-# route therefore runs with the macros' class set to CORE, which leaves their obstructions and pins exactly as
-# drawn, and the class is set back to BLOCK once the routing grid is built. The route takes the router's default
-# of 50 congestion iterations, since 10 left 32 routing cells over.
+# The global router blocks every layer above a BLOCK macro, which would leave nothing over the partitions and SRAMs.
+# The macros are routed as CORE, with their obstructions as drawn, and set back to BLOCK afterwards.
 proc route_over_macros {} {
   set macros {}
   foreach lib [[ord::get_db] getLibs] {
@@ -166,15 +150,14 @@ if {[lindex $grid_x 1] - [lindex $grid_x 0] != $gcell_size} {
   error "the routing cells are not the $gcell um that the SRAM blockages assume"
 }
 
-# Each change of cells is legalized, and the nets that it moved are routed again.
+# legalize and reroute the moved nets
 proc legalize {} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
 }
 
-# repeaters
-# The wires are repaired again against the global route, with the same repeaters and margins.
+# repeaters against the global route
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length 1000 -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint -verbose
@@ -191,14 +174,11 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 
 legalize
 
 # antennas
-# The long nets end at SRAM inputs (0.06 um2 of gate), partition inputs (0.16 um2) and small cells. On every metal
-# one diode lifts the allowed ratio of side area to gate area from 400 to 2,774, or 1,940 with the margin of 30%
-# that leaves room for the detailed router's own wires, and each further diode adds only 174: behind 600 um of
-# met5 a nand2_1 input needs 17. A pin beyond one diode's reach therefore gets a buf_8 in front of it, whose input
-# gate of 0.74 um2 takes three times the wire of a buf_4. Diodes and jumpers mend the rest.
+# One diode lifts the allowed side-area ratio from 400 to 2,774 (1,940 at the 30% margin), and each further diode
+# adds only 174. A pin beyond one diode's reach therefore gets a buf_8 in front of it, and diodes and jumpers mend
+# the rest.
 
-# input pins, other than those of buf_8 and larger, whose ratio on some layer passes both a share of the allowed
-# ratio and a least value, from a report of check_antennas
+# input pins below buf_8 whose ratio passes a share of the limit and a floor, from a check_antennas report
 proc antenna_pins {report share least} {
   set pins {}
   set channel [open $report r]
@@ -216,7 +196,6 @@ proc antenna_pins {report share least} {
   return $pins
 }
 
-# The new buffers' wires are estimated from the placement until they are routed, which spares a route for each.
 proc buffer_pins {pins} {
   set master [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
   estimate_parasitics -placement
@@ -237,9 +216,8 @@ buffer_pins [antenna_pins $report 0.7 1940]
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 legalize
 
-# Each round of repair moves a few routes onto other layers, where some pins break the rule again, so the rounds
-# go on until none is left, up to eight. The diodes load their nets and the buffers move cells, so every round
-# starts with a repair against the slew, capacitance and slack margins.
+# Repair moves some routes to other layers where new pins fail, so rounds repeat, up to eight, each after a
+# repair of slew, capacitance and slack.
 for {set round 0} {1} {incr round} {
   estimate_parasitics -global_routing
   repair_design -max_wire_length 1000 -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
@@ -256,12 +234,8 @@ for {set round 0} {1} {incr round} {
 }
 
 # diodes at the inputs of long nets
-# The global route left no antenna violation at a margin of 30%, yet the detailed router's own wires broke the rule
-# on 281 nets of the release build's top, 314 of their 330 pins without a diode. A repair at a margin of 75% on
-# that build's global route gave diodes to only 15 of those nets: the global route does not foresee which inputs the
-# detailed router reaches by a long stub on one layer. As in the heuristic diode insertion of other flows, every
-# input of a signal net whose pins span more than 100 um therefore gets a diode of its own beside it; one diode
-# lifts the allowed ratio from 400 to 2,774, which would have covered 234 of the 281 nets.
+# The global route cannot foresee which inputs the detailed router reaches by a long stub on one layer, so every
+# input of a signal net spanning more than 100 um gets a diode beside it (runs/antenna-diodes.rst).
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diode_span [ord::microns_to_dbu 100]
 set long_net_diodes 0

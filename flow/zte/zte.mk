@@ -91,10 +91,8 @@ $(ZTE_BUILD)/names.done: $(ZTE_BUILD)/names.stamp | $(ZTE_RESULTS)/6_final.gds
 
 # ECO on the routed top, written as the flow's variant eco, with its final report, GDS and net names
 # (flow/kit/eco.tcl)
-# The top's own clock script aligns its leaves and trees against the extracted parasitics first (clock_eco.tcl),
-# and hold is mended at all three corners, since routing moved the trees by up to 1.2 ns at ss. One antenna round
-# with every routed cell held: on an earlier top it took 316 nets to 55 and routed clean, where a second round
-# stalled at 34 router violations (runs/eco-closure.rst).
+# Hold is mended at all three corners after the clocks are aligned, and a second antenna round stalled at 34 router
+# violations on an earlier top (runs/eco-closure.rst).
 ZTE_ECO_LIBS = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_$(1).lib
 $(eval $(call content_stamp,$(ZTE_BUILD)/eco.stamp,$(ZTE_BUILD)/names.stamp flow/kit/eco.tcl flow/kit/extract.tcl \
   flow/zte/zte.mk flow/zte/resources.tcl flow/zte/clock_eco.tcl flow/zte/clock_procs.tcl))
