@@ -1,9 +1,5 @@
 source [file join [file dirname [info script]] hooks.tcl]
 
-# After the tree builder the clock trees are reworked in place: the bank's ungated tree moves beside the gates,
-# crowded leaves are split, and clkbuf_1 cells then balance the bank's trees to each other, each leaf to its
-# clock's mean, and the bank, the AXI tree and the partitions to the latest of them. Every step compares the
-# mean late clock arrival at the slow corner.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
 set tolerance 0.08
@@ -14,8 +10,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_procs.tcl]
 set internal_latency [partition_internal_latency $::env(SLOW_LIB_FILES)]
 
-# The root of the tree that an instance hangs in, with its clock input: the clock gate above it, one of the given
-# roots, or the instance whose input is on one of the taps' nets.
+# tree root: the clock gate above, a given root, or the instance on a tap's net
 proc tree_root {inst taps roots} {
   while {$inst ne "NULL"} {
     if {[$inst findITerm GCLK] ne "NULL"} {
@@ -30,21 +25,20 @@ proc tree_root {inst taps roots} {
   return {}
 }
 
-# One more delay cell between an instance's clock input and the net that fed it, placed on the instance.
+# one more delay cell at an instance's clock input
 proc delay_input {inst_name input_name master} {
   set name ${inst_name}_delay_[llength [dict get [dict lappend ::clock_delays $inst_name $inst_name] $inst_name]]
   insert_delay_cell [[ord::get_db_block] findInst $inst_name] $input_name $master $name
 }
 
-# entry: instance, clock input, the pins it clocks and an offset added to their mean arrival
+# entry: instance, clock input, clocked pins, latency offset
 proc entry_arrival {entry} {
   lassign $entry inst input pins offset
   return [expr {[mean_arrival $pins] + $offset}]
 }
 
-# Each early entry takes cells in rounds. A cell's delay depends on what it drives, on what drives it and on
-# where the legalizer puts it, so every entry measures its own cells' delay after each round and takes the whole
-# number of cells nearest to its remaining lag. The target is a time, or the latest entry.
+# Early entries take cells in rounds, each step being the entry's measured shift per cell, since a cell's delay
+# depends on its load, its driver and where it is legalized.
 proc align {entries target tolerance master} {
   set arrivals [dict map {name entry} $entries {entry_arrival $entry}]
   if {$target eq "latest"} {
@@ -102,10 +96,8 @@ puts $report [format "partition internal clock latency at ss: %.3f ns" $internal
 puts $report ""
 
 # ungated registers beside the gates
-# The tree builder hangs the bank's ungated registers straight from its tap, and the gated ones below two levels
-# of wide wire and the gate. Balanced with delay cells alone, the ungated registers came out 0.3 ns late against
-# the gated ones once routed, since the routed wire was faster than estimated and the cells were not. Their tree is
-# moved to the net that feeds the gates' leaf nearest to it, so that it sees the same wire as the gates.
+# Balanced by delay cells alone, the ungated tree came out 0.3 ns late once routed, because routed wire is faster
+# than estimated and cells are not. It is moved to the net feeding the nearest gate leaf, to see the same wire.
 set bank_net [[[$block findInst clock_bank] findITerm X] getNet]
 set ungated_roots {}
 foreach pin [register_clock_pins clk] {
@@ -143,11 +135,9 @@ foreach name $ungated_roots {
 estimate_parasitics -placement
 
 # leaf clusters
-# The tree builder clusters sinks only on nets of more than 200, so on the sparse trees here a leaf spread over up
-# to 1.2 mm and its registers saw up to 0.45 ns of clock slew at tt. In every tree with a leaf whose registers see
-# more than 0.15 ns at the slow corner (about 0.1 ns at tt), each leaf is split into squares of 80 um with at
-# most 16 registers, each driven by a clkbuf_16 at its centre, so that the tree keeps one depth. The other trees
-# keep theirs, which keeps the gated registers close to their gates.
+# The tree builder clusters only nets of over 200 sinks, so sparse leaves here spread over up to 1.2 mm with 0.45 ns
+# of slew at tt. Trees with a leaf over 0.15 ns at ss get their leaves split into 80 um squares of at most 16
+# registers, each under a clkbuf_16.
 set taps [lmap name {clock_bank axi_clock_tap} {[[$block findInst $name] findITerm X] getNet}]
 set cluster_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaves [dict create]
@@ -227,10 +217,7 @@ estimate_parasitics -placement
 puts $report "leaf clusters: $split leaves of [dict size $crowded] trees split into $clusters clusters"
 puts $report ""
 
-# trees of the bank
-# The gates sit at different depths of the tree above them and drive trees of their own, so the bank's trees
-# arrived from 4.6 to 5.3 ns at the slow corner. Each is delayed at its root (the gate's clock input, or the
-# ungated tree's root) until its mean is the latest tree's.
+# trees of the bank, to the latest
 set inputs [dict create]
 set members [dict create]
 foreach pin [register_clock_pins clk] {
@@ -241,9 +228,7 @@ foreach pin [register_clock_pins clk] {
 set groups [dict map {name clocked} $members {list $name [dict get $inputs $name] $clocked 0.0}]
 report_rows $report "bank trees" [align $groups latest $tolerance $delay_master]
 
-# leaves
-# Within a group the leaves differ by their wire and by the clusters above, so each leaf whose registers arrive
-# early is delayed at its own driver up to its clock's mean.
+# early leaves, to their clock's mean
 foreach clock {clk axi_clk} {
   set pins [register_clock_pins $clock]
   set members [dict create]
@@ -258,8 +243,7 @@ foreach clock {clk axi_clk} {
 }
 puts $report ""
 
-# branches
-# The bank's tap, the AXI root and the partition drivers are delayed until every branch's mean is the latest.
+# bank, AXI tree and partitions, to the latest
 set branches [dict create]
 dict set branches bank [list clock_bank A [register_clock_pins clk] 0.0]
 dict set branches axi [list axi_clock_root A [register_clock_pins axi_clk] 0.0]
@@ -276,8 +260,7 @@ global_connect
 detailed_placement
 
 # port budgets against the built tree
-# The SDC is read again now that the tree exists, so that every port budget counts from the registers' mean clock
-# arrival. The timing repair that the tree step skipped runs after it.
+# The SDC is read again so that port budgets count from the built tree's mean arrival, then the skipped repair runs.
 set ::clock_tree_built 1
 source $::env(ZTE_SDC_FILE)
 unset_case_analysis [get_ports scan_en]

@@ -33,19 +33,14 @@ export POST_FLOORPLAN_TCL = $(ZTE_FLOW)/scan.tcl
 export PDN_TCL = $(ZTE_FLOW)/pdn.tcl
 
 # placement
-# At 0.50 the zone combine packed 1,356 pins into 50 by 50 um of the north band, and the detailed router still had
-# 1,734 violations there after ten passes. Its cells are now padded as well (hooks.tcl). With the global route's
-# repeater plan, the rest of the top at 0.50 still left the detailed router 12,361 violations after its fourth pass,
-# against 6,493 at 0.30, so every cell stays at 0.30.
+# At 0.50 the detailed router had 12,361 violations after its fourth pass, against 6,493 at 0.30.
 export PLACE_DENSITY = 0.30
-# The partition's repair against estimated parasitics left pins up to 25% over their slew limit once extracted,
-# and the top's nets are longer, so repair aims at three fifths of each limit.
+# Repair aims at three fifths of each limit, because estimated parasitics left the partition's pins up to 25% over.
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 40
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
-# The placer's congestion estimate counts every long net across the partitions, whose obstructions leave only met5,
-# and flags three fifths of the strip as overflowing. Inflating the few cells cannot cure that, and it made the
-# placer diverge, so the global route judges congestion instead.
+# The placer counts the long nets over the partitions as overflow on three fifths of the strip, and its inflation
+# made it diverge, so congestion is judged at the global route.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(ZTE_FLOW)/hooks.tcl
 export POST_GLOBAL_PLACE_TCL = $(ZTE_FLOW)/chains.tcl

@@ -3,12 +3,8 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # zone combine
-# The combine is some 1,300 small gates (mostly nand2_1) between the partitions' results and its registers. At the
-# flow's density they packed 1,356 pins into 50 by 50 um of the north band, which the detailed router could not
-# clear. Its registers and their fan-in up to the next register, macro or port are padded instead, which spreads
-# that one cluster while the rest of the top keeps the density that shortens its long nets. Four sites on either
-# side make an average cell of 3.4 sites some three times as wide, and the combine then lies at a cell density
-# of 0.30, as it did when every cell was placed at 0.30.
+# The combine's 1,300 small gates packed 1,356 pins into 50 by 50 um, which the detailed router could not clear.
+# Its registers and their fan-in are padded by four sites a side, which spreads it to a cell density of 0.30.
 set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
@@ -39,6 +35,5 @@ while {[llength $front] > 0} {
 set_placement_padding -instances $combine -left 4 -right 4
 
 # scan enable
-# The flow leaves scan_en free, so that repair buffers its fanout and times the shift paths as well. The sign-off
-# modes hold it by case analysis.
+# scan_en is left free so that repair buffers its fanout and times the shift paths.
 unset_case_analysis [get_ports scan_en]

@@ -10,8 +10,7 @@ export SETUP_SLACK_MARGIN = 0.05
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(ZTE_FLOW)/hooks.tcl
 export SKIP_REPORT_METRICS = 1
-# Antennas are repaired at the global route (grt.tcl), after which check_antennas finds none. The flow's repair
-# after detailed routing stays off: on the former route it placed diodes among the routed wires, and the next pass
-# started from 135,830 violations. The route stops after its own passes, at most 24.
+# Antennas are repaired at the global route and in the ECO. The flow's repair after detailed routing placed diodes
+# among the routed wires, and the next pass started from 135,830 violations.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 24

@@ -4,8 +4,7 @@ set north_band 170.0
 set middle_channel 90.0
 set partition_channel 20.0
 set west_channel 20.0
-# The gaps beside the bank carry the zone words of the middle channel's read registers up and down to the bands
-# on their way to the outer partitions. At 60 um the one beside P1 overflowed at global route.
+# At 60 um the bank gap beside P1 overflowed at global route.
 set bank_gap 100.0
 set column_gap 60.0
 set die_margin_x 5.52
@@ -16,8 +15,8 @@ set site_width 0.46
 set row_height 2.72
 set grid 0.005
 
-# A global routing cell is 15 met2 pitches. An SRAM row whose top edge lies a few um above a cell boundary leaves
-# too little capacity at its pins, so each row is moved by up to half a cell to put its top edge 1 um above one.
+# Each SRAM row is moved by up to half a routing cell to put its top edge 1 um above a cell boundary, because a
+# few um above one left too little capacity at its pins.
 set gcell 6.9
 set gcell_offset 1.0
 
@@ -31,8 +30,7 @@ set channel_width [ord::dbu_to_microns [$channel_master getWidth]]
 set channel_height [ord::dbu_to_microns [$channel_master getHeight]]
 
 # zones, one SRAM each
-# The upper row holds the zones that enter the partitions on their north edges, the lower row the others, so the
-# bank is as many columns wide as the upper row.
+# The upper row holds the zones that enter the partitions on their north edges.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getMaster] eq $sram_master} {
@@ -62,7 +60,7 @@ set middle_y0 $partition_y
 set middle_y1 [expr {max($upper_row_y + $sram_height, $partition_y + $channel_height)}]
 
 # columns, west to east, on the site grid, so that the partitions' pins fall on the top's tracks
-# The partitions' clock, reset and test pins are on their west edges, so the westmost one leaves a channel too.
+# The westmost partition leaves a channel too, for the clock, reset and test pins on its west edge.
 proc on_site {x} {
   upvar site_width site_width
   return [expr {round($x / $site_width) * $site_width}]

@@ -2,14 +2,11 @@ source [file join [file dirname [info script]] hooks.tcl]
 source [file join [file dirname [info script]] setup.tcl]
 
 # clock trunks
-# clk enters at the south edge below the bank and must reach four partitions at the ends of the strip, whose own
-# trees add about 2.6 ns, as well as the SRAMs and the top's registers in the bank. A trunk of placed buffers
-# runs up the column gap to the SRAMs' middle channel and east along it, and west along the south band and up the
-# bank's gap, to a driver beside each partition's clock pin. The tree builder then only builds the trees below the
-# bank's tap and the AXI clock's tap, and clock.tcl balances them after it.
+# clk reaches the partitions at both ends of the strip by a trunk of placed buffers, and the tree builder only
+# builds the trees below the bank's tap and the AXI tap (doc/plan.rst, section Clocks).
 set block [ord::get_db_block]
 
-# The flow sources this file inside a procedure, so the procedures here take the grid as arguments.
+# The flow sources this file inside a procedure, so the procedures take the grid as arguments.
 proc trunk_buffer {name input x y grid} {
   lassign $grid site_width row_height core_y0
   set block [ord::get_db_block]
@@ -91,10 +88,8 @@ set bank [trunk_buffer clock_bank $middle [expr {$port_x + 10.0}] $channel_y $gr
 move_loads $bank $bank_loads
 
 # west and east arms to the bank gaps, with one repeater each on the way
-# The middle channel west of the bank carries the zone access's 224 read bits, and the global route took the west
-# arm from there down a column gap and along the south band, which made the west partitions 0.23 ns later than
-# the tree was balanced for. The west arm therefore leaves the root along the south band itself and rises in the
-# bank's gap.
+# The west arm runs along the south band, because routed through the crowded middle channel it made the west
+# partitions 0.23 ns later than balanced.
 set south_y [expr {$partition_y - 2 * $row_height}]
 set west [trunk_buffer clock_west_repeater $root [expr {($port_x + $west_gap_x) / 2}] $south_y $grid]
 set west [trunk_buffer clock_west_riser $west $west_gap_x $south_y $grid]
@@ -114,8 +109,8 @@ dict for {name iterm} $partition_loads {
 }
 
 # axi_clk: a root buffer at its port, repeaters along the band of the port and a tap in the middle of its registers
-# The AXI registers spread over half the strip. The tree builder moves the driver of each net that it is given to
-# the middle of that net's loads, so a root at the port alone would leave the port's driver a wire of about 1 mm.
+# The builder moves each net's driver to the middle of its loads, so a root at the port alone would leave the port
+# driving about 1 mm.
 set axi_net [[$block findBTerm axi_clk] getNet]
 set axi_loads [loads_of $axi_net]
 set xs {}
@@ -153,8 +148,7 @@ global_connect
 detailed_placement
 
 # tree nets
-# The builder gets the bank's tap, the AXI tap and every gated clock below them. A gated net that is left out gets
-# no tree.
+# Every gated clock is listed too, since a gated net left out gets no tree.
 set tree_nets [list [$bank getName] [$axi_tap getName]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
@@ -162,6 +156,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock trunk: partition taps [join $partition_taps], [llength $tree_nets] nets for the tree builder"
-# The builder looks each name up exactly as the database spells it, escapes included, so the names go in one
-# braced word and not as a Tcl list, which would escape them again.
+# The names go in one braced word, because a Tcl list would escape them again.
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -clk_nets {[join $tree_nets { }]}"
