@@ -252,8 +252,34 @@ dict for {name flag} $changed {
 puts "eco: [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# The router can stop on a pin that has lost its access points (DRT-1231), on a net that was not changed. That
+# net loses its wires as well and the route runs again, up to five times.
+proc eco_route {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable ::route_log {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+                                              -verbose 1}} message]} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_log]
+    if {$attempt == 5 || [llength $pins] == 0} {
+      error "eco: detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: $pin of the router's message is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: $pin has no access point, [$net getName] unrouted"
+    }
+  }
+}
+eco_route
 
 # antenna rounds
 # Routed cells are locked while the diodes are legalized, so no routed pin moves.
@@ -270,7 +296,7 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  detailed_route {*}$route_args
+  eco_route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

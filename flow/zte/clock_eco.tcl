@@ -196,6 +196,32 @@ dict for {name row} $result {
   }
 }
 
+# hold buffers that now cost setup
+# The global route's hold repair buffers at the driver against the clocks as placed, so after the alignment such a
+# buffer can hold another branch past its setup limit. Each one on a path that misses setup is taken out, and the
+# ECO's hold step mends the pins that still need it.
+set stale {}
+foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && [string match sky130_fd_sc_hd__dlygate* [get_property $cell ref_name]] \
+        && [get_name $cell] ni $stale} {
+      lappend stale [get_name $cell]
+    }
+  }
+}
+foreach name $stale {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set dirty [[$iterm getNet] getName] 1
+    }
+  }
+}
+if {[llength $stale] > 0} {
+  remove_buffers {*}$stale
+}
+puts "clock eco: [llength $stale] hold buffers on paths that miss setup removed: $stale"
+
 # changed cells and chain nets
 foreach chain [dict values $touched] {
   lassign $chain root input
