@@ -257,8 +257,8 @@ global_route -end_incremental
 proc eco_route {} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable ::route_log {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-                                              -verbose 1}} message]} {
+    set route [list detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+    if {![catch {tee -variable ::route_log $route} message]} {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_log]

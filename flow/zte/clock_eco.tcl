@@ -211,14 +211,21 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoin
   }
 }
 foreach name $stale {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set dirty [[$iterm getNet] getName] 1
+  set buffer [$block findInst $name]
+  set feed [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  if {[llength [$output getBTerms]] > 0} {
+    error "clock eco: hold buffer $name drives a port"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $feed
     }
   }
-}
-if {[llength $stale] > 0} {
-  remove_buffers {*}$stale
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  dict set dirty [$feed getName] 1
 }
 puts "clock eco: [llength $stale] hold buffers on paths that miss setup removed: $stale"
 
