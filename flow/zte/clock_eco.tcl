@@ -1,8 +1,8 @@
 # Usage: sourced by flow/kit/eco.tcl (ECO_CLOCK_TCL) with the extracted parasitics loaded
 # The tree stage balances the clocks with placement parasitics, and routing moves them apart by up to 1.2 ns at ss.
 # Every leaf and then every tree is moved back by clkbuf_1 cells at its root: early ones gain cells, late ones lose
-# cells of their chain. A late leaf with no chain cannot move, so each clock's leaves are aligned to its mean or to
-# 0.25 ns before the latest such leaf, whichever is later, and the trees then to the mean of the clk registers.
+# cells of their chain. A late leaf that cannot lose a cell stays, so each clock's leaves are aligned to its mean or
+# to 0.25 ns before the latest such leaf, whichever is later, and the trees then to the mean of the clk registers.
 set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
 set clock_tolerance 0.08
 
@@ -77,15 +77,39 @@ proc clock_eco_chain_driver {root iterm} {
   return NULL
 }
 
+# A net whose pins lie within 50 um is local. Only local nets are changed, because rerouting the long clock nets
+# through the crowded middle channel stopped the ECO's router at 3,920 violations.
+proc clock_eco_local {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= [ord::microns_to_dbu 50] && \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= [ord::microns_to_dbu 50]}]
+}
+
+# the chain cell next to a root that can be taken out without changing a long net, or NULL
+proc clock_eco_removable {root input} {
+  set cell [clock_eco_chain_driver $root [$root findITerm $input]]
+  if {$cell eq "NULL" || ![clock_eco_local [[$cell findITerm A] getNet]]} {
+    return NULL
+  }
+  return $cell
+}
+
 # one cell less in a root's chain
 proc clock_eco_remove {root input} {
-  set cell [clock_eco_chain_driver $root [$root findITerm $input]]
+  set cell [clock_eco_removable $root $input]
   if {$cell eq "NULL"} {
     return 0
   }
   set feed [[$cell findITerm A] getNet]
   set output [[$cell findITerm X] getNet]
   set pin [$root findITerm $input]
+  dict set ::dirty [$feed getName] 1
   $pin disconnect
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $output
@@ -95,7 +119,12 @@ proc clock_eco_remove {root input} {
 
 # one cell more in a root's chain, on the root
 proc clock_eco_insert {root input} {
+  if {![clock_eco_local [[$root findITerm $input] getNet]]} {
+    return 0
+  }
+  dict set ::dirty [[[$root findITerm $input] getNet] getName] 1
   insert_delay_cell $root $input $::clock_master [$root getName]_eco_delay_[incr ::clock_eco_count]
+  return 1
 }
 
 set clock_eco_count 0
@@ -120,8 +149,7 @@ proc clock_eco_align {items target} {
         if {$error > 0} {
           incr done -[clock_eco_remove $root $input]
         } else {
-          clock_eco_insert $root $input
-          incr done
+          incr done [clock_eco_insert $root $input]
         }
       }
       if {$done != 0} {
@@ -144,7 +172,6 @@ proc clock_eco_align {items target} {
 
 # leaves
 set entry_roots [dict values [dict map {name entry} $clock_entries {[lindex $entry 0] getName}]]
-set touched [dict create]
 foreach clock {clk axi_clk} {
   set leaves [dict create]
   foreach pin [register_clock_pins $clock] {
@@ -162,7 +189,7 @@ foreach clock {clk axi_clk} {
   set fixed {}
   dict for {name item} $leaves {
     lassign $item root input pins
-    if {[clock_eco_chain_driver $root [$root findITerm $input]] eq "NULL"} {
+    if {[clock_eco_removable $root $input] eq "NULL"} {
       lappend fixed [mean_arrival $pins]
     }
   }
@@ -171,7 +198,6 @@ foreach clock {clk axi_clk} {
   set count 0
   dict for {name row} $result {
     if {[lindex $row 2] != 0} {
-      dict set touched $name [lrange [dict get $leaves $name] 0 1]
       incr count
     }
   }
@@ -191,9 +217,6 @@ puts [format "clock eco: trees to the clk registers' mean at ss, %.3f ns; after,
 puts [format "clock eco: %-50s %8s %8s %6s" tree before after cells]
 dict for {name row} $result {
   puts [format "clock eco: %-50s %8.3f %8.3f %6d" $name {*}$row]
-  if {[lindex $row 2] != 0} {
-    dict set touched $name [lrange [dict get $clock_entries $name] 0 1]
-  }
 }
 
 # hold buffers that now cost setup
@@ -229,20 +252,10 @@ foreach name $stale {
 }
 puts "clock eco: [llength $stale] hold buffers on paths that miss setup removed: $stale"
 
-# changed cells and chain nets
-foreach chain [dict values $touched] {
-  lassign $chain root input
-  set pin [$root findITerm $input]
-  while 1 {
-    dict set dirty [[$pin getNet] getName] 1
-    set cell [clock_eco_chain_driver $root $pin]
-    if {$cell eq "NULL"} {
-      break
-    }
-    if {[string first _eco_delay_ [$cell getName]] >= 0} {
-      dict set changed [$cell getName] 1
-    }
-    set pin [$cell findITerm A]
+# changed cells
+foreach inst [$block getInsts] {
+  if {[string first _eco_delay_ [$inst getName]] >= 0} {
+    dict set changed [$inst getName] 1
   }
 }
 set dirty [dict filter $dirty script {name flag} {expr {[$block findNet $name] ne "NULL"}}]
