@@ -211,7 +211,10 @@ foreach clock {clk axi_clk} {
 
 # trees and partitions
 set target [mean_arrival $clk_pins]
-set result [clock_eco_align $clock_entries $target]
+# The AXI tree stays where it is, because moving it moves every path between the clocks: aligned to the clk
+# registers it went 0.43 ns later and took axi_clk to SRAM address paths to -0.88 ns. Hold between the clocks is
+# mended at the pins.
+set result [clock_eco_align [dict remove $clock_entries axi_clock_root] $target]
 puts [format "clock eco: trees to the clk registers' mean at ss, %.3f ns; after, %.3f ns" $target \
   [mean_arrival $clk_pins]]
 puts [format "clock eco: %-50s %8s %8s %6s" tree before after cells]
@@ -220,14 +223,16 @@ dict for {name row} $result {
 }
 
 # hold buffers that now cost setup
-# The global route's hold repair buffers at the driver against the clocks as placed, so after the alignment such a
-# buffer can hold another branch past its setup limit. Each one on a path that misses setup is taken out, and the
-# ECO's hold step mends the pins that still need it.
+# The global route's hold repair buffers at the driver, so such a buffer can hold another branch past its setup
+# limit. Each one on a path that misses setup takes the shortest delay cell in its place, and the ECO's hold step
+# mends the pins that still need more. Taking the buffer out instead rerouted its driver's net through the middle
+# channel, where the router stopped at 1,293 violations.
+set short_delay [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd1_1]
 set stale {}
 foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
   foreach point [get_property $path points] {
     set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell ne "" && [string match sky130_fd_sc_hd__dlygate* [get_property $cell ref_name]] \
+    if {$cell ne "" && [get_property $cell ref_name] in {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1} \
         && [get_name $cell] ni $stale} {
       lappend stale [get_name $cell]
     }
@@ -235,22 +240,19 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoin
 }
 foreach name $stale {
   set buffer [$block findInst $name]
-  set feed [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm X] getNet]
-  if {[llength [$output getBTerms]] > 0} {
-    error "clock eco: hold buffer $name drives a port"
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $feed
+  $buffer swapMaster $short_delay
+  dict set changed $name 1
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set dirty [[$iterm getNet] getName] 1
     }
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  dict set dirty [$feed getName] 1
 }
-puts "clock eco: [llength $stale] hold buffers on paths that miss setup removed: $stale"
+puts "clock eco: [llength $stale] hold buffers on paths that miss setup shortened: $stale"
+
+# New cells keep a site free on either side when they are legalized. Abutting a register, one left its RESET_B pin
+# without an access point (DRT-1231), and its 77-pin net had to be routed again.
+set_placement_padding -masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__dlygate4sd1_1} -left 1 -right 1
 
 # changed cells
 foreach inst [$block getInsts] {
