@@ -170,56 +170,64 @@ proc clock_eco_align {items target} {
   return [dict map {name item} $items {list [dict get $before $name] [dict get $arrivals $name] [dict get $moved $name]}]
 }
 
-# leaves
-set entry_roots [dict values [dict map {name entry} $clock_entries {[lindex $entry 0] getName}]]
-foreach clock {clk axi_clk} {
-  set leaves [dict create]
-  foreach pin [register_clock_pins $clock] {
-    set driver [driver_of [sta::sta_to_db_pin $pin]]
-    if {[$driver findITerm GCLK] ne "NULL" || [$driver getName] in $entry_roots} {
-      continue
+# The leaves and trees are aligned only where routing moved them far enough to miss hold by more than 0.1 ns.
+# Their new cells and nets kept the ECO's router at 1,711 violations after six passes on a top whose worst hold
+# was -0.001 ns, which the hold step mends with one delay cell.
+set worst_hold [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene ss] min], \
+  [sta::worst_slack_scene [sta::find_scene tt] min], [sta::worst_slack_scene [sta::find_scene ff] min])}]
+puts [format "clock eco: worst hold as routed %.3f ns" $worst_hold]
+if {$worst_hold < -0.1} {
+  # leaves
+  set entry_roots [dict values [dict map {name entry} $clock_entries {[lindex $entry 0] getName}]]
+  foreach clock {clk axi_clk} {
+    set leaves [dict create]
+    foreach pin [register_clock_pins $clock] {
+      set driver [driver_of [sta::sta_to_db_pin $pin]]
+      if {[$driver findITerm GCLK] ne "NULL" || [$driver getName] in $entry_roots} {
+        continue
+      }
+      if {![dict exists $leaves [$driver getName]]} {
+        dict set leaves [$driver getName] [list $driver [clock_input $driver] {} 0.0]
+      }
+      dict set leaves [$driver getName] [lreplace [dict get $leaves [$driver getName]] 2 2 \
+        [concat [lindex [dict get $leaves [$driver getName]] 2] [list $pin]]]
     }
-    if {![dict exists $leaves [$driver getName]]} {
-      dict set leaves [$driver getName] [list $driver [clock_input $driver] {} 0.0]
+    set mean [mean_arrival [concat {*}[lmap item [dict values $leaves] {lindex $item 2}]]]
+    set fixed {}
+    dict for {name item} $leaves {
+      lassign $item root input pins
+      if {[clock_eco_removable $root $input] eq "NULL"} {
+        lappend fixed [mean_arrival $pins]
+      }
     }
-    dict set leaves [$driver getName] [lreplace [dict get $leaves [$driver getName]] 2 2 \
-      [concat [lindex [dict get $leaves [$driver getName]] 2] [list $pin]]]
+    set target [expr {[llength $fixed] ? max($mean, [tcl::mathfunc::max {*}$fixed] - 0.25) : $mean}]
+    set result [clock_eco_align $leaves $target]
+    set count 0
+    dict for {name row} $result {
+      if {[lindex $row 2] != 0} {
+        incr count
+      }
+    }
+    set spread_before [expr {[tcl::mathfunc::max {*}[lmap row [dict values $result] {lindex $row 0}]] - \
+      [tcl::mathfunc::min {*}[lmap row [dict values $result] {lindex $row 0}]]}]
+    set spread_after [expr {[tcl::mathfunc::max {*}[lmap row [dict values $result] {lindex $row 1}]] - \
+      [tcl::mathfunc::min {*}[lmap row [dict values $result] {lindex $row 1}]]}]
+    puts [format "clock eco: %s leaves, %d of %d moved to %.3f ns (mean %.3f ns), spread %.3f ns before and %.3f after" \
+      $clock $count [dict size $leaves] $target $mean $spread_before $spread_after]
   }
-  set mean [mean_arrival [concat {*}[lmap item [dict values $leaves] {lindex $item 2}]]]
-  set fixed {}
-  dict for {name item} $leaves {
-    lassign $item root input pins
-    if {[clock_eco_removable $root $input] eq "NULL"} {
-      lappend fixed [mean_arrival $pins]
-    }
-  }
-  set target [expr {[llength $fixed] ? max($mean, [tcl::mathfunc::max {*}$fixed] - 0.25) : $mean}]
-  set result [clock_eco_align $leaves $target]
-  set count 0
-  dict for {name row} $result {
-    if {[lindex $row 2] != 0} {
-      incr count
-    }
-  }
-  set spread_before [expr {[tcl::mathfunc::max {*}[lmap row [dict values $result] {lindex $row 0}]] - \
-    [tcl::mathfunc::min {*}[lmap row [dict values $result] {lindex $row 0}]]}]
-  set spread_after [expr {[tcl::mathfunc::max {*}[lmap row [dict values $result] {lindex $row 1}]] - \
-    [tcl::mathfunc::min {*}[lmap row [dict values $result] {lindex $row 1}]]}]
-  puts [format "clock eco: %s leaves, %d of %d moved to %.3f ns (mean %.3f ns), spread %.3f ns before and %.3f after" \
-    $clock $count [dict size $leaves] $target $mean $spread_before $spread_after]
-}
 
-# trees and partitions
-set target [mean_arrival $clk_pins]
-# The AXI tree stays where it is, because moving it moves every path between the clocks: aligned to the clk
-# registers it went 0.43 ns later and took axi_clk to SRAM address paths to -0.88 ns. Hold between the clocks is
-# mended at the pins.
-set result [clock_eco_align [dict remove $clock_entries axi_clock_root] $target]
-puts [format "clock eco: trees to the clk registers' mean at ss, %.3f ns; after, %.3f ns" $target \
-  [mean_arrival $clk_pins]]
-puts [format "clock eco: %-50s %8s %8s %6s" tree before after cells]
-dict for {name row} $result {
-  puts [format "clock eco: %-50s %8.3f %8.3f %6d" $name {*}$row]
+  # trees and partitions
+  set target [mean_arrival $clk_pins]
+  # The AXI tree stays where it is, because moving it moves every path between the clocks: aligned to the clk
+  # registers it went 0.43 ns later and took axi_clk to SRAM address paths to -0.88 ns. Hold between the clocks is
+  # mended at the pins.
+  set result [clock_eco_align [dict remove $clock_entries axi_clock_root] $target]
+  puts [format "clock eco: trees to the clk registers' mean at ss, %.3f ns; after, %.3f ns" $target \
+    [mean_arrival $clk_pins]]
+  puts [format "clock eco: %-50s %8s %8s %6s" tree before after cells]
+  dict for {name row} $result {
+    puts [format "clock eco: %-50s %8.3f %8.3f %6d" $name {*}$row]
+  }
 }
 
 # hold buffers that now cost setup
