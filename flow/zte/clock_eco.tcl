@@ -232,15 +232,16 @@ if {$worst_hold < -0.1} {
 
 # hold buffers that now cost setup
 # The global route's hold repair buffers at the driver, so such a buffer can hold another branch past its setup
-# limit. Each one on a path that misses setup takes the shortest delay cell in its place, and the ECO's hold step
-# mends the pins that still need more. Taking the buffer out instead rerouted its driver's net through the middle
-# channel, where the router stopped at 1,293 violations.
-set short_delay [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd1_1]
+# limit. Each one on a path that misses setup becomes a clkdlybuf4s15_1, which has the same width and nearly the
+# same pins, in place, and the ECO's hold step mends the pins that still need more. Taking the buffer out rerouted
+# its driver's net through the middle channel, where the router stopped at 1,293 violations, and a dlygate4sd1_1
+# moved by its padding left 3 shorts at its pins.
+set short_delay [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
 set stale {}
 foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
   foreach point [get_property $path points] {
     set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell ne "" && [get_property $cell ref_name] in {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1} \
+    if {$cell ne "" && [get_property $cell ref_name] eq "sky130_fd_sc_hd__dlygate4sd3_1" \
         && [get_name $cell] ni $stale} {
       lappend stale [get_name $cell]
     }
@@ -249,7 +250,6 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoin
 foreach name $stale {
   set buffer [$block findInst $name]
   $buffer swapMaster $short_delay
-  dict set changed $name 1
   foreach iterm [$buffer getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       dict set dirty [[$iterm getNet] getName] 1
