@@ -230,38 +230,6 @@ if {$worst_hold < -0.1} {
   }
 }
 
-# hold buffers that now cost setup
-# The global route's hold repair buffers at the driver, so such a buffer can hold another branch past its setup
-# limit. Each one on a path that misses setup becomes a clkdlybuf4s15_1, which has the same width and nearly the
-# same pins, in place, and the ECO's hold step mends the pins that still need more. Taking the buffer out rerouted
-# its driver's net through the middle channel, where the router stopped at 1,293 violations, and a dlygate4sd1_1
-# moved by its padding left 3 shorts at its pins.
-set short_delay [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
-set stale {}
-foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
-  foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell ne "" && [get_property $cell ref_name] eq "sky130_fd_sc_hd__dlygate4sd3_1" \
-        && [get_name $cell] ni $stale} {
-      lappend stale [get_name $cell]
-    }
-  }
-}
-foreach name $stale {
-  set buffer [$block findInst $name]
-  $buffer swapMaster $short_delay
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set dirty [[$iterm getNet] getName] 1
-    }
-  }
-}
-puts "clock eco: [llength $stale] hold buffers on paths that miss setup shortened: $stale"
-
-# New cells keep a site free on either side when they are legalized. Abutting a register, one left its RESET_B pin
-# without an access point (DRT-1231), and its 77-pin net had to be routed again.
-set_placement_padding -masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__dlygate4sd1_1} -left 1 -right 1
-
 # changed cells
 foreach inst [$block getInsts] {
   if {[string first _eco_delay_ [$inst getName]] >= 0} {

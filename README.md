@@ -88,9 +88,9 @@ release run, with other runs beside it.
 | `make kit` | run-time copies of the SRAM views under build/kit |
 | `make channel-synth`, `channel-floorplan`, `channel-place`, `channel-cts`, `channel-route` | the partition by stage, to its GDS |
 | `make channel-eco` | the ECO stage on the routed partition (flow/kit/eco.tcl), with its final report and GDS |
-| `make channel-abstract` | the partition's LEF and its Liberty at three corners, one corner a session, from the partition after its ECO with extracted capacitance (see the pending row abstract) |
+| `make channel-abstract` | the partition's LEF and its Liberty at three corners, one corner a session, from the partition after its ECO with its extracted parasitics read back |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route` | the top by stage, to its GDS with all four partitions and seven SRAMs |
-| `make top-eco` | the ECO stage on the routed top, with its final report, GDS and net names; sign-off does not read it (it stops on a hold endpoint at a partition pin on a clean build) |
+| `make top-eco` | the ECO stage on the routed top (flow/kit/eco.tcl with flow/zte/clock_eco.tcl), with its final report, GDS and net names, which sign-off reads |
 | `make views` | the hand-off views of both levels under build/views: GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff, and one SDC per mode (doc/integration.rst, section Views) |
 | `make channel-early`, `top-early` | early sign-off of each level |
 | `make signoff-zte_channel`, `signoff-zte` | the sign-off command on one level, into build/signoff |
