@@ -18,15 +18,19 @@ Stage
   driver takes the loads of one half, cut across the longer side of the loads' extent. The SRAMs' clock pins keep
   the limits of their own views and are not counted.
 - Slew and capacitance at ss: ``repair_design`` against the extracted parasitics.
-- Hold (top only): each register data pin with less than 0.02 ns of hold slack at ff or tt against the
-  extracted parasitics gets a ``dlygate4sd1_1`` of its own, beside it, between the pin and its net. The first two
-  top attempts used ``repair_timing -hold`` to a margin of 0.05 ns instead (see Top).
+- Clocks (top only): flow/zte/clock_eco.tcl aligns the top's leaves and trees against the extracted parasitics
+  when hold misses by more than 0.1 ns as routed (see Release 1.1 top).
+- Hold (top only): each register or macro data pin with less than 0.02 ns of hold slack at ss, tt or ff against
+  the extracted parasitics gets a ``dlygate4sd1_1`` of its own, beside it, between the pin and its net. Until
+  release 1.0 the corners were ff and tt and macro pins stopped the stage. The first two top attempts used
+  ``repair_timing -hold`` to a margin of 0.05 ns instead (see Top).
 - Router markers: the nets that the detailed router's report names lose their wires.
 - Placement: every cell but the new and resized ones is held in place around ``detailed_placement``.
 - Routing: the global router records every change from ``global_route -start_incremental`` on; the changed nets
   lose their wires; ``detailed_route`` routes them, and antennas on the new wires are repaired and routed again,
   at most three rounds, with every routed cell held while the diodes are legalised. The top runs no antenna
-  round (see Top). Fill and supplies follow.
+  round (see Top). A route that stops on a pin without an access point (``DRT-1231``) takes the wires off that
+  pin's net and runs again. Fill and supplies follow.
 
 Two partition runs before the recorded one each found a cause:
 
@@ -191,3 +195,83 @@ The hand-off view of the partition (``make views``), which reads its SPEF back, 
 3.149 ns at ss, where the view on which the top was built gives 2.561 ns: that view is timed after an in-session
 extraction whose SPEF is not read back, so it lacks the wires' resistance, and the top's tree was balanced to it.
 This is listed in the pending list; flat timing, which reads both levels' own parasitics, stands as the check.
+
+Release 1.1 top
+---------------
+
+The partition's views for the top now read their SPEF back, with the kit's cut resistances, so the top was
+rebuilt on a partition clock tree path of 2.505 to 3.149 ns at ss (internal latency 2.827 ns, against 2.230 ns
+before). Its global route also places diodes at the inputs of long nets (runs/antenna-diodes.rst). The clean
+build's routed top and the working build's have identical DEF files. As routed, against the extracted
+parasitics, the ECO stage read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ns)
+     - hold (ns)
+   * - ss
+     - -0.170
+     - +0.179
+   * - tt
+     - +3.881
+     - -0.001
+   * - ff
+     - +4.593
+     - +0.026
+
+The setup miss runs from ``u_axi.zone_req`` (``axi_clk``) through ``hold12524``, a ``dlygate4sd3_1`` of
+1.33 ns that the global route's hold repair put on the register's net, to the address pins of the zone 3 and
+zone 6 SRAMs, which are clocked at 3.40 ns at ss, about 2.5 ns before the registers::
+
+   0.000    0.000   clock axi_clk (rise edge)
+   5.329    5.329   clock network delay (propagated)
+   1.162    6.491 ^ u_axi.zone_req$_SDFF_PN0_/Q (sky130_fd_sc_hd__sdfxtp_1)
+   1.330    7.821 ^ hold12524/X (sky130_fd_sc_hd__dlygate4sd3_1)
+   ...
+   0.049   15.232 ^ zone[3].u_zone_ram.u_sram/addr0[8] (sky130_sram_2kbyte_1rw1r_32x512_8)
+  12.121   12.121   clock clk (rise edge)
+   3.404   15.525   clock network delay (propagated)
+          -0.170   slack (VIOLATED)
+
+Clock alignment after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO sources flow/zte/clock_eco.tcl before its own repairs. It measures every leaf and every tree at ss
+against the extracted parasitics and moves it by ``clkbuf_1`` cells at its root, inserted, or taken out of the
+chain that the tree stage left there. Read on the release 1.0 top, before routing, it took hold from -0.176,
+-0.220 and -0.107 ns (ss, tt, ff) to +0.415, +0.154 and +0.072 ns, with setup +0.224 ns at ss, by 385 cells.
+On the new top each form of the step, and of the repair of the stale hold buffer, was routed in the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - detailed route
+   * - 1
+     - leaves and trees aligned (152 cells, 263 nets), hold buffer taken out
+     - stopped at 3,920 violations, most in the middle channel between x = 800 and 1,600 um
+   * - 2
+     - only nets with pins within 50 um changed (66 cells, 109 nets)
+     - 2,870 after the first pass, 1,293 from the twelfth on, at (1,000 to 1,200, 600) um; stopped
+   * - 3
+     - as 2, with the AXI tree left in place and the hold buffer shortened to ``dlygate4sd1_1``
+     - 3,407 after the first pass, 1,711 after the sixth; stopped
+   * - 4
+     - no alignment, since hold missed by 0.001 ns only; hold buffer shortened
+     - 3 shorts at the shortened buffer's pins from the fourth pass on; one antenna round then began at 17,505
+       and had 5,703 left after five passes; stopped
+   * - 5
+     - hold buffer swapped in place for ``clkdlybuf4s15_1``, of the same width
+     - 4 violations at its pins; the placement check failed on the padding of attempt 4
+   * - 6
+     - one hold cell only (working build)
+     - 0 after the second pass; an antenna round had 5,031 left after eight passes; stopped
+
+The stage now aligns the clocks only when hold misses by more than 0.1 ns as routed, leaves the hold buffer in
+place and runs no antenna round at the top. Every attempt first stopped on ``DRT-1231`` at
+``u_combine.event_violations[6]/RESET_B``, a pin that no change touched; the stage then takes the wires off that
+pin's net (``net16295``, 77 pins) and routes again. In the release run the stage added one ``dlygate4sd1_1`` at
+``u_column.half_limit[1]/D`` (-0.001 ns at tt), and its route ended with 0 violations after the second pass.
