@@ -31,8 +31,9 @@ of the 281 nets (span over 100 um, no diode, ratio under 2,774). Tried on that b
 Result
 ------
 
-The next top (0deb533's flow, the same database in the working and the clean build) placed 10,950 diodes, about
-27,400 um2 of cell area. The global route's overflow stayed at 253 routing cells in the north band, as before.
+The release 1.1 top, whose routed database is the same in the working build and the clean build of the release
+run, placed 10,950 such diodes, about 27,400 um2 of cell area, and holds 12,236 diodes in all after the global
+route's own repair. The global route's overflow stayed at 253 routing cells in the north band, as before.
 
 .. list-table::
    :header-rows: 1
@@ -47,3 +48,8 @@ The next top (0deb533's flow, the same database in the working and the clean bui
      - 281 (sign-off)
      - 87: 42 at partition pins that already have a diode (ratios over 2,774), 20 at ``buf_8`` inputs, 41 with
        no diode
+
+The ECO stage runs no antenna round at the top: a round with every routed cell held began at 17,505 router
+violations and had 5,703 left after five passes (runs/eco-closure.rst, section Release 1.1 top), so the 87 nets
+stand in the pending list. The 42 partition pins want more than one diode or a ``buf_8`` in front, which the
+global route's rounds give only to pins that they see over the limit.
