@@ -11,19 +11,19 @@ specified in *Quornet-ZTE specification* and its ports and registers in
 *Quornet-ZTE ports and registers*.
 
 The figures of these notes that come from a run are taken from the release
-run, a clean build at 36f60a2 (*Quornet-ZTE*, section Status), and each table
-or paragraph names the part of that run that gave them. Positions are given
-in um from the strip's south-west corner. They were read from the release
-run's routed top (``6_final.odb`` of ``make top-route``), which sign-off reads
-without the ECO stage, and the hand-off abstract holds the same pins. Timing,
-power and drop come from the two sign-off runs of the release run, the top's
-(``build/signoff/zte``, on that routed top) and the partition's after its ECO
-stage (``build/signoff/zte_channel``), and from flat timing (``make flat``) on
-the netlists and parasitics of both. The partition is signed off. The top
-ends sign-off open on 281 antenna nets, hold misses between ``clk`` and
-``axi_clk`` of 0.176 ns at ss, 0.220 ns at tt and 0.107 ns at ff, a port
-skew of 0.651 ns at ss against its limit of 0.5 ns, and the outline goal.
-Routing, DRC and LVS pass at both levels.
+run of release 1.1, a clean build whose flow equals 73baa35 (*Quornet-ZTE*,
+section Status), and each table or paragraph names the part of that run that
+gave them. Positions are given in um from the strip's south-west corner. They
+were read from the release run's routed top after its ECO stage
+(``6_final.odb`` of ``make top-eco``), which sign-off reads, and the hand-off
+abstract holds the same pins. Timing, power and drop come from the two
+sign-off runs of the release run, the top's (``build/signoff/zte``) and the
+partition's (``build/signoff/zte_channel``), and from flat timing (``make
+flat``) on the netlists and parasitics of both. The partition is signed off.
+The top ends sign-off open on setup at ss at three SRAM address pins
+(-0.170 ns, an estimate), 87 antenna nets, slew and capacitance at ss on a few
+long nets, and the outline goal. Hold and port skew pass at every corner, and
+routing, DRC and LVS pass at both levels.
 
 Instance
 ========
@@ -380,14 +380,10 @@ Insertion delay
 ---------------
 
 The table gives the delay from each clock pin to the clock pins inside, in ns,
-as the mean of early and late arrival with extracted parasitics. The top's
-registers are taken from the clock arrival of every register clock pin in the
-top sign-off's timing runs. The partitions' registers are taken from flat
-timing across both levels, which gives the mean of each instance's registers
-at ss and ff only. Sign-off gives no figure for the SRAM clock pins as a
-group, so they were read in a separate timing query on the top sign-off's
-database, parasitics and mode ``func`` constraints, with sign-off's own
-arrival measure, which gives the top's register figures of the table exactly.
+as the late arrival with extracted parasitics. The top's registers are taken
+from the clock arrival of every register clock pin in the top sign-off's
+timing runs. The partitions' registers are taken from flat timing across both
+levels, which gives the mean of each instance's registers at ss and ff only.
 
 .. list-table::
    :header-rows: 1
@@ -399,66 +395,55 @@ arrival measure, which gives the top's register figures of the table exactly.
      - ff
      - Run
    * - ``clk`` registers of the top (820), min / mean / max
-     - 5.230 / 5.555 / 6.207
-     - 2.922 / 3.090 / 3.501
-     - 1.896 / 1.994 / 2.245
+     - 5.196 / 5.558 / 5.906
+     - 2.894 / 3.092 / 3.286
+     - 1.872 / 1.999 / 2.140
      - top sign-off
    * - ``axi_clk`` registers of the top (134), min / mean / max
-     - 4.846 / 5.048 / 5.689
-     - 2.668 / 2.787 / 3.142
-     - 1.765 / 1.840 / 2.064
+     - 5.042 / 5.192 / 5.564
+     - 2.775 / 2.859 / 3.076
+     - 1.835 / 1.886 / 2.011
      - top sign-off
    * - registers of ``u_channel_0`` to ``u_channel_3``, mean
-     - 6.301, 6.285, 5.985, 5.975
+     - FLAT_SS
      - not run
-     - 2.319, 2.313, 2.207, 2.205
+     - FLAT_FF
      - ``make flat``
-   * - ``clk0`` and ``clk1`` of the seven SRAMs, min to max
-     - 3.657 to 4.346
-     - 2.054 to 2.473
-     - 1.321 to 1.598
-     - timing query on the top sign-off's inputs
 
-Zone 0's ``clk0`` is the latest SRAM pin at every corner. Sign-off's reports
-name one SRAM clock pin only, zone 3's ``clk0``, as the capture clock of the
-worst setup path at ss, with an early arrival of 3.587 ns, which the query
-gives too. The partitions' registers were not timed at tt, and the project's
-clock report (``make top-clock-report``) has not been run on the release run's
-database.
+The SRAM clock pins lie on the trunk, ahead of the register trees, and are
+clocked earlier than the registers: zone 3's ``clk0``, the capture clock of
+the worst setup path, is reached at 3.404 ns at ss. The SRAM pins were not
+read as a group in this run.
 
 Sign-off checks the skew of the port registers against the mean of their
-clock. It fails for ``clk`` at ss, where 3 of 54 port registers lie more than
-0.5 ns from the mean, the latest ``u_column.word_opens`` at 6.205 ns, 0.651 ns
-after it. This register is clocked through the start gate's branch, which
-routing moved late. At tt and ff the ``clk`` figure is 0.408 ns and 0.251 ns.
-For ``axi_clk`` the check passes at every corner, with 0.639 ns at ss against
-a limit of 0.727 ns.
+clock, and it passes at every corner. For ``clk`` the figure is 0.345 ns at
+ss against a limit of 0.5 ns, the latest port register being
+``zone[4].u_zone_read.lower_word[0]`` at 5.903 ns, and 0.190 ns at tt and
+0.111 ns at ff. For ``axi_clk`` it is 0.150 ns at ss against 0.727 ns.
 
-At the clock tree stage of the release run (``zte_clock_branches.rpt`` of
-``make top-cts``) the branches were balanced at ss with placement parasitics
-to 5.469 ns at the bank, 5.526 ns on the ``axi_clk`` branch and 5.377 to
-5.384 ns at the partitions, counting 2.230 ns inside each partition from its
-timing view (see Views for what that view leaves out). Routing then moved the
-branches apart, to the spread of the table above.
+At the clock tree stage (``make top-clock-report``, placement parasitics) the
+``clk`` registers of the top are reached at 5.263 to 5.622 ns at ss, those of
+the partitions at 5.253 to 5.905 ns, counting the partition's own tree from
+its timing view (2.505 to 3.149 ns at ss), and the ``axi_clk`` registers at
+5.209 to 5.505 ns. The ECO stage reads the routed clocks against the extracted
+parasitics and aligns them only where hold misses by more than 0.1 ns, which
+it did not in the release run (*ECO stages*, section Release 1.1 top).
 
 Phase of ``axi_clk``
 --------------------
 
 The block is signed off with the rising edges of the two clocks coincident at
 their pins. Inside, the ``axi_clk`` registers are clocked earlier than the
-``clk`` registers, by 0.507 ns at ss, 0.303 ns at tt and 0.153 ns at ff
+``clk`` registers, by 0.366 ns at ss, 0.233 ns at tt and 0.113 ns at ff
 between the means above, and sign-off times the paths between the clocks with
 that offset. Any skew between the two pins adds to it. An ``axi_clk`` edge
 that arrives before its ``clk`` edge shortens the hold of the paths from the
-AXI registers to the core. Every hold miss of the top sign-off lies on such a
-path, on 3, 10 and 9 of 4,670 endpoints of mode ``func`` at ss, tt and ff. The
-worst are -0.176 ns at ss and -0.220 ns at tt, from
-``u_axi_sync_reset.second_stage`` to ``u_axi_ready.first_stage``, and
--0.107 ns at ff, from ``u_axi.zone_req`` to ``u_zone_access.zone_ack``. Every
-capture register of these misses is clocked later than the ``clk`` mean, and
-``u_axi_ready.first_stage`` is the latest ``clk`` register, at 6.207 ns at ss.
-The top's ECO stage, which mends such misses with delay cells, stops on the
-release run's database (*ECO stages*, section Clean build).
+AXI registers to the core. Hold passes at every corner, the least slack being
++0.038 ns at tt, from ``u_axi.cfg_half_words[0]`` to ``u_column.limit_two``,
+so a pin skew of more than that in this direction breaks hold inside the
+block. The other direction costs setup on the paths from the AXI registers to
+the SRAM address pins, the worst of which miss by 0.170 ns at ss (see Zone
+memories).
 
 Resets
 ======
@@ -597,7 +582,7 @@ Keep-outs
 The hand-off abstract of the top obstructs li1 and met1 to met5 over the whole
 outline. The top routes signals on met1 to met5 and its clock trees on met3 to
 met5, and met5 carries both the supply straps and the wires that cross the
-partitions (139 mm of signal wire on met5 in the top sign-off). Because met5
+partitions (117 mm of signal wire on met5 in the top sign-off). Because met5
 is the kit's top routing layer, the chip may route on no layer over the strip
 and must reach every pin from outside the outline. The block's DRC was run on the
 strip alone, and spacing between its edge pins and the neighbours' shapes is
@@ -643,8 +628,8 @@ table of *Partition port budgets*, section Revised set. A budget counts from the
 mean clock arrival at the partition's registers, and the top must meet it at
 every instance, the nearest and the farthest alike. The partition's timing
 views are written with no driving cell on ``clk`` and with its clock tree
-built, so that the top sees the tree's own insertion delay. Their parasitics
-leave out the wires' resistance (see Partition views of the top's build).
+built, so that the top sees the tree's own insertion delay, and they are
+timed on the partition's extracted parasitics read back from SPEF.
 
 Scan
 ====
@@ -694,7 +679,7 @@ the macro's delays. These figures rest on that view and are estimates:
 
 - the setup and hold slack at ss and ff of every path that starts or ends at
   an SRAM pin, in sign-off and in flat timing, among them the top's worst
-  setup path (+0.703 ns at ss, ``u_column.word_start`` to ``csb0`` of zone
+  setup path (-0.170 ns at ss, ``u_axi.zone_req`` to ``addr0[8]`` of zone
   3's SRAM) and the ``zone_data`` rows of *Partition port budgets*
 - the SRAMs' share of the top's power, 4.58 mW each from the typical view
   plus the 10 mW that the specification assumes for each, and with it the
@@ -760,26 +745,26 @@ and nothing of them is committed.
        and written out whole. The partition's are the one constraint set of
        all four placed instances, with the revised budgets in it.
 
-The clock tree paths of the top's timing views agree with the top sign-off
-(section Insertion delay). They span 3.657 to 6.207 ns for ``clk`` and 4.846
-to 5.689 ns for ``axi_clk`` at ss, 2.054 to 3.501 ns and 2.668 to 3.142 ns at
-tt, and 1.321 to 2.245 ns and 1.765 to 2.064 ns at ff. The lower ``clk`` figure
-is the earliest SRAM clock pin and every other bound a register of the table.
+The ``axi_clk`` clock tree paths of the top's timing views agree with the top
+sign-off (section Insertion delay): 5.042 to 5.564 ns at ss, 2.775 to
+3.076 ns at tt and 1.835 to 2.011 ns at ff. The ``clk`` paths do not. The view
+gives a minimum of 3.404 ns and a maximum of 2.888 ns at ss (1.914 and
+1.621 ns at tt, 1.237 and 1.071 ns at ff), so its maximum lies below its
+minimum, which is the SRAMs' early clock pin, and below every register of the
+table. The ``clk`` insertion delay should therefore be taken from the table,
+not from the view. The cause in the view writer was not traced.
 
 Partition views of the top's build
 ----------------------------------
 
-The top's clock tree, global route and sign-off do not read the partition's
-hand-off views. They read the timing views of ``make channel-abstract``
-(``flow/zte_channel/abstract.tcl``), written from the same database one corner
-per tool run. These views are timed on the extraction held in the tool run,
-and the SPEF is not read back, so they carry the wires' extracted capacitance
-but not their resistance. This is a known weakness of the top's own timing.
-Its size shows in the partition's clock tree paths, which the abstract puts at
-1.900 to 2.561 ns at ss and 0.706 to 0.964 ns at ff, and the hand-off view at
-2.505 to 3.149 ns and 0.923 to 1.161 ns. The clock tree stage of the top
-balanced its branches against the abstract's figure (section Insertion delay),
-and the top sign-off times every path through a partition pin on it.
+The top's clock tree, global route and sign-off read the timing views of
+``make channel-abstract`` (``flow/zte_channel/abstract.tcl``), written from
+the same database as the hand-off views, one corner per tool run. Each view is
+timed on the corner's extracted SPEF as read back, with the kit's contact
+resistances, so its clock tree path equals the hand-off view's, 2.505 to
+3.149 ns at ss. Until release 1.0 the SPEF was not read back, the view lacked
+the wires' resistance and gave 1.900 to 2.561 ns, and the top was balanced to
+that figure.
 
 The check that stands is flat timing (``make flat``), which reads the final
 netlists and the extracted parasitics of both levels. On the release run it

@@ -297,3 +297,93 @@ placed standard-cell area without taps and fill.
      - 0
      - 156,280
      - eco-closure.rst
+   * - top, diodes at long nets, partition views with wire resistance (working build)
+     - zte
+     - detailed route
+     - -0.054 (global route estimate)
+     - not measured
+     - +0.102 ff (global route estimate)
+     - 253 (north band, global route)
+     - 0 router violations after 14 passes; 87 antenna nets
+     - not measured
+     - antenna-diodes.rst
+   * - top ECO attempt 1: leaves and trees aligned, hold buffer taken out
+     - zte
+     - ECO detailed route, stopped
+     - -0.170 as routed
+     - not measured
+     - -0.001 tt as routed
+     - 0 (incremental global route)
+     - 3,920 router violations, not falling
+     - not measured
+     - eco-closure.rst
+   * - top ECO attempt 2: local nets only
+     - zte
+     - ECO detailed route, stopped
+     - -0.170 as routed
+     - not measured
+     - -0.001 tt as routed
+     - 0 (incremental global route)
+     - 1,293 router violations from pass 12
+     - not measured
+     - eco-closure.rst
+   * - top ECO attempt 3: AXI tree fixed, hold buffer shortened
+     - zte
+     - ECO detailed route, stopped
+     - -0.170 as routed
+     - not measured
+     - -0.001 tt as routed
+     - 0 (incremental global route)
+     - 1,711 router violations after pass 6
+     - not measured
+     - eco-closure.rst
+   * - top ECO attempt 4: no alignment, hold buffer shortened, antenna round
+     - zte
+     - ECO detailed route, stopped
+     - -0.170 as routed
+     - not measured
+     - -0.001 tt as routed
+     - 0 (incremental global route)
+     - 3 shorts; antenna round 5,703 after 5 passes
+     - not measured
+     - eco-closure.rst
+   * - top ECO attempt 5: hold buffer swapped in place
+     - zte
+     - ECO, failed placement check
+     - -0.170 as routed
+     - not measured
+     - -0.001 tt as routed
+     - 0 (incremental global route)
+     - 4 router violations; DPL-0033
+     - not measured
+     - eco-closure.rst
+   * - top ECO attempt 6: one hold cell, antenna round (working build)
+     - zte
+     - ECO detailed route, stopped
+     - -0.170 as routed
+     - not measured
+     - -0.001 tt as routed
+     - 0 (incremental global route)
+     - 0 after the main route; antenna round 5,031 after 8 passes
+     - not measured
+     - eco-closure.rst
+   * - top, release 1.1 (clean build, ECO at 73baa35, sign-off at 5db769a)
+     - zte
+     - sign-off, OPEN
+     - -0.170
+     - -0.278
+     - +0.038 tt (+0.044 ff, +0.229 ss)
+     - 253 (north band, global route)
+     - 0 router violations, DRC clean; 87 antenna nets
+     - 167,722
+     - eco-closure.rst
+   * - channel, release 1.1 (clean build, ECO at 99d06f0, sign-off at 73baa35)
+     - zte_channel
+     - sign-off, PASS
+     - +0.445
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 156,277
+     - eco-closure.rst

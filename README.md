@@ -7,32 +7,36 @@ trigger event per record. The top level `zte` holds seven zone SRAMs, the column
 AXI4-Lite slave. The hardened partition `zte_channel` computes one channel's midpoints, extents and zone hits, and
 is placed four times. The specification is doc/plan.rst, the ports and registers are in doc/interface.rst.
 
-**Release 1.0.** The partition `zte_channel` is signed off (SIGNOFF PASS, also under the release bars). The top
-`zte` is not signed off: it ends SIGNOFF OPEN, with 281 antenna nets, hold misses of up to 0.220 ns between the two
-clocks, port skew of 0.651 ns against 0.5 and the outline goal open (signoff/pending). Its release run
-(`signoff run --release`) fails on those items.
+**Release 1.1.** The partition `zte_channel` is signed off (SIGNOFF PASS). The top `zte` is not signed off: it
+ends SIGNOFF OPEN with 25 checks passed, and open are setup at ss on three SRAM address pins (-0.170 ns), 87
+antenna nets, slew and capacitance at ss on a few long nets, and the outline goal (signoff/pending). Hold, port
+skew, routing, DRC and LVS pass at both levels.
 
 ![Top level](doc/images/zte_layout.png)
 
-The picture shows the routed top of the release run (`6_final.odb` of `make top-route` at 36f60a2, cells only,
-drawn by flow/zte/images.tcl): the four partitions at the ends, the bank of seven SRAMs between them with the
-lower row's fourth place empty, and the top's logic spread at a density of 0.30 over the north and south bands and
-the middle channel.
+The picture shows the routed top of the release run (`6_final.odb` of `make top-eco`, cells only, drawn by
+flow/zte/images.tcl): the four partitions at the ends, the bank of seven SRAMs between them with the lower row's
+fourth place empty, and the top's logic spread at a density of 0.30 over the north and south bands and the middle
+channel.
 
 ## Status
 
-Every figure below comes from the release run: `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an
-empty build folder, at commit 36f60a2, with the partition's runs pinned at 8 threads and the top's at 6. The clone
-was started at 12336fb for the partition's stages up to its routing and was fast-forwarded to 36f60a2 before
-the partition's ECO stage and the top; between those commits no input of the partition's earlier stages changed,
-and make, which rebuilds a stage when the content of its inputs changes, rebuilt every later stage. The partition's
-routed database of that run equals the working build's (identical DEF); the top differs from the working build's
-from its global route on (runs/eco-closure.rst, section Clean build). `signoff run --release` was run on both
-levels of that build. `make signoff` stopped after both sign-off runs and the simulations, at flat timing, which
-wrote into a folder that a clean build lacked; with that fixed at 7ab5d04, `make flat`, `make targets` and `make views` ran in the
-same build; flat timing and the targets end in an error on their listed misses. The recorded figures are in
-runs/signoff.csv. Release 1.0 is the commit that adds this paragraph; its
-flow, constraints and RTL equal those of 7ab5d04.
+Every figure below comes from the release run of release 1.1, in a clean clone with an empty build folder and
+HOME, with the partition's runs pinned at 8 threads and the top's at 6. The clone was made at 7c7a6ce for the
+partition's stages up to its routing, and fast-forwarded before each later stage as the top's ECO stage was
+finished in the same session; make rebuilds a stage when the content of its inputs changes, and no input of a
+stage that had run changed afterwards. The partition's ECO stage and views ran at 99d06f0, the top from synthesis
+to routing at 99d06f0, and the top's ECO stage at 73baa35, after four stopped attempts (runs/eco-closure.rst,
+section Release 1.1 top). `make signoff SIGNOFF_FLAGS=--record` ran at 73baa35: the partition passed, and the top
+failed on a pending row that no longer failed (port skew) and on slew and capacitance, which had no row yet. With
+the pending list corrected (5db769a), the top's sign-off (`signoff run signoff/zte.toml --record`), the
+simulations, flat timing, the targets, `make views`, `make top-clock-report` and `signoff run --release` on both
+levels ran in the same build, each as `make signoff` runs it. Two steps of the run were repeated by hand: the
+top's routing recipe after its fill step started early under `make -j2` (the detailed route itself had ended),
+and the commands above after `make signoff` stopped. The partition's and the top's routed databases equal those of
+the working build (identical DEF); the partition's also equals release 1.0's. The recorded figures are in
+runs/signoff.csv. Release 1.1 is the commit that adds this paragraph; its flow, constraints and RTL equal those of
+73baa35.
 
 The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 
@@ -41,30 +45,32 @@ The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 | throughput | 256 cycles for a 512-column screen at 8 samples per column | 256 cycles (bench `+test=workload`) | pass |
 | latency, word to event | at most 10 cycles | 8 cycles | pass |
 | core clock, partition | 12.121 ns, setup and hold at every corner | setup +0.445 ns at ss, hold +0.073 ns | pass |
-| core clock, top | same | setup +0.703 ns at ss; hold -0.176 ns at ss, -0.220 ns at tt, -0.107 ns at ff | open |
+| core clock, top | same | setup -0.170 ns at ss on 3 of 4,686 endpoints (SRAM address pins, estimate), +3.884 ns at tt, +4.538 ns at ff; hold +0.229 ns at ss, +0.038 ns at tt, +0.044 ns at ff | open |
 | clocks, partition | port skew, clock slew | port skew 0.235 ns, clock slew 149.8 ps at tt against 150 | pass |
-| clocks, top | same | port skew 0.651 ns at ss against 0.5; clock slew 85.3 ps | open |
+| clocks, top | same | port skew 0.345 ns at ss against 0.5; clock slew 96.2 ps | pass |
 | flat timing, both levels | every mode at ss and ff | setup +0.703 ns at ss; hold -0.176 ns at ss and -0.107 ns at ff on the top's own paths between the clocks | open |
 | partition port budgets | one set for four instances, revised once | revised once; every partition pin keeps positive slack and every maximum is covered; minimums of `smp_data`, `zone_data` and `scan_in` are not (doc/budgets.rst) | open |
 | partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst); built at 38%, 44.3% of the core routed (`make targets`, against 38% +- 5) | open |
 | outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,841 um2 | open |
 | routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass at both levels | pass |
-| antennas | no violation | partition 0, top 281 nets | open |
+| antennas | no violation | partition 0, top 87 nets (281 in release 1.0) | open |
+| slew, capacitance, fanout | the kit's and the SDC's limits | partition passes; top 21 pins over the slew limit and 3 over the capacitance limit at ss | open |
 | static IR drop | 3% per rail (2% top, 1% partition) | top 1.07%, partition 0.032% | pass |
 | power on the workload | not specified | top 230.2 mW with 10 mW per SRAM (estimate), partition 30.6 mW on its own bench | |
 | coverage | 90% of lines and branches | top 100% and 98.4%, partition 100% and 100% | pass |
 | mutants | 26 of 30, 14 of 20 in control | top 100%, control 85%; partition 100%, control 100% | pass |
 | scan shift, four-state run | every chain; no unknown control output | 4 partition chains and 20 top chains shift; no unknown control output on the RTL and the final netlist | pass |
 
-Closed in this release: routing, DRC and LVS of the top (the clean build routes to 0 violations), the partition
-under the release bars, the hand-off views from a clean checkout (`make views`, doc/integration.rst, section
-Views). Open, each in signoff/pending with its cause and the attempts made: the top's antennas, hold between
-`clk` and `axi_clk` and port skew, all three after detailed routing; the outline goal and the partition's
-utilization, since no partition at 50% routed; hold in flat timing and three minimum budgets. A weakness is
-listed too: the partition's timing views on which the top was built were timed without the wires' resistance
-(clock tree path 2.56 ns at ss against 3.15 ns in the hand-off view), and flat timing stands as the check. The top's ECO stage (`make top-eco`) mends hold with
-delay cells and routed clean on the working build, but on the clean build it stops on a hold endpoint at a
-partition pin, so sign-off reads the top without it.
+Closed in release 1.1: hold at every corner and port skew at the top, the partition's timing views for the top
+(they now read their extracted parasitics back, so their clock tree path at ss is 2.505 to 3.149 ns where it was
+1.900 to 2.561 ns), and the project's clock report on the release top (`make top-clock-report`). Antenna nets at
+the top fell from 281 to 87 with a diode at every input of a long net (runs/antenna-diodes.rst). Open, each in
+signoff/pending with its cause and the attempts made: setup at three SRAM address pins behind a hold buffer that
+the global route placed, the remaining antenna nets, slew and capacitance on a few long nets, the outline goal and
+the partition's utilization, and the flat-timing rows below. The slew and capacitance misses are new in this
+release: the diodes come after the global route's last repair, and the nets that got one were routed again. The
+style pass of the flow covered the top's scripts and the ECO script; the partition's scripts and the constraints
+were left as they were, since any edit there changes the inputs of the partition's stages.
 
 The partition's clock slew passes by 0.2 ps at tt: the ECO splits only nets over the limit itself, and a leaf
 split at 0.95 of it came out worse (runs/eco-closure.rst).
@@ -79,8 +85,8 @@ HOME.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the partition and
 then on the top, and then the project's own checks: the scan shift and four-state simulations, flat timing across
-both levels, and the targets that the command does not measure. It took about three and a half hours in the
-release run, with other runs beside it.
+both levels, and the targets that the command does not measure. Its stages took about three hours in all in the
+release 1.1 run, with other runs beside it.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a release run does.
 
 | target | result |
