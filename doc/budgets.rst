@@ -317,11 +317,11 @@ the first set binds at ff for every group but ``zone_data``, which binds at ss
 Revised set
 -----------
 
-The set is revised once from the flat figures above, and both levels close on
-the revised set. Where a flat figure holds a fault or a stage that the top's
-repeater plan replaces, the maximum is set from the path as it will be. The
-flat figures after the revision follow from the flat run once both levels have
-closed, and are recorded beside the figures before it. Each margin is given
+The set is revised once from the flat figures above, and both levels are
+built and signed off on the revised set. Where a flat figure holds a fault or a
+stage that the top's repeater plan replaces, the maximum is set from the path
+as it will be. The flat figures after the revision are those of the latest
+release run, recorded beside the figures before it. Each margin is given
 for the top (against the flat figure or the estimate) and for the partition
 (against its internal figure, or its hold slack for the minimum), in ns.
 
@@ -426,15 +426,39 @@ figures are those of mode ``func``, because the paths are the same.
 After the revision
 ------------------
 
-The release run's ``make flat`` (clean build at 36f60a2) timed both levels flat
-again with the revised set. It read the netlists and parasitics of that build's
-two sign-off runs, the partition after its ECO stage (SIGNOFF PASS) and the top
-as routed without its ECO stage (SIGNOFF OPEN). Flat timing ran at the next
-commit, 7ab5d04, whose only change to the flow creates the flat build folder.
+The release run of release 1.1, a clean build whose flow equals 73baa35, timed
+both levels flat again with the revised set (``make flat``). It read the
+netlists and parasitics of that build's two sign-off runs, the partition after
+its ECO stage (SIGNOFF PASS) and the top after its ECO stage (SIGNOFF OPEN).
 Both modes were timed at ss with maximum RC and at ff with minimum RC. The
 partition's floorplan is the one of the figures before the revision (38%, first
-pin order). The 721 drivers that have no parasitics drive no load. Every
-figure through an SRAM rests on its typical-only view and is an estimate.
+pin order). The 723 drivers that have no parasitics drive no load. Every figure
+through an SRAM rests on its typical-only view and is an estimate.
+
+The mean clock arrival at each instance's registers, against which the figures
+below are measured, is the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - P0 (ns)
+     - P1 (ns)
+     - P2 (ns)
+     - P3 (ns)
+     - Top's own registers (ns)
+   * - ss
+     - 5.870
+     - 5.869
+     - 5.540
+     - 5.540
+     - 5.479
+   * - ff
+     - 2.169
+     - 2.168
+     - 2.056
+     - 2.057
+     - 1.974
 
 For each instance, port group and corner, the table gives the delay outside the
 partition against the mean clock arrival at that instance's registers, latest
@@ -466,174 +490,183 @@ corners here.
    * - ``smp_data``
      - ss
      - 6.0 / -0.2
-     - 5.36 / -0.28, 3.05 / 0.79
-     - 5.40 / -0.26, 3.04 / 0.81
-     - 5.71 / 0.04, 2.77 / 1.14
-     - 5.69 / 0.05, 2.73 / 1.12
+     - 5.391 / -0.216, 3.069 / 0.906
+     - 5.405 / -0.204, 3.030 / 0.905
+     - 5.725 / 0.127, 2.720 / 1.238
+     - 5.708 / 0.114, 2.745 / 1.232
    * - ``smp_data``
      - ff
      - 6.0 / -0.2
-     - 4.98 / -0.11, 5.73 / 0.20
-     - 4.99 / -0.10, 5.72 / 0.21
-     - 5.10 / 0.00, 5.63 / 0.33
-     - 5.10 / 0.01, 5.61 / 0.32
+     - 4.995 / -0.085, 5.729 / 0.246
+     - 4.997 / -0.082, 5.717 / 0.248
+     - 5.108 / 0.031, 5.611 / 0.362
+     - 5.104 / 0.027, 5.619 / 0.360
    * - ``smp_control``
      - ss
      - 8.5 / 0.25
-     - 7.04 / 0.99, 2.69 / 1.34
-     - 7.41 / 1.00, 2.52 / 1.35
-     - 8.14 / 1.73, 1.74 / 2.01
-     - 8.16 / 1.80, 1.72 / 2.10
+     - 7.076 / 1.065, 2.593 / 1.457
+     - 7.041 / 1.032, 2.650 / 1.402
+     - 8.138 / 1.796, 1.798 / 2.133
+     - 8.164 / 1.812, 1.764 / 2.157
    * - ``smp_control``
      - ff
      - 8.5 / 0.25
-     - 5.59 / 0.38, 5.52 / 0.43
-     - 5.66 / 0.39, 5.46 / 0.43
-     - 5.93 / 0.64, 5.18 / 0.66
-     - 5.94 / 0.67, 5.17 / 0.70
+     - 5.603 / 0.413, 5.455 / 0.474
+     - 5.585 / 0.395, 5.482 / 0.451
+     - 5.920 / 0.663, 5.209 / 0.707
+     - 5.932 / 0.672, 5.188 / 0.716
    * - ``rec_last``
      - ss
      - 6.0 / 0.2
-     - 2.78 / 1.24, 8.10 / 1.71
-     - 2.75 / 1.22, 8.15 / 1.67
-     - 4.22 / 2.44, 6.76 / 3.00
-     - 4.29 / 2.47, 6.67 / 3.03
+     - 2.697 / 1.323, 8.089 / 1.729
+     - 2.637 / 1.287, 8.170 / 1.671
+     - 4.285 / 2.727, 6.676 / 3.162
+     - 4.346 / 2.736, 6.664 / 3.226
    * - ``rec_last``
      - ff
      - 6.0 / 0.2
-     - 0.90 / 0.40, 10.58 / 0.51
-     - 0.89 / 0.39, 10.61 / 0.48
-     - 1.40 / 0.86, 10.12 / 0.99
-     - 1.42 / 0.87, 10.09 / 1.00
+     - 0.896 / 0.462, 10.558 / 0.534
+     - 0.868 / 0.446, 10.597 / 0.511
+     - 1.408 / 0.993, 10.086 / 1.048
+     - 1.421 / 0.996, 10.080 / 1.072
    * - ``zone_data``
      - ss
      - 7.5 / 0.2
-     - 4.84 / 0.19, 5.16 / 0.40
-     - 4.82 / 0.16, 5.18 / 0.36
-     - 5.80 / 0.43, 4.24 / 0.71
-     - 5.87 / 0.51, 4.18 / 0.82
+     - 5.133 / 0.985, 5.042 / 1.174
+     - 5.083 / 0.956, 5.145 / 1.221
+     - 6.594 / 0.932, 3.492 / 1.238
+     - 6.637 / 0.961, 3.485 / 1.322
    * - ``zone_data``
      - ff
      - 7.5 / 0.2
-     - 1.56 / -0.01, 9.62 / 0.03
-     - 1.55 / -0.02, 9.63 / 0.01
-     - 1.77 / 0.10, 9.40 / 0.15
-     - 1.83 / 0.14, 9.35 / 0.21
+     - 1.578 / 0.252, 9.643 / 0.287
+     - 1.563 / 0.259, 9.680 / 0.301
+     - 2.102 / 0.273, 9.039 / 0.332
+     - 2.133 / 0.286, 9.008 / 0.368
    * - ``results``
      - ss
      - 7.0 / 0.0
-     - 4.82 / 2.63, 4.89 / 3.23
-     - 4.32 / 2.27, 5.34 / 2.81
-     - 4.70 / 2.81, 5.18 / 3.45
-     - 5.14 / 3.19, 4.63 / 3.79
+     - 4.365 / 2.240, 5.511 / 2.875
+     - 4.045 / 1.950, 6.163 / 2.563
+     - 4.896 / 2.408, 4.983 / 3.028
+     - 5.280 / 2.734, 4.519 / 3.367
    * - ``results``
      - ff
      - 7.0 / 0.0
-     - 1.50 / 0.90, 9.60 / 1.09
-     - 1.34 / 0.78, 9.76 / 0.93
-     - 1.57 / 1.01, 9.65 / 1.19
-     - 1.68 / 1.17, 9.50 / 1.32
+     - 1.314 / 0.774, 9.778 / 0.967
+     - 1.256 / 0.643, 9.980 / 0.831
+     - 1.556 / 0.888, 9.561 / 1.065
+     - 1.694 / 1.027, 9.405 / 1.179
    * - ``rst_n``
      - ss
      - 6.0 / -0.25
-     - 3.01 / 2.11, 5.26 / 3.34
-     - 3.03 / 2.12, 5.25 / 3.35
-     - 4.78 / 3.50, 3.58 / 5.04
-     - 4.79 / 3.51, 3.56 / 5.06
+     - 2.735 / 1.886, 5.555 / 3.141
+     - 2.735 / 1.886, 5.555 / 3.141
+     - 4.849 / 3.505, 3.517 / 5.161
+     - 4.850 / 3.506, 3.516 / 5.161
    * - ``rst_n``
      - ff
      - 6.0 / -0.25
-     - 0.96 / 0.60, 9.61 / 1.03
-     - 0.96 / 0.60, 9.60 / 1.03
-     - 1.54 / 1.15, 9.04 / 1.61
-     - 1.54 / 1.15, 9.03 / 1.61
+     - 0.888 / 0.554, 9.672 / 0.992
+     - 0.888 / 0.554, 9.672 / 0.992
+     - 1.569 / 1.199, 8.983 / 1.677
+     - 1.568 / 1.199, 8.983 / 1.677
    * - ``scan_in``
      - ss
      - 16.0 / 0.0
-     - 11.99 / 0.00, 2.25 / 0.50
-     - 11.12 / -0.01, 2.23 / 0.49
-     - 12.31 / 0.29, 2.00 / 0.83
-     - 12.24 / 0.32, 1.95 / 0.86
+     - 10.892 / 0.012, 2.275 / 0.322
+     - 10.908 / 0.036, 2.329 / 0.370
+     - 11.215 / 0.374, 1.977 / 0.735
+     - 11.230 / 0.379, 1.937 / 0.738
    * - ``scan_in``
      - ff
      - 16.0 / 0.0
-     - 10.71 / -0.01, 4.65 / 0.12
-     - 10.42 / -0.01, 4.65 / 0.08
-     - 10.83 / 0.10, 4.55 / 0.24
-     - 10.80 / 0.10, 4.55 / 0.25
+     - 10.328 / 0.012, 4.657 / 0.043
+     - 10.337 / 0.006, 4.672 / 0.059
+     - 10.438 / 0.122, 4.556 / 0.184
+     - 10.443 / 0.126, 4.543 / 0.182
    * - ``scan_out``
      - ss
      - 16.0 / 0.0
-     - 10.81 / 1.18, 2.02 / 2.03
-     - 10.90 / 1.09, 2.13 / 1.90
-     - 10.57 / 0.84, 2.14 / 1.71
-     - 10.59 / 0.86, 2.34 / 1.72
+     - 10.894 / 1.051, 2.216 / 1.895
+     - 10.883 / 1.070, 2.216 / 1.886
+     - 10.551 / 0.719, 2.592 / 1.540
+     - 10.566 / 0.731, 2.547 / 1.535
    * - ``scan_out``
      - ff
      - 16.0 / 0.0
-     - 10.30 / 0.36, 4.64 / 0.64
-     - 10.31 / 0.34, 4.68 / 0.60
-     - 10.21 / 0.24, 4.69 / 0.55
-     - 10.20 / 0.25, 4.76 / 0.53
+     - 10.302 / 0.342, 4.698 / 0.605
+     - 10.302 / 0.343, 4.695 / 0.606
+     - 10.182 / 0.226, 4.823 / 0.487
+     - 10.185 / 0.231, 4.810 / 0.486
 
-Every maximum is covered at both corners. The closest are ``smp_control`` at
-P3 (8.161 ns against 8.5) and ``smp_data`` at P2 (5.706 ns against 6.0), both
-at ss. Every other maximum keeps at least 1.2 ns. In mode ``func`` the scan
-ports also meet their own maximums, ``scan_in`` at 8.310 ns at P2 against 8.4
-and ``scan_out`` at 6.901 ns at P1 against 7.5.
+Every maximum is covered at both corners. The closest are ``smp_data`` at P2
+and P3 (5.725 and 5.708 ns against 6.0) and ``smp_control`` at P2 and P3
+(8.138 and 8.164 ns against 8.5), all at ss. Every other maximum keeps at least
+0.59 ns, and ``zone_data`` reaches 6.637 ns at P3 against 7.5. In mode ``func``
+the scan ports also meet their own maximums, ``scan_in`` at 7.230 ns at P3
+against 8.4 and ``scan_out`` at 6.894 ns at P0 against 7.5.
 
-Three minimums are not covered:
-
-* ``smp_data`` at P0 and P1 at ss (-0.282 and -0.255 ns against -0.2). At ff
-  they are covered (-0.110 and -0.102 ns).
-* ``zone_data`` at P0 and P1 at ss (0.188 and 0.164 ns against 0.2), and at
-  every instance at ff (-0.010, -0.023, 0.104 and 0.139 ns at P0 to P3).
-* ``scan_in`` at P1 at ss (-0.008 ns against 0.0), and at P0 and P1 at ff
-  (-0.009 and -0.013 ns). P0 at ss lies just inside at 0.001 ns.
-
-Every other minimum is covered, the closest being ``scan_out`` at P2 at ff
-(0.237 ns against 0.0) and ``rec_last`` at P1 at ff (0.391 ns against 0.2).
+One minimum is not covered. ``smp_data`` arrives at P0 and P1 at ss as early as
+-0.216 and -0.204 ns against -0.2, while at ff it is covered there (-0.085 and
+-0.082 ns). At ss the registers of P0 and P1 are clocked 0.33 ns later than
+those of P2 and P3, where the same minimum lies at 0.127 and 0.114 ns. Every
+other minimum is covered, the closest being ``scan_in`` at P1 at ff (0.006 ns
+against 0.0) and at P0 at both corners (0.012 ns), and ``zone_data`` at P0 at
+ff (0.252 ns against 0.2).
 
 Every pin of every instance keeps positive setup and hold slack at both
-corners. The worst setup slack is +1.717 ns (``smp_control`` at P3, ss) and the
-worst hold slack +0.008 ns (``zone_data`` at P1, ff). The uncovered minimums
-are therefore contexts that the revised set does not describe, while the
-partition still meets hold behind them. At ff that hold slack is thin, 0.008 ns
-at P1 and 0.028 ns at P0 for ``zone_data``, and 0.079 ns at P1 and 0.121 ns at
-P0 for ``scan_in``.
+corners. The worst setup slack is +1.764 ns (``smp_control`` at P3, ss) and the
+worst hold slack +0.043 ns (``scan_in`` at P0, ff, and 0.059 ns at P1). The
+uncovered minimum is therefore a context that the revised set does not
+describe, while the partition still meets hold behind it by 0.906 ns at P0 and
+0.905 ns at P1.
 
-The whole design meets setup flat in every mode and corner (worst +0.703 ns at
-ss in mode ``func``). Hold misses flat in every session, on paths of the top
-between ``axi_clk`` and ``clk``. The log of each session reports the worst path
-of each path group, so the number of failing endpoints is not given flat.
+Of the three minimums that release 1.0's flat run (clean build at 36f60a2, top
+without its ECO stage) left uncovered, ``zone_data`` and ``scan_in`` are now
+covered, and its hold misses on the top's own paths are gone, because the top
+was rebuilt on partition views that carry the wires' resistance and its ECO
+stage mends hold at every corner.
+
+The whole design misses setup flat in one of the four sessions and meets hold
+in every session. The log of each session reports the worst path of each path
+group, so the number of failing endpoints is not given flat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 12 70
 
    * - Mode
      - Corner
+     - Setup (ns)
+     - TNS (ns)
      - Hold (ns)
-     - Worst path, launch (``axi_clk``) to capture (``clk``)
    * - ``func``
      - ss
-     - -0.176
-     - ``u_axi_sync_reset.second_stage`` to ``u_axi_ready.first_stage``
+     - -0.170
+     - -0.278
+     - +0.229
    * - ``func``
      - ff
-     - -0.107
-     - ``u_axi.zone_req`` to ``u_zone_access.zone_ack``
+     - +4.543
+     - 0.000
+     - +0.043
    * - ``shift``
      - ss
-     - -0.134
-     - ``u_axi.zone_req`` to ``u_zone_access.zone_ack``
+     - +20.449
+     - 0.000
+     - +0.229
    * - ``shift``
      - ff
-     - -0.107
-     - ``u_axi.zone_req`` to ``u_zone_access.zone_ack``
+     - +19.539
+     - 0.000
+     - +0.043
 
-No partition pin and no event output is on these paths. They are the hold
-misses of the top's own sign-off in the release run (-0.176 ns at ss and
--0.107 ns at ff), because both read the routed top without its ECO stage, which
-stops on the clean build at a partition pin (*ECO stages*, section Clean
-build).
+The setup miss is the one that the top's sign-off reports at SRAM address
+pins, by the same -0.170 ns (*Quornet-ZTE*, section Status). Its worst path runs from
+``u_axi.zone_req`` (``axi_clk``) through ``hold12524``, a ``dlygate4sd3_1`` of
+1.33 ns that the global route's hold repair placed on the register's net, to
+``addr0[8]`` of the zone 3 SRAM (``clk``). No partition pin is on it, and it is
+an estimate, because it ends at an SRAM pin. The worst hold at ff is the
+``scan_in`` path into P0 given above, from the top's port ``scan_in[0]``. At ss
+the worst hold lies on a path of the top from ``axi_clk`` to ``clk``
+(``u_axi.cfg_half_words[0]`` to ``u_column.limit_two``).

@@ -13,9 +13,10 @@ review of a proposed change of the partition's pin sides, given the
 requirements and the change alone. Testbench runs are named by their plusargs.
 The run ``+test=long`` covers the longest record and no review case. The flat
 runs before and after the budget revision are recorded in *Partition port
-budgets*, sections Flat boundary figures before the revision and After the revision. After the revision,
-every maximum budget is covered and three minimums are not (release run, clean build at 36f60a2), and the top is not
-signed off, so rows R4 and R8 stay open.
+budgets*, sections Flat boundary figures before the revision and After the
+revision. After the revision every maximum budget is covered and one minimum
+is not (release 1.1 run), and the top is still not signed off, so rows R4 and
+R8 stay open.
 
 .. list-table::
    :header-rows: 1

@@ -405,9 +405,9 @@ levels, which gives the mean of each instance's registers at ss and ff only.
      - 1.835 / 1.886 / 2.011
      - top sign-off
    * - registers of ``u_channel_0`` to ``u_channel_3``, mean
-     - FLAT_SS
+     - 5.870, 5.869, 5.540, 5.540
      - not run
-     - FLAT_FF
+     - 2.169, 2.168, 2.056, 2.057
      - ``make flat``
 
 The SRAM clock pins lie on the trunk, ahead of the register trees, and are
@@ -711,10 +711,9 @@ Views
 ``make views`` writes the hand-off views of both levels under
 ``build/views/LEVEL`` from the databases that sign-off reads. For the
 partition that is the routed database after its ECO stage (``make
-channel-eco``). For the top it is the routed top without its ECO stage, with
-the partition after its ECO merged into its GDS, because the top's ECO stage
-stops on the release run's database (*ECO stages*, section Clean build). The
-views of the release run were written by ``make views`` in its build folder,
+channel-eco``). For the top it is the routed top after its ECO stage (``make
+top-eco``), with the partition after its ECO merged into its GDS. The views of
+the release run were written by ``make views`` in its build folder,
 and nothing of them is committed.
 
 .. list-table::
@@ -766,16 +765,12 @@ resistances, so its clock tree path equals the hand-off view's, 2.505 to
 the wires' resistance and gave 1.900 to 2.561 ns, and the top was balanced to
 that figure.
 
-The check that stands is flat timing (``make flat``), which reads the final
-netlists and the extracted parasitics of both levels. On the release run it
-meets setup in every mode and corner. Its worst setup slack, +0.703 ns at ss
-in mode ``func``, ends at an SRAM pin and is an estimate (section Zone
-memories). Its worst hold slacks, -0.176 ns at ss and -0.107 ns at ff, are
-those of the top sign-off, on the top's own paths between ``clk`` and
-``axi_clk`` (section Phase of ``axi_clk``). Every path through a partition pin
-keeps positive hold slack, the least 0.008 ns (``zone_data`` of
-``u_channel_1`` at ff, an estimate). Every maximum budget of *Partition port
-budgets*, section Revised set, is covered, and three minimum budgets are not:
-``smp_data`` down to -0.282 ns against -0.2 ns, ``zone_data`` down to
--0.023 ns against 0.2 ns (an estimate) and ``scan_in`` down to -0.013 ns
-against 0 ns. Flat timing was run at ss and ff only.
+Flat timing (``make flat``) reads the final netlists and the extracted
+parasitics of both levels. On the release run its worst setup slack is the top
+sign-off's, -0.170 ns at ss in mode ``func`` at an SRAM address pin, an
+estimate (section Zone memories), and hold is met in every mode and corner
+(worst +0.043 ns at ff). Every path through a partition pin keeps positive
+setup and hold slack. Every maximum budget of *Partition port budgets*,
+section Revised set, is covered, and one minimum is not: ``smp_data`` at
+``u_channel_0`` and ``u_channel_1`` at ss, -0.216 and -0.204 ns against
+-0.2 ns. Flat timing was run at ss and ff only.

@@ -47,7 +47,7 @@ route's own repair. The global route's overflow stayed at 253 routing cells in t
    * - antenna nets after detailed routing (``check_antennas``)
      - 281 (sign-off)
      - 87: 42 at partition pins that already have a diode (ratios over 2,774), 20 at ``buf_8`` inputs, 41 with
-       no diode
+       no diode; the release run's sign-off finds the same 87
 
 The ECO stage runs no antenna round at the top: a round with every routed cell held began at 17,505 router
 violations and had 5,703 left after five passes (runs/eco-closure.rst, section Release 1.1 top), so the 87 nets

@@ -10,7 +10,8 @@ is placed four times. The specification is doc/plan.rst, the ports and registers
 **Release 1.1.** The partition `zte_channel` is signed off (SIGNOFF PASS). The top `zte` is not signed off: it
 ends SIGNOFF OPEN with 25 checks passed, and open are setup at ss on three SRAM address pins (-0.170 ns), 87
 antenna nets, slew and capacitance at ss on a few long nets, and the outline goal (signoff/pending). Hold, port
-skew, routing, DRC and LVS pass at both levels.
+skew, routing, DRC and LVS pass at both levels. Under the release bars (`signoff run --release`) the partition
+passes with 27 checks, and the top fails on exactly the four open checks.
 
 ![Top level](doc/images/zte_layout.png)
 
@@ -24,7 +25,7 @@ channel.
 Every figure below comes from the release run of release 1.1, in a clean clone with an empty build folder and
 HOME, with the partition's runs pinned at 8 threads and the top's at 6. The clone was made at 7c7a6ce for the
 partition's stages up to its routing, and fast-forwarded before each later stage as the top's ECO stage was
-finished in the same session; make rebuilds a stage when the content of its inputs changes, and no input of a
+finished; make rebuilds a stage when the content of its inputs changes, and no input of a
 stage that had run changed afterwards. The partition's ECO stage and views ran at 99d06f0, the top from synthesis
 to routing at 99d06f0, and the top's ECO stage at 73baa35, after four stopped attempts (runs/eco-closure.rst,
 section Release 1.1 top). `make signoff SIGNOFF_FLAGS=--record` ran at 73baa35: the partition passed, and the top
@@ -48,8 +49,8 @@ The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 | core clock, top | same | setup -0.170 ns at ss on 3 of 4,686 endpoints (SRAM address pins, estimate), +3.884 ns at tt, +4.538 ns at ff; hold +0.229 ns at ss, +0.038 ns at tt, +0.044 ns at ff | open |
 | clocks, partition | port skew, clock slew | port skew 0.235 ns, clock slew 149.8 ps at tt against 150 | pass |
 | clocks, top | same | port skew 0.345 ns at ss against 0.5; clock slew 96.2 ps | pass |
-| flat timing, both levels | every mode at ss and ff | setup +0.703 ns at ss; hold -0.176 ns at ss and -0.107 ns at ff on the top's own paths between the clocks | open |
-| partition port budgets | one set for four instances, revised once | revised once; every partition pin keeps positive slack and every maximum is covered; minimums of `smp_data`, `zone_data` and `scan_in` are not (doc/budgets.rst) | open |
+| flat timing, both levels | every mode at ss and ff | setup -0.170 ns at ss (the top's own SRAM address paths, estimate); hold met, +0.043 ns at ff | open |
+| partition port budgets | one set for four instances, revised once | revised once; every partition pin keeps positive slack and every maximum is covered; the minimum of `smp_data` is not, -0.216 ns against -0.2 at P0 at ss (doc/budgets.rst) | open |
 | partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst); built at 38%, 44.3% of the core routed (`make targets`, against 38% +- 5) | open |
 | outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,841 um2 | open |
 | routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass at both levels | pass |
@@ -67,10 +68,13 @@ Closed in release 1.1: hold at every corner and port skew at the top, the partit
 the top fell from 281 to 87 with a diode at every input of a long net (runs/antenna-diodes.rst). Open, each in
 signoff/pending with its cause and the attempts made: setup at three SRAM address pins behind a hold buffer that
 the global route placed, the remaining antenna nets, slew and capacitance on a few long nets, the outline goal and
-the partition's utilization, and the flat-timing rows below. The slew and capacitance misses are new in this
+the partition's utilization, and the one minimum budget that flat timing does not cover. The slew and capacitance misses are new in this
 release: the diodes come after the global route's last repair, and the nets that got one were routed again. The
 style pass of the flow covered the top's scripts and the ECO script; the partition's scripts and the constraints
-were left as they were, since any edit there changes the inputs of the partition's stages.
+were left as they were, since any edit there changes the inputs of the partition's stages. A weakness is
+listed too: the top's own timing view for `clk` gives a maximum clock tree path below its minimum (2.888 against
+3.404 ns at ss), so the chip takes the insertion delay from the integration notes (doc/integration.rst, section
+Views).
 
 The partition's clock slew passes by 0.2 ps at tt: the ECO splits only nets over the limit itself, and a leaf
 split at 0.95 of it came out worse (runs/eco-closure.rst).
