@@ -27,7 +27,7 @@ HOME, with the partition's runs pinned at 8 threads and the top's at 6. The clon
 partition's stages up to its routing, and fast-forwarded before each later stage as the top's ECO stage was
 finished; make rebuilds a stage when the content of its inputs changes, and no input of a
 stage that had run changed afterwards. The partition's ECO stage and views ran at 99d06f0, the top from synthesis
-to routing at 99d06f0, and the top's ECO stage at 73baa35, after four stopped attempts (runs/eco-closure.rst,
+to routing at 99d06f0, and the top's ECO stage at 73baa35, after three stopped attempts (runs/eco-closure.rst,
 section Release 1.1 top). `make signoff SIGNOFF_FLAGS=--record` ran at 73baa35: the partition passed, and the top
 failed on a pending row that no longer failed (port skew) and on slew and capacitance, which had no row yet. With
 the pending list corrected (5db769a), the top's sign-off (`signoff run signoff/zte.toml --record`), the
