@@ -1,6 +1,5 @@
-# Usage: make ... run RUN_SCRIPT=flow/zte_channel/abstract.tcl ABSTRACT_CORNER=slow, once for each corner
-# Only the named corner is loaded. With several corners in one session, every view would get the slow corner's
-# clock-to-output and hide hold misses at the top.
+# one corner a session
+# With several corners loaded, every view would get the slow corner's clock-to-output and hide hold misses at the top.
 set corner $::env(ABSTRACT_CORNER)
 set results $::env(RESULTS_DIR)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -14,10 +13,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CHANNEL_SDC)
 
 # parasitics
-# A routed partition is extracted with the kit's rules for the corner, maximum RC at the slow corner and minimum at
-# the fast one, and the cuts take the kit's contact resistances. The SPEF is read back: timed straight after the
-# extraction, the view carried the wires' capacitance but not their resistance, and its clock tree path at ss was
-# 2.56 ns against 3.15 ns with the SPEF read. Before routing, the placement estimate stands in.
+# The SPEF is read back after extraction. Timed straight after extract_parasitics, the view lost the wires'
+# resistance, and its clock tree path at ss was 2.56 ns against 3.15 ns.
 if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
   dict for {layer ohms} $::env(ABSTRACT_CUT_OHMS) {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -38,9 +35,8 @@ write_timing_model -library_name zte_channel_$corner $results/zte_channel_$corne
 write_abstract_lef -bloat_occupied_layers $results/zte_channel.lef
 
 # antenna areas of the pins
-# OpenROAD writes the abstract without antenna values, so the top's antenna checks would not see the gates that its
-# nets reach in here. Each input pin is given the gate area of the cells that it drives inside, and each output pin
-# the diffusion area of its driver, both from the cell LEF.
+# OpenROAD writes the abstract without antenna values, so each input takes the gate area that it drives inside and
+# each output its driver's diffusion area, from the cell LEF.
 set gate_area {}
 set diff_area {}
 set channel [open $::env(SC_LEF) r]

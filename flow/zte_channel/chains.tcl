@@ -1,7 +1,6 @@
 # scan chains
-# The scan flops are cut into as many chains of equal length as there are scan_in ports, from south to north. Each
-# chain snakes through its share of the die in stripes of four rows, starting with the stripe nearest the test ports
-# at mid height on the west edge, so that consecutive flops lie close together.
+# Chains of equal length snake through stripes of four rows, each starting nearest the test ports at mid height on
+# the west edge, so that consecutive flops lie close together.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stripe [expr {4 * 2.72 * $dbu}]
@@ -20,7 +19,7 @@ if {$chains == 0 || $chains != [llength [get_ports {scan_out[*]}]]} {
   error "scan_in and scan_out ports do not match"
 }
 
-# The net of the clock gates' test enable is the scan enable that every flop takes as well.
+# scan enable, from the clock gates' test enable
 set enable "NULL"
 foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {

@@ -1,11 +1,9 @@
-# constraints and supplies after global placement
-# The flow stops here on an unconstrained endpoint, an unclocked register, a combinational loop or a supply pin that
-# is on no net. The SDC itself stops on a budget that matches no port.
+# constraints after global placement
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
   error "check_setup found paths that are not constrained"
 }
 
-# Cells that placement added take their supplies by the grid's connection rules first.
+# supplies, after the cells that placement added are connected
 global_connect
 set unconnected {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,9 +1,6 @@
 # branch balance
-# The tree builder balances each clock gate's tree on its own, and the gates' trees ended 0.57 ns apart at ss, with
-# the zone registers that take zone_data among them, so the port registers missed their skew limit. Each branch
-# (a clock gate's tree, or a leaf buffer of the ungated registers) whose registers' mean arrival lies more than
-# 0.08 ns before the latest branch gets a clkbuf_1 at its clock input, one a round, until the branches' means lie
-# within 0.16 ns. The delay cells load the tree above them, so the latest branch moves a little each round too.
+# The tree builder balances each clock gate's tree on its own, and the trees ended 0.57 ns apart at ss, over the
+# port registers' skew limit. A branch more than 0.08 ns before the latest gets one clkbuf_1 a round at its input.
 set_propagated_clock [all_clocks]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
 set block [ord::get_db_block]
@@ -83,8 +80,7 @@ for {set round 0} {$round < 10} {incr round} {
 detailed_placement
 
 # port budgets against the built tree
-# The SDC is read again now that the tree exists, so that every port budget counts from the registers' mean clock
-# arrival. The timing repair that the tree step skipped runs after it.
+# The SDC is read again so that the budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(CHANNEL_SDC)
 

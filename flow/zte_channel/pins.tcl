@@ -103,10 +103,8 @@ set core_east [expr {[$core xMax] / double($dbu)}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 
 # south edge
-# Samples and zones 4 to 7 enter here, in sixteen columns that follow the samples from west to east. Column i holds
-# sample i and an equal share of the zone words that its slots read: the lower column words in the west half, the
-# upper column words in the east half. smp_valid, smp_start and rec_last sit between the halves, where the top
-# brings them from the centre pins and the column logic through the south band.
+# Column i holds sample i and its share of the zone words of zones 4 to 7, lower words in the west half and upper
+# words in the east half. The sample controls and rec_last sit between the halves.
 set zone_bits [zone_columns $south_zones $columns]
 set sample_ports [bits smp_data]
 set south {}
@@ -137,9 +135,8 @@ for {set column 0} {$column < $columns} {incr column} {
 place_row $north $vertical_layer north $core_west $core_east
 
 # west edge
-# Clock, reset and test ports sit at mid height, level with the bank's middle channel, where the top keeps its clock
-# trunk and reset synchronizers. The partition's clock tree then starts beside the middle of its long axis rather
-# than at one end.
+# Clock, reset and test ports sit at mid height, level with the top's clock trunk in the middle channel, so that the
+# partition's tree starts at the middle of its long axis.
 set west [concat [bits scan_in] rst_n clk scan_en [bits scan_out]]
 place_row $west $horizontal_layer west [expr {$middle - 30.0}] [expr {$middle + 30.0}]
 

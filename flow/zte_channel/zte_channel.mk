@@ -6,9 +6,8 @@ CHANNEL_RESULTS = $(CHANNEL_BUILD)/results/sky130hd/zte_channel/base
 CHANNEL_FINAL = $(CHANNEL_BUILD)/results/sky130hd/zte_channel/eco
 # database of a stage: $(call channel_stage,STAGE)
 channel_stage = $(if $(filter 6_final,$(1)),$(CHANNEL_FINAL),$(CHANNEL_RESULTS))/$(1).odb
-# The views are written from the routed partition after its ECO, with extracted parasitics. CI writes them from the
-# clock tree stage (CHANNEL_ABSTRACT_SOURCE=4_cts) to reach the top's placement without routing; before the tree,
-# the unbuffered clock net would stand in them as an insertion delay of several nanoseconds.
+# CI writes the views from the clock tree stage (CHANNEL_ABSTRACT_SOURCE=4_cts) to reach the top's placement
+# without routing. Before the tree, the unbuffered clock would give them several nanoseconds of insertion delay.
 CHANNEL_ABSTRACT_SOURCE ?= 6_final
 CHANNEL_VARIANT = $(if $(filter 6_final,$(CHANNEL_ABSTRACT_SOURCE)),eco,base)
 CHANNEL_VIEWS = $(CHANNEL_BUILD)/results/sky130hd/zte_channel/$(CHANNEL_VARIANT)
