@@ -67,3 +67,40 @@ These figures come from ``zte_clock_branches.rpt`` of the run on the partition's
 repair that follows, setup slack at ss was met with placement parasitics and the worst hold slack was +0.45 ns
 at ss and +0.10 ns at ff. Inside the top's own branch the registers' arrivals still spread from 3.45 to 5.83 ns,
 because the tree builder balances the gated branches against the free ones only coarsely.
+
+AXI tree lag
+------------
+
+In the release 1.1 top the hold repair at the global route put a ``dlygate4sd3_1`` (``hold12524``, 1.33 ns at
+ss) on the net of ``u_axi.zone_req``. The register feeds ``u_zone_access.zone_ack`` in the ``clk`` domain, whose
+hold slack at ff was about -0.02 ns without the cell, and the same net leads through the SRAM port select to the
+address pins. Those paths then missed setup by up to 0.170 ns at ss. With the cell replaced by a ``buf_2`` in a
+trial timing run on the routed database, the worst path from an ``axi_clk`` register into ``clk`` had +0.74 ns.
+
+The tree stage aligns the branches with placement parasitics, and the routed tree drifted from it. Mean arrivals
+at the top's registers, from the tree stage's estimate and from the routed database with sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` estimated
+     - ``axi_clk`` estimated
+     - ``clk`` routed
+     - ``axi_clk`` routed
+   * - ss
+     - 5.380
+     - 5.349
+     - 5.835
+     - 5.451
+   * - ff
+     - 2.083
+     - 2.046
+     - 2.099
+     - 1.981
+
+Routed, the AXI registers were 0.38 ns (ss) and 0.12 ns (ff) ahead of the core registers. The hold slack of the
+paths from ``clk`` into ``axi_clk`` was at least +0.42 ns at ff, and the setup slack of those paths at least
++1.62 ns at ss, so the AXI side can take a later clock. The tree stage now aims the AXI tree 0.40 ns after the
+latest branch (``ZTE_AXI_CLOCK_LAG`` in flow/zte/route.mk), which should put it level with the core registers at
+ss and slightly after them at ff once routed.

@@ -243,10 +243,10 @@ foreach clock {clk axi_clk} {
 }
 puts $report ""
 
-# bank, AXI tree and partitions, to the latest
+# bank, AXI tree and partitions, to the latest, the AXI tree ZTE_AXI_CLOCK_LAG after it
 set branches [dict create]
 dict set branches bank [list clock_bank A [register_clock_pins clk] 0.0]
-dict set branches axi [list axi_clock_root A [register_clock_pins axi_clk] 0.0]
+dict set branches axi [list axi_clock_root A [register_clock_pins axi_clk] [expr {-$::env(ZTE_AXI_CLOCK_LAG)}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "zte_channel"} {
     set pin [get_pins [$inst getName]/clk]
@@ -254,7 +254,7 @@ foreach inst [$block getInsts] {
     dict set branches [$inst getName] [list [$driver getName] A [list $pin] $internal_latency]
   }
 }
-report_rows $report "branches" [align $branches latest $tolerance $delay_master]
+report_rows $report "branches, the AXI tree less its lag" [align $branches latest $tolerance $delay_master]
 close $report
 global_connect
 detailed_placement

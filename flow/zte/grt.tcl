@@ -173,6 +173,77 @@ estimate_parasitics -global_routing
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint -verbose
 legalize
 
+# diodes at the inputs of long nets
+# The global route cannot foresee which inputs the detailed router reaches by a long stub on one layer, so every
+# input of a signal net spanning more than 100 um gets a diode beside it (runs/antenna-diodes.rst). They come ahead
+# of the antenna rounds, since their legalization reroutes every net that gets one and drops its jumpers. An input
+# with a diode of its net within 20 um keeps it, so that the step can run again after each repair.
+proc long_net_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set span [ord::microns_to_dbu 100]
+  set near [ord::microns_to_dbu 20]
+  set added 0
+  global_route -start_incremental
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set sinks {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      lappend xs $x
+      lappend ys $y
+      if {[[$iterm getInst] getMaster] eq $master} {
+        lappend diodes [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend xs [[$bpin getBBox] xCenter]
+        lappend ys [[$bpin getBBox] yCenter]
+      }
+    }
+    if {[llength $xs] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span} {
+      continue
+    }
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set covered 0
+      foreach diode $diodes {
+        if {abs([lindex $diode 0] - $x) + abs([lindex $diode 1] - $y) <= $near} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      set name long_net_diode_$::long_net_diode_count
+      set diode [odb::dbInst_create $block $master $name]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr ::long_net_diode_count
+      incr added
+    }
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  return $added
+}
+set ::long_net_diode_count 0
+puts "diodes at the inputs of long nets: [long_net_diodes]"
+
 # antennas
 # One diode lifts the allowed side-area ratio from 400 to 2,774 (1,940 at the 30% margin), and each further diode
 # adds only 174. A pin beyond one diode's reach therefore gets a buf_8 in front of it, and diodes and jumpers mend
@@ -217,12 +288,13 @@ repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 legalize
 
 # Repair moves some routes to other layers where new pins fail, so rounds repeat, up to eight, each after a
-# repair of slew, capacitance and slack.
+# repair of slew, capacitance and slack, whose new inputs on long nets get diodes of their own.
 for {set round 0} {1} {incr round} {
   estimate_parasitics -global_routing
   repair_design -max_wire_length 1000 -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -match_cell_footprint
   legalize
+  puts "diodes at new inputs of long nets: [long_net_diodes]"
   check_antennas -report_file $report
   set pins [antenna_pins $report 1.0 0]
   if {[llength $pins] == 0 || $round == 8} {
@@ -232,56 +304,6 @@ for {set round 0} {1} {incr round} {
   repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion
   legalize
 }
-
-# diodes at the inputs of long nets
-# The global route cannot foresee which inputs the detailed router reaches by a long stub on one layer, so every
-# input of a signal net spanning more than 100 um gets a diode beside it (runs/antenna-diodes.rst).
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diode_span [ord::microns_to_dbu 100]
-set long_net_diodes 0
-global_route -start_incremental
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      continue
-    }
-    lappend xs $x
-    lappend ys $y
-    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode_master} {
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      lappend xs [[$bpin getBBox] xCenter]
-      lappend ys [[$bpin getBBox] yCenter]
-    }
-  }
-  if {[llength $xs] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $diode_span} {
-    continue
-  }
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    set diode [odb::dbInst_create $block $diode_master long_net_diode_$long_net_diodes]
-    [$diode findITerm DIODE] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr long_net_diodes
-  }
-}
-global_connect
-detailed_placement
-global_route -end_incremental -allow_congestion
-puts "diodes at the inputs of long nets: $long_net_diodes"
-check_antennas -report_file $report
 
 source [file join $flow_dir congestion.tcl]
 check_placement -verbose

@@ -5,6 +5,11 @@ export POST_CTS_TCL = $(ZTE_FLOW)/clock.tcl
 export ZTE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
+# The AXI tree is aimed this far after the latest branch of clk at the tree stage's estimate. Routed, the release 1.1
+# top had its AXI registers 0.38 ns (ss) and 0.12 ns (ff) before its core registers, against 0.03 and 0.04 ns in
+# that estimate, and the hold repair then delayed an AXI request on its way to the SRAM address pins
+# (runs/top-clock-tree.rst, section AXI tree lag).
+export ZTE_AXI_CLOCK_LAG = 0.40
 
 
 # routing
