@@ -426,14 +426,14 @@ figures are those of mode ``func``, because the paths are the same.
 After the revision
 ------------------
 
-The release run of release 1.1, a clean build whose flow equals 73baa35, timed
+The release run of release 1.2, a clean build whose flow equals 7e86a72, timed
 both levels flat again with the revised set (``make flat``). It read the
 netlists and parasitics of that build's two sign-off runs, the partition after
 its ECO stage (SIGNOFF PASS) and the top after its ECO stage (SIGNOFF OPEN).
 Both modes were timed at ss with maximum RC and at ff with minimum RC. The
 partition's floorplan is the one of the figures before the revision (38%, first
-pin order). The 723 drivers that have no parasitics drive no load. Every figure
-through an SRAM rests on its typical-only view and is an estimate.
+pin order). Every figure through an SRAM rests on its typical-only view and is
+an estimate.
 
 The mean clock arrival at each instance's registers, against which the figures
 below are measured, is the same in both modes.
@@ -448,17 +448,17 @@ below are measured, is the same in both modes.
      - P3 (ns)
      - Top's own registers (ns)
    * - ss
-     - 5.870
-     - 5.869
-     - 5.540
-     - 5.540
-     - 5.479
+     - 5.848
+     - 5.848
+     - 5.549
+     - 5.549
+     - 5.517
    * - ff
-     - 2.169
-     - 2.168
-     - 2.056
-     - 2.057
-     - 1.974
+     - 2.158
+     - 2.157
+     - 2.063
+     - 2.063
+     - 1.991
 
 For each instance, port group and corner, the table gives the delay outside the
 partition against the mean clock arrival at that instance's registers, latest
@@ -490,147 +490,135 @@ corners here.
    * - ``smp_data``
      - ss
      - 6.0 / -0.2
-     - 5.391 / -0.216, 3.069 / 0.906
-     - 5.405 / -0.204, 3.030 / 0.905
-     - 5.725 / 0.127, 2.720 / 1.238
-     - 5.708 / 0.114, 2.745 / 1.232
+     - 5.423 / -0.200, 3.044 / 0.924
+     - 5.434 / -0.194, 3.016 / 0.915
+     - 5.695 / 0.109, 2.734 / 1.220
+     - 5.722 / 0.095, 2.769 / 1.212
    * - ``smp_data``
      - ff
      - 6.0 / -0.2
-     - 4.995 / -0.085, 5.729 / 0.246
-     - 4.997 / -0.082, 5.717 / 0.248
-     - 5.108 / 0.031, 5.611 / 0.362
-     - 5.104 / 0.027, 5.619 / 0.360
+     - 5.011 / -0.074, 5.716 / 0.258
+     - 5.013 / -0.073, 5.708 / 0.255
+     - 5.096 / 0.023, 5.620 / 0.353
+     - 5.104 / 0.019, 5.629 / 0.351
    * - ``smp_control``
      - ss
      - 8.5 / 0.25
-     - 7.076 / 1.065, 2.593 / 1.457
-     - 7.041 / 1.032, 2.650 / 1.402
-     - 8.138 / 1.796, 1.798 / 2.133
-     - 8.164 / 1.812, 1.764 / 2.157
+     - 7.417 / 1.293, 2.598 / 1.588
+     - 7.376 / 1.251, 2.644 / 1.543
+     - 8.184 / 1.766, 1.766 / 2.076
+     - 8.191 / 1.816, 1.758 / 2.155
    * - ``smp_control``
      - ff
      - 8.5 / 0.25
-     - 5.603 / 0.413, 5.455 / 0.474
-     - 5.585 / 0.395, 5.482 / 0.451
-     - 5.920 / 0.663, 5.209 / 0.707
-     - 5.932 / 0.672, 5.188 / 0.716
+     - 5.674 / 0.498, 5.473 / 0.516
+     - 5.658 / 0.472, 5.502 / 0.502
+     - 5.937 / 0.644, 5.194 / 0.679
+     - 5.939 / 0.667, 5.190 / 0.714
    * - ``rec_last``
      - ss
      - 6.0 / 0.2
-     - 2.697 / 1.323, 8.089 / 1.729
-     - 2.637 / 1.287, 8.170 / 1.671
-     - 4.285 / 2.727, 6.676 / 3.162
-     - 4.346 / 2.736, 6.664 / 3.226
+     - 2.766 / 1.360, 8.032 / 1.762
+     - 2.706 / 1.307, 8.104 / 1.679
+     - 4.304 / 2.753, 6.585 / 3.092
+     - 4.371 / 2.835, 6.503 / 3.175
    * - ``rec_last``
      - ff
      - 6.0 / 0.2
-     - 0.896 / 0.462, 10.558 / 0.534
-     - 0.868 / 0.446, 10.597 / 0.511
-     - 1.408 / 0.993, 10.086 / 1.048
-     - 1.421 / 0.996, 10.080 / 1.072
+     - 0.939 / 0.491, 10.540 / 0.556
+     - 0.911 / 0.467, 10.576 / 0.529
+     - 1.445 / 0.999, 10.045 / 1.049
+     - 1.476 / 1.039, 10.000 / 1.079
    * - ``zone_data``
      - ss
      - 7.5 / 0.2
-     - 5.133 / 0.985, 5.042 / 1.174
-     - 5.083 / 0.956, 5.145 / 1.221
-     - 6.594 / 0.932, 3.492 / 1.238
-     - 6.637 / 0.961, 3.485 / 1.322
+     - 5.215 / 1.020, 5.044 / 1.262
+     - 5.117 / 0.978, 5.136 / 1.201
+     - 6.507 / 0.897, 3.601 / 1.232
+     - 6.533 / 0.940, 3.575 / 1.279
    * - ``zone_data``
      - ff
      - 7.5 / 0.2
-     - 1.578 / 0.252, 9.643 / 0.287
-     - 1.563 / 0.259, 9.680 / 0.301
-     - 2.102 / 0.273, 9.039 / 0.332
-     - 2.133 / 0.286, 9.008 / 0.368
+     - 1.578 / 0.290, 9.649 / 0.333
+     - 1.574 / 0.275, 9.681 / 0.307
+     - 2.032 / 0.254, 9.162 / 0.324
+     - 2.046 / 0.279, 9.152 / 0.348
    * - ``results``
      - ss
-     - 7.0 / 0.0
-     - 4.365 / 2.240, 5.511 / 2.875
-     - 4.045 / 1.950, 6.163 / 2.563
-     - 4.896 / 2.408, 4.983 / 3.028
-     - 5.280 / 2.734, 4.519 / 3.367
+     - 7.0 / 0
+     - 4.255 / 2.281, 5.598 / 2.800
+     - 3.800 / 1.915, 6.408 / 2.481
+     - 4.810 / 2.387, 5.071 / 3.030
+     - 5.145 / 2.735, 4.555 / 3.382
    * - ``results``
      - ff
-     - 7.0 / 0.0
-     - 1.314 / 0.774, 9.778 / 0.967
-     - 1.256 / 0.643, 9.980 / 0.831
-     - 1.556 / 0.888, 9.561 / 1.065
-     - 1.694 / 1.027, 9.405 / 1.179
+     - 7.0 / 0
+     - 1.291 / 0.761, 9.780 / 0.946
+     - 1.187 / 0.636, 10.039 / 0.845
+     - 1.546 / 0.865, 9.586 / 1.053
+     - 1.645 / 1.027, 9.411 / 1.182
    * - ``rst_n``
      - ss
      - 6.0 / -0.25
-     - 2.735 / 1.886, 5.555 / 3.141
-     - 2.735 / 1.886, 5.555 / 3.141
-     - 4.849 / 3.505, 3.517 / 5.161
-     - 4.850 / 3.506, 3.516 / 5.161
+     - 2.848 / 1.968, 5.441 / 3.245
+     - 2.847 / 1.968, 5.442 / 3.245
+     - 4.937 / 3.579, 3.427 / 5.239
+     - 4.939 / 3.582, 3.425 / 5.241
    * - ``rst_n``
      - ff
      - 6.0 / -0.25
-     - 0.888 / 0.554, 9.672 / 0.992
-     - 0.888 / 0.554, 9.672 / 0.992
-     - 1.569 / 1.199, 8.983 / 1.677
-     - 1.568 / 1.199, 8.983 / 1.677
+     - 0.940 / 0.606, 9.616 / 1.044
+     - 0.940 / 0.606, 9.616 / 1.044
+     - 1.602 / 1.237, 8.949 / 1.706
+     - 1.603 / 1.238, 8.948 / 1.707
    * - ``scan_in``
      - ss
-     - 16.0 / 0.0
-     - 10.892 / 0.012, 2.275 / 0.322
-     - 10.908 / 0.036, 2.329 / 0.370
-     - 11.215 / 0.374, 1.977 / 0.735
-     - 11.230 / 0.379, 1.937 / 0.738
+     - 16.0 / 0
+     - 10.900 / 0.046, 2.272 / 0.378
+     - 10.911 / 0.050, 2.316 / 0.384
+     - 11.253 / 0.352, 2.004 / 0.725
+     - 11.197 / 0.364, 1.956 / 0.722
    * - ``scan_in``
      - ff
-     - 16.0 / 0.0
-     - 10.328 / 0.012, 4.657 / 0.043
-     - 10.337 / 0.006, 4.672 / 0.059
-     - 10.438 / 0.122, 4.556 / 0.184
-     - 10.443 / 0.126, 4.543 / 0.182
+     - 16.0 / 0
+     - 10.337 / 0.020, 4.651 / 0.067
+     - 10.341 / 0.015, 4.664 / 0.069
+     - 10.449 / 0.112, 4.568 / 0.178
+     - 10.429 / 0.118, 4.552 / 0.174
    * - ``scan_out``
      - ss
-     - 16.0 / 0.0
-     - 10.894 / 1.051, 2.216 / 1.895
-     - 10.883 / 1.070, 2.216 / 1.886
-     - 10.551 / 0.719, 2.592 / 1.540
-     - 10.566 / 0.731, 2.547 / 1.535
+     - 16.0 / 0
+     - 10.888 / 1.039, 2.240 / 1.822
+     - 10.836 / 1.050, 2.234 / 1.849
+     - 10.576 / 0.754, 2.564 / 1.564
+     - 10.614 / 0.749, 2.522 / 1.599
    * - ``scan_out``
      - ff
-     - 16.0 / 0.0
-     - 10.302 / 0.342, 4.698 / 0.605
-     - 10.302 / 0.343, 4.695 / 0.606
-     - 10.182 / 0.226, 4.823 / 0.487
-     - 10.185 / 0.231, 4.810 / 0.486
+     - 16.0 / 0
+     - 10.297 / 0.333, 4.711 / 0.580
+     - 10.276 / 0.332, 4.709 / 0.587
+     - 10.191 / 0.238, 4.811 / 0.497
+     - 10.206 / 0.240, 4.799 / 0.507
 
-Every maximum is covered at both corners. The closest are ``smp_data`` at P2
-and P3 (5.725 and 5.708 ns against 6.0) and ``smp_control`` at P2 and P3
-(8.138 and 8.164 ns against 8.5), all at ss. Every other maximum keeps at least
-0.59 ns, and ``zone_data`` reaches 6.637 ns at P3 against 7.5. In mode ``func``
-the scan ports also meet their own maximums, ``scan_in`` at 7.230 ns at P3
-against 8.4 and ``scan_out`` at 6.894 ns at P0 against 7.5.
+Every maximum and every minimum is covered at both corners. The closest
+maximums are ``smp_data`` at P2 and P3 (5.695 and 5.722 ns against 6.0) and
+``smp_control`` at P2 and P3 (8.184 and 8.191 ns against 8.5), all at ss, and
+``zone_data`` reaches 6.533 ns at P3 against 7.5. In mode ``func`` the scan
+ports also meet their own maximums, ``scan_in`` at 7.253 ns at P2 against 8.4
+and ``scan_out`` at 6.888 ns at P0 against 7.5.
 
-One minimum is not covered. ``smp_data`` arrives at P0 and P1 at ss as early as
--0.216 and -0.204 ns against -0.2, while at ff it is covered there (-0.085 and
--0.082 ns). At ss the registers of P0 and P1 are clocked 0.33 ns later than
-those of P2 and P3, where the same minimum lies at 0.127 and 0.114 ns. Every
-other minimum is covered, the closest being ``scan_in`` at P1 at ff (0.006 ns
-against 0.0) and at P0 at both corners (0.012 ns), and ``zone_data`` at P0 at
-ff (0.252 ns against 0.2).
+The closest minimum is ``smp_data`` at P0 at ss, -0.200 ns against -0.2. The
+flat script rounds to 1 ps before it compares, so this one is covered with no
+margin. In release 1.1 it was -0.216 ns at P0 and -0.204 ns at P1, and the
+registers of P0 and P1 are still clocked about 0.30 ns later than those of P2
+and P3 at ss. The next closest are ``smp_data`` at P1 at ss (-0.194 ns) and
+``scan_in`` at P1 and P0 at ff (0.015 and 0.020 ns against 0.0).
 
 Every pin of every instance keeps positive setup and hold slack at both
-corners. The worst setup slack is +1.764 ns (``smp_control`` at P3, ss) and the
-worst hold slack +0.043 ns (``scan_in`` at P0, ff, and 0.059 ns at P1). The
-uncovered minimum is therefore a context that the revised set does not
-describe, while the partition still meets hold behind it by 0.906 ns at P0 and
-0.905 ns at P1.
+corners. The worst setup slack is +1.758 ns (``smp_control`` at P3, ss) and the
+worst hold slack +0.067 ns (``scan_in`` at P0, ff, and 0.069 ns at P1).
 
-Of the three minimums that release 1.0's flat run (clean build at 36f60a2, top
-without its ECO stage) left uncovered, ``zone_data`` and ``scan_in`` are now
-covered, and its hold misses on the top's own paths are gone, because the top
-was rebuilt on partition views that carry the wires' resistance and its ECO
-stage mends hold at every corner.
-
-The whole design misses setup flat in one of the four sessions and meets hold
-in every session. The log of each session reports the worst path of each path
-group, so the number of failing endpoints is not given flat.
+The whole design meets setup and hold flat in all four sessions.
 
 .. list-table::
    :header-rows: 1
@@ -642,31 +630,28 @@ group, so the number of failing endpoints is not given flat.
      - Hold (ns)
    * - ``func``
      - ss
-     - -0.170
-     - -0.278
-     - +0.229
+     - +0.316
+     - 0.000
+     - +0.330
    * - ``func``
      - ff
-     - +4.543
+     - +4.552
      - 0.000
-     - +0.043
+     - +0.054
    * - ``shift``
      - ss
-     - +20.449
+     - +20.559
      - 0.000
-     - +0.229
+     - +0.330
    * - ``shift``
      - ff
-     - +19.539
+     - +19.583
      - 0.000
-     - +0.043
+     - +0.054
 
-The setup miss is the one that the top's sign-off reports at SRAM address
-pins, by the same -0.170 ns (*Quornet-ZTE*, section Status). Its worst path runs from
-``u_axi.zone_req`` (``axi_clk``) through ``hold12524``, a ``dlygate4sd3_1`` of
-1.33 ns that the global route's hold repair placed on the register's net, to
-``addr0[8]`` of the zone 3 SRAM (``clk``). No partition pin is on it, and it is
-an estimate, because it ends at an SRAM pin. The worst hold at ff is the
-``scan_in`` path into P0 given above, from the top's port ``scan_in[0]``. At ss
-the worst hold lies on a path of the top from ``axi_clk`` to ``clk``
-(``u_axi.cfg_half_words[0]`` to ``u_column.limit_two``).
+The worst setup path is the top's own, from ``u_column.word_start`` to
+``addr0[5]`` of the zone 3 SRAM, the same +0.316 ns that the top's sign-off
+reports, and an estimate, because it ends at an SRAM pin. In release 1.1 the
+whole design missed setup by -0.170 ns at SRAM address pins behind a hold cell
+on ``u_axi.zone_req``, which the AXI tree's new phase removed
+(*Top clock tree*, section AXI tree lag).

@@ -14,9 +14,9 @@ requirements and the change alone. Testbench runs are named by their plusargs.
 The run ``+test=long`` covers the longest record and no review case. The flat
 runs before and after the budget revision are recorded in *Partition port
 budgets*, sections Flat boundary figures before the revision and After the
-revision. After the revision every maximum budget is covered and one minimum
-is not (release 1.1 run), and the top is still not signed off, so rows R4 and
-R8 stay open.
+revision. In the release 1.2 run every budget is covered after the revision
+and flat timing meets setup and hold in both modes at ss and ff, which covers
+rows R4 and R8.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ specified in *Quornet-ZTE specification* and its ports and registers in
 *Quornet-ZTE ports and registers*.
 
 The figures of these notes that come from a run are taken from the release
-run of release 1.1, a clean build whose flow equals 73baa35 (*Quornet-ZTE*,
+run of release 1.2, a clean build whose flow equals 7e86a72 (*Quornet-ZTE*,
 section Status), and each table or paragraph names the part of that run that
 gave them. Positions are given in um from the strip's south-west corner. They
 were read from the release run's routed top after its ECO stage
@@ -20,10 +20,9 @@ abstract holds the same pins. Timing, power and drop come from the two
 sign-off runs of the release run, the top's (``build/signoff/zte``) and the
 partition's (``build/signoff/zte_channel``), and from flat timing (``make
 flat``) on the netlists and parasitics of both. The partition is signed off.
-The top ends sign-off open on setup at ss at three SRAM address pins
-(-0.170 ns, an estimate), 87 antenna nets, slew and capacitance at ss on a few
-long nets, and the outline goal. Hold and port skew pass at every corner, and
-routing, DRC and LVS pass at both levels.
+The top ends sign-off open on 67 antenna nets and the outline goal. Setup,
+hold, port skew, slew and capacitance pass at every corner, and routing, DRC
+and LVS pass at both levels.
 
 Instance
 ========
@@ -395,55 +394,70 @@ levels, which gives the mean of each instance's registers at ss and ff only.
      - ff
      - Run
    * - ``clk`` registers of the top (820), min / mean / max
-     - 5.196 / 5.558 / 5.906
-     - 2.894 / 3.092 / 3.286
-     - 1.872 / 1.999 / 2.140
+     - 5.200 / 5.543 / 5.863
+     - 2.906 / 3.093 / 3.259
+     - 1.878 / 2.000 / 2.118
      - top sign-off
    * - ``axi_clk`` registers of the top (134), min / mean / max
-     - 5.042 / 5.192 / 5.564
-     - 2.775 / 2.859 / 3.076
-     - 1.835 / 1.886 / 2.011
+     - 5.408 / 5.557 / 5.793
+     - 2.961 / 3.050 / 3.183
+     - 1.951 / 2.008 / 2.091
      - top sign-off
    * - registers of ``u_channel_0`` to ``u_channel_3``, mean
-     - 5.870, 5.869, 5.540, 5.540
+     - 5.848, 5.848, 5.549, 5.549
      - not run
-     - 2.169, 2.168, 2.056, 2.057
+     - 2.158, 2.157, 2.063, 2.063
      - ``make flat``
 
 The SRAM clock pins lie on the trunk, ahead of the register trees, and are
 clocked earlier than the registers: zone 3's ``clk0``, the capture clock of
-the worst setup path, is reached at 3.404 ns at ss. The SRAM pins were not
+the worst setup path, is reached at 3.385 ns at ss. The SRAM pins were not
 read as a group in this run.
 
 Sign-off checks the skew of the port registers against the mean of their
 clock, and it passes at every corner. For ``clk`` the figure is 0.345 ns at
 ss against a limit of 0.5 ns, the latest port register being
-``zone[4].u_zone_read.lower_word[0]`` at 5.903 ns, and 0.190 ns at tt and
-0.111 ns at ff. For ``axi_clk`` it is 0.150 ns at ss against 0.727 ns.
+``u_delay_line.settings[3].stage_source[10]`` at 5.860 ns, and 0.165 ns at tt
+and 0.098 ns at ff. For ``axi_clk`` it is 0.182 ns at ss against 0.727 ns.
 
 At the clock tree stage (``make top-clock-report``, placement parasitics) the
 ``clk`` registers of the top are reached at 5.263 to 5.622 ns at ss, those of
 the partitions at 5.253 to 5.905 ns, counting the partition's own tree from
 its timing view (2.505 to 3.149 ns at ss), and the ``axi_clk`` registers at
-5.209 to 5.505 ns. The ECO stage reads the routed clocks against the extracted
-parasitics and aligns them only where hold misses by more than 0.1 ns, which
-it did not in the release run (*ECO stages*, section Release 1.1 top).
+5.578 to 5.874 ns, later than ``clk`` by the lag that routing takes back. The
+ECO stage reads the routed clocks against the extracted parasitics and aligns
+them only where hold misses by more than 0.1 ns, which it did not in the
+release run.
 
 Phase of ``axi_clk``
 --------------------
 
 The block is signed off with the rising edges of the two clocks coincident at
-their pins. Inside, the ``axi_clk`` registers are clocked earlier than the
-``clk`` registers, by 0.366 ns at ss, 0.233 ns at tt and 0.113 ns at ff
-between the means above, and sign-off times the paths between the clocks with
-that offset. Any skew between the two pins adds to it. An ``axi_clk`` edge
-that arrives before its ``clk`` edge shortens the hold of the paths from the
-AXI registers to the core. Hold passes at every corner, the least slack being
-+0.038 ns at tt, from ``u_axi.cfg_half_words[0]`` to ``u_column.limit_two``,
-so a pin skew of more than that in this direction breaks hold inside the
-block. The other direction costs setup on the paths from the AXI registers to
-the SRAM address pins, the worst of which miss by 0.170 ns at ss (see Zone
-memories).
+their pins. Inside, the ``axi_clk`` registers are clocked level with the
+``clk`` registers, 0.014 ns later at ss, 0.043 ns earlier at tt and 0.008 ns
+later at ff between the means above, and sign-off times the paths between the
+clocks with that offset. The tree stage aims the AXI tree 0.40 ns after the
+latest ``clk`` branch, because routing brings it forward by about that much
+(*Top clock tree*, section AXI tree lag). Any skew between the two pins adds to
+the offset. Timed in OpenROAD on the release run's routed top with sign-off's
+SPEF, one corner a session, the paths between the clocks keep these slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+   * - ``axi_clk`` to ``clk``
+     - +0.74 (to ``addr0[2]`` of zone 3's SRAM, an estimate)
+     - +0.09 (to ``u_zone_access.zone_ack``)
+   * - ``clk`` to ``axi_clk``
+     - +2.16 (to ``u_axi.s_axi_rdata[12]``)
+     - +0.32 (to ``u_core_ready.first_stage``)
+
+An ``axi_clk`` pin edge that arrives early by more than 0.09 ns against its
+``clk`` edge therefore breaks hold inside the block, and one that arrives late
+by more than 0.32 ns breaks hold of the crossing into the AXI side.
 
 Resets
 ======
@@ -679,8 +693,8 @@ the macro's delays. These figures rest on that view and are estimates:
 
 - the setup and hold slack at ss and ff of every path that starts or ends at
   an SRAM pin, in sign-off and in flat timing, among them the top's worst
-  setup path (-0.170 ns at ss, ``u_axi.zone_req`` to ``addr0[8]`` of zone
-  3's SRAM) and the ``zone_data`` rows of *Partition port budgets*
+  setup path (+0.316 ns at ss, ``u_column.word_start`` to ``addr0[5]`` of
+  zone 3's SRAM) and the ``zone_data`` rows of *Partition port budgets*
 - the SRAMs' share of the top's power, 4.58 mW each from the typical view
   plus the 10 mW that the specification assumes for each, and with it the
   top's 230.2 mW
@@ -745,10 +759,10 @@ and nothing of them is committed.
        all four placed instances, with the revised budgets in it.
 
 The ``axi_clk`` clock tree paths of the top's timing views agree with the top
-sign-off (section Insertion delay): 5.042 to 5.564 ns at ss, 2.775 to
-3.076 ns at tt and 1.835 to 2.011 ns at ff. The ``clk`` paths do not. The view
-gives a minimum of 3.404 ns and a maximum of 2.888 ns at ss (1.914 and
-1.621 ns at tt, 1.237 and 1.071 ns at ff), so its maximum lies below its
+sign-off (section Insertion delay): 5.408 to 5.793 ns at ss, 2.961 to
+3.183 ns at tt and 1.951 to 2.091 ns at ff. The ``clk`` paths do not. The view
+gives a minimum of 3.414 ns and a maximum of 2.867 ns at ss (1.921 and
+1.605 ns at tt, 1.241 and 1.060 ns at ff), so its maximum lies below its
 minimum, which is the SRAMs' early clock pin, and below every register of the
 table. The ``clk`` insertion delay should therefore be taken from the table,
 not from the view. The cause in the view writer was not traced.
@@ -767,10 +781,10 @@ that figure.
 
 Flat timing (``make flat``) reads the final netlists and the extracted
 parasitics of both levels. On the release run its worst setup slack is the top
-sign-off's, -0.170 ns at ss in mode ``func`` at an SRAM address pin, an
+sign-off's, +0.316 ns at ss in mode ``func`` at an SRAM address pin, an
 estimate (section Zone memories), and hold is met in every mode and corner
-(worst +0.043 ns at ff). Every path through a partition pin keeps positive
-setup and hold slack. Every maximum budget of *Partition port budgets*,
-section Revised set, is covered, and one minimum is not: ``smp_data`` at
-``u_channel_0`` and ``u_channel_1`` at ss, -0.216 and -0.204 ns against
--0.2 ns. Flat timing was run at ss and ff only.
+(worst +0.054 ns at ff). Every path through a partition pin keeps positive
+setup and hold slack. Every budget of *Partition port budgets*, section
+Revised set, is covered. The closest is the minimum of ``smp_data`` at
+``u_channel_0`` at ss, -0.200 ns against -0.2 ns at the script's 1 ps
+resolution. Flat timing was run at ss and ff only.

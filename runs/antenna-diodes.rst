@@ -53,3 +53,53 @@ The ECO stage runs no antenna round at the top: a round with every routed cell h
 violations and had 5,703 left after five passes (runs/eco-closure.rst, section Release 1.1 top), so the 87 nets
 stand in the pending list. The 42 partition pins want more than one diode or a ``buf_8`` in front, which the
 global route's rounds give only to pins that they see over the limit.
+
+Diodes ahead of the antenna rounds
+----------------------------------
+
+In release 1.1 the diodes came after the global route's antenna rounds. Their legalization rerouted every net
+that got one, the jumpers of those nets were lost, and the global route's own check after the step found 77
+nets (82 pins) where it had found none before it. The last repair of slew and capacitance had also run before
+the step, which left 21 pins over the slew limit and 3 over the capacitance limit at sign-off.
+
+The diodes are now placed right after the global route's timing repair (flow/zte/grt.tcl). The antenna rounds
+and their repairs follow, and each round gives a diode to every new input of a long net, so that the step can
+run again without doubling a diode that legalization moved up to 17 um. In the working build at 7e86a72 the first
+pass placed 10,978 diodes and the eight rounds 7 to 55 more each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 top
+     - diodes first (working build, 7e86a72)
+   * - antenna nets at the global route's last check
+     - 77
+     - 1 (``zone_data[208]`` of partitions 2 and 3)
+   * - slew, capacitance and fanout faults at the global route
+     - 0 (before the diodes)
+     - 0 (after the last round)
+   * - detailed route
+     - 0 violations after 14 passes
+     - 0 violations after 24 passes
+   * - antenna nets after detailed routing (``check_antennas``)
+     - 87
+     - 67 (68 pins)
+   * - slew and capacitance at sign-off
+     - 21 and 3 pins over the limits at ss
+     - pass
+
+Of the 68 pins, 41 are partition inputs on met3 whose ratio (up to 6,592) passes the limit of one or two diodes
+(2,774 or 3,487). The global route sees these nets within the limit, and the detailed router reaches each such
+pin by a single met3 run of several hundred microns from the repeater that drives it. For example, ``net15411``
+runs from ``wire15415`` at x = 816 um to ``u_channel_0/zone_data[207]`` at x = 172 um. The rest are 12 ``buf_8``
+and 2 ``buf_4`` inputs, 5 flop inputs and 4 other gates, mostly on met1 without a diode, 3 clock buffer inputs,
+and the SRAM pin ``din0[24]`` of zone 3 on met5. Several of the met1 cases have their diode within a few microns (for
+example ``long_net_diode_5961`` 3 um from the scan input of ``zone[3].u_zone_read.upper_word[6]``), but the router
+joined the diode above met1, so the check gives the met1 island no diode.
+
+An ECO round on the working build's routed top put a ``buf_8`` beside each of the 51 violating inputs that are
+neither a buffer nor a clock pin, whose gate area is over four times a partition pin's, and rerouted the 102 nets
+concerned. The detailed router began at 8,550 violations (5,219 met1 shorts), had 4,975 left after six passes of
+about two and a half minutes, and was stopped. Its cause was not traced. The buffers do not stand in the flow,
+and the 67 nets stay in the pending list.

@@ -387,3 +387,43 @@ placed standard-cell area without taps and fill.
      - 0
      - 156,277
      - eco-closure.rst
+   * - top, AXI tree lag and diodes ahead of the antenna rounds (working build, 7e86a72)
+     - zte
+     - sign-off; setup and electrical pass
+     - +0.316
+     - 0
+     - +0.054 ff (+0.108 tt, +0.277 ss)
+     - 0 (every band, global route)
+     - 0 router violations after 24 passes; 67 antenna nets
+     - 166,308
+     - top-clock-tree.rst, antenna-diodes.rst
+   * - top ECO: buf_8 at 51 antenna inputs (working build, 7e86a72)
+     - zte
+     - ECO detailed route, stopped
+     - +0.316 as routed
+     - 0
+     - +0.054 ff as routed
+     - 0 (incremental global route)
+     - 8,550 router violations at pass 1, 4,975 after pass 6
+     - not measured
+     - antenna-diodes.rst
+   * - top, release 1.2 (clean build, flow at 7e86a72, sign-off with the pending list of 8ddb282)
+     - zte
+     - sign-off, OPEN (antenna, goals)
+     - +0.316
+     - 0
+     - +0.054 ff (+0.108 tt, +0.277 ss)
+     - 0 (every band, global route)
+     - 0 router violations, DRC clean; 67 antenna nets
+     - 166,308
+     - top-clock-tree.rst, antenna-diodes.rst
+   * - channel, release 1.2 (clean build at 911c635, sign-off at 7e86a72)
+     - zte_channel
+     - sign-off, PASS
+     - +0.445
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 156,277
+     - eco-closure.rst

@@ -102,5 +102,27 @@ at the top's registers, from the tree stage's estimate and from the routed datab
 Routed, the AXI registers were 0.38 ns (ss) and 0.12 ns (ff) ahead of the core registers. The hold slack of the
 paths from ``clk`` into ``axi_clk`` was at least +0.42 ns at ff, and the setup slack of those paths at least
 +1.62 ns at ss, so the AXI side can take a later clock. The tree stage now aims the AXI tree 0.40 ns after the
-latest branch (``ZTE_AXI_CLOCK_LAG`` in flow/zte/route.mk), which should put it level with the core registers at
-ss and slightly after them at ff once routed.
+latest branch (``ZTE_AXI_CLOCK_LAG`` in flow/zte/route.mk). The tree stage then gave the AXI root 14 delay cells
+where it had given 12.
+
+Routed in the working build at 7e86a72, the two clocks came out level (mean arrivals with sign-off's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` routed
+     - ``axi_clk`` routed
+     - ``zone_req`` to ``zone_ack`` clock skew
+   * - ss
+     - 5.820
+     - 5.835
+     - 0.214 (was 0.534)
+   * - ff
+     - 2.100
+     - 2.108
+     - 0.123 (was 0.216)
+
+The global route's hold repair left ``u_axi.zone_req`` without a delay cell. Its worst setup path to an SRAM
+address pin had +0.857 ns at the global route's estimate (was -0.054 ns), and the routed top's sign-off had
+setup +0.316 ns at ss and hold +0.054 ns at ff, with no ECO edit needed.

@@ -7,11 +7,11 @@ trigger event per record. The top level `zte` holds seven zone SRAMs, the column
 AXI4-Lite slave. The hardened partition `zte_channel` computes one channel's midpoints, extents and zone hits, and
 is placed four times. The specification is doc/plan.rst, the ports and registers are in doc/interface.rst.
 
-**Release 1.1.** The partition `zte_channel` is signed off (SIGNOFF PASS). The top `zte` is not signed off: it
-ends SIGNOFF OPEN with 25 checks passed, and open are setup at ss on three SRAM address pins (-0.170 ns), 87
-antenna nets, slew and capacitance at ss on a few long nets, and the outline goal (signoff/pending). Hold, port
-skew, routing, DRC and LVS pass at both levels. Under the release bars (`signoff run --release`) the partition
-passes with 27 checks, and the top fails on exactly the four open checks.
+**Release 1.2.** The partition `zte_channel` is signed off (SIGNOFF PASS). The top `zte` is not signed off: it
+ends SIGNOFF OPEN with 27 checks passed, and open are 67 antenna nets and the outline goal (signoff/pending).
+Setup, hold, port skew, slew and capacitance pass at every corner, and routing, DRC and LVS pass at both levels.
+Under the release bars (`signoff run --release`) the partition passes with 27 checks, and the top fails on exactly
+the two open checks.
 
 ![Top level](doc/images/zte_layout.png)
 
@@ -22,22 +22,15 @@ channel.
 
 ## Status
 
-Every figure below comes from the release run of release 1.1, in a clean clone with an empty build folder and
-HOME, with the partition's runs pinned at 8 threads and the top's at 6. The clone was made at 7c7a6ce for the
-partition's stages up to its routing, and fast-forwarded before each later stage as the top's ECO stage was
-finished; make rebuilds a stage when the content of its inputs changes, and no input of a
-stage that had run changed afterwards. The partition's ECO stage and views ran at 99d06f0, the top from synthesis
-to routing at 99d06f0, and the top's ECO stage at 73baa35, after three stopped attempts (runs/eco-closure.rst,
-section Release 1.1 top). `make signoff SIGNOFF_FLAGS=--record` ran at 73baa35: the partition passed, and the top
-failed on a pending row that no longer failed (port skew) and on slew and capacitance, which had no row yet. With
-the pending list corrected (5db769a), the top's sign-off (`signoff run signoff/zte.toml --record`), the
-simulations, flat timing, the targets, `make views`, `make top-clock-report` and `signoff run --release` on both
-levels ran in the same build, each as `make signoff` runs it. Two steps of the run were repeated by hand: the
-top's routing recipe after its fill step started early under `make -j2` (the detailed route itself had ended),
-and the commands above after `make signoff` stopped. The partition's and the top's routed databases equal those of
-the working build (identical DEF); the partition's also equals release 1.0's. The recorded figures are in
-runs/signoff.csv. Release 1.1 is the commit that adds this paragraph; its flow, constraints and RTL equal those of
-73baa35.
+Every figure below comes from the release run of release 1.2, in a clean clone with an empty build folder and
+HOME, with the partition's runs pinned at 8 threads and the top's at 6. The partition was built from synthesis to
+its views at 911c635. The clone was then fast-forwarded to 7e86a72, whose changes touch only the top's stages,
+and `make signoff SIGNOFF_FLAGS=--record` ran there. Before the top's sign-off began, the clone took 8ddb282,
+which changes only the pending list. `make views`, `make top-clock-report` and `signoff run --release` on both
+levels then ran in the same build. `make signoff` ended with the targets' exit status, since two targets miss
+(partition utilization). The partition's routed database equals that of releases 1.0 and 1.1 (identical DEF), and
+the top's equals the working build's. The recorded figures are in runs/signoff.csv. Release 1.2 is the commit that
+adds this paragraph; its flow, constraints and RTL equal those of 7e86a72.
 
 The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 
@@ -46,35 +39,37 @@ The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 | throughput | 256 cycles for a 512-column screen at 8 samples per column | 256 cycles (bench `+test=workload`) | pass |
 | latency, word to event | at most 10 cycles | 8 cycles | pass |
 | core clock, partition | 12.121 ns, setup and hold at every corner | setup +0.445 ns at ss, hold +0.073 ns | pass |
-| core clock, top | same | setup -0.170 ns at ss on 3 of 4,686 endpoints (SRAM address pins, estimate), +3.884 ns at tt, +4.538 ns at ff; hold +0.229 ns at ss, +0.038 ns at tt, +0.044 ns at ff | open |
+| core clock, top | same | setup +0.316 ns at ss (an SRAM address pin, estimate), +3.908 ns at tt, +4.554 ns at ff; hold +0.277 ns at ss, +0.108 ns at tt, +0.054 ns at ff | pass |
 | clocks, partition | port skew, clock slew | port skew 0.235 ns, clock slew 149.8 ps at tt against 150 | pass |
-| clocks, top | same | port skew 0.345 ns at ss against 0.5; clock slew 96.2 ps | pass |
-| flat timing, both levels | every mode at ss and ff | setup -0.170 ns at ss (the top's own SRAM address paths, estimate); hold met, +0.043 ns at ff | open |
-| partition port budgets | one set for four instances, revised once | revised once; every partition pin keeps positive slack and every maximum is covered; the minimum of `smp_data` is not, -0.216 ns against -0.2 at P0 at ss (doc/budgets.rst) | open |
+| clocks, top | same | port skew 0.318 ns at ss against 0.5; clock slew 95.0 ps | pass |
+| flat timing, both levels | every mode at ss and ff | setup +0.316 ns at ss (estimate), hold +0.054 ns at ff | pass |
+| partition port budgets | one set for four instances, revised once | revised once; every budget covered, the closest being the minimum of `smp_data` at P0 at ss, -0.200 ns against -0.2 at 1 ps resolution (doc/budgets.rst) | pass |
 | partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst); built at 38%, 44.3% of the core routed (`make targets`, against 38% +- 5) | open |
 | outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,841 um2 | open |
 | routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass at both levels | pass |
-| antennas | no violation | partition 0, top 87 nets (281 in release 1.0) | open |
-| slew, capacitance, fanout | the kit's and the SDC's limits | partition passes; top 21 pins over the slew limit and 3 over the capacitance limit at ss | open |
+| antennas | no violation | partition 0, top 67 nets (87 in release 1.1) | open |
+| slew, capacitance, fanout | the kit's and the SDC's limits | pass at both levels | pass |
 | static IR drop | 3% per rail (2% top, 1% partition) | top 1.07%, partition 0.032% | pass |
 | power on the workload | not specified | top 230.2 mW with 10 mW per SRAM (estimate), partition 30.6 mW on its own bench | |
 | coverage | 90% of lines and branches | top 100% and 98.4%, partition 100% and 100% | pass |
 | mutants | 26 of 30, 14 of 20 in control | top 100%, control 85%; partition 100%, control 100% | pass |
 | scan shift, four-state run | every chain; no unknown control output | 4 partition chains and 20 top chains shift; no unknown control output on the RTL and the final netlist | pass |
 
-Closed in release 1.1: hold at every corner and port skew at the top, the partition's timing views for the top
-(they now read their extracted parasitics back, so their clock tree path at ss is 2.505 to 3.149 ns where it was
-1.900 to 2.561 ns), and the project's clock report on the release top (`make top-clock-report`). Antenna nets at
-the top fell from 281 to 87 with a diode at every input of a long net (runs/antenna-diodes.rst). Open, each in
-signoff/pending with its cause and the attempts made: setup at three SRAM address pins behind a hold buffer that
-the global route placed, the remaining antenna nets, slew and capacitance on a few long nets, the outline goal and
-the partition's utilization, and the one minimum budget that flat timing does not cover. The slew and capacitance misses are new in this
-release: the diodes come after the global route's last repair, and the nets that got one were routed again. The
-style pass of the flow covered the top's scripts and the ECO script; the partition's scripts and the constraints
-were left as they were, since any edit there changes the inputs of the partition's stages. A weakness is
-listed too: the top's own timing view for `clk` gives a maximum clock tree path below its minimum (2.888 against
-3.404 ns at ss), so the chip takes the insertion delay from the integration notes (doc/integration.rst, section
-Views).
+Closed in release 1.2: setup at the top and in flat timing, slew and capacitance at the top, and the last
+uncovered budget minimum. The tree stage now aims the AXI clock tree 0.40 ns after the latest `clk` branch, so
+that the routed AXI registers are clocked level with the core registers, and the global route's hold repair no
+longer delays the AXI request on its way to the SRAM address pins (runs/top-clock-tree.rst, section AXI tree
+lag). The diodes at the inputs of long nets now come ahead of the global route's antenna rounds and repairs, which
+took the global route's overflow in the north band from 253 routing cells to 0 and the antenna nets after detailed
+routing from 87 to 67 (runs/antenna-diodes.rst). The partition's scripts had their style pass, with no command
+changed.
+
+Open, each in signoff/pending with its cause and the attempts made: 67 antenna nets at the top, 41 of them
+partition inputs that the detailed router reaches by one long met3 run, which the global route's own check does
+not see (an ECO that put a `buf_8` beside 51 such inputs did not route clean and was stopped); the outline goal
+and the partition's utilization. A weakness is listed too: the top's own timing view for `clk` gives a maximum
+clock tree path below its minimum, so the chip takes the insertion delay from the integration notes
+(doc/integration.rst, section Views).
 
 The partition's clock slew passes by 0.2 ps at tt: the ECO splits only nets over the limit itself, and a leaf
 split at 0.95 of it came out worse (runs/eco-closure.rst).
@@ -89,8 +84,8 @@ HOME.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the partition and
 then on the top, and then the project's own checks: the scan shift and four-state simulations, flat timing across
-both levels, and the targets that the command does not measure. Its stages took about three hours in all in the
-release 1.1 run, with other runs beside it.
+both levels, and the targets that the command does not measure. Its stages took about two and a half hours in all in the
+release 1.2 run, with other runs beside it.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a release run does.
 
 | target | result |
