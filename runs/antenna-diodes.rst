@@ -101,5 +101,10 @@ joined the diode above met1, so the check gives the met1 island no diode.
 An ECO round on the working build's routed top put a ``buf_8`` beside each of the 51 violating inputs that are
 neither a buffer nor a clock pin, whose gate area is over four times a partition pin's, and rerouted the 102 nets
 concerned. The detailed router began at 8,550 violations (5,219 met1 shorts), had 4,975 left after six passes of
-about two and a half minutes, and was stopped. Its cause was not traced. The buffers do not stand in the flow,
-and the 67 nets stay in the pending list.
+about two and a half minutes, and was stopped. A second try that stopped after the first pass wrote the router's
+report: 3,471 of the 8,550 violations lie in one 250 um square of the north band (x 750 to 1,000 um, y above
+1,000 um) and 1,677 in the square west of it, on the rerouted ``zone_data`` nets of partitions 0 and 1 and their
+neighbours. The ECO stage destroys the whole wire of every net with a changed cell, so each of these nets of
+several hundred microns is routed anew through the most crowded stretch of the band. An ECO that keeps the long
+wire and only splices the buffer in near the pin was not written. The buffers do not stand in the flow, and the 67
+nets stay in the pending list.
