@@ -1,4 +1,4 @@
-# Usage: sourced by flow/kit/eco.tcl (ECO_CLOCK_TCL) with the extracted parasitics loaded
+# Usage: sourced by flow/zte/eco_edits.tcl in the ECO stage, with the extracted parasitics loaded
 # The tree stage balances the clocks with placement parasitics, and routing moves them apart by up to 1.2 ns at ss.
 # Every leaf and then every tree is moved back by clkbuf_1 cells at its root: early ones gain cells, late ones lose
 # cells of their chain. A late leaf that cannot lose a cell stays, so each clock's leaves are aligned to its mean or

@@ -89,11 +89,14 @@ $(ZTE_BUILD)/names.done: $(ZTE_BUILD)/names.stamp | $(ZTE_RESULTS)/6_final.gds
 
 # ECO on the routed top, written as the flow's variant eco, with its final report, GDS and net names
 # (flow/kit/eco.tcl)
-# Hold is mended at all three corners. The top runs no antenna round: on the release top one round began at 17,505
-# router violations and had 5,703 left after five passes of some three minutes each (runs/eco-closure.rst).
+# Hold is mended at all three corners. The top's own edits (flow/zte/eco_edits.tcl) come in through the kit's clock
+# hook: the clock alignment and a buf_8 at each input over the antenna limit. The top runs no antenna round of
+# diodes: on the release 1.1 top one round began at 17,505 router violations and had 5,703 left after five passes
+# of some three minutes each (runs/eco-closure.rst).
 ZTE_ECO_LIBS = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_$(1).lib
 $(eval $(call content_stamp,$(ZTE_BUILD)/eco.stamp,$(ZTE_BUILD)/names.stamp flow/kit/eco.tcl flow/kit/extract.tcl \
-  flow/zte/zte.mk flow/zte/resources.tcl flow/zte/clock_eco.tcl flow/zte/clock_procs.tcl))
+  flow/zte/zte.mk flow/zte/resources.tcl flow/zte/eco_edits.tcl flow/zte/clock_eco.tcl flow/zte/clock_procs.tcl \
+  flow/zte/antenna_eco.tcl))
 
 $(ZTE_BUILD)/eco_names.done: $(ZTE_BUILD)/eco.stamp | $(ZTE_BUILD)/names.done
 	mkdir -p $(ZTE_FINAL) $(ZTE_BUILD)/logs/sky130hd/zte/eco
@@ -105,7 +108,7 @@ $(ZTE_BUILD)/eco_names.done: $(ZTE_BUILD)/eco.stamp | $(ZTE_BUILD)/names.done
 	  ECO_LIBS_SS="$(KIT_SLOW_LIB) $(call ZTE_ECO_LIBS,slow)" ECO_LIBS_TT="$(KIT_TYPICAL_LIB) $(call ZTE_ECO_LIBS,typical)" \
 	  ECO_LIBS_FF="$(KIT_FAST_LIB) $(call ZTE_ECO_LIBS,fast)" ECO_SPEF_DIR=$(abspath $(ZTE_FINAL)) \
 	  ECO_ROUTE_TCL=flow/zte/resources.tcl ECO_CLOCK_SLEW=0.150 ECO_HOLD_MARGIN=0.02 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 \
-	  ECO_HOLD_CORNERS="ss tt ff" ECO_CLOCK_TCL=flow/zte/clock_eco.tcl ECO_ANTENNA_ROUNDS=0 \
+	  ECO_HOLD_CORNERS="ss tt ff" ECO_CLOCK_TCL=flow/zte/eco_edits.tcl ECO_ANTENNA_ROUNDS=0 \
 	  ECO_CLOCK_BUFFERS="sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
 	cp $(ZTE_FINAL)/6_1_fill.sdc $(ZTE_FINAL)/6_final.sdc
 	$(ZTE_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -95,7 +95,7 @@ release 1.2 run, with other runs beside it.
 | `make channel-eco` | the ECO stage on the routed partition (flow/kit/eco.tcl), with its final report and GDS |
 | `make channel-abstract` | the partition's LEF and its Liberty at three corners, one corner a session, from the partition after its ECO with its extracted parasitics read back |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route` | the top by stage, to its GDS with all four partitions and seven SRAMs |
-| `make top-eco` | the ECO stage on the routed top (flow/kit/eco.tcl with flow/zte/clock_eco.tcl), with its final report, GDS and net names, which sign-off reads |
+| `make top-eco` | the ECO stage on the routed top (flow/kit/eco.tcl with flow/zte/eco_edits.tcl: clock alignment and antenna buffers), with its final report, GDS and net names, which sign-off reads |
 | `make views` | the hand-off views of both levels under build/views: GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff, and one SDC per mode (doc/integration.rst, section Views) |
 | `make channel-early`, `top-early` | early sign-off of each level |
 | `make signoff-zte_channel`, `signoff-zte` | the sign-off command on one level, into build/signoff |
