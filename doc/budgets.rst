@@ -426,7 +426,7 @@ figures are those of mode ``func``, because the paths are the same.
 After the revision
 ------------------
 
-The release run of release 1.2, a clean build whose flow equals 7e86a72, timed
+The release run of release 1.2, a clean build whose flow equals 80ee64d, timed
 both levels flat again with the revised set (``make flat``). It read the
 netlists and parasitics of that build's two sign-off runs, the partition after
 its ECO stage (SIGNOFF PASS) and the top after its ECO stage (SIGNOFF OPEN).
@@ -448,11 +448,11 @@ below are measured, is the same in both modes.
      - P3 (ns)
      - Top's own registers (ns)
    * - ss
-     - 5.848
-     - 5.848
+     - 5.850
+     - 5.849
      - 5.549
      - 5.549
-     - 5.517
+     - 5.516
    * - ff
      - 2.158
      - 2.157
@@ -490,133 +490,136 @@ corners here.
    * - ``smp_data``
      - ss
      - 6.0 / -0.2
-     - 5.423 / -0.200, 3.044 / 0.924
-     - 5.434 / -0.194, 3.016 / 0.915
-     - 5.695 / 0.109, 2.734 / 1.220
-     - 5.722 / 0.095, 2.769 / 1.212
+     - 5.422 / -0.201, 3.045 / 0.923
+     - 5.432 / -0.195, 3.015 / 0.913
+     - 5.695 / 0.109, 2.734 / 1.221
+     - 5.723 / 0.095, 2.769 / 1.212
    * - ``smp_data``
      - ff
      - 6.0 / -0.2
-     - 5.011 / -0.074, 5.716 / 0.258
-     - 5.013 / -0.073, 5.708 / 0.255
-     - 5.096 / 0.023, 5.620 / 0.353
-     - 5.104 / 0.019, 5.629 / 0.351
+     - 5.010 / -0.074, 5.716 / 0.257
+     - 5.013 / -0.073, 5.708 / 0.254
+     - 5.096 / 0.023, 5.620 / 0.354
+     - 5.105 / 0.019, 5.628 / 0.352
    * - ``smp_control``
      - ss
      - 8.5 / 0.25
-     - 7.417 / 1.293, 2.598 / 1.588
-     - 7.376 / 1.251, 2.644 / 1.543
-     - 8.184 / 1.766, 1.766 / 2.076
-     - 8.191 / 1.816, 1.758 / 2.155
+     - 7.415 / 1.296, 2.594 / 1.586
+     - 7.374 / 1.253, 2.641 / 1.542
+     - 8.184 / 1.766, 1.767 / 2.076
+     - 8.191 / 1.816, 1.759 / 2.155
    * - ``smp_control``
      - ff
      - 8.5 / 0.25
-     - 5.674 / 0.498, 5.473 / 0.516
-     - 5.658 / 0.472, 5.502 / 0.502
-     - 5.937 / 0.644, 5.194 / 0.679
-     - 5.939 / 0.667, 5.190 / 0.714
+     - 5.673 / 0.499, 5.471 / 0.515
+     - 5.657 / 0.473, 5.501 / 0.501
+     - 5.938 / 0.645, 5.194 / 0.679
+     - 5.941 / 0.667, 5.189 / 0.714
    * - ``rec_last``
      - ss
      - 6.0 / 0.2
-     - 2.766 / 1.360, 8.032 / 1.762
-     - 2.706 / 1.307, 8.104 / 1.679
-     - 4.304 / 2.753, 6.585 / 3.092
-     - 4.371 / 2.835, 6.503 / 3.175
+     - 2.765 / 1.358, 8.033 / 1.760
+     - 2.705 / 1.306, 8.105 / 1.677
+     - 4.303 / 2.753, 6.587 / 3.092
+     - 4.370 / 2.835, 6.505 / 3.175
    * - ``rec_last``
      - ff
      - 6.0 / 0.2
-     - 0.939 / 0.491, 10.540 / 0.556
-     - 0.911 / 0.467, 10.576 / 0.529
+     - 0.939 / 0.490, 10.541 / 0.555
+     - 0.911 / 0.466, 10.576 / 0.528
      - 1.445 / 0.999, 10.045 / 1.049
      - 1.476 / 1.039, 10.000 / 1.079
    * - ``zone_data``
      - ss
      - 7.5 / 0.2
-     - 5.215 / 1.020, 5.044 / 1.262
-     - 5.117 / 0.978, 5.136 / 1.201
-     - 6.507 / 0.897, 3.601 / 1.232
-     - 6.533 / 0.940, 3.575 / 1.279
+     - 5.213 / 1.019, 5.049 / 1.261
+     - 5.116 / 0.977, 5.120 / 1.201
+     - 6.495 / 0.896, 3.613 / 1.232
+     - 6.521 / 0.940, 3.587 / 1.268
    * - ``zone_data``
      - ff
      - 7.5 / 0.2
-     - 1.578 / 0.290, 9.649 / 0.333
-     - 1.574 / 0.275, 9.681 / 0.307
-     - 2.032 / 0.254, 9.162 / 0.324
-     - 2.046 / 0.279, 9.152 / 0.348
+     - 1.587 / 0.292, 9.651 / 0.336
+     - 1.571 / 0.276, 9.661 / 0.308
+     - 2.030 / 0.254, 9.138 / 0.324
+     - 2.043 / 0.276, 9.155 / 0.342
    * - ``results``
      - ss
      - 7.0 / 0
-     - 4.255 / 2.281, 5.598 / 2.800
-     - 3.800 / 1.915, 6.408 / 2.481
-     - 4.810 / 2.387, 5.071 / 3.030
-     - 5.145 / 2.735, 4.555 / 3.382
+     - 4.256 / 2.286, 5.598 / 2.801
+     - 3.801 / 1.916, 6.410 / 2.481
+     - 4.810 / 2.387, 5.070 / 3.028
+     - 5.148 / 2.739, 4.549 / 3.386
    * - ``results``
      - ff
      - 7.0 / 0
-     - 1.291 / 0.761, 9.780 / 0.946
-     - 1.187 / 0.636, 10.039 / 0.845
+     - 1.290 / 0.763, 9.780 / 0.946
+     - 1.188 / 0.637, 10.038 / 0.846
      - 1.546 / 0.865, 9.586 / 1.053
-     - 1.645 / 1.027, 9.411 / 1.182
+     - 1.646 / 1.028, 9.409 / 1.182
    * - ``rst_n``
      - ss
      - 6.0 / -0.25
-     - 2.848 / 1.968, 5.441 / 3.245
-     - 2.847 / 1.968, 5.442 / 3.245
-     - 4.937 / 3.579, 3.427 / 5.239
+     - 2.846 / 1.967, 5.442 / 3.244
+     - 2.846 / 1.966, 5.443 / 3.243
+     - 4.936 / 3.579, 3.427 / 5.238
      - 4.939 / 3.582, 3.425 / 5.241
    * - ``rst_n``
      - ff
      - 6.0 / -0.25
-     - 0.940 / 0.606, 9.616 / 1.044
-     - 0.940 / 0.606, 9.616 / 1.044
+     - 0.940 / 0.605, 9.617 / 1.043
+     - 0.940 / 0.605, 9.616 / 1.043
      - 1.602 / 1.237, 8.949 / 1.706
      - 1.603 / 1.238, 8.948 / 1.707
    * - ``scan_in``
      - ss
      - 16.0 / 0
-     - 10.900 / 0.046, 2.272 / 0.378
-     - 10.911 / 0.050, 2.316 / 0.384
+     - 10.899 / 0.044, 2.274 / 0.377
+     - 10.910 / 0.048, 2.318 / 0.382
      - 11.253 / 0.352, 2.004 / 0.725
      - 11.197 / 0.364, 1.956 / 0.722
    * - ``scan_in``
      - ff
      - 16.0 / 0
-     - 10.337 / 0.020, 4.651 / 0.067
-     - 10.341 / 0.015, 4.664 / 0.069
+     - 10.336 / 0.019, 4.651 / 0.067
+     - 10.341 / 0.015, 4.664 / 0.068
      - 10.449 / 0.112, 4.568 / 0.178
      - 10.429 / 0.118, 4.552 / 0.174
    * - ``scan_out``
      - ss
      - 16.0 / 0
-     - 10.888 / 1.039, 2.240 / 1.822
-     - 10.836 / 1.050, 2.234 / 1.849
+     - 10.889 / 1.041, 2.239 / 1.823
+     - 10.838 / 1.051, 2.233 / 1.851
      - 10.576 / 0.754, 2.564 / 1.564
      - 10.614 / 0.749, 2.522 / 1.599
    * - ``scan_out``
      - ff
      - 16.0 / 0
-     - 10.297 / 0.333, 4.711 / 0.580
-     - 10.276 / 0.332, 4.709 / 0.587
-     - 10.191 / 0.238, 4.811 / 0.497
-     - 10.206 / 0.240, 4.799 / 0.507
+     - 10.297 / 0.333, 4.710 / 0.580
+     - 10.277 / 0.332, 4.708 / 0.587
+     - 10.191 / 0.238, 4.812 / 0.496
+     - 10.206 / 0.240, 4.799 / 0.506
 
-Every maximum and every minimum is covered at both corners. The closest
-maximums are ``smp_data`` at P2 and P3 (5.695 and 5.722 ns against 6.0) and
-``smp_control`` at P2 and P3 (8.184 and 8.191 ns against 8.5), all at ss, and
-``zone_data`` reaches 6.533 ns at P3 against 7.5. In mode ``func`` the scan
-ports also meet their own maximums, ``scan_in`` at 7.253 ns at P2 against 8.4
-and ``scan_out`` at 6.888 ns at P0 against 7.5.
+Every maximum is covered at both corners. The closest are ``smp_data`` at P2
+and P3 (5.695 and 5.723 ns against 6.0) and ``smp_control`` at P2 and P3
+(8.184 and 8.191 ns against 8.5), all at ss, and ``zone_data`` reaches
+6.521 ns at P3 against 7.5. In mode ``func`` the scan ports also meet their
+own maximums, ``scan_in`` at 7.253 ns at P2 against 8.4 and ``scan_out`` at
+6.889 ns at P0 against 7.5.
 
-The closest minimum is ``smp_data`` at P0 at ss, -0.200 ns against -0.2. The
-flat script rounds to 1 ps before it compares, so this one is covered with no
-margin. In release 1.1 it was -0.216 ns at P0 and -0.204 ns at P1, and the
-registers of P0 and P1 are still clocked about 0.30 ns later than those of P2
-and P3 at ss. The next closest are ``smp_data`` at P1 at ss (-0.194 ns) and
-``scan_in`` at P1 and P0 at ff (0.015 and 0.020 ns against 0.0).
+One minimum is not covered. ``smp_data`` arrives at P0 at ss as early as
+-0.201 ns against -0.2, 1 ps under the budget, and at P1 at -0.195 ns. The
+registers of P0 and P1 are clocked 0.30 ns later than those of P2 and P3 at
+ss, where the same minimum lies at 0.109 and 0.095 ns. Before the top's last
+ECO stage the P0 figure was -0.200 ns, and in release 1.1 it was -0.216 ns.
+Every other minimum is covered, the closest being ``scan_in`` at P1 and P0 at
+ff (0.015 and 0.019 ns against 0.0).
 
 Every pin of every instance keeps positive setup and hold slack at both
-corners. The worst setup slack is +1.758 ns (``smp_control`` at P3, ss) and the
-worst hold slack +0.067 ns (``scan_in`` at P0, ff, and 0.069 ns at P1).
+corners. The worst setup slack is +1.759 ns (``smp_control`` at P3, ss) and
+the worst hold slack +0.067 ns (``scan_in`` at P0, ff, and 0.068 ns at P1).
+The uncovered minimum is therefore a context that the revised set does not
+describe, while the partition still meets hold behind it by 0.923 ns at P0.
 
 The whole design meets setup and hold flat in all four sessions.
 
@@ -630,7 +633,7 @@ The whole design meets setup and hold flat in all four sessions.
      - Hold (ns)
    * - ``func``
      - ss
-     - +0.316
+     - +0.313
      - 0.000
      - +0.330
    * - ``func``
@@ -640,7 +643,7 @@ The whole design meets setup and hold flat in all four sessions.
      - +0.054
    * - ``shift``
      - ss
-     - +20.559
+     - +20.558
      - 0.000
      - +0.330
    * - ``shift``
@@ -650,7 +653,7 @@ The whole design meets setup and hold flat in all four sessions.
      - +0.054
 
 The worst setup path is the top's own, from ``u_column.word_start`` to
-``addr0[5]`` of the zone 3 SRAM, the same +0.316 ns that the top's sign-off
+``addr0[5]`` of the zone 3 SRAM, the same +0.313 ns that the top's sign-off
 reports, and an estimate, because it ends at an SRAM pin. In release 1.1 the
 whole design missed setup by -0.170 ns at SRAM address pins behind a hold cell
 on ``u_axi.zone_req``, which the AXI tree's new phase removed

@@ -14,9 +14,10 @@ requirements and the change alone. Testbench runs are named by their plusargs.
 The run ``+test=long`` covers the longest record and no review case. The flat
 runs before and after the budget revision are recorded in *Partition port
 budgets*, sections Flat boundary figures before the revision and After the
-revision. In the release 1.2 run every budget is covered after the revision
-and flat timing meets setup and hold in both modes at ss and ff, which covers
-rows R4 and R8.
+revision. In the release 1.2 run every maximum budget is covered after the
+revision and flat timing meets setup and hold in both modes at ss and ff, which
+covers rows R4 and R8. One minimum, that of ``smp_data`` at P0 at ss, is 1 ps
+short and stands in the pending list.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@ abstract holds the same pins. Timing, power and drop come from the two
 sign-off runs of the release run, the top's (``build/signoff/zte``) and the
 partition's (``build/signoff/zte_channel``), and from flat timing (``make
 flat``) on the netlists and parasitics of both. The partition is signed off.
-The top ends sign-off open on 67 antenna nets and the outline goal. Setup,
+The top ends sign-off open on 22 antenna nets and the outline goal. Setup,
 hold, port skew, slew and capacitance pass at every corner, and routing, DRC
 and LVS pass at both levels.
 
@@ -394,14 +394,14 @@ levels, which gives the mean of each instance's registers at ss and ff only.
      - ff
      - Run
    * - ``clk`` registers of the top (820), min / mean / max
-     - 5.200 / 5.543 / 5.863
-     - 2.906 / 3.093 / 3.259
+     - 5.199 / 5.542 / 5.863
+     - 2.906 / 3.092 / 3.259
      - 1.878 / 2.000 / 2.118
      - top sign-off
    * - ``axi_clk`` registers of the top (134), min / mean / max
-     - 5.408 / 5.557 / 5.793
-     - 2.961 / 3.050 / 3.183
-     - 1.951 / 2.008 / 2.091
+     - 5.408 / 5.557 / 5.790
+     - 2.961 / 3.050 / 3.182
+     - 1.951 / 2.008 / 2.090
      - top sign-off
    * - registers of ``u_channel_0`` to ``u_channel_3``, mean
      - 5.848, 5.848, 5.549, 5.549
@@ -434,12 +434,12 @@ Phase of ``axi_clk``
 
 The block is signed off with the rising edges of the two clocks coincident at
 their pins. Inside, the ``axi_clk`` registers are clocked level with the
-``clk`` registers, 0.014 ns later at ss, 0.043 ns earlier at tt and 0.008 ns
+``clk`` registers, 0.015 ns later at ss, 0.042 ns earlier at tt and 0.008 ns
 later at ff between the means above, and sign-off times the paths between the
 clocks with that offset. The tree stage aims the AXI tree 0.40 ns after the
 latest ``clk`` branch, because routing brings it forward by about that much
 (*Top clock tree*, section AXI tree lag). Any skew between the two pins adds to
-the offset. Timed in OpenROAD on the release run's routed top with sign-off's
+the offset. Timed in OpenROAD on the release run's final top with sign-off's
 SPEF, one corner a session, the paths between the clocks keep these slacks:
 
 .. list-table::
@@ -450,12 +450,12 @@ SPEF, one corner a session, the paths between the clocks keep these slacks:
      - Hold at ff (ns)
    * - ``axi_clk`` to ``clk``
      - +0.74 (to ``addr0[2]`` of zone 3's SRAM, an estimate)
-     - +0.09 (to ``u_zone_access.zone_ack``)
+     - +0.10 (to ``u_zone_access.zone_ack``)
    * - ``clk`` to ``axi_clk``
-     - +2.16 (to ``u_axi.s_axi_rdata[12]``)
+     - +2.11 (to ``u_axi.s_axi_rdata[10]``)
      - +0.32 (to ``u_core_ready.first_stage``)
 
-An ``axi_clk`` pin edge that arrives early by more than 0.09 ns against its
+An ``axi_clk`` pin edge that arrives early by more than 0.10 ns against its
 ``clk`` edge therefore breaks hold inside the block, and one that arrives late
 by more than 0.32 ns breaks hold of the crossing into the AXI side.
 
@@ -693,7 +693,7 @@ the macro's delays. These figures rest on that view and are estimates:
 
 - the setup and hold slack at ss and ff of every path that starts or ends at
   an SRAM pin, in sign-off and in flat timing, among them the top's worst
-  setup path (+0.316 ns at ss, ``u_column.word_start`` to ``addr0[5]`` of
+  setup path (+0.313 ns at ss, ``u_column.word_start`` to ``addr0[5]`` of
   zone 3's SRAM) and the ``zone_data`` rows of *Partition port budgets*
 - the SRAMs' share of the top's power, 4.58 mW each from the typical view
   plus the 10 mW that the specification assumes for each, and with it the
@@ -726,9 +726,10 @@ Views
 ``build/views/LEVEL`` from the databases that sign-off reads. For the
 partition that is the routed database after its ECO stage (``make
 channel-eco``). For the top it is the routed top after its ECO stage (``make
-top-eco``), with the partition after its ECO merged into its GDS. The views of
-the release run were written by ``make views`` in its build folder,
-and nothing of them is committed.
+top-eco``), with the partition after its ECO merged into its GDS. In the
+release run the partition's views were written by ``make views`` at 7e86a72,
+and the top's, after its last ECO stage, by the commands of the same recipe
+(*Quornet-ZTE*, section Status). Nothing of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -759,10 +760,10 @@ and nothing of them is committed.
        all four placed instances, with the revised budgets in it.
 
 The ``axi_clk`` clock tree paths of the top's timing views agree with the top
-sign-off (section Insertion delay): 5.408 to 5.793 ns at ss, 2.961 to
-3.183 ns at tt and 1.951 to 2.091 ns at ff. The ``clk`` paths do not. The view
-gives a minimum of 3.414 ns and a maximum of 2.867 ns at ss (1.921 and
-1.605 ns at tt, 1.241 and 1.060 ns at ff), so its maximum lies below its
+sign-off (section Insertion delay): 5.408 to 5.790 ns at ss, 2.961 to
+3.182 ns at tt and 1.951 to 2.090 ns at ff. The ``clk`` paths do not. The view
+gives a minimum of 3.414 ns and a maximum of 2.868 ns at ss (1.920 and
+1.606 ns at tt, 1.241 and 1.060 ns at ff), so its maximum lies below its
 minimum, which is the SRAMs' early clock pin, and below every register of the
 table. The ``clk`` insertion delay should therefore be taken from the table,
 not from the view. The cause in the view writer was not traced.
@@ -781,10 +782,9 @@ that figure.
 
 Flat timing (``make flat``) reads the final netlists and the extracted
 parasitics of both levels. On the release run its worst setup slack is the top
-sign-off's, +0.316 ns at ss in mode ``func`` at an SRAM address pin, an
+sign-off's, +0.313 ns at ss in mode ``func`` at an SRAM address pin, an
 estimate (section Zone memories), and hold is met in every mode and corner
 (worst +0.054 ns at ff). Every path through a partition pin keeps positive
-setup and hold slack. Every budget of *Partition port budgets*, section
-Revised set, is covered. The closest is the minimum of ``smp_data`` at
-``u_channel_0`` at ss, -0.200 ns against -0.2 ns at the script's 1 ps
-resolution. Flat timing was run at ss and ff only.
+setup and hold slack. Every maximum budget of *Partition port budgets*,
+section Revised set, is covered, and one minimum is not: ``smp_data`` at
+``u_channel_0`` at ss, -0.201 ns against -0.2 ns. Flat timing was run at ss and ff only.

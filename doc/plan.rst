@@ -1254,7 +1254,7 @@ placement's ``buf_2`` and ``buf_4`` repeaters, 550 to 720 um apart, took
 (estimate, *Partition port budgets*, section Repeated wire). The closure round
 buffered the long nets again with ``buf_8`` at most 1 mm apart (*Top closure
 round*, 1fbccfb). Flat timing in the release run of release 1.2 (a clean build
-whose flow equals 7e86a72) measures ``zone_data`` at 6.533 ns at most, at P3 at
+whose flow equals 80ee64d) measures ``zone_data`` at 6.521 ns at most, at P3 at
 ss, against its revised budget of 7.5 ns. Figures that rest on the SRAM's
 typical-only view are estimates.
 
@@ -1306,7 +1306,7 @@ wire cost about twice the plan's rate. The revision (commit a0fa014) set each
 maximum from the flat figure, or from the repeater plan where the flat path
 held a fault, so ``zone_data`` rose to 7.5 ns and the sample controls to 8.5
 ns. In the release run of release 1.2 (a clean build whose flow equals
-7e86a72) every budget is covered at every instance. The closest is the minimum
-of ``smp_data`` at P0 at ss, -0.200 ns against -0.2 at the flat script's 1 ps
-resolution (-0.216 ns in release 1.1), and every partition pin keeps positive
-setup and hold slack (at least +1.758 ns and +0.067 ns).
+80ee64d) every maximum is covered at every instance. One minimum is not, that
+of ``smp_data`` at P0 at ss (-0.201 ns against -0.2, -0.216 ns in release
+1.1), while every partition pin keeps positive setup and hold slack (at least
++1.759 ns and +0.067 ns), and it stays open.

@@ -98,13 +98,38 @@ and the SRAM pin ``din0[24]`` of zone 3 on met5. Several of the met1 cases have 
 example ``long_net_diode_5961`` 3 um from the scan input of ``zone[3].u_zone_read.upper_word[6]``), but the router
 joined the diode above met1, so the check gives the met1 island no diode.
 
-An ECO round on the working build's routed top put a ``buf_8`` beside each of the 51 violating inputs that are
-neither a buffer nor a clock pin, whose gate area is over four times a partition pin's, and rerouted the 102 nets
-concerned. The detailed router began at 8,550 violations (5,219 met1 shorts), had 4,975 left after six passes of
-about two and a half minutes, and was stopped. A second try that stopped after the first pass wrote the router's
-report: 3,471 of the 8,550 violations lie in one 250 um square of the north band (x 750 to 1,000 um, y above
-1,000 um) and 1,677 in the square west of it, on the rerouted ``zone_data`` nets of partitions 0 and 1 and their
-neighbours. The ECO stage destroys the whole wire of every net with a changed cell, so each of these nets of
-several hundred microns is routed anew through the most crowded stretch of the band. An ECO that keeps the long
-wire and only splices the buffer in near the pin was not written. The buffers do not stand in the flow, and the 67
-nets stay in the pending list.
+ECO buffers at the remaining inputs
+-----------------------------------
+
+A first ECO round on the working build's routed top put a ``buf_8`` beside each of the 51 violating inputs that
+are neither a buffer nor a clock pin, whose gate area is over four times a partition pin's, and rerouted the 102
+nets concerned. The detailed router began at 8,550 violations (5,219 met1 shorts), had 4,975 left after six
+passes of about two and a half minutes, and was stopped. A second try that stopped after the first pass wrote the
+router's report: 3,471 of the 8,550 violations lay in one 250 um square of the north band (x 750 to 1,000 um, y
+above 1,000 um) and 1,677 in the square west of it, on the rerouted ``zone_data`` nets of partitions 0 and 1 and
+their neighbours. The ECO stage destroys the whole wire of every net with a changed cell, so each of these nets
+of several hundred microns was routed anew through the most crowded stretch of the band.
+
+The buffers now come from the top's own ECO edits (flow/zte/antenna_eco.tcl), which legalize them and leave the
+long nets their wires, so that the router only mends the ends where the buffers were spliced in. The net's diode
+stays on the long side, beside the buffer's input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - long nets rerouted (working build, stopped)
+     - long nets keep their wires (release 1.2 run)
+   * - buffers inserted
+     - 51
+     - 51
+   * - router violations
+     - 8,550 at pass 1, 4,975 at pass 6
+     - 2,386 at pass 1, 54 at pass 7, 0 at pass 8
+   * - antenna nets after the ECO (``check_antennas``)
+     - not reached
+     - 22 (23 pins)
+
+Of the 23 pins left, 17 are buffer inputs that the round leaves alone (12 ``buf_8``, 2 ``buf_4`` and 3
+``clkbuf_16``), on met1 to met3 with no diode on their metal island, and 6 are partition inputs on met3 past the
+limit of their diode.

@@ -407,7 +407,17 @@ placed standard-cell area without taps and fill.
      - 8,550 router violations at pass 1, 4,975 after pass 6
      - not measured
      - antenna-diodes.rst
-   * - top, release 1.2 (clean build, flow at 7e86a72, sign-off with the pending list of 8ddb282)
+   * - top ECO: buf_8 at 51 antenna inputs, long nets keep their wires (working build, trial of 8 passes)
+     - zte
+     - ECO detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 0 (incremental global route)
+     - 2,386 router violations at pass 1, 0 at pass 8; 22 antenna nets
+     - not measured
+     - antenna-diodes.rst
+   * - top, release 1.2 before its final ECO (clean build, flow at 7e86a72)
      - zte
      - sign-off, OPEN (antenna, goals)
      - +0.316
@@ -417,6 +427,16 @@ placed standard-cell area without taps and fill.
      - 0 router violations, DRC clean; 67 antenna nets
      - 166,308
      - top-clock-tree.rst, antenna-diodes.rst
+   * - top, release 1.2 (same build, ECO stage at 80ee64d)
+     - zte
+     - sign-off, OPEN (antenna, goals)
+     - +0.313
+     - 0
+     - +0.054 ff (+0.108 tt, +0.277 ss)
+     - 0 (every band, global route)
+     - 0 router violations after 8 ECO passes, DRC clean; 22 antenna nets
+     - 167,074
+     - antenna-diodes.rst
    * - channel, release 1.2 (clean build at 911c635, sign-off at 7e86a72)
      - zte_channel
      - sign-off, PASS
