@@ -35,7 +35,7 @@ floorplan, although git showed no change to any of its inputs. It was stopped du
 routing, before any database that sign-off or the views read was written, and the top's views were then written by
 the commands of its recipe. The cause of that rebuild was not found. `make signoff` ends with the targets' exit
 status, since two targets miss (partition utilization). The partition's routed database equals that of releases
-1.0 and 1.1 (identical DEF). The recorded figures are in runs/signoff.csv. Release 1.2 is the commit that adds this
+1.0 and 1.1 (identical DEF). The recorded figures are in runs/signoff.csv. Release 1.2 is the last commit that changes this
 paragraph; its flow, constraints and RTL equal those of 80ee64d.
 
 The RTL is frozen at 659af7e (doc/plan.rst, section Design).
