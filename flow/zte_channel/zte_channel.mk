@@ -13,8 +13,12 @@ CHANNEL_VARIANT = $(if $(filter 6_final,$(CHANNEL_ABSTRACT_SOURCE)),eco,base)
 CHANNEL_VIEWS = $(CHANNEL_BUILD)/results/sky130hd/zte_channel/$(CHANNEL_VARIANT)
 CHANNEL_CONFIG = flow/zte_channel/config.mk
 CHANNEL_CONSTRAINTS = constraints/zte_channel_func.sdc constraints/zte_channel_shift.sdc constraints/zte_channel_budgets.tcl
+# The partition's runs are pinned at 8 threads, whatever NUM_CORES says, since the router's result depends on the
+# count. The synthesis stamp records the pinned count: when it followed NUM_CORES, a later make with another count
+# on its command line took every stage of the partition for changed and ran them again.
+CHANNEL_NUM_CORES = 8
 CHANNEL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHANNEL_CONFIG) \
-               WORK_HOME=$(CHANNEL_BUILD) NUM_CORES=$(NUM_CORES)
+               WORK_HOME=$(CHANNEL_BUILD) NUM_CORES=$(CHANNEL_NUM_CORES)
 CHANNEL_CORNERS = slow typical fast
 
 .PHONY: channel channel-synth channel-floorplan channel-place channel-cts channel-abstract channel-route channel-eco \
@@ -29,7 +33,7 @@ channel-route: $(CHANNEL_RESULTS)/6_final.gds
 channel-eco: $(CHANNEL_FINAL)/6_final.gds
 
 # synthesis
-$(eval $(call content_stamp,$(CHANNEL_BUILD)/synth.stamp,$(CHANNEL_RTL) $(CHANNEL_CONFIG) flow/zte_channel/sources.mk $(CHANNEL_CONSTRAINTS),NUM_CORES))
+$(eval $(call content_stamp,$(CHANNEL_BUILD)/synth.stamp,$(CHANNEL_RTL) $(CHANNEL_CONFIG) flow/zte_channel/sources.mk $(CHANNEL_CONSTRAINTS),CHANNEL_NUM_CORES))
 
 $(CHANNEL_RESULTS)/1_synth.odb: $(CHANNEL_BUILD)/synth.stamp
 	$(CHANNEL_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -99,7 +103,7 @@ $(CHANNEL_FINAL)/6_final.odb: $(CHANNEL_FINAL)/6_final.gds
 .PHONY: channel-trial-route
 channel-trial-route: $(CHANNEL_RESULTS)/4_cts.odb
 	CHANNEL_TRIAL_ODB=$< CHANNEL_TRIAL_MAP=$(CHANNEL_BUILD)/trial_route.map \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/zte_channel/trial_route.tcl > $(CHANNEL_BUILD)/trial_route.log 2>&1
+	  openroad -exit -no_splash -threads $(CHANNEL_NUM_CORES) flow/zte_channel/trial_route.tcl > $(CHANNEL_BUILD)/trial_route.log 2>&1
 	sed -n '/Final congestion report/,/^Total/p' $(CHANNEL_BUILD)/trial_route.log
 	python3 flow/zte_channel/congestion_map.py $(CHANNEL_BUILD)/trial_route.map $(CHANNEL_BUILD)/trial_route.png
 
