@@ -1,47 +1,78 @@
-# antenna buffers
-# The detailed router reaches some inputs by one met3 or met5 run of several hundred microns that the global route
-# did not foresee, past the limit of one diode (runs/antenna-diodes.rst). Each such input other than a buffer or a
-# clock pin gets a buf_8 beside it, whose gate is over four times a partition pin's, and the net's diode stays on the
-# long side. The long net keeps its wire, so the router only mends its end. Rerouted whole, 51 such nets in the
-# north band left 4,975 router violations after six passes.
+# antenna and minimum-budget edits
+# Usage: sourced by flow/zte/eco_edits.tcl in the ECO stage, on the routed database with its parasitics loaded.
+# Each input over the antenna limit on the routed database is mended by its kind (flow/zte/antenna_procs.tcl), and
+# the cells added here are left out of the changed cells, whose nets the ECO stage unroutes, so that each long net
+# keeps its wire.
+#
+# A partition input also gets a buf_8 beside it where the top's earliest arrival at ss falls short of the
+# partition's minimum input budget (constraints/zte_channel_budgets.tcl) by less than a margin. The arrival counts
+# from the instance's clock pin plus its view's mean internal latency, as the budgets do. In release 1.2 that
+# estimate was 0.044 ns (partitions 0 and 1) to 0.059 ns (2 and 3) earlier than flat timing's figure, which counts
+# from the instance's registers, so the margin is 0.08 ns. There P0 and P1 were clocked 0.30 ns later than P2 and
+# P3 at ss, and smp_data reached P0 at -0.201 ns against its budget of -0.2.
+source [file join [file dirname [info script]] antenna_procs.tcl]
+set budget_margin 0.08
+# The routed database is checked before any edit, since a new cell's net has no wire yet.
 set antenna_report [file join $::env(REPORTS_DIR) eco_antennas_routed.log]
 check_antennas -report_file $antenna_report
-set antenna_pins {}
-set channel [open $antenna_report r]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^\s+Pin:\s+(\S+) \((\S+)\)} $line -> pin master]} {
-    set current [expr {[regexp {__(clk)?buf_\d+$|__diode_2$} $master] ? "" : $pin}]
-  } elseif {[regexp {\(VIOLATED\)} $line] && $current ne "" && $current ni $antenna_pins} {
-    lappend antenna_pins $current
-  }
-}
-close $channel
+set antenna_pins [antenna_violations $antenna_report]
 
-set antenna_master [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+set before [antenna_cells]
+
+# minimum input budgets of the partition's instances
+source [file join [file dirname [info script]] .. .. constraints zte_channel_budgets.tcl]
+# earliest data arrival or latest clock arrival at ss, or "" where no path from clk reaches the pin (an input
+# held by case analysis)
+proc ss_arrival {pin kind} {
+  with_output_to_variable text [list report_arrival -scene ss -digits 4 $pin]
+  set number {(-?[0-9.]+|---)}
+  if {[regexp "\\(clk \\^\\) r $number:$number f $number:$number" $text -> rise_min rise_max fall_min fall_max]} {
+    set values [expr {$kind eq "clock" ? [list $rise_max] : [list $rise_min $fall_min]}]
+    set values [lsearch -all -inline -not -exact $values ---]
+    if {[llength $values] > 0} {
+      return [tcl::mathfunc::min {*}$values]
+    }
+  } elseif {[string first (clk $text] >= 0} {
+    error "antenna eco: arrival at ss not read for [get_full_name $pin]: $text"
+  }
+  if {$kind eq "clock"} {
+    error "antenna eco: no clock arrival at [get_full_name $pin]"
+  }
+  return ""
 }
-foreach name $antenna_pins {
-  set pin [get_pins $name]
-  if {[get_property $pin is_clock]} {
+set budget_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "zte_channel"} {
     continue
   }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  insert_buffer -buffer_cell $antenna_master -load_pins $pin -buffer_name eco_antenna -net_name eco_antenna_net \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
-# The buffers are legalized here and left out of the changed cells, whose nets the ECO stage unroutes.
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  set clock_arrival [expr {[ss_arrival [get_pins [$inst getName]/clk] clock] + $internal_latency}]
+  foreach {direction ports budget_max budget_min} $channel_budgets {
+    if {$direction ne "input"} {
+      continue
+    }
+    set worst ""
+    set untimed 0
+    foreach pin [get_pins [$inst getName]/$ports] {
+      set arrival [ss_arrival $pin data]
+      if {$arrival eq ""} {
+        incr untimed
+        continue
+      }
+      set early [expr {$arrival - $clock_arrival}]
+      if {$worst eq "" || $early < $worst} {
+        set worst $early
+      }
+      if {$early < $budget_min + $budget_margin} {
+        incr budget_count [antenna_buffer_pin [sta::sta_to_db_pin $pin] $::antenna_buffer budget]
+      }
+    }
+    puts [format "antenna eco: %s %s earliest %s ns at ss against %.2f, %d pins untimed" [$inst getName] $ports \
+      [expr {$worst eq "" ? "none" : [format %.3f $worst]}] $budget_min $untimed]
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-puts "antenna eco: [llength $antenna_pins] inputs over the limit, [expr {[llength [$block getInsts]] - [dict size $before]}] buf_8 inserted"
+
+# inputs over the antenna limit, edited after the budgets' buffers
+set kinds [antenna_mend $antenna_pins]
+lassign [antenna_legalize $before] inserted worst_move
+puts "antenna eco: inputs over the limit by kind: $kinds; $budget_count inputs under a minimum budget;\
+  $inserted cells inserted, moved at most $worst_move um by legalization"

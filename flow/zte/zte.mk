@@ -90,13 +90,15 @@ $(ZTE_BUILD)/names.done: $(ZTE_BUILD)/names.stamp | $(ZTE_RESULTS)/6_final.gds
 # ECO on the routed top, written as the flow's variant eco, with its final report, GDS and net names
 # (flow/kit/eco.tcl)
 # Hold is mended at all three corners. The top's own edits (flow/zte/eco_edits.tcl) come in through the kit's clock
-# hook: the clock alignment and a buf_8 at each input over the antenna limit. The top runs no antenna round of
-# diodes: on the release 1.1 top one round began at 17,505 router violations and had 5,703 left after five passes
-# of some three minutes each (runs/eco-closure.rst).
+# hook: the clock alignment, a cell at each input over the antenna limit by its kind, and a buf_8 at each partition
+# input under its minimum budget (flow/zte/antenna_eco.tcl). The kit's rounds of diodes do not run at the top: on
+# the release 1.1 top one round began at 17,505 router violations and had 5,703 left after five passes of some
+# three minutes each (runs/eco-closure.rst). The top's own antenna rounds (flow/zte/antenna_round.tcl) then mend
+# the inputs that the ECO's route leaves over the limit, in the same way, and leave the other nets' wires alone.
 ZTE_ECO_LIBS = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_$(1).lib
 $(eval $(call content_stamp,$(ZTE_BUILD)/eco.stamp,$(ZTE_BUILD)/names.stamp flow/kit/eco.tcl flow/kit/extract.tcl \
   flow/zte/zte.mk flow/zte/resources.tcl flow/zte/eco_edits.tcl flow/zte/clock_eco.tcl flow/zte/clock_procs.tcl \
-  flow/zte/antenna_eco.tcl))
+  flow/zte/antenna_eco.tcl flow/zte/antenna_procs.tcl flow/zte/antenna_round.tcl constraints/zte_channel_budgets.tcl))
 
 $(ZTE_BUILD)/eco_names.done: $(ZTE_BUILD)/eco.stamp | $(ZTE_BUILD)/names.done
 	mkdir -p $(ZTE_FINAL) $(ZTE_BUILD)/logs/sky130hd/zte/eco
@@ -110,6 +112,8 @@ $(ZTE_BUILD)/eco_names.done: $(ZTE_BUILD)/eco.stamp | $(ZTE_BUILD)/names.done
 	  ECO_ROUTE_TCL=flow/zte/resources.tcl ECO_CLOCK_SLEW=0.150 ECO_HOLD_MARGIN=0.02 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 \
 	  ECO_HOLD_CORNERS="ss tt ff" ECO_CLOCK_TCL=flow/zte/eco_edits.tcl ECO_ANTENNA_ROUNDS=0 \
 	  ECO_CLOCK_BUFFERS="sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
+	$(ZTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/zte/antenna_round.tcl RUN_LOG_NAME_STEM=6_0_antenna \
+	  ANTENNA_LIBS="$(KIT_SLOW_LIB) $(call ZTE_ECO_LIBS,slow)" ANTENNA_ROUNDS=3
 	cp $(ZTE_FINAL)/6_1_fill.sdc $(ZTE_FINAL)/6_final.sdc
 	$(ZTE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	ZTE_ODB=$(ZTE_FINAL)/6_final.odb ZTE_NETLIST=$(ZTE_FINAL)/6_final.v \
