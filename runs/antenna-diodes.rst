@@ -133,3 +133,58 @@ stays on the long side, beside the buffer's input.
 Of the 23 pins left, 17 are buffer inputs that the round leaves alone (12 ``buf_8``, 2 ``buf_4`` and 3
 ``clkbuf_16``), on met1 to met3 with no diode on their metal island, and 6 are partition inputs on met3 past the
 limit of their diode.
+
+Edits by kind, and rounds after the ECO's route
+-----------------------------------------------
+
+The 22 nets left by release 1.2 fell into three kinds that its ECO edit did not reach (sign-off's
+``antenna.rpt`` of that release run):
+
+- 14 buffer inputs (12 ``buf_8``, 2 ``buf_4``), at side-area ratios of 407 to 630 against 400 and one of
+  1,259, 11 of them on met1, 2 on met2 and 1 on met3, each with no diode on its island. A ``buf_8`` beside a
+  ``buf_8`` would not have lowered the ratio.
+- 3 ``clkbuf_16`` inputs on met3, at 556 and 864. The largest clock buffer has a gate of 0.852 um2, so no
+  larger cell brings 864 under 400.
+- 6 partition inputs on met3 past the limit of their diode. Four of them (``zone_data[179]``, ``[43]``, ``[41]``
+  of partition 3 and ``[93]`` of partition 1) share their net with a partition pin that the ECO had buffered,
+  and the long wire was left with half its gate area; the routed database before the ECO had reported the
+  buffered sibling pins, not these.
+
+The ECO now mends each input over the limit by its kind (flow/zte/antenna_procs.tcl): every partition input of
+the net gets a ``buf_8``, a buffer input gets a ``buf_16`` (gate 1.485 um2, twice a ``buf_8``'s), a clock
+buffer input gets a ``diode_2`` beside it, and any other input a ``buf_8``, as before. Where the ECO's own route
+leaves new inputs over the limit, rounds of the same edits follow it (flow/zte/antenna_round.tcl, at most
+three), each with an incremental global route, a detailed route and fill; the long nets keep their wires
+throughout.
+
+Run in the working build at e067333 on the release 1.2 route (the same routed database as that release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 ECO (80ee64d)
+     - ECO by kind, before its round
+     - after one round
+   * - inputs edited
+     - 51 (``buf_8``)
+     - 68: 42 partition, 14 buffer, 9 other, 3 clock; 196 cells with the budget buffers below
+     - 3: 2 partition, 1 buffer; 5 cells
+   * - largest legalization move
+     - not recorded
+     - 39.5 um
+     - 17.1 um
+   * - router violations
+     - 2,386 at pass 1, 0 at pass 8
+     - 3,399 at pass 1, 175 at pass 10, 0 at pass 15
+     - 153 at pass 1, 0 at pass 4
+   * - antenna nets (``check_antennas``)
+     - 22 (23 pins)
+     - 3 (``zone_data[406]`` of P0, ``[346]`` of P3, the input of ``antenna_buffer17478``, a buffer of the
+       global route's repair)
+     - 0
+
+Sign-off of that trial (``signoff run signoff/zte.toml`` on the working build) found no antenna violation; its
+antenna check failed only on the pending row for the 22 nets, which no longer applied and has been removed, and
+every other check passed except the outline goal. Flat timing of the same trial met setup and hold in every mode
+and corner, with every budget covered (doc/budgets.rst).
