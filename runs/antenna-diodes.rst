@@ -187,4 +187,4 @@ Run in the working build at e067333 on the release 1.2 route (the same routed da
 Sign-off of that trial (``signoff run signoff/zte.toml`` on the working build) found no antenna violation; its
 antenna check failed only on the pending row for the 22 nets, which no longer applied and has been removed, and
 every other check passed except the outline goal. Flat timing of the same trial met setup and hold in every mode
-and corner, with every budget covered (doc/budgets.rst).
+and corner, with every budget covered (*Partition port budgets*, section After the revision).

@@ -437,6 +437,16 @@ placed standard-cell area without taps and fill.
      - 0 router violations after 8 ECO passes, DRC clean; 22 antenna nets
      - 167,074
      - antenna-diodes.rst
+   * - top ECO by kind with budget buffers, one antenna round (working build, e067333)
+     - zte
+     - sign-off, OPEN (goals; antenna failed only on its stale pending row)
+     - +0.308
+     - 0
+     - +0.054 ff
+     - 0 (incremental global route)
+     - 3,399 router violations at pass 1, 0 at pass 15; round: 0 at pass 4; 0 antenna nets
+     - 169,476
+     - antenna-diodes.rst, minimum-budget.rst
    * - channel, release 1.2 (clean build at 911c635, sign-off at 7e86a72)
      - zte_channel
      - sign-off, PASS
