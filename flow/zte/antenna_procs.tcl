@@ -9,7 +9,8 @@
 #   net's other partition pins on the long wire with half the gate area, and four of them broke the rule after
 #   the release 1.2 ECO.
 # - the input of a buffer: a buf_16 beside it takes the long wire, with twice a buf_8's gate and six times a
-#   buf_4's (the worst such ratio after the release 1.2 ECO was 630 against 400, on met1).
+#   buf_4's. On an unchanged wire that covers 13 of the 14 such inputs of release 1.2 (407 to 630 against 400,
+#   mostly on met1), and not the 14th (1,259 on met3); the rounds after the route mend what is left.
 # - a clock buffer's input: a diode_2 beside it, which lifts the limit from 400 to 2,774 where the router joins it
 #   below the failing layer (the worst such ratio was 864, on met3). No clock buffer has a gate large enough.
 # - any other input: a buf_8 beside it.
