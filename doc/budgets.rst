@@ -426,14 +426,18 @@ figures are those of mode ``func``, because the paths are the same.
 After the revision
 ------------------
 
-The release run of release 1.2, a clean build whose flow equals 80ee64d, timed
+The release run of release 1.3, a clean build whose flow equals e067333, timed
 both levels flat again with the revised set (``make flat``). It read the
 netlists and parasitics of that build's two sign-off runs, the partition after
-its ECO stage (SIGNOFF PASS) and the top after its ECO stage (SIGNOFF OPEN).
-Both modes were timed at ss with maximum RC and at ff with minimum RC. The
-partition's floorplan is the one of the figures before the revision (38%, first
-pin order). Every figure through an SRAM rests on its typical-only view and is
-an estimate.
+its ECO stage (SIGNOFF PASS) and the top after its ECO stage (SIGNOFF OPEN on
+the outline goal alone). Both modes were timed at ss with maximum RC and at ff
+with minimum RC. The partition's floorplan is the one of the figures before the
+revision (38%, first pin order). Every figure through an SRAM rests on its
+typical-only view and is an estimate. The rows of the table below were written
+by tests/flat/rst_table.py from that run's ``flat.csv``. Release 1.2's figures
+differ only where the top's last ECO stage changed the paths: chiefly
+``smp_data`` at P0 and P1, which now pass through the buffers of
+*Top: the minimum budget of smp_data at P0*.
 
 The mean clock arrival at each instance's registers, against which the figures
 below are measured, is the same in both modes.
@@ -452,13 +456,13 @@ below are measured, is the same in both modes.
      - 5.849
      - 5.549
      - 5.549
-     - 5.516
+     - 5.496
    * - ff
      - 2.158
      - 2.157
      - 2.063
      - 2.063
-     - 1.991
+     - 1.984
 
 For each instance, port group and corner, the table gives the delay outside the
 partition against the mean clock arrival at that instance's registers, latest
@@ -490,136 +494,132 @@ corners here.
    * - ``smp_data``
      - ss
      - 6.0 / -0.2
-     - 5.422 / -0.201, 3.045 / 0.923
-     - 5.432 / -0.195, 3.015 / 0.913
-     - 5.695 / 0.109, 2.734 / 1.221
-     - 5.723 / 0.095, 2.769 / 1.212
+     - 5.490 / -0.173, 2.904 / 0.953
+     - 5.661 / -0.174, 2.887 / 0.956
+     - 5.693 / 0.107, 2.735 / 1.220
+     - 5.721 / 0.094, 2.764 / 1.211
    * - ``smp_data``
      - ff
      - 6.0 / -0.2
-     - 5.010 / -0.074, 5.716 / 0.257
-     - 5.013 / -0.073, 5.708 / 0.254
-     - 5.096 / 0.023, 5.620 / 0.354
-     - 5.105 / 0.019, 5.628 / 0.352
+     - 5.045 / -0.065, 5.658 / 0.267
+     - 5.095 / -0.065, 5.654 / 0.265
+     - 5.095 / 0.022, 5.620 / 0.353
+     - 5.104 / 0.019, 5.629 / 0.351
    * - ``smp_control``
      - ss
      - 8.5 / 0.25
-     - 7.415 / 1.296, 2.594 / 1.586
-     - 7.374 / 1.253, 2.641 / 1.542
-     - 8.184 / 1.766, 1.767 / 2.076
-     - 8.191 / 1.816, 1.759 / 2.155
+     - 7.412 / 1.325, 2.560 / 1.584
+     - 7.370 / 1.284, 2.596 / 1.538
+     - 8.192 / 1.769, 1.762 / 2.081
+     - 8.198 / 1.819, 1.754 / 2.160
    * - ``smp_control``
      - ff
      - 8.5 / 0.25
-     - 5.673 / 0.499, 5.471 / 0.515
-     - 5.657 / 0.473, 5.501 / 0.501
-     - 5.938 / 0.645, 5.194 / 0.679
-     - 5.941 / 0.667, 5.189 / 0.714
+     - 5.672 / 0.512, 5.458 / 0.514
+     - 5.656 / 0.485, 5.487 / 0.500
+     - 5.939 / 0.645, 5.192 / 0.681
+     - 5.942 / 0.668, 5.188 / 0.716
    * - ``rec_last``
      - ss
      - 6.0 / 0.2
-     - 2.765 / 1.358, 8.033 / 1.760
-     - 2.705 / 1.306, 8.105 / 1.677
-     - 4.303 / 2.753, 6.587 / 3.092
-     - 4.370 / 2.835, 6.505 / 3.175
+     - 2.745 / 1.336, 8.053 / 1.739
+     - 2.684 / 1.283, 8.125 / 1.655
+     - 4.291 / 2.731, 6.596 / 3.070
+     - 4.358 / 2.813, 6.514 / 3.153
    * - ``rec_last``
      - ff
      - 6.0 / 0.2
-     - 0.939 / 0.490, 10.541 / 0.555
-     - 0.911 / 0.466, 10.576 / 0.528
-     - 1.445 / 0.999, 10.045 / 1.049
-     - 1.476 / 1.039, 10.000 / 1.079
+     - 0.932 / 0.483, 10.548 / 0.547
+     - 0.904 / 0.459, 10.583 / 0.520
+     - 1.441 / 0.991, 10.050 / 1.041
+     - 1.472 / 1.032, 10.005 / 1.071
    * - ``zone_data``
      - ss
      - 7.5 / 0.2
-     - 5.213 / 1.019, 5.049 / 1.261
-     - 5.116 / 0.977, 5.120 / 1.201
-     - 6.495 / 0.896, 3.613 / 1.232
-     - 6.521 / 0.940, 3.587 / 1.268
+     - 5.170 / 1.008, 5.037 / 1.236
+     - 5.085 / 0.964, 5.028 / 1.189
+     - 6.487 / 0.874, 3.621 / 1.209
+     - 6.513 / 0.914, 3.595 / 1.247
    * - ``zone_data``
      - ff
      - 7.5 / 0.2
-     - 1.587 / 0.292, 9.651 / 0.336
-     - 1.571 / 0.276, 9.661 / 0.308
-     - 2.030 / 0.254, 9.138 / 0.324
-     - 2.043 / 0.276, 9.155 / 0.342
+     - 1.588 / 0.283, 9.634 / 0.324
+     - 1.572 / 0.265, 9.631 / 0.297
+     - 2.026 / 0.246, 9.120 / 0.315
+     - 2.052 / 0.269, 9.081 / 0.335
    * - ``results``
      - ss
-     - 7.0 / 0
-     - 4.256 / 2.286, 5.598 / 2.801
-     - 3.801 / 1.916, 6.410 / 2.481
-     - 4.810 / 2.387, 5.070 / 3.028
-     - 5.148 / 2.739, 4.549 / 3.386
+     - 7.0 / 0.0
+     - 4.279 / 2.318, 5.576 / 2.825
+     - 3.824 / 1.942, 6.384 / 2.506
+     - 4.833 / 2.410, 5.048 / 3.054
+     - 5.169 / 2.755, 4.530 / 3.405
    * - ``results``
      - ff
-     - 7.0 / 0
-     - 1.290 / 0.763, 9.780 / 0.946
-     - 1.188 / 0.637, 10.038 / 0.846
-     - 1.546 / 0.865, 9.586 / 1.053
-     - 1.646 / 1.028, 9.409 / 1.182
+     - 7.0 / 0.0
+     - 1.298 / 0.773, 9.772 / 0.954
+     - 1.196 / 0.645, 10.030 / 0.854
+     - 1.554 / 0.871, 9.579 / 1.061
+     - 1.653 / 1.033, 9.403 / 1.188
    * - ``rst_n``
      - ss
      - 6.0 / -0.25
-     - 2.846 / 1.967, 5.442 / 3.244
-     - 2.846 / 1.966, 5.443 / 3.243
-     - 4.936 / 3.579, 3.427 / 5.238
-     - 4.939 / 3.582, 3.425 / 5.241
+     - 2.825 / 1.948, 5.463 / 3.225
+     - 2.825 / 1.947, 5.464 / 3.224
+     - 5.042 / 3.717, 3.322 / 5.334
+     - 5.044 / 3.720, 3.320 / 5.336
    * - ``rst_n``
      - ff
      - 6.0 / -0.25
-     - 0.940 / 0.605, 9.617 / 1.043
-     - 0.940 / 0.605, 9.616 / 1.043
-     - 1.602 / 1.237, 8.949 / 1.706
-     - 1.603 / 1.238, 8.948 / 1.707
+     - 0.933 / 0.599, 9.623 / 1.037
+     - 0.933 / 0.599, 9.623 / 1.037
+     - 1.651 / 1.286, 8.900 / 1.751
+     - 1.652 / 1.287, 8.899 / 1.752
    * - ``scan_in``
      - ss
-     - 16.0 / 0
-     - 10.899 / 0.044, 2.274 / 0.377
-     - 10.910 / 0.048, 2.318 / 0.382
-     - 11.253 / 0.352, 2.004 / 0.725
-     - 11.197 / 0.364, 1.956 / 0.722
+     - 16.0 / 0.0
+     - 10.897 / 0.042, 2.275 / 0.374
+     - 10.908 / 0.040, 2.332 / 0.381
+     - 11.251 / 0.351, 2.005 / 0.724
+     - 11.196 / 0.362, 1.957 / 0.721
    * - ``scan_in``
      - ff
-     - 16.0 / 0
-     - 10.336 / 0.019, 4.651 / 0.067
-     - 10.341 / 0.015, 4.664 / 0.068
-     - 10.449 / 0.112, 4.568 / 0.178
-     - 10.429 / 0.118, 4.552 / 0.174
+     - 16.0 / 0.0
+     - 10.336 / 0.019, 4.652 / 0.066
+     - 10.340 / 0.012, 4.671 / 0.068
+     - 10.448 / 0.111, 4.569 / 0.177
+     - 10.428 / 0.117, 4.552 / 0.173
    * - ``scan_out``
      - ss
-     - 16.0 / 0
-     - 10.889 / 1.041, 2.239 / 1.823
-     - 10.838 / 1.051, 2.233 / 1.851
-     - 10.576 / 0.754, 2.564 / 1.564
-     - 10.614 / 0.749, 2.522 / 1.599
+     - 16.0 / 0.0
+     - 10.891 / 1.042, 2.236 / 1.825
+     - 10.839 / 1.053, 2.231 / 1.852
+     - 10.577 / 0.756, 2.563 / 1.565
+     - 10.615 / 0.750, 2.521 / 1.601
    * - ``scan_out``
      - ff
-     - 16.0 / 0
-     - 10.297 / 0.333, 4.710 / 0.580
-     - 10.277 / 0.332, 4.708 / 0.587
-     - 10.191 / 0.238, 4.812 / 0.496
-     - 10.206 / 0.240, 4.799 / 0.506
+     - 16.0 / 0.0
+     - 10.298 / 0.334, 4.709 / 0.581
+     - 10.277 / 0.333, 4.708 / 0.588
+     - 10.192 / 0.239, 4.811 / 0.497
+     - 10.206 / 0.240, 4.799 / 0.507
 
 Every maximum is covered at both corners. The closest are ``smp_data`` at P2
-and P3 (5.695 and 5.723 ns against 6.0) and ``smp_control`` at P2 and P3
-(8.184 and 8.191 ns against 8.5), all at ss, and ``zone_data`` reaches
-6.521 ns at P3 against 7.5. In mode ``func`` the scan ports also meet their
-own maximums, ``scan_in`` at 7.253 ns at P2 against 8.4 and ``scan_out`` at
-6.889 ns at P0 against 7.5.
+and P3 (5.693 and 5.721 ns against 6.0) and ``smp_control`` at P2 and P3
+(8.192 and 8.198 ns against 8.5), all at ss, and ``zone_data`` reaches
+6.513 ns at P3 against 7.5. The buffers at P0 and P1 took ``smp_data`` there
+from 5.422 and 5.432 ns to 5.490 and 5.661 ns.
 
-One minimum is not covered. ``smp_data`` arrives at P0 at ss as early as
--0.201 ns against -0.2, 1 ps under the budget, and at P1 at -0.195 ns. The
-registers of P0 and P1 are clocked 0.30 ns later than those of P2 and P3 at
-ss, where the same minimum lies at 0.109 and 0.095 ns. Before the top's last
-ECO stage the P0 figure was -0.200 ns, and in release 1.1 it was -0.216 ns.
-Every other minimum is covered, the closest being ``scan_in`` at P1 and P0 at
-ff (0.015 and 0.019 ns against 0.0).
+Every minimum is covered at both corners. ``smp_data`` reaches P0 at ss at
+-0.173 ns and P1 at -0.174 ns against -0.2; in release 1.2 P0 was at
+-0.201 ns, 1 ps under the budget, and in release 1.1 at -0.216 ns. The
+registers of P0 and P1 are still clocked 0.30 ns later than those of P2 and P3
+at ss. The closest minimum is ``scan_in`` at P1 at ff (0.012 ns against 0.0),
+3 ps closer than in release 1.2.
 
 Every pin of every instance keeps positive setup and hold slack at both
-corners. The worst setup slack is +1.759 ns (``smp_control`` at P3, ss) and
-the worst hold slack +0.067 ns (``scan_in`` at P0, ff, and 0.068 ns at P1).
-The uncovered minimum is therefore a context that the revised set does not
-describe, while the partition still meets hold behind it by 0.923 ns at P0.
+corners. The worst setup slack is +1.754 ns (``smp_control`` at P3, ss) and the
+worst hold slack +0.066 ns (``scan_in`` at P0, ff, and 0.068 ns at P1).
 
 The whole design meets setup and hold flat in all four sessions.
 
@@ -633,7 +633,7 @@ The whole design meets setup and hold flat in all four sessions.
      - Hold (ns)
    * - ``func``
      - ss
-     - +0.313
+     - +0.308
      - 0.000
      - +0.330
    * - ``func``
@@ -643,18 +643,18 @@ The whole design meets setup and hold flat in all four sessions.
      - +0.054
    * - ``shift``
      - ss
-     - +20.558
+     - +20.550
      - 0.000
      - +0.330
    * - ``shift``
      - ff
-     - +19.583
+     - +19.581
      - 0.000
      - +0.054
 
 The worst setup path is the top's own, from ``u_column.word_start`` to
-``addr0[5]`` of the zone 3 SRAM, the same +0.313 ns that the top's sign-off
-reports, and an estimate, because it ends at an SRAM pin. In release 1.1 the
+``addr0[5]`` of the zone 3 SRAM, the same +0.308 ns that the top's sign-off
+reports (+0.313 ns in release 1.2), and an estimate, because it ends at an SRAM pin. In release 1.1 the
 whole design missed setup by -0.170 ns at SRAM address pins behind a hold cell
 on ``u_axi.zone_req``, which the AXI tree's new phase removed
 (*Top clock tree*, section AXI tree lag).

@@ -14,10 +14,12 @@ requirements and the change alone. Testbench runs are named by their plusargs.
 The run ``+test=long`` covers the longest record and no review case. The flat
 runs before and after the budget revision are recorded in *Partition port
 budgets*, sections Flat boundary figures before the revision and After the
-revision. In the release 1.2 run every maximum budget is covered after the
-revision and flat timing meets setup and hold in both modes at ss and ff, which
-covers rows R4 and R8. One minimum, that of ``smp_data`` at P0 at ss, is 1 ps
-short and stands in the pending list.
+revision. In the release 1.3 run every budget, maximum and minimum, is covered
+at every instance after the revision, and flat timing meets setup and hold in
+both modes at ss and ff, which covers rows R4 and R8. In release 1.2 one
+minimum, that of ``smp_data`` at P0 at ss, had been 1 ps short; the top's ECO
+now buffers the partition inputs that come within 0.08 ns of their minimum
+(*Top: the minimum budget of smp_data at P0*).
 
 .. list-table::
    :header-rows: 1

@@ -13,16 +13,23 @@ specified in *Quornet-ZTE specification* and its ports and registers in
 The figures of these notes that come from a run are taken from the release
 run of release 1.2, a clean build whose flow equals 7e86a72 (*Quornet-ZTE*,
 section Status), and each table or paragraph names the part of that run that
-gave them. Positions are given in um from the strip's south-west corner. They
+gave them, except where it names the release run of release 1.3. Release 1.3
+changed only the top's ECO stage: it added 201 cells (antenna buffers and
+diodes, and buffers at 92 ``smp_data`` pins of P0 and P1) and rerouted the ends
+of their nets. Pins, outline, floorplan and the partition are those of release
+1.2. Its sign-off gives setup +0.308 ns at ss, +3.894 ns at tt and +4.545 ns at
+ff, hold +0.279, +0.108 and +0.054 ns, port skew 0.316 ns, 230.25 mW and 1.07%
+of drop at the top, and no antenna violation. Positions are given in um from the strip's south-west corner. They
 were read from the release run's routed top after its ECO stage
 (``6_final.odb`` of ``make top-eco``), which sign-off reads, and the hand-off
 abstract holds the same pins. Timing, power and drop come from the two
 sign-off runs of the release run, the top's (``build/signoff/zte``) and the
 partition's (``build/signoff/zte_channel``), and from flat timing (``make
 flat``) on the netlists and parasitics of both. The partition is signed off.
-The top ends sign-off open on 22 antenna nets and the outline goal. Setup,
-hold, port skew, slew and capacitance pass at every corner, and routing, DRC
-and LVS pass at both levels.
+In release 1.3 the top ends sign-off open on the outline goal alone (22
+antenna nets were open in release 1.2). Setup, hold, port skew, slew,
+capacitance and antennas pass at every corner, and routing, DRC and LVS pass at
+both levels.
 
 Instance
 ========
@@ -765,7 +772,8 @@ sign-off (section Insertion delay): 5.408 to 5.790 ns at ss, 2.961 to
 gives a minimum of 3.414 ns and a maximum of 2.868 ns at ss (1.920 and
 1.606 ns at tt, 1.241 and 1.060 ns at ff), so its maximum lies below its
 minimum, which is the SRAMs' early clock pin, and below every register of the
-table. The ``clk`` insertion delay should therefore be taken from the table,
+table. The views of release 1.3 give 3.390 and 2.868 ns at ss and 1.233 and
+1.060 ns at ff. The ``clk`` insertion delay should therefore be taken from the table,
 not from the view. The cause in the view writer was not traced.
 
 Partition views of the top's build
@@ -781,10 +789,12 @@ the wires' resistance and gave 1.900 to 2.561 ns, and the top was balanced to
 that figure.
 
 Flat timing (``make flat``) reads the final netlists and the extracted
-parasitics of both levels. On the release run its worst setup slack is the top
-sign-off's, +0.313 ns at ss in mode ``func`` at an SRAM address pin, an
-estimate (section Zone memories), and hold is met in every mode and corner
-(worst +0.054 ns at ff). Every path through a partition pin keeps positive
-setup and hold slack. Every maximum budget of *Partition port budgets*,
-section Revised set, is covered, and one minimum is not: ``smp_data`` at
-``u_channel_0`` at ss, -0.201 ns against -0.2 ns. Flat timing was run at ss and ff only.
+parasitics of both levels. On the release run of release 1.3 its worst setup
+slack is the top sign-off's, +0.308 ns at ss in mode ``func`` at an SRAM
+address pin, an estimate (section Zone memories), and hold is met in every mode
+and corner (worst +0.054 ns at ff). Every path through a partition pin keeps
+positive setup and hold slack. Every budget of *Partition port budgets*,
+section Revised set, is covered at every instance; the closest minimum is
+``scan_in`` at ``u_channel_1`` at ff, 0.012 ns against 0.0, and ``smp_data``
+reaches ``u_channel_0`` at ss at -0.173 ns against -0.2 ns (-0.201 ns in
+release 1.2). Flat timing was run at ss and ff only.

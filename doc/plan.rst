@@ -1253,8 +1253,8 @@ placement's ``buf_2`` and ``buf_4`` repeaters, 550 to 720 um apart, took
 ``buf_12`` every 600 um the rate is 1.17 ns/mm and the longest path 5.4 ns
 (estimate, *Partition port budgets*, section Repeated wire). The closure round
 buffered the long nets again with ``buf_8`` at most 1 mm apart (*Top closure
-round*, 1fbccfb). Flat timing in the release run of release 1.2 (a clean build
-whose flow equals 80ee64d) measures ``zone_data`` at 6.521 ns at most, at P3 at
+round*, 1fbccfb). Flat timing in the release run of release 1.3 (a clean build
+whose flow equals e067333) measures ``zone_data`` at 6.513 ns at most, at P3 at
 ss, against its revised budget of 7.5 ns. Figures that rest on the SRAM's
 typical-only view are estimates.
 
@@ -1305,8 +1305,10 @@ at every instance and the sample controls at three, mainly because repeated
 wire cost about twice the plan's rate. The revision (commit a0fa014) set each
 maximum from the flat figure, or from the repeater plan where the flat path
 held a fault, so ``zone_data`` rose to 7.5 ns and the sample controls to 8.5
-ns. In the release run of release 1.2 (a clean build whose flow equals
-80ee64d) every maximum is covered at every instance. One minimum is not, that
-of ``smp_data`` at P0 at ss (-0.201 ns against -0.2, -0.216 ns in release
-1.1), while every partition pin keeps positive setup and hold slack (at least
-+1.759 ns and +0.067 ns), and it stays open.
+ns. In the release run of release 1.3 (a clean build whose flow equals
+e067333) every budget, maximum and minimum, is covered at every instance, and
+every partition pin keeps positive setup and hold slack (at least +1.754 ns and
++0.066 ns). The minimum of ``smp_data`` at P0 at ss, -0.201 ns against -0.2 in
+release 1.2 and -0.216 ns in release 1.1, is -0.173 ns, since the top's ECO now
+buffers the partition inputs within 0.08 ns of their minimum (*Top: the minimum
+budget of smp_data at P0*).

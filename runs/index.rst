@@ -457,3 +457,23 @@ placed standard-cell area without taps and fill.
      - 0
      - 156,277
      - eco-closure.rst
+   * - top, release 1.3 (clean build, flow at e067333)
+     - zte
+     - sign-off, OPEN (goals)
+     - +0.308
+     - 0
+     - +0.054 ff (+0.108 tt, +0.279 ss)
+     - 0 (every band, global route)
+     - 0 router violations after 15 ECO passes and 4 round passes, DRC clean; 0 antenna nets
+     - 169,476
+     - antenna-diodes.rst, minimum-budget.rst
+   * - channel, release 1.3 (clean build at 5a2b98b, sign-off at e067333)
+     - zte_channel
+     - sign-off, PASS
+     - +0.445
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 156,277
+     - eco-closure.rst

@@ -7,11 +7,11 @@ trigger event per record. The top level `zte` holds seven zone SRAMs, the column
 AXI4-Lite slave. The hardened partition `zte_channel` computes one channel's midpoints, extents and zone hits, and
 is placed four times. The specification is doc/plan.rst, the ports and registers are in doc/interface.rst.
 
-**Release 1.2.** The partition `zte_channel` is signed off (SIGNOFF PASS). The top `zte` is not signed off: it
-ends SIGNOFF OPEN with 27 checks passed, and open are 22 antenna nets and the outline goal (signoff/pending).
-Setup, hold, port skew, slew and capacitance pass at every corner, and routing, DRC and LVS pass at both levels.
-Under the release bars (`signoff run --release`) the partition passes with 27 checks, and the top fails on exactly
-the two open checks.
+**Release 1.3.** The partition `zte_channel` is signed off (SIGNOFF PASS). The top `zte` is not signed off: it
+ends SIGNOFF OPEN with 28 checks passed, and the one open check is the outline goal (signoff/pending). Setup,
+hold, port skew, slew, capacitance and antennas pass at every corner, routing, DRC and LVS pass at both levels,
+and flat timing covers every partition budget. Under the release bars (`signoff run --release`) the partition
+passes with 27 checks, and the top fails on the outline goal alone.
 
 ![Top level](doc/images/zte_layout.png)
 
@@ -22,21 +22,20 @@ channel.
 
 ## Status
 
-Every figure below comes from the release run of release 1.2, in a clean clone with an empty build folder and
-HOME, with the partition's runs pinned at 8 threads and the top's at 6. The partition was built from synthesis to
-its views at 911c635. The clone was then fast-forwarded to 7e86a72, whose changes touch only the top's stages,
-and `make signoff SIGNOFF_FLAGS=--record` ran there, with the pending list of 8ddb282 from the top's sign-off on.
-The clone was then fast-forwarded to 80ee64d, whose change touches only the top's ECO stage. `make top-eco` ran
-that stage again, and the top's sign-off (`signoff run signoff/zte.toml --record`), the simulations, flat timing
-and the targets followed in the same build, each as `make signoff` runs it. `signoff run --release` ran on both
-levels, the partition's at 7e86a72. The partition's views and `make top-clock-report` come from 7e86a72, whose
-inputs for them equal 80ee64d's. `make views` at 80ee64d began to run the partition's flow again from its
-floorplan, although git showed no change to any of its inputs. It was stopped during the partition's detailed
-routing, before any database that sign-off or the views read was written, and the top's views were then written by
-the commands of its recipe. The cause of that rebuild was not found. `make signoff` ends with the targets' exit
-status, since two targets miss (partition utilization). The partition's routed database equals that of releases
-1.0 and 1.1 (identical DEF). The recorded figures are in runs/signoff.csv. Release 1.2 is the last commit that changes this
-paragraph; its flow, constraints and RTL equal those of 80ee64d.
+Every figure below comes from the release run of release 1.3, in a clean clone with an empty build folder and
+HOME, with the partition's runs pinned at 8 threads and the top's at 6. `make channel` built the partition at
+5a2b98b, from synthesis to its views. The clone was then fast-forwarded to e067333, whose changes touch only the
+top's ECO stage, and `make signoff SIGNOFF_FLAGS=--record` ran there: the partition's sign-off, the top from
+synthesis to its ECO stage and sign-off, the simulations, flat timing and the targets. During the top's detailed
+route the clone was fast-forwarded to 9888ea1, whose change removes two rows of signoff/pending and adds records,
+so the top's sign-off read that pending list; the wording of its two remaining rows was brought up to date
+afterwards, with the same items. `signoff run --release` on both levels and `make views` ran at
+9888ea1; `make views` rebuilt no stage. `make signoff` ends with the targets' exit status, since two targets miss
+(partition utilization). The partition's routed database equals that of releases 1.0 to 1.2 (identical DEF), and
+so do its views; the top's routed database before its ECO stage equals release 1.2's (identical DEF). The recorded figures are in runs/signoff.csv. Release 1.3 is the last commit that changes this
+paragraph. Its flow, constraints and RTL equal those of 9888ea1, except for a comment in
+flow/zte/antenna_procs.tcl that corrects a figure (fad506b); since the ECO stage's inputs include that file, `make` in the
+release build at this commit would run the top's ECO stage again.
 
 The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 
@@ -45,39 +44,41 @@ The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 | throughput | 256 cycles for a 512-column screen at 8 samples per column | 256 cycles (bench `+test=workload`) | pass |
 | latency, word to event | at most 10 cycles | 8 cycles | pass |
 | core clock, partition | 12.121 ns, setup and hold at every corner | setup +0.445 ns at ss, hold +0.073 ns | pass |
-| core clock, top | same | setup +0.313 ns at ss (an SRAM address pin, estimate), +3.908 ns at tt, +4.553 ns at ff; hold +0.277 ns at ss, +0.108 ns at tt, +0.054 ns at ff | pass |
+| core clock, top | same | setup +0.308 ns at ss (an SRAM address pin, estimate), +3.894 ns at tt, +4.545 ns at ff; hold +0.279 ns at ss, +0.108 ns at tt, +0.054 ns at ff | pass |
 | clocks, partition | port skew, clock slew | port skew 0.235 ns, clock slew 149.8 ps at tt against 150 | pass |
-| clocks, top | same | port skew 0.318 ns at ss against 0.5; clock slew 95.0 ps | pass |
-| flat timing, both levels | every mode at ss and ff | setup +0.313 ns at ss (estimate), hold +0.054 ns at ff | pass |
-| partition port budgets | one set for four instances, revised once | revised once; every partition pin keeps positive slack and every maximum is covered; the minimum of `smp_data` is not, -0.201 ns against -0.2 at P0 at ss (doc/budgets.rst) | open |
+| clocks, top | same | port skew 0.316 ns at ss against 0.5; clock slew 95.0 ps | pass |
+| flat timing, both levels | every mode at ss and ff | setup +0.308 ns at ss (estimate), hold +0.054 ns at ff | pass |
+| partition port budgets | one set for four instances, revised once | revised once; every budget is covered at every instance, the closest `scan_in` at P1 at ff (0.012 ns against 0.0) and `smp_data` at P1 at ss (-0.174 ns against -0.2); every partition pin keeps positive slack (doc/budgets.rst) | pass |
 | partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst); built at 38%, 44.3% of the core routed (`make targets`, against 38% +- 5) | open |
 | outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,841 um2 | open |
 | routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass at both levels | pass |
-| antennas | no violation | partition 0, top 22 nets (87 in release 1.1) | open |
+| antennas | no violation | partition 0, top 0 (22 nets in release 1.2) | pass |
 | slew, capacitance, fanout | the kit's and the SDC's limits | pass at both levels | pass |
 | static IR drop | 3% per rail (2% top, 1% partition) | top 1.07%, partition 0.032% | pass |
-| power on the workload | not specified | top 230.2 mW with 10 mW per SRAM (estimate), partition 30.6 mW on its own bench | |
+| power on the workload | not specified | top 230.3 mW with 10 mW per SRAM (estimate), partition 30.6 mW on its own bench | |
 | coverage | 90% of lines and branches | top 100% and 98.4%, partition 100% and 100% | pass |
 | mutants | 26 of 30, 14 of 20 in control | top 100%, control 85%; partition 100%, control 100% | pass |
 | scan shift, four-state run | every chain; no unknown control output | 4 partition chains and 20 top chains shift; no unknown control output on the RTL and the final netlist | pass |
 
-Closed in release 1.2: setup at the top and in flat timing, and slew and capacitance at the top. The tree stage now aims the AXI clock tree 0.40 ns after the latest `clk` branch, so
-that the routed AXI registers are clocked level with the core registers, and the global route's hold repair no
-longer delays the AXI request on its way to the SRAM address pins (runs/top-clock-tree.rst, section AXI tree
-lag). The diodes at the inputs of long nets now come ahead of the global route's antenna rounds and repairs, which
-took the global route's overflow in the north band from 253 routing cells to 0 and the antenna nets after detailed
-routing from 87 to 67. The top's ECO stage then puts a `buf_8` beside each of the 51 remaining inputs over the
-limit that are not buffers, leaving the long nets their wires, and 22 nets remain (runs/antenna-diodes.rst). The
-partition's scripts had their style pass, with no command changed. The constraints were read for it and left as
-they were.
+Closed in release 1.3: the top's antennas and the last partition budget. The top's ECO stage now mends each
+input over the antenna limit by its kind: a `buf_8` at every partition input of the net, a `buf_16` at a buffer's
+input, a diode at a clock buffer's input and a `buf_8` at any other input, with the long nets keeping their
+wires. One round of the same edits after the ECO's route mends the three inputs that the route leaves over the
+limit, and none is left (runs/antenna-diodes.rst, section Edits by kind). The same stage gives a `buf_8` to each
+partition input whose earliest arrival falls within 0.08 ns of its minimum budget, which took 43 `smp_data` pins
+of P0 and 49 of P1; `smp_data` now reaches P0 at -0.173 ns at ss against -0.2, where it was -0.201 ns
+(runs/minimum-budget.rst). The rebuild that `make views` began in the release 1.2 run came from the partition's
+thread count: its synthesis stamp recorded NUM_CORES, so a make with another count on its command line took every
+partition stage for changed. The partition's runs are now pinned at 8 threads like the top's at 6, and the
+stamp records the pinned count; in the release 1.3 build, make with NUM_CORES=6 left every partition stamp as it
+was. The command line of the release 1.2 make is not on record, so that cause is inferred from the stamps.
 
-Open, each in signoff/pending with its cause and the attempts made: 22 antenna nets (23 pins) at the top, 17
-buffer inputs with no diode on their metal island and 6 partition inputs; the outline goal and the
-partition's utilization; and the minimum budget of `smp_data` at P0, which flat timing misses by 1 ps (-0.216 ns
-in release 1.1). Two weaknesses are listed too. The top's own timing view for `clk` gives a maximum clock
-tree path below its minimum, so the chip takes the insertion delay from the integration notes (doc/integration.rst,
-section Views). And the release run's `make views` began to rebuild the partition with no change to its inputs, as
-told above.
+Open, in signoff/pending with its cause and the attempts made: the outline goal and the partition's
+utilization, which both depend on partitions at the starting 50%; four attempts at 50% are recorded and none
+routed (runs/partition-utilization.rst). One weakness is listed too. The top's own timing view for `clk` gives a
+maximum clock tree path below its minimum (2.868 against 3.390 ns at ss), both below the mean arrival at the
+top's registers (5.519 ns at ss in the top's sign-off), so the chip takes the insertion delay from the integration notes (doc/integration.rst,
+section Views).
 
 The partition's clock slew passes by 0.2 ps at tt: the ECO splits only nets over the limit itself, and a leaf
 split at 0.95 of it came out worse (runs/eco-closure.rst).
@@ -92,8 +93,8 @@ HOME.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the partition and
 then on the top, and then the project's own checks: the scan shift and four-state simulations, flat timing across
-both levels, and the targets that the command does not measure. Its stages took about two and a half hours in all in the
-release 1.2 run, with other runs beside it.
+both levels, and the targets that the command does not measure. Its stages took about two hours and twenty minutes in all
+in the release 1.3 run (the partition's flow 55 minutes, the rest 80), with other runs beside it.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a release run does.
 
 | target | result |
@@ -103,7 +104,7 @@ release 1.2 run, with other runs beside it.
 | `make channel-eco` | the ECO stage on the routed partition (flow/kit/eco.tcl), with its final report and GDS |
 | `make channel-abstract` | the partition's LEF and its Liberty at three corners, one corner a session, from the partition after its ECO with its extracted parasitics read back |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route` | the top by stage, to its GDS with all four partitions and seven SRAMs |
-| `make top-eco` | the ECO stage on the routed top (flow/kit/eco.tcl with flow/zte/eco_edits.tcl: clock alignment and antenna buffers), with its final report, GDS and net names, which sign-off reads |
+| `make top-eco` | the ECO stage on the routed top (flow/kit/eco.tcl with flow/zte/eco_edits.tcl: clock alignment, antenna edits and buffers at partition inputs under their minimum budget; then the antenna rounds of flow/zte/antenna_round.tcl), with its final report, GDS and net names, which sign-off reads |
 | `make views` | the hand-off views of both levels under build/views: GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff, and one SDC per mode (doc/integration.rst, section Views) |
 | `make channel-early`, `top-early` | early sign-off of each level |
 | `make signoff-zte_channel`, `signoff-zte` | the sign-off command on one level, into build/signoff |
