@@ -98,9 +98,10 @@ now buffers the partition inputs that come within 0.08 ns of their minimum
        power straps.
      - the top's global route of 656826b, whose band report shows no
        overflow in the south band, the north band or the middle rows, with
-       the north band's met1 at 72% and met3 at 52% of capacity, and its
-       detailed route, which left one met1 spacing marker in the north band
-       at (1502, 1111) um (open, see the README)
+       the north band's met1 at 72% and met3 at 52% of capacity. In the
+       release 1.3 run the global route has no overflow in any band, and the
+       detailed route and ECO end with no router violation and a clean DRC
+       (the one met1 spacing marker of 656826b is gone)
    * - R6
      - With records back to back, a zone load held its handshake for as long
        as records came and blocked every later AXI write behind it.
