@@ -774,7 +774,16 @@ gives a minimum of 3.414 ns and a maximum of 2.868 ns at ss (1.920 and
 minimum, which is the SRAMs' early clock pin, and below every register of the
 table. The views of release 1.3 give 3.390 and 2.868 ns at ss and 1.233 and
 1.060 ns at ff. The ``clk`` insertion delay should therefore be taken from the table,
-not from the view. The cause in the view writer was not traced.
+not from the view. A probe on the release 1.3 top at ss with the view's SPEF
+shows the likely cause. With internal latency included
+(``report_clock_latency -include_internal_latency``), the earliest ``clk``
+sink is an SRAM clock pin (3.220 ns) and the latest a partition's registers,
+reached at ``u_channel_0/clk`` at 3.012 ns plus 3.149 ns inside the
+partition. OpenSTA's timing-model writer picks its minimum and maximum clock
+tree path from that search but writes only the network part of each, so the
+maximum loses the partition's internal latency and falls below the minimum.
+The probe's figures differ from the view's by up to 0.17 ns; why was not
+traced.
 
 Partition views of the top's build
 ----------------------------------

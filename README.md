@@ -78,7 +78,8 @@ utilization, which both depend on partitions at the starting 50%; four attempts 
 routed (runs/partition-utilization.rst). One weakness is listed too. The top's own timing view for `clk` gives a
 maximum clock tree path below its minimum (2.868 against 3.390 ns at ss), both below the mean arrival at the
 top's registers (5.519 ns at ss in the top's sign-off), so the chip takes the insertion delay from the integration notes (doc/integration.rst,
-section Views).
+section Views). A probe points to the view writer, which picks the latest sink with the partitions' internal
+latency but writes only the delay to the partition's clock pin.
 
 The partition's clock slew passes by 0.2 ps at tt: the ECO splits only nets over the limit itself, and a leaf
 split at 0.95 of it came out worse (runs/eco-closure.rst).
