@@ -27,75 +27,11 @@ source [input_file FLAT_GROUPS]
 source [input_file FLAT_BUDGETS]
 set instances {u_channel_0 u_channel_1 u_channel_2 u_channel_3}
 
-# both levels linked flat
-read_liberty [input_file FLAT_LIBERTY]
-read_liberty [input_file FLAT_SRAM_LIB]
-read_verilog [input_file FLAT_CHANNEL_NETLIST]
-read_verilog [input_file FLAT_TOP_NETLIST]
-link_design zte
-
-foreach name $instances {
-  set cell [get_cells -quiet $name]
-  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "zte_channel" || ![get_property $cell is_hierarchical]} {
-    error "$name is not a linked zte_channel netlist"
-  }
-}
-
-# parasitics
-# Every warning of the reader fails the run, because a node that does not fit the netlist is dropped with only a
-# warning.
-proc read_parasitics {} {
-  sta::redirect_string_begin
-  read_spef $::top_spef
-  foreach name $::instances {
-    read_spef -path $name $::channel_spef
-  }
-  set messages [sta::redirect_string_end]
-  set warnings [regexp -all -line {^Warning} $messages]
-  if {$warnings} {
-    error "$warnings warnings while reading the parasitics, the first: [lindex [split [string trim $messages] \n] 0]"
-  }
-}
-read_parasitics
-
-# The SDC takes its port references from propagated clock arrivals, as sign-off does on a built tree, so the
-# parasitics come first. A set_load after them is timed wrongly until they are read again.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-read_parasitics
-
-# annotation
-# The report also lists drivers that load nothing, such as unused Q_N pins and tie cells, which need no parasitics.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)$} \
-    $annotation -> count unannotated partial partly_annotated]} {
-  error "no parasitic annotation report: [string range $annotation 0 200]"
-}
-set missing {}
-foreach name [concat [split [string trim $unannotated] \n] [split [string trim $partly_annotated] \n]] {
-  set name [string trim $name]
-  if {$name eq ""} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1} {
-    set net [$pin net]
-  } elseif {[llength [get_ports -quiet $name]] == 1} {
-    set net [get_nets -quiet $name]
-  } else {
-    error "no pin or port $name of the annotation report"
-  }
-  if {$net ne "" && $net ne "NULL" && [llength [sta::net_load_pins $net]] > 0} {
-    lappend missing $name
-  }
-}
-if {[llength $missing]} {
-  error "[llength $missing] drivers of loaded nets without parasitics, among them [join [lrange $missing 0 4] {, }]"
-}
-puts "parasitics: $count drivers without, none of them loaded; $partial partly annotated"
+source flow/kit/flat_link.tcl
+link_flat [list [input_file FLAT_LIBERTY] [input_file FLAT_SRAM_LIB]] [input_file FLAT_CHANNEL_NETLIST] \
+  [input_file FLAT_TOP_NETLIST] $instances
+constrain_flat $sdc $top_spef $channel_spef $instances
+check_flat_annotation
 
 # clock figures
 set sdc_text [read [set channel [open $sdc]]]
