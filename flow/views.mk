@@ -2,42 +2,67 @@
 # make views writes, under build/views, each level's GDS, LEF, netlist, and for each of ss, tt and ff its SPEF and
 # timing view, and one SDC for each mode, from the databases that sign-off reads (flow/kit/views.tcl). The
 # partition's LEF is the abstract with antenna areas that the top was built on; its SDC files are the one
-# constraint set for all four placed instances.
+# constraint set for all four placed instances. The top's timing views link the partition's netlist and SPEF at
+# each instance (flow/kit/flat_view.tcl). Every timing view must have each clock's minimum clock tree path within
+# its maximum (flow/kit/check_views.py).
 VIEWS_DIR = $(BUILD)/views
 VIEWS_CORNERS = ss:$(KIT_SLOW_LIB):slow tt:$(KIT_TYPICAL_LIB):typical ff:$(KIT_FAST_LIB):fast
+VIEWS_THREADS = 4
 views_field = $(word $(1),$(subst :, ,$(2)))
 
-# $(call views_level,NAME,ODB,GDS,SDC_FUNC,SDC_SHIFT,MACRO_LIBS_FOR_CORNER_FUNCTION)
+# $(call views_run,LOG,COMMAND)
+views_run = { $(2) > $(1) 2>&1 || { tail -n 5 $(1); false; }; }
+
+# $(call views_level,NAME,ODB,GDS,SDC_FUNC,SDC_SHIFT,MACRO_LIBS_FOR_CORNER_FUNCTION,TIMING_KIND,MODEL_FUNCTION)
 define views_level
 	rm -rf $(VIEWS_DIR)/$(1) && mkdir -p $(VIEWS_DIR)/$(1)
 	cp $(3) $(VIEWS_DIR)/$(1)/$(1).gds
-	$(foreach corner,$(VIEWS_CORNERS),VIEW_KIND=timing VIEW_NAME=$(1) VIEW_DIR=$(VIEWS_DIR)/$(1) VIEW_ODB=$(2) \
-	  VIEW_MODE=func VIEW_SDC=$(strip $(4)) VIEW_CORNER=$(call views_field,1,$(corner)) VIEW_CUT_OHMS="$(KIT_CUT_OHMS)" \
-	  VIEW_LIBS="$(call views_field,2,$(corner)) $(call $(6),$(call views_field,3,$(corner)))" \
-	  openroad -exit -no_splash flow/kit/views.tcl > $(VIEWS_DIR)/$(1)/timing_$(call views_field,1,$(corner)).log 2>&1 \
-	  || { tail -n 5 $(VIEWS_DIR)/$(1)/timing_$(call views_field,1,$(corner)).log; false; }
-	)
-	$(foreach mode,func:$(strip $(4)) shift:$(strip $(5)),VIEW_KIND=constraints VIEW_NAME=$(1) VIEW_DIR=$(VIEWS_DIR)/$(1) VIEW_ODB=$(2) \
+	$(foreach mode,func:$(strip $(4)) shift:$(strip $(5)),$(call views_run,$(VIEWS_DIR)/$(1)/constraints_$(call \
+	  views_field,1,$(mode)).log,VIEW_KIND=constraints VIEW_NAME=$(1) VIEW_DIR=$(VIEWS_DIR)/$(1) VIEW_ODB=$(2) \
 	  VIEW_MODE=$(call views_field,1,$(mode)) VIEW_SDC=$(call views_field,2,$(mode)) \
 	  VIEW_LIBS="$(KIT_SLOW_LIB) $(call $(6),slow)" \
-	  openroad -exit -no_splash flow/kit/views.tcl > $(VIEWS_DIR)/$(1)/constraints_$(call views_field,1,$(mode)).log 2>&1 \
-	  || { tail -n 5 $(VIEWS_DIR)/$(1)/constraints_$(call views_field,1,$(mode)).log; false; }
+	  openroad -exit -no_splash -threads $(VIEWS_THREADS) flow/kit/views.tcl)
 	)
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_run,$(VIEWS_DIR)/$(1)/timing_$(call views_field,1,$(corner)).log,\
+	  VIEW_KIND=$(7) VIEW_NAME=$(1) VIEW_DIR=$(VIEWS_DIR)/$(1) VIEW_ODB=$(2) \
+	  VIEW_MODE=func VIEW_SDC=$(strip $(4)) VIEW_CORNER=$(call views_field,1,$(corner)) VIEW_CUT_OHMS="$(KIT_CUT_OHMS)" \
+	  VIEW_LIBS="$(call views_field,2,$(corner)) $(call $(6),$(call views_field,3,$(corner)))" \
+	  openroad -exit -no_splash -threads $(VIEWS_THREADS) flow/kit/views.tcl) \
+	  $(if $(8),&& $(call $(8),$(1),$(strip $(4)),$(call views_field,1,$(corner)),$(call views_field,2,$(corner))))
+	)
+	python3 flow/kit/check_views.py $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(call \
+	  views_field,1,$(corner)).lib)
 endef
 
 views_channel_libs =
 views_top_libs = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_$(1).lib
 
-.PHONY: views views-zte_channel views-zte
+# the top's timing view, flat, from the partition's hand-off netlist and SPEF
+# $(call views_top_model,NAME,SDC,CORNER,CELL_LIBERTY)
+views_top_model = $(call views_run,$(VIEWS_DIR)/$(1)/flat_$(3).log,VIEW_NAME=$(1) VIEW_DIR=$(VIEWS_DIR)/$(1) \
+  VIEW_SDC=$(2) VIEW_CORNER=$(3) VIEW_LIBS="$(4) $(SRAM_LIB)" \
+  VIEW_CHANNEL_NETLIST=$(VIEWS_DIR)/zte_channel/zte_channel.v VIEW_CHANNEL_SPEF=$(VIEWS_DIR)/zte_channel/zte_channel_$(3).spef \
+  sta -no_splash -exit -threads $(VIEWS_THREADS) flow/kit/flat_view.tcl)
+
+.PHONY: views views-zte_channel views-zte views-cases
 views: views-zte_channel views-zte
 
 views-zte_channel: $(CHANNEL_FINAL)/6_final.gds $(CHANNEL_VIEWS)/zte_channel.lef
 	$(call views_level,zte_channel,$(CHANNEL_FINAL)/6_final.odb,$(CHANNEL_FINAL)/6_final.gds,\
-	  constraints/zte_channel_func.sdc,constraints/zte_channel_shift.sdc,views_channel_libs)
+	  constraints/zte_channel_func.sdc,constraints/zte_channel_shift.sdc,views_channel_libs,timing,)
 	cp $(CHANNEL_VIEWS)/zte_channel.lef $(VIEWS_DIR)/zte_channel/zte_channel.lef
 	ls $(VIEWS_DIR)/zte_channel
 
-views-zte: $(ZTE_SIGNED_DONE)
+views-zte: views-zte_channel $(ZTE_SIGNED_DONE)
 	$(call views_level,zte,$(ZTE_SIGNED)/6_final.odb,$(ZTE_SIGNED)/6_final.gds,constraints/zte_func.sdc,\
-	  constraints/zte_shift.sdc,views_top_libs)
+	  constraints/zte_shift.sdc,views_top_libs,parasitics,views_top_model)
 	ls $(VIEWS_DIR)/zte
+
+# The check must fail on the top's clk view of release 1.3, whose maximum clock tree path lay below its minimum.
+views-cases:
+	@mkdir -p $(VIEWS_DIR)
+	@if python3 flow/kit/check_views.py tests/cases/views/clk_tree_min_above_max.lib > $(VIEWS_DIR)/cases.log 2>&1; then \
+	  cat $(VIEWS_DIR)/cases.log; echo "clk_tree_min_above_max: the check passed"; exit 1; fi
+	@grep -E '^FAIL .* zte/clk: ' $(VIEWS_DIR)/cases.log || { cat $(VIEWS_DIR)/cases.log; \
+	  echo "clk_tree_min_above_max: the check failed for another reason"; exit 1; }
+	@echo "clk_tree_min_above_max: failed as it must"

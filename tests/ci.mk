@@ -30,7 +30,8 @@ CI_DAMAGED = flip_sram:zte:sram_orientation \
 ci_field = $(word $(1),$(subst :, ,$(2)))
 
 CI_ORDER = model function-zte function-zte_channel channel-place early-zte_channel channel-abstract top-$(CI_TOP_STAGE) \
-           early-zte floorplan-zte_channel floorplan-zte $(foreach case,$(CI_DAMAGED),damaged-$(call ci_field,1,$(case)))
+           early-zte floorplan-zte_channel floorplan-zte $(foreach case,$(CI_DAMAGED),damaged-$(call ci_field,1,$(case))) \
+           views-cases
 
 # steps
 # A step runs its command into its own log, prints one line with its verdict and time, and then the lines of the
@@ -141,3 +142,7 @@ ci_database = $(if $(filter zte,$(1)),$(CI_TOP_DATABASE),$(CHANNEL_RESULTS)/3_pl
 
 $(foreach case,$(CI_DAMAGED),$(eval $(call ci_damaged,$(call ci_field,1,$(case)),$(call ci_field,2,$(case)),$(call \
   ci_field,3,$(case)),$(call ci_database,$(call ci_field,2,$(case))))))
+
+# 7. the timing view check on a bad view
+ci-views-cases:
+	$(call ci_step,views-cases,$(MAKE) --no-print-directory views-cases,^(FAIL|clk_tree))

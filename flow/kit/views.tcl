@@ -1,11 +1,6 @@
-# Usage: VIEW_ODB=6_final.odb VIEW_NAME=zte_channel VIEW_DIR=folder VIEW_LIBS="..." VIEW_SDC=file VIEW_MODE=func
-#        VIEW_KIND=timing|constraints [VIEW_CORNER=ss VIEW_CUT_OHMS="..."] openroad -exit flow/kit/views.tcl
 # hand-off views of one level, one session for each corner and for each mode
-# timing: the named corner's parasitics (SPEF) and timing view (Liberty), from mode func, with that corner alone
-#   loaded, so that each view gets its own corner's delays; the views count from the built tree with no driving cell
-#   on the clock, as the partition's views for the top do.
-# constraints: the mode's SDC, read from the committed constraints and written out whole, so that it needs neither
-#   the project's scripts nor the sign-off's helpers; mode func also writes the netlist and the LEF.
+# Each corner is timed with its own libraries alone, because with several corners loaded the fast view got the
+# slow delays.
 set name $::env(VIEW_NAME)
 set dir $::env(VIEW_DIR)
 set mode $::env(VIEW_MODE)
@@ -15,7 +10,7 @@ foreach library $::env(VIEW_LIBS) {
 read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
 
-if {$::env(VIEW_KIND) eq "timing"} {
+if {$::env(VIEW_KIND) in {timing parasitics}} {
   set corner $::env(VIEW_CORNER)
   dict for {layer ohms} $::env(VIEW_CUT_OHMS) {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -24,13 +19,18 @@ if {$::env(VIEW_KIND) eq "timing"} {
   extract_parasitics -ext_model_file \
     $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max tt nom ff min} $corner].calibre
   write_spef $dir/${name}_$corner.spef
-  read_spef $dir/${name}_$corner.spef
-  set ::channel_views 1
-  read_sdc $::env(VIEW_SDC)
-  set_propagated_clock [all_clocks]
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${name}_$corner $dir/${name}_$corner.lib
+
+  # timing view from the SPEF as read back, with no driving cell on the clock
+  if {$::env(VIEW_KIND) eq "timing"} {
+    read_spef $dir/${name}_$corner.spef
+    set ::channel_views 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name ${name}_$corner $dir/${name}_$corner.lib
+  }
 } elseif {$::env(VIEW_KIND) eq "constraints"} {
+  # The SDC is written out whole, so that it needs neither the project's scripts nor the sign-off's helpers.
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $dir/${name}_$mode.sdc
@@ -47,6 +47,6 @@ if {$::env(VIEW_KIND) eq "timing"} {
     write_verilog -remove_cells $physical $dir/$name.v
   }
 } else {
-  error "views: VIEW_KIND is $::env(VIEW_KIND), not timing or constraints"
+  error "views: VIEW_KIND is $::env(VIEW_KIND), not timing, parasitics or constraints"
 }
 puts "views: $name $::env(VIEW_KIND) written"
