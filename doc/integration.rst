@@ -760,30 +760,52 @@ and the top's, after its last ECO stage, by the commands of the same recipe
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing view of mode ``func``, one corner per tool run, timed on that
        corner's SPEF as read back from the file, with the clock tree
-       propagated and no driving cell on the clock
+       propagated and no driving cell on the clock. The top's is timed flat,
+       with the partition's netlist and SPEF at each instance.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the committed constraints of each mode, read on the final database
        and written out whole. The partition's are the one constraint set of
        all four placed instances, with the revised budgets in it.
 
-The ``axi_clk`` clock tree paths of the top's timing views agree with the top
-sign-off (section Insertion delay): 5.408 to 5.790 ns at ss, 2.961 to
-3.182 ns at tt and 1.951 to 2.090 ns at ff. The ``clk`` paths do not. The view
-gives a minimum of 3.414 ns and a maximum of 2.868 ns at ss (1.920 and
-1.606 ns at tt, 1.241 and 1.060 ns at ff), so its maximum lies below its
-minimum, which is the SRAMs' early clock pin, and below every register of the
-table. The views of release 1.3 give 3.390 and 2.868 ns at ss and 1.233 and
-1.060 ns at ff. The ``clk`` insertion delay should therefore be taken from the table,
-not from the view. A probe on the release 1.3 top at ss with the view's SPEF
-shows the likely cause. With internal latency included
-(``report_clock_latency -include_internal_latency``), the earliest ``clk``
-sink is an SRAM clock pin (3.220 ns) and the latest a partition's registers,
-reached at ``u_channel_0/clk`` at 3.012 ns plus 3.149 ns inside the
-partition. OpenSTA's timing-model writer picks its minimum and maximum clock
-tree path from that search but writes only the network part of each, so the
-maximum loses the partition's internal latency and falls below the minimum.
-The probe's figures differ from the view's by up to 0.17 ns; why was not
-traced.
+The top's timing views are written with both levels linked flat
+(``flow/kit/flat_view.tcl``, with the linking of ``make flat``). Each
+instance ``u_channel_k`` is the partition's hand-off netlist with the
+partition's SPEF of the same corner read at that instance, beside the top's
+own SPEF. The SDC of mode ``func`` is read with the driving cell left off
+``clk`` and ``axi_clk``. With the partitions linked as their timing views,
+OpenSTA's timing-model writer kept only the delay to a partition's clock pin
+for the latest ``clk`` sink and lost the partition's own tree, so the ``clk``
+view of release 1.3 gave a maximum clock tree path of 2.868 ns against a
+minimum of 3.390 ns at ss. ``make views`` now fails when a clock of any
+timing view has a minimum clock tree path above its maximum
+(``flow/kit/check_views.py``).
+
+.. list-table:: Clock tree paths (ns, rising edge) of the top's views from the
+                release 1.3 databases
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min, max
+     - ``axi_clk`` min, max
+     - ``clk`` in release 1.3
+   * - ss
+     - 3.282, 5.977
+     - 5.363, 5.747
+     - 3.390, 2.868
+   * - tt
+     - 1.848, 3.316
+     - 2.937, 3.159
+     - 1.907, 1.606
+   * - ff
+     - 1.194, 2.201
+     - 1.935, 2.075
+     - 1.233, 1.060
+
+The top's SPEF and netlist in that run equal release 1.3's, and so do the
+partition's views. The data arcs of the top's views moved by up to 0.41 ns at
+ss, the most at the scan inputs of the partition chains. The cause of
+that was not traced. The flat views carry no ``VDD`` and ``VSS`` pins, which
+the views written from the database listed as plain inputs.
 
 Partition views of the top's build
 ----------------------------------
