@@ -9,8 +9,10 @@ the testbench run or flow run that covers it. Rows R1 to R9 come from the
 review of the first plan, and rows S1 to S5 from a second review of the
 revised plan, which looked at stopped acquisition, resets against zone
 accesses, and settings and masks at record edges. Rows F1 and F2 come from a
-review of a proposed change of the partition's pin sides, given the
-requirements and the change alone. Testbench runs are named by their plusargs.
+review of a proposed change of the partition's pin sides, and rows G1 to G10
+from a review of a proposed strip inside its outline (pins by half-word, the
+partition at 46%, the upper SRAM row MX and the lower row R0, gaps of 80 and
+39 um), each given the requirements and the change alone. Testbench runs are named by their plusargs.
 The run ``+test=long`` covers the longest record and no review case. The flat
 runs before and after the budget revision are recorded in *Partition port
 budgets*, sections Flat boundary figures before the revision and After the
@@ -210,3 +212,83 @@ now buffers the partition inputs that come within 0.08 ns of their minimum
      - low
      - Not adopted with F1. The revision is taken from the routes that stay.
      - flat timing at ss and ff after the revision
+   * - G1
+     - The R port reads the lower half-word and the 1RW port the upper one.
+       With the upper row MX and the lower row R0 only the lower half-words
+       face the middle channel, and the upper half-words of zones 4 to 6 leave
+       on the south side and climb the whole bank: 320 nets in the lower part
+       of an 80 um gap, against 128 in 100 um in release 1.3. Both rows MX
+       keep the load of release 1.3 (128 nets down and 96 up, one row each).
+     - high
+     - Both orientations were routed globally (*Strip outline*, E2 and E3).
+       E2 routed with no overflow after its repairs. E3, with both rows MX
+       and gaps narrowed to 60 and 32.5 um, overflowed in the gaps on met4.
+       No orientation was adopted.
+     - top global routes E1 to E3
+   * - G2
+     - The south edge carries 355 pins on 322.92 um, 0.91 um a pin, with only
+       351 met4 tracks, so the pin row may not be placeable, and met2 near the
+       edge keeps no track for routing.
+     - high
+     - The pins were placed without error on met2 at 322.92 and 337.64 um,
+       and the partition routed globally in E5. Detailed routing near the
+       edge was not run.
+     - partition floorplans and global routes of *Strip outline*
+   * - G3
+     - The requirements place eight SRAMs and allow 6 to 8 zones, and the
+       change is sized for seven. At eight zones the south edge needs 387
+       pins and the gap 384 climbing nets.
+     - medium
+     - Not adopted. The design has ``ZONES`` = 7, and no run at eight zones
+       was made.
+     - not run
+   * - G4
+     - The requirements start partitions at 50%, and the change takes 46%
+       without a reason.
+     - medium
+     - The reason is the partition's routing: at 50% the pins by half-word
+       left 602 routing cells over (*Partition utilization*, attempt C).
+       Not adopted.
+     - partition trial global routes at 44 to 50%
+   * - G5
+     - The terms of the proposed strip add to 4,372.12 um, not 4,371.4, so
+       0.64 um remains, and rounding to the site grid could use it up.
+     - medium
+     - The floorplan rounds every column start to the site grid and gave
+       4,371.38 um, inside the outline. The outline check of the attempts
+       stops the floorplan with the shortfall.
+     - top floorplans of E1 and E2
+   * - G6
+     - The port groups of ``zone_data`` change edges, so the budget set would
+       need a revision, of which the requirements allow one.
+     - medium
+     - Not adopted. The budget set of release 1.3 stays with its floorplan.
+     - not run
+   * - G7
+     - The strip shrinks by about 370 um and P2 and P3 move, so the front
+       end's sample outputs and the trigger inputs must follow.
+     - medium
+     - Not adopted. The pins of release 1.3 stay (*Quornet-ZTE integration*).
+     - not run
+   * - G8
+     - Column gaps of 39 um hold the macros' halos, straps and pin access as
+       well as the climbing nets, and the change gives no power grid or IR
+       run.
+     - low
+     - Not adopted. E1 and E2 routed globally with 39 um gaps. The power grid,
+       IR drop and detailed routing of those gaps were not run.
+     - top global routes E1 and E2
+   * - G9
+     - The change does not say what slot 0 does at a record start or at
+       ``rec_last``, or with a column boundary at the word boundary.
+     - low
+     - The change moves pins only, and the slot logic stays that of release
+       1.3. Not adopted.
+     - not run, since no logic changed
+   * - G10
+     - The broadcast's shortest wires get shorter, from the north band beside
+       P1 and P2, so one minimum budget must cover both the shortest and
+       the longest path.
+     - low
+     - Not adopted. Flat hold on the attempts was not run.
+     - not run

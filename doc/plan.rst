@@ -820,18 +820,92 @@ changed since.
 Strip length
 ------------
 
-The length is the sum of the strip's columns ::
+The outline holds 4,372.76 um. The strip's length is the sum of its columns,
+and each term is a budget with the run that fixed it:
 
-    L = 2 x 5.52 + 3 x 20 + 4W + 2 x 100 + (4 x 683.1 + 3 x 60)
-      = 11.04 + 60 + 4W + 200 + 2,912.4 um
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
 
-The terms are the die margins at both ends, the 20 um channels west of P0, P1
-and P3, the four partitions of width W, the gaps beside the bank and the bank
-itself. P3 ends at the core's east edge. With W = 390.08 um (see Partition
-size), L is 4,743.8 um. Rounding each column's start to the site grid
-(0.46 um) gives 4,742.6 um. The macro placement moves the SRAMs by up to
-0.53 um from their planned positions, so the gaps beside them are not exactly
-60 and 100 um.
+   * - Term
+     - Release 1.3 (um)
+     - Fixed by
+   * - die margins at both ends
+     - 2 x 5.52 = 11.04
+     - the core's inset of 12 sites, *First top placement and global route*
+       (d1c194a)
+   * - channels west of P0, P1 and P3
+     - 3 x 20 = 60
+     - the partitions' clock, reset and scan pins on their west edges,
+       d1c194a
+   * - partitions, 4W
+     - 4 x 390.08 = 1,560.32
+     - 38% utilization, *Partition routing* (a7e217a)
+   * - gaps beside the bank, 2G
+     - 2 x 100 = 200
+     - met4 overflow at 60 um, where about 127 nets climb to the bands,
+       second route of *First top placement and global route* (2b9d147)
+   * - SRAM columns
+     - 4 x 683.1 = 2,732.4
+     - the macro
+   * - column gaps, 3g
+     - 3 x 60 = 180
+     - 64 port 0 bits beside each gap, *Top closure round* (1fbccfb)
+   * - strip
+     - 4,743.76 (4,742.6 on the site grid)
+     - 371 um over the outline
+
+The fixed terms (margins, channels and SRAM columns) take 2,803.44 um, so the
+outline leaves 4W + 2G + 3g <= 1,569.32 um. The whole miss is the partitions'
+width: at 50% (W = 297.62 um) the gaps of release 1.3 fit. Each candidate of
+*Strip outline* changes W, G and g as below, and each predicted that its
+strip fits and that both levels route. None routed at both levels, so the
+floorplan of release 1.3 stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 10 12 16
+
+   * - Candidate
+     - W (um)
+     - G (um)
+     - g (um)
+     - strip (um)
+     - outcome at global route
+   * - E1: pins by half-word at 46%, rows as built
+     - 322.92
+     - 80
+     - 39
+     - 4,371.38
+     - partition 148 over, top 0 after its repairs
+   * - E2: as E1, upper row MX, lower row R0
+     - 322.92
+     - 80
+     - 39
+     - 4,371.38
+     - partition 148 over, top 0 after its repairs
+   * - E3: pins by half-word at 44%, both rows MX
+     - 337.64
+     - 60
+     - 32.5
+     - 4,370.46
+     - partition 1,313 over, top 227
+   * - E4: partitions as wide as an SRAM place, two high at each end
+     - 684.48 (two columns)
+     - 80
+     - 39
+     - 4,409.4
+     - partition 576 over, top not run
+   * - E5: E1's partition with no reserve on met3 and met4
+     - 322.92
+     - 80
+     - 39
+     - 4,371.38
+     - partition with no overflow at its global route, then congested by
+       its antenna diodes
+
+Every 10 um of W is 40 um of strip, and every 10 um of G is 20 um. The
+columns of release 1.3 lie at:
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,263 @@
+Strip outline
+=============
+
+The outline of the strip is 4,372.76 by 1,253.92 um. The strip of release 1.3
+is 4,742.6 um long, and the whole miss is width: four partitions of 390.08 um
+(38%) where the outline holds 297.62 um (50%). This record keeps four attempts
+to bring the strip inside the outline. Each was judged at global route of both
+levels against the length budget (*Quornet-ZTE plan*, section Strip length),
+and none routed at both levels inside the outline, so the floorplan of release
+1.3 stays.
+
+Setup
+-----
+
+Every partition run is a trial global route after the clock tree (``make
+channel-trial-route``, 10 congestion rounds with the flow's reserves and the
+clock nets' non-default rules taken off) from release 1.3's synthesized
+netlist, at 4 threads, with the placer's routability mode off
+(``GPL_ROUTABILITY_DRIVEN=0``) and the pins by half-word of attempt C in
+*Partition utilization* (``pins_halves.tcl`` of commit d6c330d in place of
+``flow/zte_channel/pins.tcl``). The utilization and die height were given on
+make's command line.
+
+Every top run is ``make top-grt`` at 4 threads from release 1.3's synthesized
+netlist. The partition is linked as an abstract written from the trial
+partition's floorplan or placement (flow/zte_channel/attempts/trial_abstract.tcl),
+which carries its new size and pins, and as release 1.3's timing views, whose
+arcs have the same pins. Gaps and SRAM orientations were edited in
+flow/zte/setup.tcl and flow/zte/macros.tcl. The overflow is that of the
+stage's first global route (50 congestion rounds), before its repairs, and
+the figures after the repairs are the stage's band report and timing summary.
+
+HPWL is the sum of the nets' bounding boxes on the placed database
+(flow/kit/hpwl.tcl). Usage is the final congestion report of the global route.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - die (um)
+     - HPWL horizontal / vertical (mm)
+     - met1 / met2 / met3 / met4 usage
+     - overflow
+   * - release 1.3, first pin order, 38%
+     - 390.08 x 922.08
+     - 235 / 617
+     - not run as a trial
+     - 0 in the flow's route
+   * - C at 50% (*Partition utilization*)
+     - 297.62 x 922.08
+     - 207 / 464
+     - 78 / 84 / 56 / 65%
+     - 602
+   * - pins by half-word, 46%
+     - 322.92 x 922.08
+     - 211 / 458
+     - 74 / 80 / 57 / 56%
+     - 148 (met2 65, met4 61, met3 21)
+   * - pins by half-word, 44%
+     - 337.64 x 922.08
+     - 179 / 549
+     - 74 / 81 / 45 / 64%
+     - 1,313
+   * - pins by half-word, 44%, target density 0.50
+     - 337.64 x 922.08
+     - 191 / 572
+     - 79 / 84 / 46 / 65%
+     - 857
+   * - pins by half-word, 48%, as wide as an SRAM place
+     - 684.48 x 416.16
+     - 347 / 265
+     - 86 / 77 / 74 / 47%
+     - 576 (met3 372, met1 161)
+
+At 46% the two bands of attempt C remain, a sixth of the height in from each
+edge, with the vertical layers of 109 routing cells over their capacity, 16 of
+them by more than 5%:
+
+.. image:: images/strip_partition_46.png
+   :width: 184
+
+At 44% the placement came out differently. Its vertical wire grew from 458 to
+549 mm, cell area fell to 25% in the bands next to both edges, and the northern
+half of the compare array overflowed over a third of the height. A target
+density of 0.50 in place of the platform's 0.60 spread the cells evenly (36 to
+55% in every 40 um band) but lengthened the wire further, to 572 mm vertical.
+Neither is a better arrangement than 46%, so the utilization is not a
+monotonic knob at this size: the placer's arrangement of the compare array
+decides the vertical wire.
+
+.. image:: images/strip_partition_44.png
+   :width: 192
+
+The nets that cross the hot bands of the 46% run were counted by the register
+or gate at the root of their buffer trees (flow/zte_channel/attempts/crossing_nets.tcl,
+on the clock tree database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - root of the crossing net
+     - north band (y = 740 um)
+     - south band (y = 180 um)
+   * - zone half-word registers (``zone_upper_e4``, ``zone_previous_e4``, ``zone_lower_e4``)
+     - 259
+     - 138
+   * - segment extents (``lower_e4``, ``upper_e4``)
+     - 109
+     - 99
+   * - sample taps (``taps_e3``)
+     - 0
+     - 148
+   * - compare and hit logic
+     - 224
+     - 307
+   * - hold buffers, flags, midpoints and ``scan_en``
+     - 6
+     - 33
+   * - all
+     - 598
+     - 725
+
+The zone registers sit at the edges beside their pins, and each bit drives the
+comparators of eight slots through a buffer tree that runs down into the
+compare array. That fan-out is the largest single share of the vertical wire
+at the north band. Arranging the compare array in RTL so that fewer of those
+nets cross the height of a half (the third candidate in the budget) was not
+tried, because it changes the partition's structure beyond what a trial
+measures.
+
+The partition as wide as an SRAM place turns the problem round: horizontal
+wire (347 mm) exceeds vertical (265 mm), and met1 and met3 overflow across
+both halves of the compare array.
+
+.. image:: images/strip_partition_wide.png
+   :width: 396
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - strip (um)
+     - HPWL horizontal / vertical (mm)
+     - met1 / met2 / met3 / met4 / met5 usage
+     - overflow
+   * - release 1.3: first pin order, rows R0 and MX, gaps 100 and 60
+     - 4,742.6
+     - 2,685 / 450
+     - 36 / 19 / 28 / 7 / 9%
+     - 0
+   * - E1: pins by half-word at 46%, rows as built, gaps 80 and 39
+     - 4,371.38
+     - 2,503 / 513
+     - 42 / 27 / 34 / 9 / 10%
+     - 15 (met3 14), in the channel between P2 and P3 at their clock pins;
+       0 after the repairs, setup +0.010 ns at ss
+   * - E2: as E1, upper row MX, lower row R0
+     - 4,371.38
+     - 2,555 / 478
+     - 41 / 25 / 34 / 10 / 11%
+     - 20 (met4 16), over P1's north edge and the west gap's top; 0 after
+       the repairs, setup +0.062 ns at ss
+   * - E3: pins by half-word at 44%, both rows MX, gaps 60 and 32.5
+     - 4,370.46
+     - 2,495 / 504
+     - 46 / 28 / 36 / 11 / 14%
+     - 227 (met4 189), in the west gap and the first column gaps
+
+E2 turned the rows the wrong way for the requirements' port mapping: the R
+port reads the lower half-word and the 1RW port the upper, so with the lower
+row at R0 the upper half-words of zones 4 to 6 leave on the south side and
+climb the whole bank. E3 turned both rows MX, as row F1 of the design review
+proposed, so that every half-word crosses one SRAM row at most, and narrowed
+the gaps to fit the 44% partition. Its gaps then overflowed on met4 where the
+half-words climb. With gaps of 80 and 39 um both orientations came within 20
+routing cells, so the top has room for a partition of about 323 um, and
+E3 shows that it has none for 338 um. After the stage's repairs both E1 and
+E2 had no overflow in any band, with setup at +0.010 ns (E1, zone 2's read into
+its lower-word register) and +0.062 ns at ss (E2).
+
+E5: the partition's routing reserve
+-----------------------------------
+
+The partition kept a tenth of met3 and met4 in reserve, although neither layer
+holds a cell pin. With no reserve on them, the trial global route of the 46%
+placement left one routing cell over, against 148. A full partition build
+(``make channel`` at 8 threads, the pins by half-word at 46%, routability mode
+off, no reserve on met3 and met4 in flow/zte_channel/resources.tcl, and the
+strip of E1 for the top) got as far as the flow's own global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's global route of the 46% partition
+     - overflow
+   * - 30 rounds, clock trunks with their double-spacing rules
+     - 5 (met3 2, met4 3)
+   * - 30 rounds, the rules taken off (flow/zte_channel/attempts/global_route.tcl)
+     - 10 (met3 6, met4 3, met2 1), one routing cell in the south band
+   * - 50 rounds, the rules taken off
+     - 0
+
+The 50-round route then failed in the repairs that follow it. The flow's own
+antenna repair found 193 violations, against 140 in release 1.3's partition,
+placed 13 jumpers where release 1.3 placed 59, and put in 356 diodes in its
+first round and 131 more in later ones. The incremental route after the
+partition's own antenna round stopped with GRT-0232 (routing congestion too
+high). A ratio margin of 10% in place of 30% in that round ended the same way.
+So the vertical tracks that the 46% partition needs leave no room for the
+jumpers and diodes of its long north-south nets, and E5 does not route.
+
+Outcome
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - partition
+     - top
+     - inside the outline
+   * - E1: pins by half-word at 46%, rows as built, gaps 80 and 39 um
+     - 148 over
+     - 15 over, 0 after its repairs
+     - yes, 4,371.38 um
+   * - E2: E1 with the upper row MX and the lower row R0
+     - 148 over
+     - 20 over, 0 after its repairs
+     - yes, 4,371.38 um
+   * - E3: pins by half-word at 44%, both rows MX, gaps 60 and 32.5 um
+     - 1,313 over (857 at density 0.50)
+     - 227 over
+     - yes, 4,370.46 um
+   * - E4: partitions as wide as an SRAM place, 48%, two high at each end
+     - 576 over
+     - not run
+     - no, 4,409.4 um with E1's gaps
+   * - E5: E1's partition with no reserve on met3 and met4, 50 rounds
+     - no overflow at global route, congestion after the antenna diodes
+     - as E1
+     - yes, 4,371.38 um
+
+No attempt routes at both levels, so release 1.3's floorplan stays the build
+and the outline goal stays open in signoff/pending. The closest is E5, whose
+partition routes globally but not after its antenna repair, beside the tops of E1
+and E2, which routed with no overflow after their repairs, with setup at
++0.010 and +0.062 ns at ss. The partition limits the
+strip: its compare array needs vertical tracks in proportion to its height,
+and the outline leaves it about 323 um of width for 922 um of height. Two
+partitions as wide as an SRAM place at each end would fit only with gaps
+narrower than E3's, which overflowed.
+
+What was not run: detailed routing of any attempt, timing of the partition
+trials, the repairs after global route of E3's top (stopped after its
+overflow), the top of E4 (a strip with partitions two high at each end, whose
+sample and zone wiring was not planned), and the third candidate, a compare
+array rearranged in RTL.
