@@ -477,3 +477,73 @@ placed standard-cell area without taps and fill.
      - 0
      - 156,277
      - eco-closure.rst
+   * - channel, 46%, pins by half-word (strip E1, E2)
+     - zte_channel
+     - clock tree, trial global route
+     - not measured
+     - not measured
+     - not measured
+     - 148
+     - not run
+     - not measured
+     - strip-outline.rst
+   * - channel, 44%, pins by half-word (strip E3)
+     - zte_channel
+     - clock tree, trial global route
+     - not measured
+     - not measured
+     - not measured
+     - 1,313 (857 at density 0.50)
+     - not run
+     - not measured
+     - strip-outline.rst
+   * - channel, 48%, as wide as an SRAM place (strip E4)
+     - zte_channel
+     - clock tree, trial global route
+     - not measured
+     - not measured
+     - not measured
+     - 576
+     - not run
+     - not measured
+     - strip-outline.rst
+   * - channel, 46%, no reserve on met3 and met4 (strip E5)
+     - zte_channel
+     - flow's global route and repairs
+     - not measured
+     - not measured
+     - not measured
+     - 0 at 50 rounds, then GRT-0232 after the antenna diodes
+     - not run
+     - not measured
+     - strip-outline.rst
+   * - top, strip E1: rows as built, gaps 80 and 39 um
+     - zte
+     - global route and repairs
+     - +0.010
+     - 0
+     - +0.101 (global route estimate)
+     - 15, then 0 after the repairs
+     - not run
+     - not measured
+     - strip-outline.rst
+   * - top, strip E2: upper row MX, lower row R0
+     - zte
+     - global route and repairs
+     - +0.062
+     - 0
+     - +0.100 (global route estimate)
+     - 20, then 0 after the repairs
+     - not run
+     - not measured
+     - strip-outline.rst
+   * - top, strip E3: both rows MX, gaps 60 and 32.5 um
+     - zte
+     - first global route
+     - not measured
+     - not measured
+     - not measured
+     - 227
+     - not run
+     - not measured
+     - strip-outline.rst
