@@ -94,6 +94,11 @@ decides the vertical wire.
 .. image:: images/strip_partition_44.png
    :width: 192
 
+.. image:: images/strip_partition_44_density.png
+   :width: 192
+
+(44% with the platform's target density on the left, with 0.50 on the right.)
+
 The nets that cross the hot bands of the 46% run were counted by the register
 or gate at the root of their buffer trees (flow/zte_channel/attempts/crossing_nets.tcl,
 on the clock tree database):
