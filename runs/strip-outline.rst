@@ -82,6 +82,10 @@ them by more than 5%:
 .. image:: images/strip_partition_46.png
    :width: 184
 
+(colours as in *Partition utilization*: the left half of each routing cell for
+met1 and met3, the right half for met2 and met4; pale under 50%, green under
+80%, yellow to 100%, red above)
+
 At 44% the placement came out differently. Its vertical wire grew from 458 to
 549 mm, cell area fell to 25% in the bands next to both edges, and the northern
 half of the compare array overflowed over a third of the height. A target
