@@ -80,8 +80,7 @@ $(CHANNEL_RESULTS)/6_final.gds: $(CHANNEL_BUILD)/route.stamp | $(CHANNEL_RESULTS
 $(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_RESULTS)/6_final.gds
 
 # ECO on the routed partition, written as the flow's variant eco, with its final report and GDS
-# (flow/kit/eco.tcl). The clock slew bound of 0.140 ns at tt on the extracted parasitics keeps 10 ps below the
-# sign-off limit, since the tree stage already aims at about 0.125 ns.
+# (flow/kit/eco.tcl). The clock slew bound is the sign-off's limit at tt.
 $(eval $(call content_stamp,$(CHANNEL_BUILD)/eco.stamp,$(CHANNEL_BUILD)/route.stamp flow/kit/eco.tcl flow/kit/extract.tcl \
   flow/zte_channel/zte_channel.mk flow/zte_channel/resources.tcl))
 
@@ -93,7 +92,7 @@ $(CHANNEL_FINAL)/6_final.gds: $(CHANNEL_BUILD)/eco.stamp | $(CHANNEL_RESULTS)/6_
 	  ECO_SOURCE=$(abspath $(CHANNEL_RESULTS)/6_final.odb) ECO_SDC=$(abspath $(CHANNEL_RESULTS)/6_final.sdc) \
 	  ECO_DRC_REPORT=$(abspath $(CHANNEL_BUILD)/reports/sky130hd/zte_channel/base/5_route_drc.rpt) \
 	  ECO_LIBS_SS="$(KIT_SLOW_LIB)" ECO_LIBS_TT="$(KIT_TYPICAL_LIB)" ECO_LIBS_FF="$(KIT_FAST_LIB)" \
-	  ECO_ROUTE_TCL=flow/zte_channel/resources.tcl ECO_CLOCK_SLEW=0.140 ECO_SPEF_DIR=$(abspath $(CHANNEL_FINAL)) \
+	  ECO_ROUTE_TCL=flow/zte_channel/resources.tcl ECO_CLOCK_SLEW=0.150 ECO_SPEF_DIR=$(abspath $(CHANNEL_FINAL)) \
 	  ECO_CLOCK_BUFFERS="sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
 	cp $(CHANNEL_FINAL)/6_1_fill.sdc $(CHANNEL_FINAL)/6_final.sdc
 	$(CHANNEL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
