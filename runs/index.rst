@@ -547,3 +547,23 @@ placed standard-cell area without taps and fill.
      - not run
      - not measured
      - strip-outline.rst
+   * - channel, clock slew attempt 1: registers moved at the tree stage (clean build at ccfc0cb)
+     - zte_channel
+     - sign-off, FAIL (clocks: port skew 0.309 ns)
+     - +0.204
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 158,393
+     - partition-clock-slew.rst
+   * - channel, clock slew attempt 2: ECO bound 0.140 ns on release 1.3's route
+     - zte_channel
+     - sign-off, FAIL (clocks: slew 241 ps; hold -0.032 ns at ss)
+     - +0.446
+     - 0
+     - -0.032
+     - 0
+     - 0
+     - 156,330
+     - partition-clock-slew.rst
