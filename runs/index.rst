@@ -565,5 +565,5 @@ placed standard-cell area without taps and fill.
      - -0.032
      - 0
      - 0
-     - 156,330
+     - 156,327
      - partition-clock-slew.rst
