@@ -734,9 +734,8 @@ Views
 partition that is the routed database after its ECO stage (``make
 channel-eco``). For the top it is the routed top after its ECO stage (``make
 top-eco``), with the partition after its ECO merged into its GDS. In the
-release run the partition's views were written by ``make views`` at 7e86a72,
-and the top's, after its last ECO stage, by the commands of the same recipe
-(*Quornet-ZTE*, section Status). Nothing of them is committed.
+release run of release 1.4 both levels' views were written by ``make views``
+at 68b875e (*Quornet-ZTE*, section Status). Nothing of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -780,8 +779,8 @@ minimum of 3.390 ns at ss. ``make views`` now fails when a clock of any
 timing view has a minimum clock tree path above its maximum
 (``flow/kit/check_views.py``).
 
-.. list-table:: Clock tree paths (ns, rising edge) of the top's views from the
-                release 1.3 databases
+.. list-table:: Clock tree paths (ns, rising edge) of the top's views in the
+                release 1.4 run
    :header-rows: 1
 
    * - Corner
@@ -801,8 +800,8 @@ timing view has a minimum clock tree path above its maximum
      - 1.935, 2.075
      - 1.233, 1.060
 
-The top's SPEF and netlist in that run equal release 1.3's, and so do the
-partition's views. The data arcs of the top's views moved by up to 0.41 ns at
+The same figures came from the release 1.3 databases, which the release 1.4
+run reproduced, and the partition's views equal release 1.3's. The data arcs of the top's views moved by up to 0.41 ns at
 ss, the most at the scan inputs of the partition chains. The cause of
 that was not traced. The flat views carry no ``VDD`` and ``VSS`` pins, which
 the views written from the database listed as plain inputs.

@@ -756,8 +756,9 @@ holds no SRAM.
 The outline joined the targets at RTL freeze as the strip with partitions at
 their starting 50% utilization, 4,372.8 by 1,253.9 um (at most
 5,490,000 um\ :sup:`2`). No placement of the partition at 50% routed (see
-Partition size), so the partitions are 92.46 um wider each and the strip is
-369.84 um longer than that outline. It misses the area goal by 8.3%, and the
+Partition size), and no narrower partition that the outline holds routed
+either (see Strip length), so the partitions are 92.46 um wider each and the
+strip is 369.84 um longer than that outline. It misses the area goal by 8.3%, and the
 miss stays open at the top's sign-off. The neighbours suggest about four to
 one. Two SRAM rows and three channels fix the height, and the partitions with
 the bank fix the length, so the strip is not stretched to four to one, which

@@ -7,11 +7,14 @@ trigger event per record. The top level `zte` holds seven zone SRAMs, the column
 AXI4-Lite slave. The hardened partition `zte_channel` computes one channel's midpoints, extents and zone hits, and
 is placed four times. The specification is doc/plan.rst, the ports and registers are in doc/interface.rst.
 
-**Release 1.3.** The partition `zte_channel` is signed off (SIGNOFF PASS). The top `zte` is not signed off: it
+**Release 1.4.** The partition `zte_channel` is signed off (SIGNOFF PASS). The top `zte` is not signed off: it
 ends SIGNOFF OPEN with 28 checks passed, and the one open check is the outline goal (signoff/pending). Setup,
 hold, port skew, slew, capacitance and antennas pass at every corner, routing, DRC and LVS pass at both levels,
 and flat timing covers every partition budget. Under the release bars (`signoff run --release`) the partition
-passes with 27 checks, and the top fails on the outline goal alone.
+passes with 27 checks, and the top fails on the outline goal alone. Release 1.4 keeps release 1.3's floorplan and
+databases: five attempts to bring the strip inside its outline did not route at both levels
+(runs/strip-outline.rst). It changes the hand-off views: the top's timing views are timed with the partitions
+flat, and `make views` fails when a view's minimum clock tree path exceeds its maximum.
 
 ![Top level](doc/images/zte_layout.png)
 
@@ -22,20 +25,16 @@ channel.
 
 ## Status
 
-Every figure below comes from the release run of release 1.3, in a clean clone with an empty build folder and
-HOME, with the partition's runs pinned at 8 threads and the top's at 6. `make channel` built the partition at
-5a2b98b, from synthesis to its views. The clone was then fast-forwarded to e067333, whose changes touch only the
-top's ECO stage, and `make signoff SIGNOFF_FLAGS=--record` ran there: the partition's sign-off, the top from
-synthesis to its ECO stage and sign-off, the simulations, flat timing and the targets. During the top's detailed
-route the clone was fast-forwarded to 9888ea1, whose change removes two rows of signoff/pending and adds records,
-so the top's sign-off read that pending list; the wording of its two remaining rows was brought up to date
-afterwards, with the same items. `signoff run --release` on both levels and `make views` ran at
-9888ea1; `make views` rebuilt no stage. `make signoff` ends with the targets' exit status, since two targets miss
-(partition utilization). The partition's routed database equals that of releases 1.0 to 1.2 (identical DEF), and
-so do its views; the top's routed database before its ECO stage equals release 1.2's (identical DEF). The recorded figures are in runs/signoff.csv. Release 1.3 is the last commit that changes this
-paragraph. Its flow, constraints and RTL equal those of 9888ea1, except for a comment in
-flow/zte/antenna_procs.tcl that corrects a figure (fad506b); since the ECO stage's inputs include that file, `make` in the
-release build at this commit would run the top's ECO stage again.
+Every figure below comes from the release run of release 1.4, in a clean clone at 68b875e with an empty build
+folder and HOME, with the partition's runs pinned at 8 threads and the top's at 6. `make channel` built the
+partition from synthesis to its views. The partition's sign-off (`make signoff-zte_channel
+SIGNOFF_FLAGS=--record`) then ran beside the top's build (`make top-eco`), and `make -o signoff-zte_channel signoff
+SIGNOFF_FLAGS=--record` ran the top's sign-off, the simulations, flat timing and the targets. `make views` and
+`signoff run --release` on both levels ran in the same clone; `make views` rebuilt no stage. `make signoff` ends
+with the targets' exit status, since two targets miss (partition utilization). Both levels' routed databases
+equal release 1.3's (identical DEF of the partition and of the top before its ECO stage), and every figure of
+both sign-off reports equals release 1.3's. The recorded figures are in runs/signoff.csv. Since 68b875e, commits
+change records and documents only.
 
 The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 
@@ -45,12 +44,12 @@ The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 | latency, word to event | at most 10 cycles | 8 cycles | pass |
 | core clock, partition | 12.121 ns, setup and hold at every corner | setup +0.445 ns at ss, hold +0.073 ns | pass |
 | core clock, top | same | setup +0.308 ns at ss (an SRAM address pin, estimate), +3.894 ns at tt, +4.545 ns at ff; hold +0.279 ns at ss, +0.108 ns at tt, +0.054 ns at ff | pass |
-| clocks, partition | port skew, clock slew | port skew 0.235 ns, clock slew 149.8 ps at tt against 150 | pass |
+| clocks, partition | port skew, clock slew | port skew 0.235 ns, clock slew 149.8 ps at tt against 150 (0.2 ps of margin, runs/partition-clock-slew.rst) | pass |
 | clocks, top | same | port skew 0.316 ns at ss against 0.5; clock slew 95.0 ps | pass |
 | flat timing, both levels | every mode at ss and ff | setup +0.308 ns at ss (estimate), hold +0.054 ns at ff | pass |
 | partition port budgets | one set for four instances, revised once | revised once; every budget is covered at every instance, the closest `scan_in` at P1 at ff (0.012 ns against 0.0) and `smp_data` at P1 at ss (-0.174 ns against -0.2); every partition pin keeps positive slack (doc/budgets.rst) | pass |
-| partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst); built at 38%, 44.3% of the core routed (`make targets`, against 38% +- 5) | open |
-| outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,841 um2 | open |
+| partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst), nor 44 to 48% at the strip's outline (runs/strip-outline.rst); built at 38%, 44.3% of the core routed (`make targets`, against 38% +- 5) | open |
+| outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,841 um2; five attempts at 4,372.76 um did not route at both levels | open |
 | routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass at both levels | pass |
 | antennas | no violation | partition 0, top 0 (22 nets in release 1.2) | pass |
 | slew, capacitance, fanout | the kit's and the SDC's limits | pass at both levels | pass |
@@ -60,42 +59,42 @@ The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 | mutants | 26 of 30, 14 of 20 in control | top 100%, control 85%; partition 100%, control 100% | pass |
 | scan shift, four-state run | every chain; no unknown control output | 4 partition chains and 20 top chains shift; no unknown control output on the RTL and the final netlist | pass |
 
-Closed in release 1.3: the top's antennas and the last partition budget. The top's ECO stage now mends each
-input over the antenna limit by its kind: a `buf_8` at every partition input of the net, a `buf_16` at a buffer's
-input, a diode at a clock buffer's input and a `buf_8` at any other input, with the long nets keeping their
-wires. One round of the same edits after the ECO's route mends the three inputs that the route leaves over the
-limit, and none is left (runs/antenna-diodes.rst, section Edits by kind). The same stage gives a `buf_8` to each
-partition input whose earliest arrival falls within 0.08 ns of its minimum budget, which took 43 `smp_data` pins
-of P0 and 49 of P1; `smp_data` now reaches P0 at -0.173 ns at ss against -0.2, where it was -0.201 ns
-(runs/minimum-budget.rst). The rebuild that `make views` began in the release 1.2 run came from the partition's
-thread count: its synthesis stamp recorded NUM_CORES, so a make with another count on its command line took every
-partition stage for changed. The partition's runs are now pinned at 8 threads like the top's at 6, and the
-stamp records the pinned count; in the release 1.3 build, make with NUM_CORES=6 left every partition stamp as it
-was. The command line of the release 1.2 make is not on record, so that cause is inferred from the stamps.
+Closed in release 1.4: the top's timing views. They are now timed with both levels linked flat, each partition
+instance as the partition's netlist with its SPEF of the corner, since with the partitions linked as their timing
+views the model writer lost the partitions' own clock tree. The top's `clk` view gives a clock tree path of 3.282
+to 5.977 ns at ss (release 1.3: 3.390 to 2.868), 1.848 to 3.316 ns at tt and 1.194 to 2.201 ns at ff. `make views`
+now fails when a clock of any view has a minimum clock tree path above its maximum; the check fails on release
+1.3's top view (`make views-cases`, in CI).
 
-Open, in signoff/pending with its cause and the attempts made: the outline goal and the partition's
-utilization, which both depend on partitions at the starting 50%; four attempts at 50% are recorded and none
-routed (runs/partition-utilization.rst). One weakness is listed too. The top's own timing view for `clk` gives a
-maximum clock tree path below its minimum (2.868 against 3.390 ns at ss), both below the mean arrival at the
-top's registers (5.519 ns at ss in the top's sign-off), so the chip takes the insertion delay from the integration notes (doc/integration.rst,
-section Views). A probe points to the view writer, which picks the latest sink with the partitions' internal
-latency but writes only the delay to the partition's clock pin.
+Open, in signoff/pending with its cause and the attempts made: the outline goal and the partition's utilization.
+Nine attempts at a narrower partition are recorded. A to D at 50% (runs/partition-utilization.rst) and E1 to E5
+at the strip's outline (runs/strip-outline.rst) did not route at both levels. The tops of E1 and E2 fit the outline
+(4,371.38 um, partitions of 322.92 um at 46%) and routed globally with no overflow after their repairs, but the
+narrow partition did not: the closest, E5, routed globally once met3 and met4 kept no reserve, and then congested
+after its antenna diodes. The partition's compare array needs vertical tracks in proportion to its height, and
+the zone half-word registers' fan-out is the largest share of the wire through its congested bands.
 
-The partition's clock slew passes by 0.2 ps at tt: the ECO splits only nets over the limit itself, and a leaf
-split at 0.95 of it came out worse (runs/eco-closure.rst).
+Weaknesses: the partition's clock slew passes by 0.2 ps at tt (149.8 against 150 ps). Two attempts at its cause,
+registers moved to nearer leaves at the tree stage and a lower bound in the ECO, each broke another check (port
+skew 0.309 ns against 0.3, and a split zone 6 leaf at 241 ps) and were not kept (runs/partition-clock-slew.rst).
+In the flat top views some data arcs moved by up to 0.41 ns at ss from the views of release 1.3, the most at the
+partition chains' scan inputs, for a reason not traced, and the flat views carry no supply pins
+(doc/integration.rst, section Views).
 
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the sign-off command's function checks on both
 levels (lock, design, bench, coverage, mutants), the partition flow through placement, early sign-off on both
-levels, and the project's floorplan and scan checker on the placed databases and on damaged copies of them. Its
+levels, the project's floorplan and scan checker on the placed databases and on damaged copies of them, and the
+views check on release 1.3's top view, whose minimum clock tree path exceeds its maximum. Its
 last line counts the steps that passed and failed. `.ci/run` installs what is missing and calls it with an empty
 HOME.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the partition and
 then on the top, and then the project's own checks: the scan shift and four-state simulations, flat timing across
 both levels, and the targets that the command does not measure. Its stages took about two hours and twenty minutes in all
-in the release 1.3 run (the partition's flow 55 minutes, the rest 80), with other runs beside it.
+in the release 1.3 run (the partition's flow 55 minutes, the rest 80), with other runs beside it; in the release
+1.4 run, with the partition's sign-off beside the top's build, about two hours.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a release run does.
 
 | target | result |
@@ -106,7 +105,8 @@ in the release 1.3 run (the partition's flow 55 minutes, the rest 80), with othe
 | `make channel-abstract` | the partition's LEF and its Liberty at three corners, one corner a session, from the partition after its ECO with its extracted parasitics read back |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route` | the top by stage, to its GDS with all four partitions and seven SRAMs |
 | `make top-eco` | the ECO stage on the routed top (flow/kit/eco.tcl with flow/zte/eco_edits.tcl: clock alignment, antenna edits and buffers at partition inputs under their minimum budget; then the antenna rounds of flow/zte/antenna_round.tcl), with its final report, GDS and net names, which sign-off reads |
-| `make views` | the hand-off views of both levels under build/views: GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff, and one SDC per mode (doc/integration.rst, section Views) |
+| `make views` | the hand-off views of both levels under build/views: GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff (the top's timed with the partitions flat), and one SDC per mode; it fails when a view's minimum clock tree path exceeds its maximum (doc/integration.rst, section Views) |
+| `make views-cases` | the views check on a bad view, which it must fail |
 | `make channel-early`, `top-early` | early sign-off of each level |
 | `make signoff-zte_channel`, `signoff-zte` | the sign-off command on one level, into build/signoff |
 | `make scan`, `make xsim` | scan shift through every chain of both levels, and the four-state run (tests/README.rst) |
