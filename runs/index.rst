@@ -567,3 +567,23 @@ placed standard-cell area without taps and fill.
      - 0
      - 156,327
      - partition-clock-slew.rst
+   * - channel, release 1.4 (clean build at 68b875e)
+     - zte_channel
+     - sign-off, PASS
+     - +0.445
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 156,277
+     - partition-clock-slew.rst
+   * - top, release 1.4 (clean build at 68b875e)
+     - zte
+     - sign-off, OPEN (goals)
+     - +0.308
+     - 0
+     - +0.054 ff (+0.108 tt, +0.279 ss)
+     - 0 (every band, global route)
+     - 0 router violations, DRC clean; 0 antenna nets
+     - 169,476
+     - strip-outline.rst
