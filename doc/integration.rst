@@ -801,10 +801,121 @@ timing view has a minimum clock tree path above its maximum
      - 1.233, 1.060
 
 The same figures came from the release 1.3 databases, which the release 1.4
-run reproduced, and the partition's views equal release 1.3's. The data arcs of the top's views moved by up to 0.41 ns at
-ss, the most at the scan inputs of the partition chains. The cause of
-that was not traced. The flat views carry no ``VDD`` and ``VSS`` pins, which
-the views written from the database listed as plain inputs.
+run reproduced, and the partition's views equal release 1.3's. The flat views
+carry no ``VDD`` and ``VSS`` pins, which the views written from the database
+listed as plain inputs.
+
+Data arcs against release 1.3
+-----------------------------
+
+Release 1.3's top views were written again by that release's
+``flow/kit/views.tcl`` on the release 1.4 databases, which are release 1.3's,
+and gave the clock tree paths of release 1.3 in the table above. Compared with
+release 1.4's views arc by arc, each by the largest difference in its table,
+222 of the 2,843 arcs at ss, 74 at tt and 24 at ff moved by more than 0.1 ns.
+The pin capacitances are equal. The largest move is 0.70 ns at ss, at the
+rising scan inputs of the partition chains (0.41 ns for falling ones). Every
+move is the sum of three changes to the session that writes the view. They
+were applied one at a time to the same databases, and with all three the
+session gave release 1.4's views exactly.
+
+Clock driver
+   Release 1.3 kept the SDC's ``buf_2`` driving cell on ``clk`` and
+   ``axi_clk``, so its delay stood in every arc of that clock, on top of
+   the driver that the integrator puts on the clock pin. Without it, setup arcs
+   rise and hold arcs and clock-to-output delays fall by 0.108, 0.058 and
+   0.039 ns for ``clk`` and by 0.046, 0.025 and 0.016 ns for ``axi_clk`` at
+   ss, tt and ff.
+
+Output load
+   Release 1.3 read the SPEF before the SDC, and the 20 fF ``set_load`` of
+   the SDC stayed in the delay to each output port. The model writer sets
+   port loads aside and its tables add the load that the integrator gives, so
+   that load was counted twice. Release 1.4 reads the parasitics again after
+   the SDC. Release 1.3's session with the ``set_load`` left out gave release
+   1.4's output tables exactly.
+
+Partition internal paths
+   The partition's timing views include, in the arcs of each data input, the
+   delay of the ``buf_2`` that its SDC sets as the driving cell, into that
+   input's own wire inside the partition. That wire is 0.11 to 0.12 pF at the
+   scan inputs of chains 0 and 1, 0.055 and 0.035 pF at chains 2 and 3, and
+   under 0.01 pF at ``smp_data``. Linked as views, the partitions added this
+   delay to the top's own driver. Timed flat, the delay is gone. The chain's
+   input buffer then sees the real slew of the top's wire (0.45 ns at
+   ``scan_in[1]`` at ss), which gives back up to 0.25 ns, and the
+   partition's tree is timed with the real slew at its ``clk`` pin.
+
+.. list-table:: Groups of arcs of the top's views with moves over 0.1 ns
+                from release 1.3 to release 1.4 (ns at ss over every arc of
+                the group, by cause)
+   :header-rows: 1
+
+   * - Arcs
+     - Moved over 0.1 ns at ss, tt, ff
+     - Change at ss
+     - Clock driver
+     - Output load
+     - Partition internal paths
+   * - hold of ``scan_in[0]`` to ``scan_in[15]`` (partition chains)
+     - 20, 20, 10
+     - -0.029 to +0.702
+     - -0.108
+     - 0
+     - +0.079 to +0.810
+   * - setup of the same
+     - 20, 20, 10
+     - -0.702 to +0.029
+     - +0.108
+     - 0
+     - -0.810 to -0.079
+   * - hold of ``smp_offset``, ``smp_valid``, ``smp_start``,
+       ``scan_in[16]`` to ``scan_in[18]``
+     - 26, 0, 0
+     - -0.108 to -0.004
+     - -0.108
+     - 0
+     - 0 to +0.103 (``smp_start``)
+   * - setup of the same and of ``rst_n``
+     - 28, 0, 0
+     - +0.004 to +0.108
+     - +0.108
+     - 0
+     - -0.104 to 0 (``smp_valid``)
+   * - clock to ``evt_data``, ``evt_valid``
+     - 74, 18, 0
+     - -0.193 to -0.143
+     - -0.108
+     - -0.085 to -0.035
+     - 0
+   * - clock to ``scan_out[0]`` to ``scan_out[15]``
+     - 16, 16, 4
+     - -0.124 to -0.077
+     - -0.108
+     - -0.092 to -0.054
+     - +0.066 to +0.087
+   * - clock to ``scan_out[16]`` to ``scan_out[19]``
+     - 6, 0, 0
+     - -0.152 to -0.073
+     - -0.108 (-0.046 for chain 19)
+     - -0.045 to -0.024
+     - 0
+   * - ``axi_clk`` to ``s_axi_*`` outputs
+     - 32, 0, 0
+     - -0.130 to -0.065
+     - -0.046
+     - -0.083 to -0.018
+     - 0
+
+The other arcs moved by less: ``smp_data`` by -0.075 to +0.075 ns at ss
+(clock driver 0.108 ns, partition internal paths 0.033 to 0.139 ns the other
+way) and the ``s_axi_*`` inputs by 0.046 ns. Release 1.4's views are the
+more accurate in all three respects. Release 1.3's views asked up to 0.70 ns
+less hold at ss, and 0.24 ns at ff, at the partition chains' scan inputs than
+flat timing does. The partition's own views, which the top's build and
+sign-off link (next section), still carry the driving cell's delay in their
+input arcs, 0.417 ns at ``scan_in[1]`` falling at ss. Flat timing (``make
+flat``) links the partitions' netlists and is not affected.
 
 Partition views of the top's build
 ----------------------------------

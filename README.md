@@ -77,9 +77,10 @@ the zone half-word registers' fan-out is the largest share of the wire through i
 Weaknesses: the partition's clock slew passes by 0.2 ps at tt (149.8 against 150 ps). Two attempts at its cause,
 registers moved to nearer leaves at the tree stage and a lower bound in the ECO, each broke another check (port
 skew 0.309 ns against 0.3, and a split zone 6 leaf at 241 ps) and were not kept (runs/partition-clock-slew.rst).
-In the flat top views some data arcs moved by up to 0.41 ns at ss from the views of release 1.3, the most at the
-partition chains' scan inputs, for a reason not traced, and the flat views carry no supply pins
-(doc/integration.rst, section Views).
+In the flat top views some data arcs moved by up to 0.70 ns at ss from the views of release 1.3, the most at the
+partition chains' scan inputs. The moves come from the clock ports' driving cell, the SDC's output load and the
+partition's own views, whose input arcs include the delay of their SDC's driving cell, which the top's build and
+sign-off still link. The flat views carry no supply pins (doc/integration.rst, section Views).
 
 ## Building and testing
 
