@@ -119,7 +119,7 @@ on the clock tree database):
    * - segment extents (``lower_e4``, ``upper_e4``)
      - 109
      - 99
-   * - sample taps (``taps_e3``)
+   * - sample taps (``taps_e1``, ``taps_e3``)
      - 0
      - 148
    * - compare and hit logic
@@ -139,6 +139,86 @@ at the north band. Arranging the compare array in RTL so that fewer of those
 nets cross the height of a half (the third candidate in the budget) was not
 tried, because it changes the partition's structure beyond what a trial
 measures.
+
+Release 1.4's partition at 38% routes, so its cuts give the reference for a
+cut budget. Its clock tree database was counted at the same heights and by the
+same roots with flow/zte_channel/attempts/cut_budget.tcl, which also counts
+the vertical tracks and reads the usage map of a trial global route (``make
+channel-trial-route``: 10 rounds, a tenth of met2, met3 and met4 in reserve,
+the clock rules off), given CUT_ODB, CROSSING_LINES (740 and 180), CUT_RESERVE
+and CUT_MAP in the environment. The same script, on the clock tree database of the pins
+by half-word at 46%, gives exactly the counts above. Tracks are those of met2
+and met4 across the core (836 and 418 over 384.56 um at 38%, 690 and 345 over
+317.40 um at 46%), less the tenth in reserve. Demand is the usage of met2 and met4 together in
+the routing cells within 40 um of the cut, as a share of their full track
+count, as the usage map gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - root of the crossing net
+     - north, 38%
+     - north, 46%
+     - south, 38%
+     - south, 46%
+   * - zone half-word registers
+     - 275
+     - 259
+     - 193
+     - 138
+   * - segment extents
+     - 371
+     - 109
+     - 0
+     - 99
+   * - sample taps
+     - 0
+     - 0
+     - 133
+     - 148
+   * - compare and hit logic
+     - 197
+     - 224
+     - 121
+     - 307
+   * - hold buffers, flags, midpoints, sample words and ``scan_en``
+     - 7
+     - 6
+     - 88
+     - 33
+   * - all
+     - 850
+     - 598
+     - 535
+     - 725
+   * - vertical tracks per crossing net
+     - 1.33
+     - 1.56
+     - 2.11
+     - 1.28
+   * - met2 and met4 demand within 40 um of the cut, mean and peak
+     - 88%, 100%
+     - 90%, 105%
+     - 68%, 96%
+     - 97%, 105%
+   * - routing cells over their track count there
+     - 0 of 672
+     - 7 of 552
+     - 0 of 672
+     - 32 of 552
+
+At 38% the northern cut carries more nets than either cut at 46%, because the
+first pin order sends the segment extents of every slot to the zone words of
+zones 0 to 3 on the north edge (371 nets, against 109 with the pins by
+half-word). Its band still stays within capacity, with 1.33 tracks for each
+crossing net. At 46% the southern cut binds, with 725 nets on 1.28 tracks
+each, and its largest share is the compare logic between the sample taps and
+the lower half-words (307). Taking 1.33 tracks a crossing net as the budget
+that routed at 38%, a cut of the 46% partition holds at most 700 nets with a
+tenth of met4 in reserve (931.5 tracks) and 726 with none (966 tracks). The
+count is not the whole budget, though: the northern band at 46% has 1.56
+tracks a net and still went 7 routing cells over, where the buffer trees of
+the upper half-word registers fan out into the comparators.
 
 The partition as wide as an SRAM place turns the problem round: horizontal
 wire (347 mm) exceeds vertical (265 mm), and met1 and met3 overflow across
