@@ -2,36 +2,7 @@ read_db $::env(CUT_ODB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# the register or gate at the root of a net's buffer tree
-proc root_driver {net} {
-  for {set depth 0} {$depth < 30} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        break
-      }
-    }
-    if {$driver eq ""} {
-      return "port [$net getName]"
-    }
-    set inst [$driver getInst]
-    if {![regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set input "NULL"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq "NULL"} {
-      return $inst
-    }
-    set net $input
-  }
-  error "buffer tree deeper than 30 at [$net getName]"
-}
+source [file join [file dirname [info script]] root_driver.tcl]
 
 # register name without bits, zone index and cell suffix, else logic or the port
 proc root_name {root} {
