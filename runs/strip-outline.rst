@@ -335,7 +335,7 @@ Outcome
      - as E1
      - yes, 4,371.38 um
 
-No attempt routes at both levels, so release 1.3's floorplan stays the build
+No attempt routes at both levels, so release 1.4 keeps release 1.3's floorplan
 and the outline goal stays open in signoff/pending. The closest is E5, whose
 partition routes globally but not after its antenna repair, beside the tops of E1
 and E2, which routed with no overflow after their repairs, with setup at
@@ -350,3 +350,220 @@ trials, the repairs after global route of E3's top (stopped after its
 overflow), the top of E4 (a strip with partitions two high at each end, whose
 sample and zone wiring was not planned), and the third candidate, a compare
 array rearranged in RTL.
+
+Top on the outline die
+----------------------
+
+In a trial tree, the top's floorplan took the outline as its die, with E1's
+gaps and orientations, and stopped when the columns did not fit (kept in
+flow/zte_channel/attempts/outline_w7.patch with the partition's changes of
+*Partition at the outline's width*). With the partition abstract of release
+1.4 the floorplan stage stops at once::
+
+    Error: floorplan.tcl, 5 zte floorplan: the strip is 267.26 um too long for its 4372.76 um
+    outline: four partitions of 390.08 um, channels of 20 um, bank gaps of 80 um and 4 SRAM
+    columns 39 um apart end at x = 4634.50 um, past the core's east edge at 4367.24 um
+
+The trial abstract at 46% with the pins by half-word was written again from a
+partition floorplan of release 1.4's synthesized netlist, and equals E1's. With
+it the floorplan passes::
+
+    zte die 0 0 4372.760 1253.920, core 5.520 5.440 4367.240 1248.480, partitions 322.92 um wide,
+    1.38 um of core east of u_channel_3
+
+``make top-grt`` at 4 threads from release 1.4's synthesized top netlist, with
+the partition linked as that abstract and release 1.4's timing views, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - E1
+     - outline die
+   * - die (um)
+     - 4,371.38 x 1,253.92
+     - 4,372.76 x 1,253.92
+   * - overflow, first global route
+     - 15 (met3 14)
+     - 52 (met4 41, met3 10, met5 1)
+   * - overflow after the repairs
+     - 0
+     - 2 (met3, one routing cell pair at the mouth of the first column gap,
+       beside zone 0's port 1 pins)
+   * - setup at ss / hold at ff
+     - +0.010 / +0.101 ns
+     - +0.053 / +0.094 ns
+   * - slew limit violations
+     - 0
+     - 5 (an address pin of zone 3, four clock cluster buffers at 1.68 ns)
+
+The netlist, the abstract, the macro places and the scripts are E1's. Only the
+core is 1.38 um longer, which moves the pins that are spread over the edges
+and with them the placement, and the first route differs accordingly. The worst setup path is now zone 3's address (+0.053 ns).
+The next is zone 2's port 1 read into its lower-word register (+0.055 ns),
+E1's worst path. The pins by half-word bring the lower half-words of every
+zone to the partitions' south edges, so the placer puts the port 1 read
+registers of the upper row in the south band beside those pins, far from the
+macro's read data at the row's north edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone 2 read register
+     - Manhattan distance from its SRAM pin, trial (um)
+     - release 1.4 (um)
+   * - ``lower_word`` from ``dout1``
+     - 929.0 to 952.1
+     - 5.3 to 23.7
+   * - ``upper_word`` from ``dout0``
+     - 9.1 to 35.0
+     - 10.5 to 34.7
+
+``lower_word[23]`` lies 952.1 um from ``dout1[23]`` behind 24 repeaters, with
++0.055 ns at ss. Zones 0, 1 and 3 place their lower-word registers as far
+away (mean 715 to 939 um), while the lower row's registers stay within 64 um
+of their pins. These figures rest on the partition's timing views of release
+1.4 and on global-route parasitics, so they are estimates.
+
+What was not run: the trial partition beyond its floorplan, detailed routing,
+IR drop, flat timing and sign-off on this floorplan.
+
+
+Read registers held beside their SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next trial held every read register beside its macro's read data pins
+during global placement (*Quornet-ZTE plan*, sections SRAM read window and
+Zone broadcast). With seven zones these are 448 registers, ``lower_word``
+loading ``dout1`` and ``upper_word`` loading ``dout0``.
+flow/zte/attempts/read_anchors.tcl ran as the top's ``PRE_GLOBAL_PLACE_TCL``
+after flow/zte/hooks.tcl. It finds each register as the single load of a
+``dout`` pin, places it at the pin's x in the first free row outside the
+macro edge and locks it. flow/zte/attempts/read_release.tcl ran as
+``POST_DETAIL_PLACE_TCL`` and set them back to placed ahead of
+flow/zte/reports.tcl. Netlist, abstract, views and ``make top-grt`` at 4
+threads were those of the trial above (build/top_anchor.log)::
+
+    read anchors: 448 read registers locked beside 7 SRAMs, 16.9 um from their pins at most
+    read release: 448 read registers released
+
+The read path gained 6 ns, but the global route stage stopped
+(build/zte/logs/sky130hd/zte/base/5_1_grt.log)::
+
+    global route overflow in the north band: 82.0
+    global route overflow in the middle band: 240.0
+    guides on met1 to met4 over an SRAM interior: 79
+    Error: grt.tcl, 330 79 guides cross an SRAM below met5
+
+For its timing, the stage was run once more on the same clock tree database
+with that check reduced to a message (5_1_grt_measure.log beside it). Its
+overflow equals the stopped stage's. The ``zone_data`` figures are the
+arrival at each partition pin less the instance's clock pin arrival and its
+view's mean internal latency (2.827 ns at ss, 1.042 ns at ff), as
+flow/zte/antenna_eco.tcl counts the minimum budgets, on both trials'
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - ``lower_word``, farthest from ``dout1`` (um), trial above
+     - held
+     - ``upper_word``, farthest from ``dout0`` (um), trial above
+     - held
+   * - 0
+     - 1,011.1
+     - 14.5
+     - 28.8
+     - 14.8
+   * - 1
+     - 953.3
+     - 13.9
+     - 29.9
+     - 14.2
+   * - 2
+     - 952.1
+     - 13.9
+     - 35.0
+     - 14.8
+   * - 3
+     - 924.8
+     - 13.7
+     - 16.9
+     - 14.8
+   * - 4
+     - 63.8
+     - 13.4
+     - 41.8
+     - 14.8
+   * - 5
+     - 43.2
+     - 13.7
+     - 27.8
+     - 14.2
+   * - 6
+     - 53.9
+     - 13.8
+     - 29.8
+     - 14.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - top on the outline die
+     - trial above
+     - read registers held
+   * - worst setup into a read register at ss
+     - +0.055 ns (zone 2 ``lower_word``)
+     - +6.141 ns (zone 0 ``upper_word``), zone 2 ``lower_word`` +6.671 ns
+   * - overflow, first global route
+     - 52
+     - 199 (met4 167, met3 16, met2 13, met5 2, met1 1), 4.86 m of wire
+       against 4.53
+   * - overflow after the repairs
+     - 2
+     - 322 (north band 82, middle 240 of which met4 181), 79 guides over
+       SRAM interiors, stage stopped
+   * - setup at ss / hold at ff, stage summary
+     - +0.053 / +0.094 ns
+     - +0.104 / +0.101 ns
+   * - slew / capacitance violations
+     - 5 / 0
+     - 28 / 2
+   * - ``zone_data`` latest at ss, P0 to P3 (budget 7.5 ns)
+     - 7.689, 7.715, 7.200, 7.213 ns
+     - 9.989, 9.990, 10.868, 10.870 ns
+   * - ``zone_data`` earliest at ff, P0 to P3 (budget 0.2 ns)
+     - 0.313, 0.311, 0.373, 0.381 ns
+     - 0.561, 0.559, 0.493, 0.495 ns
+
+The trial above already missed the ``zone_data`` budget at P0 and P1 by up
+to 0.215 ns (``zone[1].u_zone_read.upper_word[16]`` to P1's
+``zone_data[112]``). With the registers held, the worst is
+``zone[5].u_zone_read.upper_word[11]`` to P3's ``zone_data[363]``, 3.370 ns
+over, and the lower words reach 9.491 ns (``zone[1]`` bit 1 to P3). The
+partition's views carry its own input path (2.45 ns of library setup), so the
+stage's worst slack of +0.104 ns shows none of these misses.
+
+Two effects cause this. A lower word of the upper row now leaves from the
+north band for pins on the south edges of partitions on both sides of the
+bank, and its tree crosses the SRAM rows on each side, where the read net
+crossed once to a register in the south band. Nets with met2 or met4 guides
+across the middle of the lower SRAM row rose from 442 to 574 (west bank gap 96
+to 136, east bank gap 18 to 40, channel between P2 and P3 19 to 41). The bank's
+clock tree also reaches registers in four bands now. Its leaf driver
+``clkbuf_1_0_0_clock_bank`` carries 1.11 pF at 1.63 ns, and most of the 28
+slew violations are clock buffer inputs and their diodes. Zone 5's
+``upper_word[11]`` is clocked at 6.15 ns at ss against 5.35 ns before, and its
+path to P3 takes two hold delay cells (2.3 ns) and 14 ``buf_8`` repeaters
+around the congestion (6.9 ns, against 6 repeaters and 3.2 ns before).
+
+The anchors are therefore kept out of the flow, under flow/zte/attempts/.
+With the pins by half-word, the upper row's port 1 words must cross the SRAM
+rows either on the half-cycle read or, held, on the broadcast, which crosses
+twice. An upper row in MX would put ``dout1`` on the middle channel and
+``dout0`` on the north band, each facing its partition pins, but it moves that
+row's 1RW port to the north band and was not tried. These figures rest on the
+SRAM's typical view, the partition's timing views of release 1.4 and
+global-route parasitics, so they are estimates. Detailed routing, extraction
+and flat timing were not run.
