@@ -12,7 +12,10 @@ accesses, and settings and masks at record edges. Rows F1 and F2 come from a
 review of a proposed change of the partition's pin sides, and rows G1 to G10
 from a review of a proposed strip inside its outline (pins by half-word, the
 partition at 46%, the upper SRAM row MX and the lower row R0, gaps of 80 and
-39 um), each given the requirements and the change alone. Testbench runs are named by their plusargs.
+39 um), each given the requirements and the change alone. Rows H1 to H11
+come from a review of the partition's reduced compare array and its antenna
+plan, given the requirements and the change, and rows P1 to P5 from a review
+of the plan's revision of the partition's width to fit the outline. Testbench runs are named by their plusargs.
 The run ``+test=long`` covers the longest record and no review case. The flat
 runs before and after the budget revision are recorded in *Partition port
 budgets*, sections Flat boundary figures before the revision and After the
@@ -292,3 +295,132 @@ now buffers the partition inputs that come within 0.08 ns of their minimum
      - low
      - Not adopted. Flat hold on the attempts was not run.
      - not run
+   * - H1
+     - The reduction must keep the result exactly: slot -1 gives 0, slots 0
+       to 7 give 1 plus their place and slots 8 to 15 give 9 plus theirs,
+       with enables applied before it. The half boundary is written in
+       three places, and an encoder left at default widths would truncate.
+     - low
+     - The encoder takes its width from the package and derives its output
+       width from it. The half boundary is HALF_SLOTS in the partition. The
+       change is kept as a patch (*Partition at the outline's width*), not
+       in the RTL, since no partition built with it routed.
+     - the partition's locked bench on the patched RTL, which compares
+       ``res_hit`` and ``res_first`` with its reference on every valid word
+       (9 of 9 items)
+   * - H2
+     - The top's bench sees ``res_first`` only through the deciding zone of
+       a word, so a rank error between slot -1 and the lower half, or
+       between the halves, could pass it.
+     - medium
+     - Mutants on the new lines must be caught. Of the 20 drawn at the
+       partition, 6 fell on the reduction (a result register stuck, the
+       encoder's constant inverted, slot -1's term stuck at 1) and all were
+       caught, by the partition's bench.
+     - partition mutants (2 of 2 items), both levels' benches and coverage
+   * - H3
+     - The E4 to E5 cycle now holds the comparators and an 8-input priority
+       encoder, about 6.4 ns of 11.76 at ss by estimate, and the E5 to E6
+       path shrinks to one gate between two clock gates, a hold risk at ff.
+     - low
+     - Setup was +0.382 ns at ss at W7's global route. Hold at ff after
+       routing was not reached.
+     - W7's global route
+   * - H4
+     - The partition loses 56 flops, about 14 a chain.
+     - low
+     - The chains are stitched by location in the flow and keep equal
+       lengths. Not run on a routed database, since none was reached.
+     - not run
+   * - H5
+     - The reduction removes at most 28 of 725 south crossings and 56 of 598
+       north ones, and only if each encoder stays on the comparators' side.
+     - high
+     - Confirmed: 746 and 611 crossings in W2, within the placer's noise.
+       The reduction alone does not make the partition route, and the
+       routing measures were tried beside it (*Partition at the outline's
+       width*).
+     - crossing counts of W2
+   * - H6
+     - A diode at every input of every long net is 6,000 to 12,000 diodes,
+       5 to 10% of the core.
+     - high
+     - Confirmed: 15,341 diodes and GRT-0232. Diodes go only to inputs
+       farther than 100 um from any other pin of their net (353).
+     - W4 and *Partition antennas: diodes before the global route*
+   * - H7
+     - The antenna ratio fails on met2 stubs over 70 to 140 um and on met3
+       and met4 stubs over 30 to 60 um into a gate, and a diode joined only
+       through an upper layer protects nothing.
+     - medium
+     - The repairs after global route stay, with their 30% margin. No
+       trial finished its detailed route, so no antenna check ran on one.
+     - not run
+   * - H8
+     - Removing the reserve on met3 and met4 repeats E5, which needed the
+       clock rules off.
+     - medium
+     - The clock rules stay on. W4 and W7 reached no overflow with them and
+       their repairs passed.
+     - W4, W7
+   * - H9
+     - Zone columns do not reduce a horizontal cut.
+     - medium
+     - Not built. Zone rows were tried instead (W3) and made the route
+       worse, 1,445 routing cells over.
+     - W3
+   * - H10
+     - Computing the upper half's extents north of the band would save about
+       150 crossings.
+     - medium
+     - The upper extents already lie north of the southern band in W2
+       (560 to 610 um), and the taps that cross it serve slots 0 to 4. Not
+       built.
+     - placement of W2
+   * - H11
+     - The change needs review rows and a check against the old RTL.
+     - low
+     - The RTL freeze was lifted for the compare array and result path. This
+       table holds the rows, and the locked benches are the check. The
+       change stays out of the RTL, as a patch, since it was not built into
+       a release.
+     - both levels' benches, coverage and mutants
+   * - P1
+     - The top's setup at global route (+0.010 ns in E1) lies inside what a
+       route loses to extraction, and the gaps cannot widen.
+     - high
+     - The top goes through detailed route and flat timing before its
+       floorplan is adopted. No partition routed, so the outline floorplan
+       was not adopted and that run was not made.
+     - not run
+   * - P2
+     - W = 322.92 um is the outline's ceiling and added cells push the
+       partition toward placements that never routed.
+     - high
+     - The placed area with diodes stays at E1's density: W2 places 881
+       um\ :sup:`2` below it and the 353 diodes take 883.
+     - placed area of W2 and W4
+   * - P3
+     - Crossings predicted from the netlist do not predict routing, and the
+       38% reference had not been counted at the same cuts.
+     - medium
+     - The 38% partition was counted at the same cuts (cut budget in *Strip
+       outline*), and each trial was judged on its placed database and its
+       route.
+     - cut budget, W2 to W7
+   * - P4
+     - One repeater on a long net leaves pieces over the antenna rule, so
+       diodes stay, placed before global route.
+     - medium
+     - Diodes at isolated inputs before global route, repeaters only from
+       the flow's repairs.
+     - W4, W7
+   * - P5
+     - E5 reached no overflow only with the clock rules off, and the clock
+       slew margin is thin.
+     - medium
+     - The clock rules stay, though the router dropped one trunk's rule in
+       W7 (GRT-0273). Clock slew and port register arrivals were read at
+       placement parasitics: slew as in release 1.4, arrivals spread wider
+       (0.143 ns from their mean against 0.091).
+     - W4, W7 (*Partition at the outline's width*)
