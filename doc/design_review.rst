@@ -304,7 +304,7 @@ now buffers the partition inputs that come within 0.08 ns of their minimum
      - The encoder takes its width from the package and derives its output
        width from it. The half boundary is HALF_SLOTS in the partition. The
        change is kept as a patch (*Partition at the outline's width*), not
-       in the RTL, since no partition built with it routed.
+       in the RTL, since no partition built with it has routed yet.
      - the partition's locked bench on the patched RTL, which compares
        ``res_hit`` and ``res_first`` with its reference on every valid word
        (9 of 9 items)
@@ -330,7 +330,7 @@ now buffers the partition inputs that come within 0.08 ns of their minimum
      - The partition loses 56 flops, about 14 a chain.
      - low
      - The chains are stitched by location in the flow and keep equal
-       lengths. Not run on a routed database, since none was reached.
+       lengths. Not run, since no trial reached a routed database.
      - not run
    * - H5
      - The reduction removes at most 28 of 725 south crossings and 56 of 598
@@ -354,7 +354,7 @@ now buffers the partition inputs that come within 0.08 ns of their minimum
        through an upper layer protects nothing.
      - medium
      - The repairs after global route stay, with their 30% margin. No
-       trial finished its detailed route, so no antenna check ran on one.
+       trial has finished its detailed route, so no antenna check ran on one.
      - not run
    * - H8
      - Removing the reserve on met3 and met4 repeats E5, which needed the
@@ -390,8 +390,8 @@ now buffers the partition inputs that come within 0.08 ns of their minimum
        route loses to extraction, and the gaps cannot widen.
      - high
      - The top goes through detailed route and flat timing before its
-       floorplan is adopted. No partition routed, so the outline floorplan
-       was not adopted and that run was not made.
+       floorplan is adopted. No partition has routed yet, so the outline
+       floorplan was not adopted and that run was not made.
      - not run
    * - P2
      - W = 322.92 um is the outline's ceiling and added cells push the

@@ -1146,6 +1146,71 @@ north edge towards the zone combine. Inside, extents flow north through the
 compare array, whose rows for zones 4 to 6 can sit near the south edge and
 those for zones 0 to 3 near the north edge, each beside its zone pins.
 
+Width at the outline
+~~~~~~~~~~~~~~~~~~~~
+
+The outline leaves each partition 322.92 um (see Strip length), a core of
+317.40 by 916.64 um at 46%. Two budgets hold a partition at that width, and
+each candidate states which of their counts it changes, so that each run tests
+a prediction (*Partition at the outline's width* record).
+
+The cut budget is that of the partition that routes. A horizontal cut of the
+38% partition, 180 or 740 um from the south edge, is crossed by at most 850
+nets, on 1.33 vertical tracks a net (met2 and met4, a tenth in reserve). At
+46% a cut has 931.5 such tracks, or 966 with no reserve on met4, so it holds
+at most 700 nets, or 726. The pins by half-word at 46% put 725 nets across the
+southern cut and 598 across the northern one.
+
+The area budget is E1's placed density, 146,175 um\ :sup:`2` with taps or
+50.24% of the core. Cells that a change adds are paid for by cells that it
+removes, and diodes placed before global route count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Candidate
+     - Prediction
+     - Outcome
+   * - W2: each half of the compare array reduced to a hit and first slot
+       per zone (63 result registers in place of 119), encoder kept as a
+       module
+     - 56 fewer registers and at most 28 (south) and 56 (north) fewer
+       crossing nets; placed area below E1's
+     - 145,294 um\ :sup:`2` (49.94%); 746 and 611 crossing nets, within
+       the placer's noise; trial route 144 routing cells over against 148
+   * - W3: W2 with each zone's half-word registers in a row of their own
+     - zone bits off the vertical layers, comparators where zone rows meet
+       slot columns
+     - trial route 1,445 over, 714 of them on met3
+   * - W4: W2 with 353 diodes at inputs more than 100 um from their net's
+       other pins, no reserve on met3 and met4, clock rules kept
+     - 883 um\ :sup:`2` of diodes, within the area budget; no overflow at
+       global route and no GRT-0232 after the antenna repairs
+     - as predicted, but detailed routing left 5,961 violations after nine
+       rounds, most of them met1 shorts in the compare arrays
+   * - W7: W4 with seven tenths of met1 in reserve and the met4 straps
+       every 55.2 um
+     - horizontal wires off met1 onto met3 (18 to 74% used), three tracks
+       of met2 and met4 back at each strap removed
+     - no overflow at global route after the repairs; detailed routing
+       still converging, 886 violations after 13 rounds
+   * - W8: W7 with a site kept free beside every cell
+     - met1 room at the comparators' pins
+     - 2,177 routing cells over at global route
+   * - W9: W7 with the met4 straps every 110.4 um
+     - another 1.4% of routing capacity, mostly vertical
+     - no overflow at global route; detailed routing still converging,
+       2,678 violations after 10 rounds
+
+No candidate has finished its detailed route, so the partition stays at 38%,
+release 1.4's RTL keeps its compare array, and the strip stays 4,742.6 um
+long. The reduction and W7's flow are kept as a
+patch (flow/zte_channel/attempts/outline_w7.patch). The compare arrays need
+more vertical tracks than 317.40 um of core gives: at W7's global route met2
+and met4 are 90 to 97% used in their bands, against 56 to 74% and 24 to 42%
+over the sample pipeline between them.
+
 The strip of 5.95 mm\ :sup:`2` holds four partitions of 0.360 mm\ :sup:`2`
 (1.44 mm\ :sup:`2`) and seven SRAMs of 0.285 mm\ :sup:`2` (1.99
 mm\ :sup:`2`). Of the 2.52 mm\ :sup:`2` left for the bands, channels, gaps and

@@ -587,3 +587,63 @@ placed standard-cell area without taps and fill.
      - 0 router violations, DRC clean; 0 antenna nets
      - 169,476
      - strip-outline.rst
+   * - channel, 46%, a diode at every input of nets over 100 um before the global route
+     - zte_channel
+     - flow's global route, stopped in its repairs
+     - not measured
+     - not measured
+     - not measured
+     - 0 at the first route, then GRT-0232 after repair_design
+     - not run
+     - 193,119 with 15,341 diodes
+     - partition-diodes.rst
+   * - channel, 46%, diodes at long nets with little gate before the global route
+     - zte_channel
+     - detailed route, stopped after 10 rounds
+     - +0.542 (global route estimate)
+     - 0
+     - +0.047 (global route estimate)
+     - 0, and 0 in a fresh route after the antenna repair
+     - 8,109 router violations
+     - 167,979 with 4,497 diodes
+     - partition-diodes.rst
+   * - channel W4 at 46%: reduced compare array, 353 diodes at isolated inputs, no reserve on met3 and met4
+     - zte_channel
+     - detailed route, stopped after 9 rounds
+     - +0.280 (global route)
+     - not read
+     - not read
+     - 0 (global route, after the antenna repairs)
+     - 5,961 router violations
+     - 140,629
+     - partition-outline.rst
+   * - channel W7 at 46%: W4 with seven tenths of met1 in reserve and straps every 55.2 um
+     - zte_channel
+     - detailed route, stopped after 13 rounds
+     - +0.382 (global route)
+     - not read
+     - not read
+     - 0 (global route, after the antenna repairs)
+     - 886 router violations
+     - 140,629
+     - partition-outline.rst
+   * - top on the outline die, E1's partition abstract (trial)
+     - zte
+     - global route and repairs
+     - +0.053
+     - 0
+     - +0.094 (global route estimate)
+     - 52, then 2 after the repairs
+     - not run
+     - not measured
+     - strip-outline.rst
+   * - top on the outline die, read registers held beside their SRAMs (trial)
+     - zte
+     - global route, stopped on 79 guides over SRAM interiors
+     - +0.104 (``zone_data`` 3.37 over its budget)
+     - 0
+     - +0.101 (global route estimate)
+     - 199, then 322 after the repairs
+     - not run
+     - not measured
+     - strip-outline.rst

@@ -48,8 +48,8 @@ The RTL is frozen at 659af7e (doc/plan.rst, section Design).
 | clocks, top | same | port skew 0.316 ns at ss against 0.5; clock slew 95.0 ps | pass |
 | flat timing, both levels | every mode at ss and ff | setup +0.308 ns at ss (estimate), hold +0.054 ns at ff | pass |
 | partition port budgets | one set for four instances, revised once | revised once; every budget is covered at every instance, the closest `scan_in` at P1 at ff (0.012 ns against 0.0) and `smp_data` at P1 at ss (-0.174 ns against -0.2); every partition pin keeps positive slack (doc/budgets.rst) | pass |
-| partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst), nor 44 to 48% at the strip's outline (runs/strip-outline.rst); built at 38%, 44.3% of the core routed (`make targets`, against 38% +- 5) | open |
-| outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,841 um2; five attempts at 4,372.76 um did not route at both levels | open |
+| partition utilization | start at 50% | 50% does not route (best 602 cells of overflow, runs/partition-utilization.rst), nor 44 to 48% at the strip's outline (runs/strip-outline.rst, runs/partition-outline.rst); built at 38%, 44.3% of the core routed (`make targets`, against 38% +- 5) | open |
+| outline | strip about four times as long as high, at most 5,490,000 um2 | 4,742.6 by 1,253.92 um, 5,946,841 um2; fourteen attempts at partitions narrow enough for 4,372.76 um did not route | open |
 | routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass at both levels | pass |
 | antennas | no violation | partition 0, top 0 (22 nets in release 1.2) | pass |
 | slew, capacitance, fanout | the kit's and the SDC's limits | pass at both levels | pass |
@@ -67,12 +67,18 @@ now fails when a clock of any view has a minimum clock tree path above its maxim
 1.3's top view (`make views-cases`, in CI).
 
 Open, in signoff/pending with its cause and the attempts made: the outline goal and the partition's utilization.
-Nine attempts at a narrower partition are recorded. A to D at 50% (runs/partition-utilization.rst) and E1 to E5
+Eighteen attempts at a narrower partition are recorded. A to D at 50% (runs/partition-utilization.rst) and E1 to E5
 at the strip's outline (runs/strip-outline.rst) did not route at both levels. The tops of E1 and E2 fit the outline
 (4,371.38 um, partitions of 322.92 um at 46%) and routed globally with no overflow after their repairs, but the
-narrow partition did not: the closest, E5, routed globally once met3 and met4 kept no reserve, and then congested
-after its antenna diodes. The partition's compare array needs vertical tracks in proportion to its height, and
-the zone half-word registers' fan-out is the largest share of the wire through its congested bands.
+narrow partition did not. W1 to W9 (runs/partition-outline.rst) then changed the partition at 322.92 um at the
+measured causes: the compare array reduced to a hit and first slot per half (63 result registers in place of 119),
+diodes placed before global route at the inputs that lie far from the rest of their net, met1 kept for the cells'
+pins and the power straps thinned. The best, W7, routed globally with its antenna repairs and no overflow, which
+no partition that narrow had done, and its detailed route was still converging when it was stopped, with 886
+violations after 13 rounds in the compare arrays, where met2 and met4 are 90 to 97% used. Release 1.4's RTL and
+floorplan stay until a partition at 322.92 um routes and the top on the outline passes detailed route and flat
+timing. W7's changes are kept as a patch (flow/zte_channel/attempts/outline_w7.patch), and the review of the change
+is in doc/design_review.rst (rows H1 to H11 and P1 to P5).
 
 Weaknesses: the partition's clock slew passes by 0.2 ps at tt (149.8 against 150 ps). Two attempts at its cause,
 registers moved to nearer leaves at the tree stage and a lower bound in the ECO, each broke another check (port
