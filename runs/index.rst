@@ -737,3 +737,34 @@ placed standard-cell area without taps and fill.
      - 3 router violations when stopped
      - not run
      - strip-turned.rst
+   * - top on the outline die, trial (a)'s routed top, ECO as trial (d) with its route capped at 44 passes and two
+       more routes of the violating nets, trial (e)
+     - zte
+     - ECO's route and antenna rounds
+     - not run
+     - not run
+     - not run
+     - 0 at the first route
+     - 4 router violations after 44 passes, 5 after each of the two more routes
+     - not run
+     - strip-turned.rst
+   * - top on the outline die, a third of met1 to met3 kept back at the north band's mouths, trial (f1)
+     - zte
+     - first global route, stopped in the stage's repairs
+     - not run
+     - not run
+     - not run
+     - 664 at the first route
+     - not run
+     - not run
+     - strip-turned.rst
+   * - release run at f3ab76e
+     - zte_channel, zte
+     - partition signed off (SIGNOFF PASS, routed DEF equal to release 1.4's); top stopped in its first route
+     - +0.445 (partition)
+     - 0
+     - +0.073 (partition)
+     - 0 at the top's first route
+     - not run at the top
+     - not run
+     - strip-turned.rst

@@ -291,8 +291,8 @@ spacing at (861.2, 1,098.7 um):
        3,614, 1,321, 517, 319, 227, 201, 199, 199, 648, 121, 45, 22, 13, 12,
        12, 10
    * - ECO's route
-     - 5,671 down to 2 after 20 rounds and 1 from the 27th, to the 64th
-       (48.5 minutes)
+     - 5,671 down to 2 after 20 rounds and 1 from the 27th, and 0 in its
+       44th pass, a stubborn-tiles pass (48.5 minutes)
    * - antenna rounds
      - 0 after the route of each of the three rounds
 
@@ -429,7 +429,7 @@ plus the partition view's mean latency.
      - 345
      - 59
    * - ECO's route
-     - 5,671 down to 1 after 27 rounds, 48.5 minutes
+     - 5,671 down to 1 after 27 rounds and 0 in the 44th pass, 48.5 minutes
      - 6,520 at the first iteration, 2 from the 43rd; stopped in its 53rd
        iteration (stubborn tiles), which had run 27 minutes, about 95 minutes
        after the route began
@@ -446,6 +446,106 @@ not run. The stage's estimate of 7.323 ns leaves 0.177 ns to the budget for the
 ECO's route and antenna rounds, against 0.022 ns between trial (a)'s estimate
 at this point (7.644 ns) and its flat figure (7.622 ns).
 
+North band hotspot
+------------------
+
+Every detailed route of the turned strip has left its last violations at one
+place: the north mouth of the west bank gap, where the north band meets zone
+0's SRAM (north-west corner at 905.35, 1,077.65 um) and P1's north-east corner
+(825.24, 1,077.12 um). Trial (a)'s first route ended its 24 passes with all 10
+of its violations there, and so did the capped ECO route of trial (e) below.
+Trial (a)'s ECO route cleared it in its 44th pass; trials (d) and (e) did not.
+
+Trial (e) is ``make top-eco`` at 6 threads on a copy of trial (a)'s routed top
+with the flow of f3ab76e: the maximum budget edit of trial (d), and the ECO's
+route stopped after 44 passes and routed again, up to twice for 16 passes,
+from the nets that it had left with a violation, their wires removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Route
+     - Router violations
+   * - ECO's route, 44 passes
+     - the same as trial (d)'s, pass for pass, down to 4 from the 40th pass;
+       4 after 57 minutes: met1 shorts of ``_1460_`` with ``net14111`` at
+       (904.0, 1,081.3 um) and of ``_1443_`` with ``net12779`` at (893.0,
+       1,099.7 um), a met2 short of ``net16214`` with ``net16449`` at (903.6,
+       1,088.3 um)
+   * - first retry, those 6 nets unrouted
+     - 189 at the first pass, 5 after 17 passes, 29 minutes
+   * - second retry, the same 6 nets unrouted
+     - 175 at the first pass, 5 after 17 passes, 18 minutes; 104 minutes for
+       the ECO's route in all
+   * - antenna rounds
+     - round 1: 10 inputs over the limit, 13 cells inserted; its route
+       2,869, 1,186, 976, 803, 767, 761, 712, 633 in its first 8 passes
+       ANTENNA_ROUND_RESULT
+
+The retries did not bring the count below the cap's, so the flow keeps the cap
+of 44 passes, as a bound on the stage's time, and no retries.
+
+What stands there, read on trial (a)'s databases:
+
+- The global route's map (flow/zte/congestion_dump.tcl on ``5_1_grt.odb``)
+  has some 20 routing cells between 669 and 1,021 um and 1,076 and 1,097 um
+  with three or four of met1 to met4 used to their full capacity (met1 20 of
+  20 tracks, met2 15 of 15, met3 10 of 10), most of them from 814 to 900 um,
+  and 15 such cells at the mirrored mouth east of the bank, from 3,560 to
+  3,733 um, where no violation stood. The band above them, up to its north
+  edge at about 1,248 um, holds almost no cells.
+- Cells between 700 and 1,000 um and 1,077 and 1,115 um (taps and fill not
+  counted): 186 buffers and 72 logic cells after placement, and 274 buffers,
+  75 logic cells and 475 ``diode_2`` after the global route stage, whose rule
+  gives every input of a net spanning more than 100 um a diode
+  (runs/antenna-diodes.rst). The buffers are the repeaters of the zone words
+  on their way to P1's ``zone_data`` pins on its north edge and on to P0.
+  Their cell area fills 56 to 79% of each 20 um square in the first 20 um of
+  the band from 826 to 1,006 um, and less than 25% above it but for one
+  square.
+- The shorts stand at the inputs of the ``nand2_1`` ``_3970_``: its A is on
+  ``_1460_``, a net of 22 logic inputs and 24 diodes across the corner, and its
+  B on ``net14111``, ``zone_data[119]`` of P0 and P1; a diode of each net
+  stands beside it.
+
+Probes on trial (a)'s first route (``5_2_route.odb``, 10 violations), each a
+``detailed_route`` at 6 or 8 threads in a script of its own, not kept in the
+repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Probe
+     - Router violations after each pass
+   * - no net unrouted, 3 passes
+     - 10, 10, 10
+   * - the 5 signal nets of the violations unrouted
+     - 152, 64, 44, 25, 25; stopped in the sixth pass, which had run over 3
+       minutes
+   * - the 3 cells at the violations (``_3970_`` and a diode of each net)
+       legalized with 4 sites of padding, which moved them 1.8 um, and their
+       6 nets unrouted
+     - 149, 64, 63; stopped
+   * - the same 3 cells moved 24 to 27 um north into the empty rows
+     - 191, 93, 79, 63, 63; stopped
+   * - of each violation's nets only the one with fewer pins unrouted (3 nets)
+     - 77, 64, 13, 10, 10; stopped
+
+Neither moving the cells at the violations nor routing their nets again
+cleared the spot, since any net that is routed again crosses the same full
+routing cells.
+
+Trial (f1) kept a third of met1, met2 and met3 back over the first 35 um of
+the north band at both bank gaps (``set_global_routing_region_adjustment``
+0.33 over 675.24 to 1,005.35 um and 3,420.62 to 3,717.30 um), so that the
+global route would take the through wires higher into the band. Its global
+route from trial (a)'s tree stage ended the first route's 50 extra iterations
+with 664 routing cells over (met4 424, met2 114, met3 54, met1 36, met5 36)
+and 4,499,303 um of wire, against 0 and 3,708,681 um on trial (a). Where the
+overflow stood was not mapped. It was stopped during the stage's repairs.
+
 Release runs
 ------------
 
@@ -459,7 +559,16 @@ at d71e270 (with the antenna fix) was stopped during its partition's route for
 the run at da845ca, whose ECO carries the maximum budget edit at a margin of
 0.25 ns; that run built the partition in 61 minutes and was stopped during its
 top's detailed route once trial (c) showed that its ECO's route would not end
-in time. No release run has been made with the antenna fix.
+in time.
+
+A run at f3ab76e (the maximum budget edit and the ECO's route with the cap and
+retries of trial e) built the partition in 55 minutes, with a routed DEF equal
+to the 4a34682 run's, and its sign-off gave SIGNOFF PASS with 27 checks and
+release 1.4's figures (setup +0.445 ns, hold +0.073 ns, 30.597 mW). Its top
+repeated trial (a)'s global route and first route passes (32,734, 19,129,
+16,107, 8,409, 6,500) and was stopped in its first route, since its ECO would
+have repeated trial (e)'s. No release run has been made with the antenna
+fix.
 
 Outcome
 -------
@@ -470,6 +579,12 @@ record, and passed antenna, LVS and levels once the antenna fix was in (goals
 and record follow from the pending row and the recorded figures), and it misses
 one budget at one instance (``zone_data`` at ``u_channel_0``, 0.122 ns at ss).
 The ECO stage's maximum budget edit at a margin of 0.15 ns is kept in the flow
-(trial d); its effect after the ECO's route is not measured yet, and its ECO's
-route was not seen to end. Not run: a release run of both levels with the
-antenna fix and the maximum budget edit, its views and its release bars.
+(trial d), and its route is capped at 44 passes (trial e); the edit's effect
+after the ECO's route is not measured yet. With the edit, the ECO's route has
+not cleared the north band hotspot in any trial, and without it only trial
+(a)'s did, in its 44th pass. The hotspot is the open problem of
+the strip: the next trials relieve it at placement and global route, with
+fewer pins and repeaters in the band's first rows at the west bank gap's mouth,
+and judge them by the first route's last violations there. Not run: a release
+run of both levels with the antenna fix and the maximum budget edit, its views
+and its release bars.

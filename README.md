@@ -16,10 +16,14 @@ release 1.4's partition sign-off beside it, antenna, routing, grid, macros, DRC,
 the trial met setup and hold in both modes, but one budget is not covered: `zone_data` at `u_channel_0` at ss, 7.622
 ns against its maximum of 7.5. The top's ECO stage now sizes up the cells on the paths to partition inputs within 0.15
 ns of their maximum budget (flow/zte/max_budget_eco.tcl); on trial (a)'s routed top it sized up 22 cells and took that
-input to 7.323 ns before the ECO's route (trial d). The ECO's route of that trial converged slowly and was stopped
-unfinished in its 55th iteration with 3 violations, about 125 minutes after it began, so its flat timing was not run.
-No release run of this flow has been made yet: the runs at d71e270 and da845ca were stopped (runs/strip-turned.rst,
-Release runs), so release 2.0 is not marked, and every figure in the table below is still release 1.4's.
+input to 7.323 ns before the ECO's route (trial d). With that edit the ECO's route has not come clean: trial (d) was
+stopped with 3 violations after about 125 minutes, and trial (e), whose route the flow now stops after 44 passes,
+kept 4, then 5 after two more routes of the violating nets. Every route of the strip leaves its last violations at one
+spot, the north band at the mouth of the west bank gap, where met1 to met3 are used to their full capacity at the
+global route among the zone words' repeaters and their diodes (runs/strip-turned.rst, section North band hotspot).
+A release run at f3ab76e built the partition with SIGNOFF PASS and release 1.4's figures, and was stopped in the
+top's first route, since its ECO would have repeated trial (e). No release run of this flow has ended, so release 2.0
+is not marked, and every figure in the table below is still release 1.4's.
 
 **Release 1.4.** The partition `zte_channel` is signed off (SIGNOFF PASS). The top `zte` is not signed off: it
 ends SIGNOFF OPEN with 28 checks passed, and the one open check is the outline goal, which release 1.4's strip,
@@ -78,7 +82,9 @@ to 5.977 ns at ss (release 1.3: 3.390 to 2.868), 1.848 to 3.316 ns at tt and 1.1
 now fails when a clock of any view has a minimum clock tree path above its maximum; the check fails on release
 1.3's top view (`make views-cases`, in CI).
 
-Open, in signoff/pending with its cause: the partition's utilization, and the `zone_data` budget at `u_channel_0`. The
+Open, in signoff/pending with its cause: the partition's utilization, and the `zone_data` budget at `u_channel_0`.
+Open and not in signoff/pending, since no sign-off of the flow's top has run since: a clean ECO route of the top with
+the maximum budget edit (the north band hotspot, above). The
 outline goal was missed through release 1.4, because no partition narrow enough for the outline routed: A to D at 50%
 (runs/partition-utilization.rst), E1 to E5 at the strip's outline (runs/strip-outline.rst) and W1 to W10 at 322.92 um
 (runs/partition-outline.rst), nineteen attempts in all. The length is now taken from the bank instead. Of two
@@ -95,13 +101,17 @@ ECO stage against the extracted parasitics (above). The trial's power on the wor
 with the partition's sign-off beside it. The review of the change is in doc/design_review.rst (rows T1 to T5 and U1 to
 U7).
 
-Not run: a release run of the flow since release 1.4 (about four hours and a half with the ECO's route of trial a,
-estimate; the ECO's route of trial d was stopped unfinished after about 125 minutes), its views, its `--release` bars,
-and doc/budgets.rst's column for the new floorplan.
+Not run: a release run of the flow since release 1.4 to its end (about four hours and a half with the ECO's route of
+trial a, estimate), its views, its `--release` bars, doc/budgets.rst's column for the new floorplan, and flat timing of
+the maximum budget edit after the ECO's route.
 
-Weaknesses: the ECO's maximum budget edit sends 59 nets to the ECO's route on trial (a)'s routed top, against 17
-without it, and that route converged more slowly and was stopped unfinished after about 125 minutes (trial d), so a
-release run with the edit may take longer than one without it. The partition's clock slew passes by 0.2 ps at tt
+Weaknesses: the top's routes on the outline stand at the edge of what the north band holds at the west bank gap's
+mouth. Trial (a)'s ECO route cleared the spot only in its 44th pass, and with the maximum budget edit (59 nets routed
+again, against 17 without it) the ECO's route of trials (d) and (e) did not clear it; moving the cells at the
+violations or routing their nets again did not clear it on trial (a)'s first route, and keeping a third of met1 to
+met3 back there at the global route overflowed 664 routing cells (runs/strip-turned.rst, section North band hotspot).
+The ECO's route is capped at 44 passes, so a route that does not clear ends with its violations in the route's report
+and the sign-off, not in a longer run. The partition's clock slew passes by 0.2 ps at tt
 (149.8 against 150 ps). Two attempts at its cause, registers moved to nearer leaves at the tree stage and a lower
 bound in the ECO, each broke another check (port skew 0.309 ns against 0.3, and a split zone 6 leaf at 241 ps) and
 were not kept (runs/partition-clock-slew.rst). In the flat top views some data arcs moved by up to 0.70 ns at ss from
