@@ -658,3 +658,170 @@ reports (+0.313 ns in release 1.2), and an estimate, because it ends at an SRAM 
 whole design missed setup by -0.170 ns at SRAM address pins behind a hold cell
 on ``u_axi.zone_req``, which the AXI tree's new phase removed
 (*Top clock tree*, section AXI tree lag).
+
+On the outline (trial e)
+------------------------
+
+The floorplan of the strip on its outline (zone 3's SRAM turned at the bank's
+east end, *Quornet-ZTE specification*, section Length with zone 3's SRAM
+turned) changes where every instance stands. The figures below come from trial
+(e) of runs/strip-turned.rst, a trial build of the flow at f3ab76e (release
+1.4's partition, the top rebuilt on the outline and through its ECO stage), not
+from a release run; a release run of this flow replaces them. ``make flat``
+read the trial top's sign-off netlists and parasitics and release 1.4's
+partition sign-off. The rows were written by tests/flat/rst_table.py from that
+run's ``flat.csv``, in the same way as the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - P0 (ns)
+     - P1 (ns)
+     - P2 (ns)
+     - P3 (ns)
+     - Top's own registers (ns)
+   * - ss
+     - 5.690
+     - 5.689
+     - 5.794
+     - 5.797
+     - 5.859
+   * - ff
+     - 2.106
+     - 2.105
+     - 2.132
+     - 2.134
+     - 2.098
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 12 17 17 17 17
+
+   * - Ports
+     - Corner
+     - Budget max / min (ns)
+     - P0 outside max / min, setup / hold (ns)
+     - P1
+     - P2
+     - P3
+   * - ``smp_data``
+     - ss
+     - 6.0 / -0.2
+     - 5.647 / 0.033, 2.814 / 1.143
+     - 5.824 / 0.040, 2.649 / 1.158
+     - 5.582 / -0.059, 2.867 / 1.057
+     - 5.743 / -0.076, 2.710 / 1.004
+   * - ``smp_data``
+     - ff
+     - 6.0 / -0.2
+     - 5.078 / -0.003, 5.646 / 0.324
+     - 5.148 / -0.001, 5.577 / 0.328
+     - 5.063 / -0.026, 5.658 / 0.303
+     - 5.130 / -0.031, 5.589 / 0.291
+   * - ``smp_control``
+     - ss
+     - 8.5 / 0.25
+     - 8.001 / 1.646, 1.960 / 1.858
+     - 7.962 / 1.607, 2.000 / 1.819
+     - 7.713 / 1.412, 2.245 / 1.744
+     - 7.721 / 1.423, 2.235 / 1.762
+   * - ``smp_control``
+     - ff
+     - 8.5 / 0.25
+     - 5.846 / 0.594, 5.301 / 0.597
+     - 5.829 / 0.572, 5.318 / 0.575
+     - 5.786 / 0.524, 5.360 / 0.568
+     - 5.788 / 0.530, 5.358 / 0.577
+   * - ``rec_last``
+     - ss
+     - 6.0 / 0.2
+     - 3.262 / 1.895, 7.594 / 2.388
+     - 3.237 / 1.889, 7.602 / 2.300
+     - 3.879 / 2.354, 6.955 / 2.792
+     - 3.883 / 2.357, 6.950 / 2.855
+   * - ``rec_last``
+     - ff
+     - 6.0 / 0.2
+     - 1.032 / 0.605, 10.472 / 0.711
+     - 1.023 / 0.602, 10.475 / 0.685
+     - 1.259 / 0.807, 10.238 / 0.884
+     - 1.261 / 0.808, 10.236 / 0.907
+   * - ``zone_data``
+     - ss
+     - 7.5 / 0.2
+     - 7.170 / 1.416, 3.353 / 1.725
+     - 6.765 / 1.364, 3.415 / 1.656
+     - 6.292 / 1.114, 3.764 / 1.401
+     - 6.343 / 1.178, 3.714 / 1.477
+   * - ``zone_data``
+     - ff
+     - 7.5 / 0.2
+     - 2.333 / 0.425, 9.101 / 0.493
+     - 2.209 / 0.400, 9.125 / 0.470
+     - 1.940 / 0.325, 9.216 / 0.373
+     - 1.958 / 0.348, 9.192 / 0.407
+   * - ``results``
+     - ss
+     - 7.0 / 0.0
+     - 4.236 / 1.840, 5.665 / 2.537
+     - 4.041 / 1.404, 6.015 / 2.136
+     - 4.153 / 2.148, 5.689 / 2.785
+     - 4.657 / 2.475, 5.540 / 3.190
+   * - ``results``
+     - ff
+     - 7.0 / 0.0
+     - 1.283 / 0.632, 9.870 / 0.847
+     - 1.230 / 0.465, 9.973 / 0.701
+     - 1.361 / 0.742, 9.824 / 0.979
+     - 1.497 / 0.897, 9.712 / 1.093
+   * - ``rst_n``
+     - ss
+     - 6.0 / -0.25
+     - 3.396 / 2.302, 4.923 / 3.762
+     - 3.396 / 2.302, 4.923 / 3.762
+     - 4.242 / 3.006, 4.072 / 4.511
+     - 4.241 / 3.005, 4.073 / 4.510
+   * - ``rst_n``
+     - ff
+     - 6.0 / -0.25
+     - 1.047 / 0.725, 9.489 / 1.174
+     - 1.047 / 0.725, 9.489 / 1.175
+     - 1.363 / 1.000, 9.180 / 1.449
+     - 1.363 / 0.999, 9.181 / 1.448
+   * - ``scan_in``
+     - ss
+     - 16.0 / 0.0
+     - 11.143 / 0.251, 2.010 / 0.567
+     - 11.152 / 0.279, 2.087 / 0.646
+     - 10.996 / 0.177, 2.108 / 0.503
+     - 11.008 / 0.173, 2.155 / 0.501
+   * - ``scan_in``
+     - ff
+     - 16.0 / 0.0
+     - 10.411 / 0.092, 4.571 / 0.123
+     - 10.413 / 0.085, 4.595 / 0.147
+     - 10.376 / 0.061, 4.590 / 0.114
+     - 10.374 / 0.060, 4.614 / 0.111
+   * - ``scan_out``
+     - ss
+     - 16.0 / 0.0
+     - 10.627 / 0.830, 2.413 / 1.622
+     - 10.653 / 0.834, 2.548 / 1.647
+     - 10.869 / 0.874, 2.172 / 1.700
+     - 10.722 / 0.925, 2.442 / 1.775
+   * - ``scan_out``
+     - ff
+     - 16.0 / 0.0
+     - 10.215 / 0.269, 4.766 / 0.516
+     - 10.221 / 0.266, 4.804 / 0.523
+     - 10.274 / 0.279, 4.688 / 0.537
+     - 10.242 / 0.293, 4.775 / 0.568
+
+Every budget is covered at every instance. ``zone_data`` at P0 is 7.170 ns
+against 7.5 (7.622 ns on trial a, before the ECO's maximum budget edit); the
+closest maximum is ``smp_data`` at P1 (5.824 ns against 6.0, ss), and the
+closest minimum ``scan_in`` at P3 (0.060 ns against 0.0, ff). The whole design
+meets setup and hold flat in all four sessions: +0.060 ns at ss in mode
+``func``, at the zone 3 SRAM's address pin (an estimate), and hold +0.013 ns
+at ff.

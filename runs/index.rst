@@ -740,13 +740,13 @@ placed standard-cell area without taps and fill.
    * - top on the outline die, trial (a)'s routed top, ECO as trial (d) with its route capped at 44 passes and two
        more routes of the violating nets, trial (e)
      - zte
-     - ECO's route and antenna rounds
-     - not run
-     - not run
-     - not run
+     - signed off but record (29 checks passed); flat timing covers every budget
+     - +0.060
+     - 0
+     - +0.013
      - 0 at the first route
-     - 4 router violations after 44 passes, 5 after each of the two more routes
-     - not run
+     - 4 router violations after 44 passes, 5 after each retry, 0 after the first antenna round; DRC and LVS pass
+     - 162,935
      - strip-turned.rst
    * - top on the outline die, a third of met1 to met3 kept back at the north band's mouths, trial (f1)
      - zte
@@ -755,6 +755,36 @@ placed standard-cell area without taps and fill.
      - not run
      - not run
      - 664 at the first route
+     - not run
+     - not run
+     - strip-turned.rst
+   * - top on the outline die, the diode rule's radius at 40 um, trial (f2)
+     - zte
+     - first route, stopped
+     - not run
+     - not run
+     - not run
+     - 0 at the first route (the same diodes as trial a)
+     - not run
+     - not run
+     - strip-turned.rst
+   * - top on the outline die, the diode rule counting its own new diodes, trial (f3)
+     - zte
+     - first route, stopped
+     - not run
+     - not run
+     - not run
+     - 0 at the first route; 2 antenna nets left at the global route
+     - not run
+     - not run
+     - strip-turned.rst
+   * - top on the outline die, a fifth of met1 to met3 kept back over the west bank gap's mouth, trial (f4)
+     - zte
+     - first global route, stopped
+     - not run
+     - not run
+     - not run
+     - 49 at the first route
      - not run
      - not run
      - strip-turned.rst

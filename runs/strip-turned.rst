@@ -454,7 +454,8 @@ place: the north mouth of the west bank gap, where the north band meets zone
 0's SRAM (north-west corner at 905.35, 1,077.65 um) and P1's north-east corner
 (825.24, 1,077.12 um). Trial (a)'s first route ended its 24 passes with all 10
 of its violations there, and so did the capped ECO route of trial (e) below.
-Trial (a)'s ECO route cleared it in its 44th pass; trials (d) and (e) did not.
+Trial (a)'s ECO route cleared it in its 44th pass, trial (d)'s had not after
+55 passes, and on trial (e) the first antenna round's route cleared it.
 
 Trial (e) is ``make top-eco`` at 6 threads on a copy of trial (a)'s routed top
 with the flow of f3ab76e: the maximum budget edit of trial (d), and the ECO's
@@ -478,13 +479,23 @@ from the nets that it had left with a violation, their wires removed:
    * - second retry, the same 6 nets unrouted
      - 175 at the first pass, 5 after 17 passes, 18 minutes; 104 minutes for
        the ECO's route in all
-   * - antenna rounds
-     - round 1: 10 inputs over the limit, 13 cells inserted; its route
-       2,869, 1,186, 976, 803, 767, 761, 712, 633 in its first 8 passes
-       ANTENNA_ROUND_RESULT
+   * - antenna round 1
+     - 10 inputs over the limit, 13 cells inserted; its route 2,869, 1,186,
+       976, 803, 767, 761, 712, 633, 629, 627, 333 and 0 in its 30th pass
+   * - antenna round 2
+     - 2 inputs over the limit, 3 cells inserted; its route 61 down to 0 in
+       6 passes
+   * - antenna round 3
+     - 3 inputs over the limit, 4 cells inserted; its route 196 down to 0 in
+       6 passes; then 0 inputs over the limit
 
-The retries did not bring the count below the cap's, so the flow keeps the cap
-of 44 passes, as a bound on the stage's time, and no retries.
+The retries did not bring the count below the cap's, but the first antenna
+round's route, a new route of the whole top with 13 more cells, cleared the
+hotspot, and the stage ended with no router violation and no input over the
+antenna limit. The ECO stage took 148 minutes: 10 before the route, 104 for
+the route and its retries, 39 for the antenna rounds. The flow keeps the cap
+and the retries of this trial, since with them the stage is seen to end clean
+and repeats exactly: trial (e)'s first 44 passes equalled trial (d)'s.
 
 What stands there, read on trial (a)'s databases:
 
@@ -546,6 +557,96 @@ with 664 routing cells over (met4 424, met2 114, met3 54, met1 36, met5 36)
 and 4,499,303 um of wire, against 0 and 3,708,681 um on trial (a). Where the
 overflow stood was not mapped. It was stopped during the stage's repairs.
 
+Three more trials at the global route were stopped:
+
+- (f2) the diode rule's radius of 20 um raised to 40 um: the same 10,539
+  diodes as trial (a), since the rule counts as covering only the diodes of
+  its earlier calls, not those that it places in the same call, so the change
+  did nothing; stopped in its first route.
+- (f3) the rule counting the diodes that it places in the same call: 9,175
+  diodes at first, against 10,539, but the stage's antenna rounds then added
+  52 to 197 diodes in each of eight rounds (trial a: 39, 1, 2 and 0) and ended
+  with 2 nets over the limit, and the window above held 534 diodes, 280
+  buffers and 76 logic cells, against 475, 274 and 75; stopped in its first
+  route.
+- (f4) a fifth of met1 to met3 kept back over the mouth alone (825.24 to
+  915.35 um, 1,077.12 to 1,098.12 um): 49 routing cells over at the first
+  global route (trial a: 0); stopped.
+
+Sign-off and flat timing of (e)
+-------------------------------
+
+Trial (e)'s ECO stage ended clean, so its top went through the full sign-off
+(``signoff run signoff/zte.toml -j 8``, with release 1.4's partition sign-off
+in its build folder, as for trial a), flat timing (``make flat``), the targets
+(``make targets``) and the simulations of the final netlists (``make sims``).
+The sign-off passed 29 checks, DRC, LVS, routing, antenna, levels and goals
+among them, and failed only record, whose figures differ from release 1.4's
+recorded ones (a release run with ``--record`` writes them)::
+
+    FAIL  record       14 of 20 items passed, 0 s
+            fail setup_slack_ns: 0.060282, recorded as 0.30776 (within 0.242)
+    SIGNOFF FAIL zte (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - release 1.4 (sign-off)
+     - trial (a), before the antenna fix
+     - trial (e)
+   * - die
+     - 4,742.6 x 1,253.92 um
+     - 4,372.76 x 1,253.92 um
+     - 4,372.76 x 1,253.92 um
+   * - setup at ss, tt, ff
+     - +0.308, +3.894, +4.545 ns
+     - +0.355 ns at ss
+     - +0.060, +3.581, +4.413 ns
+   * - hold at ss, tt, ff
+     - +0.279, +0.108, +0.054 ns
+     - +0.017 ns at ff, +0.042 ns at tt
+     - +0.189, +0.038, +0.013 ns
+   * - port skew, clock slew
+     - 0.316 ns, 95.0 ps
+     - 0.282 ns, 82.8 ps
+     - 0.285 ns, 82.8 ps
+   * - static drop
+     - 1.07%
+     - 0.87% (no partition power)
+     - 1.06%; zone 3's SRAM 1.01%, the others 0.88 to 1.06%
+   * - wire, cell area of the top
+     - 3,807,940 um, 169,476 um2
+     - 3,585,316 um, 162,899 um2
+     - 3,585,223 um, 162,935 um2
+   * - power on the workload
+     - 230.3 mW
+     - 107.9 mW
+     - 230.3 mW
+   * - router violations, DRC, antenna
+     - 0, pass, pass
+     - 0, pass, 1 net
+     - 0, pass, pass
+
+The worst setup path at ss ends at zone 3's SRAM address pin ``addr0[8]``
+from ``u_column.word_start``, +0.060 ns, an estimate since the SRAM's timing
+view is typical only; trial (a)'s worst was +0.355 ns. Which ECO edit moved it
+was not traced.
+
+Flat timing met setup and hold in both modes at ss and ff (func: +0.060 ns at
+ss, hold +0.013 ns at ff) and covered every budget at every instance:
+``zone_data`` at P0 is 7.170 ns outside the partition against its maximum of
+7.5 ns (trial a: 7.622), at P1 6.765 ns; the closest maximum is ``smp_data``
+at P1, 5.824 ns against 6.0 (ss), and the closest minimum ``scan_in`` at P3,
+0.060 ns against 0.0 (ff). The targets passed but the
+partition's utilization (44.3% against 38% +- 5), which is pending since
+release 1.3. The simulations of the final netlists (``make sims
+SIMS_STAGE=6_final``) shifted every chain of both levels (SCAN PASS; the top's 20
+chains, 16 of them through the partitions, hold its 954 own scan flops) and ended the four-state run with no unknown control
+output (XSIM PASS on the RTL and on the final netlist), and their damaged cases
+failed as they should.
+
 Release runs
 ------------
 
@@ -566,25 +667,27 @@ retries of trial e) built the partition in 55 minutes, with a routed DEF equal
 to the 4a34682 run's, and its sign-off gave SIGNOFF PASS with 27 checks and
 release 1.4's figures (setup +0.445 ns, hold +0.073 ns, 30.597 mW). Its top
 repeated trial (a)'s global route and first route passes (32,734, 19,129,
-16,107, 8,409, 6,500) and was stopped in its first route, since its ECO would
-have repeated trial (e)'s. No release run has been made with the antenna
-fix.
+16,107, 8,409, 6,500) and was stopped in its first route once trial (e)'s
+first retry had run slowly, on the view that its ECO would repeat trial (e)'s
+and not end clean. Trial (e)'s antenna rounds then cleared the route, so that
+run would most likely have ended clean; it was stopped too early. No release
+run has been made with the antenna fix.
 
 Outcome
 -------
 
-Trial (a) is adopted as the flow's floorplan. Its top fits the outline, passed
-every sign-off check of the full run but antenna, LVS, levels, goals and
-record, and passed antenna, LVS and levels once the antenna fix was in (goals
-and record follow from the pending row and the recorded figures), and it misses
-one budget at one instance (``zone_data`` at ``u_channel_0``, 0.122 ns at ss).
-The ECO stage's maximum budget edit at a margin of 0.15 ns is kept in the flow
-(trial d), and its route is capped at 44 passes (trial e); the edit's effect
-after the ECO's route is not measured yet. With the edit, the ECO's route has
-not cleared the north band hotspot in any trial, and without it only trial
-(a)'s did, in its 44th pass. The hotspot is the open problem of
-the strip: the next trials relieve it at placement and global route, with
-fewer pins and repeaters in the band's first rows at the west bank gap's mouth,
-and judge them by the first route's last violations there. Not run: a release
-run of both levels with the antenna fix and the maximum budget edit, its views
-and its release bars.
+Trial (a) is adopted as the flow's floorplan, and trial (e)'s ECO stage as the
+flow's: the maximum budget edit at a margin of 0.15 ns, and the route capped
+at 44 passes with up to two retries of 16 passes. On trial (a)'s routed top,
+which the release runs at 4a34682 and f3ab76e reproduced as far as they ran,
+that stage ended with no router
+violation and no input over the antenna limit, and the top passed every
+sign-off check but record, covered every budget in flat timing and kept every
+target but the partition's utilization. Its setup at ss fell to +0.060 ns, at
+an SRAM address pin (estimate). The north band hotspot is a weakness of the
+strip: only a new route of the whole top, in trial (a)'s ECO and trial (e)'s
+first antenna round, has cleared it, and none of the changes tried at the
+spot did. Not run: a release run of both levels with this flow, its views and
+its release bars; it takes about five hours and a half (partition 55 minutes,
+the top to its first route about 70, the ECO stage 148, sign-off, views and
+release bars about an hour).

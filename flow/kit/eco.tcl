@@ -2,7 +2,7 @@
 #        ECO_DRC_REPORT=5_route_drc.rpt ECO_LIBS_SS="..." ECO_LIBS_TT="..." ECO_LIBS_FF="..." ECO_SPEF_DIR=folder
 #        ECO_CLOCK_SLEW=ns ECO_CLOCK_BUFFERS="..." [ECO_ROUTE_TCL=file] [ECO_HOLD_MARGIN=ns ECO_HOLD_CELL=cell]
 #        [ECO_HOLD_CORNERS="ff tt"] [ECO_CLOCK_TCL=file] [ECO_ANTENNA_ROUNDS=3]
-#        [ECO_ROUTE_END_ITER=n]
+#        [ECO_ROUTE_END_ITER=n ECO_ROUTE_RETRIES=n ECO_ROUTE_RETRY_ITER=n]
 set results $::env(RESULTS_DIR)
 set block_corners {ss tt ff}
 
@@ -284,10 +284,50 @@ proc eco_route_run {end_iter} {
   }
 }
 
-# With ECO_ROUTE_END_ITER, the route stops after that many passes, whatever violations are left; the route's
-# report and the sign-off then show them. Without it, the router runs its own 64 passes.
+# signal nets named by the router's last report
+proc eco_route_violations {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt r]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco: net $name of the router's report is not in the database"
+        }
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets $name $net
+        }
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
+
+# With ECO_ROUTE_END_ITER, the route stops after that many passes. Each of up to ECO_ROUTE_RETRIES further routes
+# of ECO_ROUTE_RETRY_ITER passes starts from the nets that the last one left with a violation, their wires removed.
+# Without it, the router runs its own 64 passes once.
 proc eco_route {} {
-  eco_route_run [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : ""}]
+  if {![info exists ::env(ECO_ROUTE_END_ITER)]} {
+    eco_route_run ""
+    return
+  }
+  eco_route_run $::env(ECO_ROUTE_END_ITER)
+  for {set retry 1} {$retry <= $::env(ECO_ROUTE_RETRIES)} {incr retry} {
+    set nets [eco_route_violations]
+    if {[dict size $nets] == 0} {
+      break
+    }
+    puts "eco: route retry $retry, [dict size $nets] nets with a violation unrouted: [dict keys $nets]"
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    eco_route_run $::env(ECO_ROUTE_RETRY_ITER)
+  }
 }
 eco_route
 

@@ -96,10 +96,12 @@ $(ZTE_BUILD)/names.done: $(ZTE_BUILD)/names.stamp | $(ZTE_RESULTS)/6_final.gds
 # run at the top: on the release 1.1 top one round began at 17,505 router violations and had 5,703 left after five
 # passes of some three minutes each (runs/eco-closure.rst). The top's own antenna rounds (flow/zte/antenna_round.tcl) then mend
 # the inputs that the ECO's route leaves over the limit, in the same way, and leave the other nets' wires alone.
-# The ECO's route stops after 44 passes. Trial (a) of the turned strip cleared its last violation in its 44th pass,
-# and trials (d) and (e) had 4 left from their 40th pass; trial (d) still had 3 in its 55th, its stubborn-tile
-# passes having grown to 46 minutes each, and two more routes of 16 passes from those nets' wires alone left 5 on
-# trial (e) (runs/strip-turned.rst, section North band hotspot).
+# The ECO's route stops after 44 passes and routes again, up to twice for 16 passes, from the nets that it left
+# with a violation, their wires removed. On trial (e) of the turned strip it kept 4 violations after 44 passes and 5
+# after each retry, all at the north band hotspot, and the first antenna round's route then ended at 0; trial (d)'s
+# route, run to the router's own end, still had 3 in its 55th pass, its stubborn-tile passes having grown to 46
+# minutes each (runs/strip-turned.rst, section North band hotspot). The retries are kept because trial (e)'s whole
+# stage ended clean with them, and the stage repeats exactly from the same routed top.
 ZTE_ECO_LIBS = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_$(1).lib
 $(eval $(call content_stamp,$(ZTE_BUILD)/eco.stamp,$(ZTE_BUILD)/names.stamp flow/kit/eco.tcl flow/kit/extract.tcl \
   flow/zte/zte.mk flow/zte/resources.tcl flow/zte/eco_edits.tcl flow/zte/clock_eco.tcl flow/zte/clock_procs.tcl \
@@ -117,7 +119,7 @@ $(ZTE_BUILD)/eco_names.done: $(ZTE_BUILD)/eco.stamp | $(ZTE_BUILD)/names.done
 	  ECO_LIBS_FF="$(KIT_FAST_LIB) $(call ZTE_ECO_LIBS,fast)" ECO_SPEF_DIR=$(abspath $(ZTE_FINAL)) \
 	  ECO_ROUTE_TCL=flow/zte/resources.tcl ECO_CLOCK_SLEW=0.150 ECO_HOLD_MARGIN=0.02 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 \
 	  ECO_HOLD_CORNERS="ss tt ff" ECO_CLOCK_TCL=flow/zte/eco_edits.tcl ECO_ANTENNA_ROUNDS=0 \
-	  ECO_ROUTE_END_ITER=44 \
+	  ECO_ROUTE_END_ITER=44 ECO_ROUTE_RETRIES=2 ECO_ROUTE_RETRY_ITER=16 \
 	  ECO_CLOCK_BUFFERS="sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
 	$(ZTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/zte/antenna_round.tcl RUN_LOG_NAME_STEM=6_0_antenna \
 	  ANTENNA_LIBS="$(KIT_SLOW_LIB) $(call ZTE_ECO_LIBS,slow)" ANTENNA_ROUNDS=3

@@ -9,21 +9,19 @@ is placed four times. The specification is doc/plan.rst, the ports and registers
 
 **Since release 1.4** the flow builds the top on the strip's outline, 4,372.76 by 1,253.92 um, with release 1.4's
 partition kept as it is and zone 3's SRAM turned by a quarter in a column of its own at the bank's east end
-(doc/plan.rst, section Length with zone 3's SRAM turned). A trial build of that top (runs/strip-turned.rst, trial a)
-fits the outline goal and routes with no violation. Its sign-off passed 25 checks and failed antenna on one clock
-input, and LVS and levels for want of the partition's sign-off in its build; with the antenna rounds mended and
-release 1.4's partition sign-off beside it, antenna, routing, grid, macros, DRC, LVS and levels passed. Flat timing of
-the trial met setup and hold in both modes, but one budget is not covered: `zone_data` at `u_channel_0` at ss, 7.622
-ns against its maximum of 7.5. The top's ECO stage now sizes up the cells on the paths to partition inputs within 0.15
-ns of their maximum budget (flow/zte/max_budget_eco.tcl); on trial (a)'s routed top it sized up 22 cells and took that
-input to 7.323 ns before the ECO's route (trial d). With that edit the ECO's route has not come clean: trial (d) was
-stopped with 3 violations after about 125 minutes, and trial (e), whose route the flow now stops after 44 passes,
-kept 4, then 5 after two more routes of the violating nets. Every route of the strip leaves its last violations at one
-spot, the north band at the mouth of the west bank gap, where met1 to met3 are used to their full capacity at the
-global route among the zone words' repeaters and their diodes (runs/strip-turned.rst, section North band hotspot).
-A release run at f3ab76e built the partition with SIGNOFF PASS and release 1.4's figures, and was stopped in the
-top's first route, since its ECO would have repeated trial (e). No release run of this flow has ended, so release 2.0
-is not marked, and every figure in the table below is still release 1.4's.
+(doc/plan.rst, section Length with zone 3's SRAM turned). A trial build of the flow at f3ab76e (runs/strip-turned.rst,
+trial e: release 1.4's partition, the top rebuilt on the outline through its ECO stage) fits the outline goal and
+passed every check of the top's sign-off but record, whose figures differ from release 1.4's recorded ones: setup
++0.060 ns at ss (at zone 3's SRAM address pin, an estimate), hold +0.013 ns at ff, port skew 0.285 ns, static drop
+1.06% (zone 3's SRAM 1.01%), 0 router violations, DRC, LVS and antennas passing, 230.3 mW. Its flat timing met setup
+and hold in both modes and covered every budget at every instance (doc/budgets.rst, section On the outline):
+`zone_data` at `u_channel_0`, which missed at 7.622 ns against 7.5 on the first trial of the outline (trial a), is at
+7.170 ns since the ECO stage sizes up the cells on the paths to partition inputs within 0.15 ns of their maximum
+budget (flow/zte/max_budget_eco.tcl). Its targets passed but the partition's utilization, and its scan shift and
+four-state runs passed. This is a trial build, not a release run: the release run of this flow (about five hours and
+a half) has not been made, so release 2.0 is not marked, and every figure in the table below is still release 1.4's.
+A release run at f3ab76e built the partition with SIGNOFF PASS, release 1.4's figures and its routed DEF, and was
+stopped in the top's first route.
 
 **Release 1.4.** The partition `zte_channel` is signed off (SIGNOFF PASS). The top `zte` is not signed off: it
 ends SIGNOFF OPEN with 28 checks passed, and the one open check is the outline goal, which release 1.4's strip,
@@ -33,10 +31,10 @@ and LVS pass at both levels, and flat timing covers every partition budget. Unde
 
 ![Top level](doc/images/zte_layout.png)
 
-The picture shows the routed top of the trial build on the outline (`6_final.odb` of its ECO stage, before the
-antenna mend, cells only, drawn by flow/zte/images.tcl at 7 um a pixel): the four partitions at the ends, three
-columns of two SRAMs and zone 3's SRAM standing turned at the bank's east end, and the top's logic spread at a
-density of 0.30 over the bands and the middle channel.
+The picture shows the routed top of trial (e) on the outline (`6_final.odb` of its ECO stage, cells only, drawn by
+flow/zte/images.tcl at 7 um a pixel with ZTE_IMAGE_UM_PER_PIXEL=7): the four partitions at the ends, three columns of
+two SRAMs and zone 3's SRAM standing turned at the bank's east end, and the top's logic spread at a density of 0.30
+over the bands and the middle channel.
 
 ## Status
 
@@ -82,43 +80,42 @@ to 5.977 ns at ss (release 1.3: 3.390 to 2.868), 1.848 to 3.316 ns at tt and 1.1
 now fails when a clock of any view has a minimum clock tree path above its maximum; the check fails on release
 1.3's top view (`make views-cases`, in CI).
 
-Open, in signoff/pending with its cause: the partition's utilization, and the `zone_data` budget at `u_channel_0`.
-Open and not in signoff/pending, since no sign-off of the flow's top has run since: a clean ECO route of the top with
-the maximum budget edit (the north band hotspot, above). The
-outline goal was missed through release 1.4, because no partition narrow enough for the outline routed: A to D at 50%
-(runs/partition-utilization.rst), E1 to E5 at the strip's outline (runs/strip-outline.rst) and W1 to W10 at 322.92 um
-(runs/partition-outline.rst), nineteen attempts in all. The length is now taken from the bank instead. Of two
-placements of zone 3's turned SRAM tried at the top's global route, (a) at the bank's east end had no overflow at its
-first route, setup +0.127 ns and hold +0.100 ns, and (b) in the middle of the bank ended its repairs with 6 routing
-cells over and guides over an SRAM interior. Trial (a) was taken to GDS and through sign-off and flat timing: setup
-+0.355 ns at ss, hold +0.017 ns at ff, static drop 0.87% (zone 3's SRAM 0.81%), DRC, LVS, routing, grid, macros and
-antennas pass once the antenna rounds give a clock input more than one diode. The `zone_data` miss runs from zone 3's
-lower read registers beside the turned SRAM over about 3.4 mm and ten repeaters to P0, 5.98 ns of wire at 1.76 ns a mm
-against the plan's 0.75. The global route's estimate of that path was about 1.3 ns short, so the fix is made in the
-ECO stage against the extracted parasitics (above). The trial's power on the workload, 107.9 mW, is release 1.4's
-230.3 mW less four times the partition's 30.6 mW: the sign-off counts each partition copy with its own run's power
-(`signoff help levels`), and the trial's build held no partition sign-off; this is arithmetic, not measured by a run
-with the partition's sign-off beside it. The review of the change is in doc/design_review.rst (rows T1 to T5 and U1 to
-U7).
+Open, in signoff/pending with its cause: the partition's utilization, and the `zone_data` budget at `u_channel_0`,
+which trial (e) covers and no release run has covered yet. The outline goal was missed through release 1.4, because no
+partition narrow enough for the outline routed: A to D at 50% (runs/partition-utilization.rst), E1 to E5 at the
+strip's outline (runs/strip-outline.rst) and W1 to W10 at 322.92 um (runs/partition-outline.rst), nineteen attempts in
+all. The length is now taken from the bank instead. Of two placements of zone 3's turned SRAM tried at the top's
+global route, (a) at the bank's east end had no overflow at its first route, setup +0.127 ns and hold +0.100 ns, and
+(b) in the middle of the bank ended its repairs with 6 routing cells over and guides over an SRAM interior. Trial (a)
+was taken to GDS and through sign-off and flat timing: setup +0.355 ns at ss, hold +0.017 ns at ff, static drop 0.87%
+(zone 3's SRAM 0.81%), DRC, LVS, routing, grid, macros and antennas pass once the antenna rounds give a clock input
+more than one diode. The `zone_data` miss runs from zone 3's lower read registers beside the turned SRAM over about
+3.4 mm and ten repeaters to P0, 5.98 ns of wire at 1.76 ns a mm against the plan's 0.75. The global route's estimate
+of that path was about 1.3 ns short, so the fix is made in the ECO stage against the extracted parasitics (above). The
+trial's power on the workload, 107.9 mW, is release 1.4's 230.3 mW less four times the partition's 30.6 mW: the
+sign-off counts each partition copy with its own run's power (`signoff help levels`), and the trial's build held no
+partition sign-off; trial (e), with release 1.4's partition sign-off in its build, read 230.3 mW. The review of the
+change is in doc/design_review.rst (rows T1 to T5 and U1 to U7).
 
-Not run: a release run of the flow since release 1.4 to its end (about four hours and a half with the ECO's route of
-trial a, estimate), its views, its `--release` bars, doc/budgets.rst's column for the new floorplan, and flat timing of
-the maximum budget edit after the ECO's route.
+Not run: a release run of the flow since release 1.4 to its end (partition 55 minutes, the top to its first route
+about 70, its ECO stage 148, sign-off, views and release bars about an hour, from trial e and the run at f3ab76e), its
+views, its `--release` bars and the recorded figures.
 
 Weaknesses: the top's routes on the outline stand at the edge of what the north band holds at the west bank gap's
-mouth. Trial (a)'s ECO route cleared the spot only in its 44th pass, and with the maximum budget edit (59 nets routed
-again, against 17 without it) the ECO's route of trials (d) and (e) did not clear it; moving the cells at the
-violations or routing their nets again did not clear it on trial (a)'s first route, and keeping a third of met1 to
-met3 back there at the global route overflowed 664 routing cells (runs/strip-turned.rst, section North band hotspot).
-The ECO's route is capped at 44 passes, so a route that does not clear ends with its violations in the route's report
-and the sign-off, not in a longer run. The partition's clock slew passes by 0.2 ps at tt
-(149.8 against 150 ps). Two attempts at its cause, registers moved to nearer leaves at the tree stage and a lower
-bound in the ECO, each broke another check (port skew 0.309 ns against 0.3, and a split zone 6 leaf at 241 ps) and
-were not kept (runs/partition-clock-slew.rst). In the flat top views some data arcs moved by up to 0.70 ns at ss from
-the views of release 1.3, the most at the partition chains' scan inputs. The moves come from the clock ports' driving
-cell, the SDC's output load and the partition's own views, whose input arcs include the delay of their SDC's driving
-cell, which the top's build and sign-off still link. The flat views carry no supply pins (doc/integration.rst, section
-Views).
+mouth, where met1 to met3 are used to their full capacity at the global route among the zone words' repeaters and
+their diodes. Every route of the strip leaves its last violations there; only a new route of the whole top, in trial
+(a)'s ECO and in trial (e)'s first antenna round, has cleared them, and none of the changes tried at the spot did
+(runs/strip-turned.rst, section North band hotspot). The ECO stage's route is capped at 44 passes with two retries,
+which on trial (e) ended at 5 violations before the antenna round cleared them; a change anywhere before the ECO
+stage's route gives it another course, which may not end clean. The ECO stage takes 148 minutes. Setup at ss fell from
++0.355 ns (trial a) to +0.060 ns, at zone 3's SRAM address pin (estimate); which ECO edit moved it was not traced. The
+partition's clock slew passes by 0.2 ps at tt (149.8 against 150 ps). Two attempts at its cause, registers moved to
+nearer leaves at the tree stage and a lower bound in the ECO, each broke another check (port skew 0.309 ns against
+0.3, and a split zone 6 leaf at 241 ps) and were not kept (runs/partition-clock-slew.rst). In the flat top views some
+data arcs moved by up to 0.70 ns at ss from the views of release 1.3, the most at the partition chains' scan inputs.
+The moves come from the clock ports' driving cell, the SDC's output load and the partition's own views, whose input
+arcs include the delay of their SDC's driving cell, which the top's build and sign-off still link. The flat views
+carry no supply pins (doc/integration.rst, section Views).
 
 ## Building and testing
 
