@@ -631,8 +631,13 @@ recorded ones (a release run with ``--record`` writes them)::
 
 The worst setup path at ss ends at zone 3's SRAM address pin ``addr0[8]``
 from ``u_column.word_start``, +0.060 ns, an estimate since the SRAM's timing
-view is typical only; trial (a)'s worst was +0.355 ns. Which ECO edit moved it
-was not traced.
+view is typical only; trial (a)'s worst was +0.355 ns on the same path. The
+data arrive at 15.918 ns against 15.902 on trial (a), but the SRAM's clock pin
+``clk0`` is clocked at 16.205 ns against 16.485: trial (a)'s ECO had put a
+``buf_8`` in front of that pin as a partition input over the antenna limit,
+and with the antenna fix it is a clock input and gets a diode instead, so the
+buffer's 0.28 ns of capture delay is gone (``clkbuf_leaf_7_clock_bank``
+drives the pin directly, at a slew of 0.54 ns).
 
 Flat timing met setup and hold in both modes at ss and ff (func: +0.060 ns at
 ss, hold +0.013 ns at ff) and covered every budget at every instance:

@@ -108,14 +108,15 @@ their diodes. Every route of the strip leaves its last violations there; only a 
 (runs/strip-turned.rst, section North band hotspot). The ECO stage's route is capped at 44 passes with two retries,
 which on trial (e) ended at 5 violations before the antenna round cleared them; a change anywhere before the ECO
 stage's route gives it another course, which may not end clean. The ECO stage takes 148 minutes. Setup at ss fell from
-+0.355 ns (trial a) to +0.060 ns, at zone 3's SRAM address pin (estimate); which ECO edit moved it was not traced. The
-partition's clock slew passes by 0.2 ps at tt (149.8 against 150 ps). Two attempts at its cause, registers moved to
-nearer leaves at the tree stage and a lower bound in the ECO, each broke another check (port skew 0.309 ns against
-0.3, and a split zone 6 leaf at 241 ps) and were not kept (runs/partition-clock-slew.rst). In the flat top views some
-data arcs moved by up to 0.70 ns at ss from the views of release 1.3, the most at the partition chains' scan inputs.
-The moves come from the clock ports' driving cell, the SDC's output load and the partition's own views, whose input
-arcs include the delay of their SDC's driving cell, which the top's build and sign-off still link. The flat views
-carry no supply pins (doc/integration.rst, section Views).
++0.355 ns (trial a) to +0.060 ns, at zone 3's SRAM address pin (estimate), because the antenna fix gives that SRAM's
+clock pin a diode where trial (a)'s ECO had put a buf_8, whose 0.28 ns of capture delay is gone. The partition's clock
+slew passes by 0.2 ps at tt (149.8 against 150 ps). Two attempts at its cause, registers moved to nearer leaves at the
+tree stage and a lower bound in the ECO, each broke another check (port skew 0.309 ns against 0.3, and a split zone 6
+leaf at 241 ps) and were not kept (runs/partition-clock-slew.rst). In the flat top views some data arcs moved by up to
+0.70 ns at ss from the views of release 1.3, the most at the partition chains' scan inputs. The moves come from the
+clock ports' driving cell, the SDC's output load and the partition's own views, whose input arcs include the delay of
+their SDC's driving cell, which the top's build and sign-off still link. The flat views carry no supply pins
+(doc/integration.rst, section Views).
 
 ## Building and testing
 
