@@ -11,25 +11,21 @@ specified in *Quornet-ZTE specification* and its ports and registers in
 *Quornet-ZTE ports and registers*.
 
 The figures of these notes that come from a run are taken from the release
-run of release 1.2, a clean build whose flow equals 7e86a72 (*Quornet-ZTE*,
-section Status), and each table or paragraph names the part of that run that
-gave them, except where it names the release run of release 1.3. Release 1.3
-changed only the top's ECO stage: it added 201 cells (antenna buffers and
-diodes, and buffers at 92 ``smp_data`` pins of P0 and P1) and rerouted the ends
-of their nets. Pins, outline, floorplan and the partition are those of release
-1.2. Its sign-off gives setup +0.308 ns at ss, +3.894 ns at tt and +4.545 ns at
-ff, hold +0.279, +0.108 and +0.054 ns, port skew 0.316 ns, 230.25 mW and 1.07%
-of drop at the top, and no antenna violation. Positions are given in um from the strip's south-west corner. They
-were read from the release run's routed top after its ECO stage
-(``6_final.odb`` of ``make top-eco``), which sign-off reads, and the hand-off
-abstract holds the same pins. Timing, power and drop come from the two
-sign-off runs of the release run, the top's (``build/signoff/zte``) and the
-partition's (``build/signoff/zte_channel``), and from flat timing (``make
-flat``) on the netlists and parasitics of both. The partition is signed off.
-In release 1.3 the top ends sign-off open on the outline goal alone (22
-antenna nets were open in release 1.2). Setup, hold, port skew, slew,
-capacitance and antennas pass at every corner, and routing, DRC and LVS pass at
-both levels.
+run of release 2.0, a clean build at c499105 (*Quornet-ZTE*, section Status).
+Each table or paragraph names the part of that run that gave it: the top's
+sign-off (``build/signoff/zte``), the partition's sign-off
+(``build/signoff/zte_channel``), flat timing (``make flat``) on the netlists
+and parasitics of both, or the routed top after its ECO stage (``6_final.odb``
+of ``make top-eco``), which sign-off reads. The partition is release 1.4's,
+rebuilt unchanged, and its figures are those of release 1.4's partition.
+Positions are given in um from the strip's south-west corner.
+
+The partition is signed off. The top's sign-off gives setup +0.060 ns at ss,
++3.581 ns at tt and +4.413 ns at ff, hold +0.189, +0.038 and +0.013 ns, port
+skew of at most 0.285 ns, 230.3 mW and 1.06% of drop. Setup, hold, port skew,
+slew, capacitance, antennas, routing, DRC and LVS pass at both levels. The
+worst setup path ends at an SRAM address pin, and that slack, the power and the
+drop are estimates (section Zone memories).
 
 Instance
 ========
@@ -49,7 +45,7 @@ The strip is 4,372.76 by 1,253.92 um (5,483,091 um\ :sup:`2`), the outline
 fixed with the neighbours, with its long edges facing them. The partitions and
 the SRAM bank fill the middle rows. The south band (y 5.44 to 155.04) and the
 north band (y 1,077.65 to 1,248.48) hold the top's logic along the edges that
-face the neighbours. The positions below were read from the floorplan by
+face the neighbours. The positions below were read from the routed top by
 flow/zte/pin_report.tcl.
 
 .. list-table::
@@ -326,7 +322,8 @@ Partition scan pins
 -------------------
 
 Each partition's chains enter and leave through eight pins below its west end,
-0.92 um apart.
+0.92 um apart. Under ``u_channel_0`` and ``u_channel_2`` the first two are
+1.84 um apart, with bit 7 of the channel's first sample between them.
 
 .. list-table::
    :header-rows: 1
@@ -373,9 +370,10 @@ Clocks
 every other rising edge of ``clk`` at the strip's pins. Paths between the two
 clocks are timed as synchronous paths one ``clk`` period long, so the chip's
 clock tree must balance the two clocks against each other like one clock. The
-``clk`` pin is at x 2,363.71 on the south edge and the ``axi_clk`` pin at
-y 1,231.14 on the west end, about 2.4 mm apart. Uncertainty, port delays,
-drivers and loads are given in *Quornet-ZTE specification*, section Clocks.
+``clk`` pin is at x 2,176.03 on the south edge and the ``axi_clk`` pin at
+y 1,231.14 on the west end, 2.18 mm apart along the strip and 1.23 mm across
+it. Uncertainty, port delays, drivers and loads are given in *Quornet-ZTE
+specification*, section Clocks.
 
 The port delays count from the clock arrival at the block's own registers,
 not from the clock pin. Each is referred to the register nearest the mean
@@ -389,10 +387,11 @@ Insertion delay
 ---------------
 
 The table gives the delay from each clock pin to the clock pins inside, in ns,
-as the late arrival with extracted parasitics. The top's registers are taken
-from the clock arrival of every register clock pin in the top sign-off's
-timing runs. The partitions' registers are taken from flat timing across both
-levels, which gives the mean of each instance's registers at ss and ff only.
+with extracted parasitics, each pin's arrival taken midway between its early
+and late arrival under the 5% OCV derates. The top's registers are taken from
+the clock arrival of every register clock pin in the top sign-off's timing
+runs. The partitions' registers are taken from flat timing across both levels,
+which gives the mean of each instance's registers at ss and ff only.
 
 .. list-table::
    :header-rows: 1
@@ -404,53 +403,98 @@ levels, which gives the mean of each instance's registers at ss and ff only.
      - ff
      - Run
    * - ``clk`` registers of the top (820), min / mean / max
-     - 5.199 / 5.542 / 5.863
-     - 2.906 / 3.092 / 3.259
-     - 1.878 / 2.000 / 2.118
+     - 5.697 / 5.925 / 6.246
+     - 3.157 / 3.272 / 3.470
+     - 2.051 / 2.120 / 2.243
      - top sign-off
    * - ``axi_clk`` registers of the top (134), min / mean / max
-     - 5.408 / 5.557 / 5.790
-     - 2.961 / 3.050 / 3.182
-     - 1.951 / 2.008 / 2.090
+     - 5.433 / 5.627 / 5.912
+     - 2.978 / 3.080 / 3.233
+     - 1.960 / 2.024 / 2.132
      - top sign-off
    * - registers of ``u_channel_0`` to ``u_channel_3``, mean
-     - 5.848, 5.848, 5.549, 5.549
+     - 5.690, 5.689, 5.794, 5.797
      - not run
-     - 2.158, 2.157, 2.063, 2.063
+     - 2.106, 2.105, 2.132, 2.134
      - ``make flat``
 
 The SRAM clock pins lie on the trunk, ahead of the register trees, and are
-clocked earlier than the registers: zone 3's ``clk0``, the capture clock of
-the worst setup path, is reached at 3.385 ns at ss. The SRAM pins were not
-read as a group in this run.
+clocked earlier than the registers, at 3.813 to 4.381 ns at ss. Zone 3's
+``clk0``, the capture clock of the worst setup path, is reached at 4.299 ns at
+ss. The table gives each pin as timed in OpenROAD on the routed top with
+sign-off's SPEF and constraints, one corner a session, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - ``clk0``, ``clk1`` at ss
+     - at tt
+     - at ff
+   * - zone 0
+     - 4.201, 3.813
+     - 2.331, 2.134
+     - 1.504, 1.384
+   * - zone 1
+     - 4.197, 4.381
+     - 2.328, 2.481
+     - 1.501, 1.616
+   * - zone 2
+     - 4.347, 4.357
+     - 2.452, 2.464
+     - 1.600, 1.605
+   * - zone 3 (turned)
+     - 4.299, 4.376
+     - 2.427, 2.478
+     - 1.583, 1.614
+   * - zone 4
+     - 3.944, 4.212
+     - 2.220, 2.363
+     - 1.446, 1.540
+   * - zone 5
+     - 3.825, 4.324
+     - 2.142, 2.447
+     - 1.390, 1.596
+   * - zone 6
+     - 4.251, 4.281
+     - 2.392, 2.415
+     - 1.558, 1.574
 
 Sign-off checks the skew of the port registers against the mean of their
-clock, and it passes at every corner. For ``clk`` the figure is 0.345 ns at
+clock, and it passes at every corner. For ``clk`` the figure is 0.216 ns at
 ss against a limit of 0.5 ns, the latest port register being
-``u_delay_line.settings[3].stage_source[10]`` at 5.860 ns, and 0.165 ns at tt
-and 0.098 ns at ff. For ``axi_clk`` it is 0.182 ns at ss against 0.727 ns.
+``zone[5].u_zone_read.upper_word[10]`` at 6.141 ns, and 0.104 ns at tt and
+0.066 ns at ff. For ``axi_clk`` it is 0.285 ns at ss against 0.727 ns, the
+latest being ``u_axi.zone_wdata[13]`` at 5.912 ns, and 0.153 ns at tt and
+0.108 ns at ff.
 
-At the clock tree stage (``make top-clock-report``, placement parasitics) the
-``clk`` registers of the top are reached at 5.263 to 5.622 ns at ss, those of
-the partitions at 5.253 to 5.905 ns, counting the partition's own tree from
-its timing view (2.505 to 3.149 ns at ss), and the ``axi_clk`` registers at
-5.578 to 5.874 ns, later than ``clk`` by the lag that routing takes back. The
-ECO stage reads the routed clocks against the extracted parasitics and aligns
-them only where hold misses by more than 0.1 ns, which it did not in the
-release run.
+At the clock tree stage (flow/zte/clock_report.tcl as ``make
+top-clock-report`` runs it, on the tree stage's database with placement
+parasitics) the ``clk`` registers of the top are reached at 5.325 to 5.674 ns
+at ss, those of the partitions at 5.198 to 5.929 ns, counting the partition's
+own tree from its timing view (2.505 to 3.149 ns at ss), and the ``axi_clk``
+registers at 5.587 to 5.904 ns, 0.313 ns after the top's ``clk`` registers on
+average. Routed and extracted, the top's ``clk`` registers are reached 0.502
+ns later on average than at the tree stage and the ``axi_clk`` registers
+0.109 ns earlier. The ECO
+stage reads the routed clocks against the extracted parasitics and aligns them
+only where hold misses by more than 0.1 ns. The routed top's worst hold before
+the ECO was -0.074 ns, so it aligned none.
 
 Phase of ``axi_clk``
 --------------------
 
 The block is signed off with the rising edges of the two clocks coincident at
-their pins. Inside, the ``axi_clk`` registers are clocked level with the
-``clk`` registers, 0.015 ns later at ss, 0.042 ns earlier at tt and 0.008 ns
-later at ff between the means above, and sign-off times the paths between the
-clocks with that offset. The tree stage aims the AXI tree 0.40 ns after the
-latest ``clk`` branch, because routing brings it forward by about that much
-(*Top clock tree*, section AXI tree lag). Any skew between the two pins adds to
-the offset. Timed in OpenROAD on the release run's final top with sign-off's
-SPEF, one corner a session, the paths between the clocks keep these slacks:
+their pins. Inside, the ``axi_clk`` registers are clocked ahead of the ``clk``
+registers, by 0.298 ns at ss, 0.191 ns at tt and 0.096 ns at ff between the
+means above, and sign-off times the paths between the clocks with that offset.
+The tree stage aims the AXI tree 0.40 ns after the latest ``clk`` branch,
+because routing brings it forward (*Top clock tree*, section AXI tree lag). On
+this strip routing brought it forward by 0.61 ns at ss against the top's
+``clk`` registers, more than the lag. Any skew between the two pins adds to the
+offset. Timed in OpenROAD on the release run's final top with sign-off's SPEF
+and constraints, one corner a session, the paths between the clocks keep these
+slacks:
 
 .. list-table::
    :header-rows: 1
@@ -459,15 +503,21 @@ SPEF, one corner a session, the paths between the clocks keep these slacks:
      - Setup at ss (ns)
      - Hold at ff (ns)
    * - ``axi_clk`` to ``clk``
-     - +0.74 (to ``addr0[2]`` of zone 3's SRAM, an estimate)
-     - +0.10 (to ``u_zone_access.zone_ack``)
+     - +0.191 (``u_axi.zone_req`` to ``addr0[2]`` of zone 3's SRAM, an
+       estimate)
+     - +0.013 (``u_axi.cfg_mode[4]`` to
+       ``u_delay_line.settings[1].stage_mode[4]``)
    * - ``clk`` to ``axi_clk``
-     - +2.11 (to ``u_axi.s_axi_rdata[10]``)
-     - +0.32 (to ``u_core_ready.first_stage``)
+     - +2.184 (to ``u_axi.s_axi_rdata[20]``)
+     - +0.284 (to ``u_axi.s_axi_rdata[10]``)
 
-An ``axi_clk`` pin edge that arrives early by more than 0.10 ns against its
-``clk`` edge therefore breaks hold inside the block, and one that arrives late
-by more than 0.32 ns breaks hold of the crossing into the AXI side.
+The ``axi_clk`` to ``clk`` hold path is also the worst hold path of the whole
+block at ff. An ``axi_clk`` pin edge that arrives early by more than 0.013 ns
+against its ``clk`` edge therefore breaks hold inside the block. One that
+arrives late by more than 0.191 ns breaks setup at zone 3's SRAM (an
+estimate), and one late by more than 0.284 ns breaks hold of the crossing into
+the AXI side. The chip's clock tree must keep the two pin edges within these
+bounds at every corner.
 
 Resets
 ======
@@ -577,28 +627,31 @@ top of these figures, and it is the chip's own budget.
      - ``VDD`` drop
      - ``VSS`` drop
      - Limit
-   * - top, ``build/signoff/zte``, release run
-     - 230.2 mW (estimate)
-     - 19.3 mV, 1.07% (estimate)
-     - 18.2 mV, 1.01% (estimate)
+   * - top, top sign-off
+     - 230.3 mW (estimate)
+     - 19.1 mV, 1.06% (estimate)
+     - 17.4 mV, 0.97% (estimate)
      - 2%
-   * - partition, ``build/signoff/zte_channel``, release run
+   * - partition, partition sign-off
      - 30.6 mW per instance
      - 0.57 mV, 0.032%
      - 0.33 mV, 0.018%
      - 1%
    * - both levels added
      -
-     - 1.10%
-     - 1.03%
+     - 1.09%
+     - 0.98%
      - 3%
 
 The top's worst drops lie at the SRAMs in the middle of the strip, farthest
-from both ends (``VDD`` at zone 5's SRAM, x 2,009.58, y 365.5, and ``VSS`` at
-zone 1's, x 2,009.58, y 869.38). Of the top's 230.2 mW, the four partitions
-count 122.4 mW (30.6 mW each, from the partition's own workload run), the
-seven SRAMs about 102 mW (4.58 mW each from their typical view plus the
-specification's 10 mW each), and the top's own cells 5.8 mW.
+from both ends (``VDD`` at zone 5's SRAM, x 1,969.1, y 365.5, and ``VSS`` at
+zone 1's, x 1,969.1, y 869.38). Zone 3's turned SRAM, which takes its supply
+through its own met5 rails, drops 18.2 mV (1.01%) on ``VDD`` and 17.2 mV
+(0.95%) on ``VSS``, within the range of the upright SRAMs (15.8 to 19.1 mV on
+``VDD``, 13.9 to 17.4 mV on ``VSS``). Of the top's 230.3 mW, the four
+partitions count 122.4 mW (30.6 mW each, from the partition's own workload
+run), the seven SRAMs about 102 mW (4.58 mW each from their typical view plus
+the specification's 10 mW each), and the top's own cells 5.9 mW.
 
 Keep-outs
 =========
@@ -606,7 +659,7 @@ Keep-outs
 The hand-off abstract of the top obstructs li1 and met1 to met5 over the whole
 outline. The top routes signals on met1 to met5 and its clock trees on met3 to
 met5, and met5 carries both the supply straps and the wires that cross the
-partitions (117 mm of signal wire on met5 in the top sign-off). Because met5
+partitions (146 mm of signal wire on met5 in the top sign-off). Because met5
 is the kit's top routing layer, the chip may route on no layer over the strip
 and must reach every pin from outside the outline. The block's DRC was run on the
 strip alone, and spacing between its edge pins and the neighbours' shapes is
@@ -635,9 +688,10 @@ free inside the strip and need nothing from the chip.
        registers and their two clock gates are placed by script
      - ``flow/zte/blockages.tcl``, ``flow/zte/read_registers.tcl``
    * - no standard cell rows
-     - 2.19 to 2.87 um around every SRAM, and 2.30 um at the west and east
-       edges and 2.72 um at the north and south edges of every partition, as
-       measured on the routed top
+     - 2.19 to 2.87 um around every upright SRAM, 2.06 (east) to 4.17 um
+       (north) around zone 3's, and 2.30 um at the west and east edges and
+       2.72 um at the north and south edges of every partition, as measured on
+       the routed top
      - the flow's row cutting around macros
    * - no met1 rail or met4 strap of the top's grid
      - 2 um around every upright SRAM and partition, and at least 1 um from
@@ -722,11 +776,11 @@ the macro's delays. These figures rest on that view and are estimates:
 
 - the setup and hold slack at ss and ff of every path that starts or ends at
   an SRAM pin, in sign-off and in flat timing, among them the top's worst
-  setup path (+0.313 ns at ss, ``u_column.word_start`` to ``addr0[5]`` of
+  setup path (+0.060 ns at ss, ``u_column.word_start`` to ``addr0[8]`` of
   zone 3's SRAM) and the ``zone_data`` rows of *Partition port budgets*
 - the SRAMs' share of the top's power, 4.58 mW each from the typical view
   plus the 10 mW that the specification assumes for each, and with it the
-  top's 230.2 mW
+  top's 230.3 mW
 - the top's static drop, which follows from that power
 - the arcs through the SRAMs in the top's timing views at ss and ff
 
@@ -952,12 +1006,13 @@ the wires' resistance and gave 1.900 to 2.561 ns, and the top was balanced to
 that figure.
 
 Flat timing (``make flat``) reads the final netlists and the extracted
-parasitics of both levels. On the release run of release 1.3 its worst setup
-slack is the top sign-off's, +0.308 ns at ss in mode ``func`` at an SRAM
-address pin, an estimate (section Zone memories), and hold is met in every mode
-and corner (worst +0.054 ns at ff). Every path through a partition pin keeps
-positive setup and hold slack. Every budget of *Partition port budgets*,
-section Revised set, is covered at every instance; the closest minimum is
-``scan_in`` at ``u_channel_1`` at ff, 0.012 ns against 0.0, and ``smp_data``
-reaches ``u_channel_0`` at ss at -0.173 ns against -0.2 ns (-0.201 ns in
-release 1.2). Flat timing was run at ss and ff only.
+parasitics of both levels. On the release run its worst setup slack is the top
+sign-off's, +0.060 ns at ss in mode ``func`` at an SRAM address pin, an
+estimate (section Zone memories), and hold is met in every mode and corner
+(worst +0.013 ns at ff). Every path through a partition pin keeps positive
+setup and hold slack. Every budget of *Partition port budgets*, section
+Revised set, is covered at every instance. The closest maximum is ``smp_data``
+at ``u_channel_1`` at ss, 5.824 ns against 6.0 ns, and ``zone_data`` reaches
+``u_channel_0`` at 7.170 ns against its maximum of 7.5 ns. The closest minimum
+is ``scan_in`` at ``u_channel_3`` at ff, 0.060 ns against 0.0. Flat timing was
+run at ss and ff only.
