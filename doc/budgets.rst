@@ -659,18 +659,16 @@ whole design missed setup by -0.170 ns at SRAM address pins behind a hold cell
 on ``u_axi.zone_req``, which the AXI tree's new phase removed
 (*Top clock tree*, section AXI tree lag).
 
-On the outline (trial e)
-------------------------
+On the outline
+--------------
 
 The floorplan of the strip on its outline (zone 3's SRAM turned at the bank's
 east end, *Quornet-ZTE specification*, section Length with zone 3's SRAM
-turned) changes where every instance stands. The figures below come from trial
-(e) of runs/strip-turned.rst, a trial build of the flow at f3ab76e (release
-1.4's partition, the top rebuilt on the outline and through its ECO stage), not
-from a release run; a release run of this flow replaces them. ``make flat``
-read the trial top's sign-off netlists and parasitics and release 1.4's
-partition sign-off. The rows were written by tests/flat/rst_table.py from that
-run's ``flat.csv``, in the same way as the table above.
+turned) changes where every instance stands. The figures below come from the
+release run of release 2.0, a clean build at c499105, where ``make flat`` read
+the top's and the partition's sign-off netlists and parasitics. The partition
+is release 1.4's, unchanged. The rows were written by tests/flat/rst_table.py
+from that run's ``flat.csv``, in the same way as the table above.
 
 .. list-table::
    :header-rows: 1
@@ -819,7 +817,9 @@ run's ``flat.csv``, in the same way as the table above.
      - 10.242 / 0.293, 4.775 / 0.568
 
 Every budget is covered at every instance. ``zone_data`` at P0 is 7.170 ns
-against 7.5 (7.622 ns on trial a, before the ECO's maximum budget edit); the
+against 7.5 (7.622 ns on the first trial of the outline, *Strip with zone 3
+turned*, trial a, before the ECO stage sized up the cells on the paths to
+partition inputs within 0.15 ns of their maximum). The
 closest maximum is ``smp_data`` at P1 (5.824 ns against 6.0, ss), and the
 closest minimum ``scan_in`` at P3 (0.060 ns against 0.0, ff). The whole design
 meets setup and hold flat in all four sessions: +0.060 ns at ss in mode

@@ -520,8 +520,10 @@ now buffers the partition inputs that come within 0.08 ns of their minimum
        Clock trees still state release 1.4's floorplan, and no riser was named
        for P3's clock driver.
      - medium
-     - Those sections are marked as release 1.4's until a candidate is
-       adopted; the east arm's tap drives the drivers of P2 and P3.
+     - Those sections were marked as release 1.4's until trial (a) was
+       adopted. Outline now gives the floorplan in force, and Strip length
+       and Channels and gaps keep release 1.4's, marked as such. The east
+       arm's tap drives the drivers of P2 and P3.
      - plan text
    * - U7
      - The plan's rules hold for ``ZONES`` from 6 to 8, but at 8 the new

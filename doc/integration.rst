@@ -810,8 +810,8 @@ Views
 partition that is the routed database after its ECO stage (``make
 channel-eco``). For the top it is the routed top after its ECO stage (``make
 top-eco``), with the partition after its ECO merged into its GDS. In the
-release run of release 1.4 both levels' views were written by ``make views``
-at 68b875e (*Quornet-ZTE*, section Status). Nothing of them is committed.
+release run of release 2.0 both levels' views were written by ``make views``
+at c499105 (*Quornet-ZTE*, section Status). Nothing of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -856,35 +856,40 @@ timing view has a minimum clock tree path above its maximum
 (``flow/kit/check_views.py``).
 
 .. list-table:: Clock tree paths (ns, rising edge) of the top's views in the
-                release 1.4 run
+                release 2.0 run
    :header-rows: 1
 
    * - Corner
      - ``clk`` min, max
      - ``axi_clk`` min, max
+     - ``clk`` in release 1.4
      - ``clk`` in release 1.3
    * - ss
+     - 3.703, 6.137
+     - 5.386, 5.866
      - 3.282, 5.977
-     - 5.363, 5.747
      - 3.390, 2.868
    * - tt
+     - 2.075, 3.411
+     - 2.953, 3.209
      - 1.848, 3.316
-     - 2.937, 3.159
      - 1.907, 1.606
    * - ff
+     - 1.345, 2.204
+     - 1.945, 2.117
      - 1.194, 2.201
-     - 1.935, 2.075
      - 1.233, 1.060
 
-The same figures came from the release 1.3 databases, which the release 1.4
-run reproduced, and the partition's views equal release 1.3's. The flat views
+The partition's views give release 1.4's clock tree paths (2.505 to 3.149 ns
+at ss), since its routed database is release 1.4's. The flat views
 carry no ``VDD`` and ``VSS`` pins, which the views written from the database
 listed as plain inputs.
 
 Data arcs against release 1.3
 -----------------------------
 
-Release 1.3's top views were written again by that release's
+This comparison was made on release 1.4's strip, 4,742.6 um long, and was not
+repeated on the outline. Release 1.3's top views were written again by that release's
 ``flow/kit/views.tcl`` on the release 1.4 databases, which are release 1.3's,
 and gave the clock tree paths of release 1.3 in the table above. Compared with
 release 1.4's views arc by arc, each by the largest difference in its table,

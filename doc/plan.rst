@@ -1200,7 +1200,10 @@ reached, both its supplies joined, and the floorplan check. It is then taken
 through detailed route, extraction and flat timing at ss and ff in both modes
 before the floorplan is adopted. The revised budget set stays, and every
 instance is covered at its new position. The partition's utilization target
-stays 50%, and stays open.
+stays 50%, and stays open. Trial (a), zone 3's SRAM at the bank's east end,
+passed and was adopted (*Strip with zone 3 turned* record). Release 2.0 is
+built on it, and its release run (a clean build at c499105) signs off both
+levels with the outline met.
 
 Channels and gaps
 -----------------
@@ -1630,8 +1633,9 @@ stage mends the maximum budgets against the extracted parasitics: each
 partition input edge within 0.15 ns of its maximum at ss is given a maximum
 delay for one setup repair by size-up and buffering, which is lifted again
 after it. On trial (a)'s routed top the repair sized up 22 cells and took
-P0 to 7.323 ns before the ECO's route (estimate); the figure after the route
-has not been measured.
+P0 to 7.323 ns before the ECO's route (estimate). Flat timing in the release
+run of release 2.0 (a clean build at c499105) measures ``zone_data`` at
+7.170 ns at P0 at ss after the ECO's route, and 6.765 ns at P1.
 
 Partition port budgets
 ----------------------
@@ -1686,4 +1690,9 @@ every partition pin keeps positive setup and hold slack (at least +1.754 ns and
 +0.066 ns). The minimum of ``smp_data`` at P0 at ss, -0.201 ns against -0.2 in
 release 1.2 and -0.216 ns in release 1.1, is -0.173 ns, since the top's ECO now
 buffers the partition inputs within 0.08 ns of their minimum (*Top: the minimum
-budget of smp_data at P0*).
+budget of smp_data at P0*). On the outline, in the release run of release
+2.0 (a clean build at c499105), every budget is again covered at every
+instance, the closest maximum ``smp_data`` at P1 (5.824 ns against 6.0) and the
+closest minimum ``scan_in`` at P3 at ff (0.060 ns against 0.0), and every
+partition pin keeps at least +1.960 ns of setup and +0.111 ns of hold slack
+(*Partition port budgets*, section On the outline).

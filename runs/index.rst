@@ -798,3 +798,23 @@ placed standard-cell area without taps and fill.
      - not run at the top
      - not run
      - strip-turned.rst
+   * - channel, release 2.0 (clean build at c499105)
+     - zte_channel
+     - sign-off, PASS
+     - +0.445
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 156,277
+     - strip-turned.rst
+   * - top, release 2.0 (clean build at c499105)
+     - zte
+     - sign-off, PASS (outline met)
+     - +0.060 (estimate, SRAM address pin)
+     - 0
+     - +0.013 ff (+0.038 tt, +0.189 ss)
+     - 0 at the first route; the global route equals trial (a)'s
+     - 0 router violations, DRC clean; 0 antenna nets
+     - 162,935
+     - strip-turned.rst

@@ -4,19 +4,19 @@ zte,bench_latency_cycles,8
 zte,bench_screen_cycles,256
 zte,bench_workload_end_ns,873301
 zte,bench_workload_start_ns,854684
-zte,cell_area_um2,169476
-zte,core_area_um2,5.88152e+06
-zte,die_area_um2,5.94684e+06
-zte,excepted_endpoints,2052
+zte,cell_area_um2,162935
+zte,core_area_um2,5.42179e+06
+zte,die_area_um2,5.48309e+06
+zte,excepted_endpoints,1724
 zte,exceptions,8
-zte,hold_slack_ns,0.053964
+zte,hold_slack_ns,0.012587
 zte,max_delays_ns,52.121
 zte,period_ns,12.121
-zte,power_mw,230.251
-zte,setup_slack_ns,0.307763
+zte,power_mw,230.305
+zte,setup_slack_ns,0.060282
 zte,synth_cells,3651
-zte,timed_endpoints,10372
-zte,wire_length_um,3.80794e+06
+zte,timed_endpoints,10208
+zte,wire_length_um,3.58522e+06
 zte_channel,bench_cycles,6161
 zte_channel,bench_screen_cycles,256
 zte_channel,cell_area_um2,156277

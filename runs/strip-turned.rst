@@ -675,24 +675,39 @@ repeated trial (a)'s global route and first route passes (32,734, 19,129,
 16,107, 8,409, 6,500) and was stopped in its first route once trial (e)'s
 first retry had run slowly, on the view that its ECO would repeat trial (e)'s
 and not end clean. Trial (e)'s antenna rounds then cleared the route, so that
-run would most likely have ended clean; it was stopped too early. No release
-run has been made with the antenna fix.
+run would most likely have ended clean; it was stopped too early.
+
+The release run of release 2.0 at c499105 (whose flow differs from f3ab76e only
+in a comment) ran to its end in a clean clone with an empty build folder and
+HOME. The partition took 47 minutes, with a routed DEF equal to release 1.4's
+and SIGNOFF PASS on release 1.4's figures. The top's routed DEF before the ECO
+stage equals trial (a)'s, and the ECO stage's route passes repeated trial (e)'s
+one for one: 4 violations after 44 passes, 5 after each retry, and 0 after the
+first antenna round's route. After the ECO stage the top's DEF equals trial
+(e)'s, so every figure of its sign-off and of flat timing equals trial (e)'s
+(below), and the top gave SIGNOFF PASS with 30 checks, the outline goal among
+them. The top took 73 minutes to its first route's end and 178 minutes in its
+ECO stage.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 313 s
+   PASS  clocks       16 of 16 items passed, 368 s
+   PASS  lvs          11 of 11 items passed, 487 s
+   PASS  drc          3 of 3 items passed, 820 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS zte: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Outcome
 -------
 
 Trial (a) is adopted as the flow's floorplan, and trial (e)'s ECO stage as the
 flow's: the maximum budget edit at a margin of 0.15 ns, and the route capped
-at 44 passes with up to two retries of 16 passes. On trial (a)'s routed top,
-which the release runs at 4a34682 and f3ab76e reproduced as far as they ran,
-that stage ended with no router
-violation and no input over the antenna limit, and the top passed every
-sign-off check but record, covered every budget in flat timing and kept every
-target but the partition's utilization. Its setup at ss fell to +0.060 ns, at
-an SRAM address pin (estimate). The north band hotspot is a weakness of the
-strip: only a new route of the whole top, in trial (a)'s ECO and trial (e)'s
-first antenna round, has cleared it, and none of the changes tried at the
-spot did. Not run: a release run of both levels with this flow, its views and
-its release bars; it takes about five hours and a half (partition 55 minutes,
-the top to its first route about 70, the ECO stage 148, sign-off, views and
-release bars about an hour).
+at 44 passes with up to two retries of 16 passes. The release run of release
+2.0 at c499105 repeated both and signed off both levels with the outline met,
+every budget covered in flat timing and every target kept but the partition's
+utilization. Its setup at ss is +0.060 ns, at an SRAM address pin (estimate).
+The north band hotspot is a weakness of the strip: only a new route of the
+whole top, in trial (a)'s ECO and in the first antenna round of trial (e) and
+of the release run, has cleared it, and none of the changes tried at the spot
+did.
