@@ -41,6 +41,7 @@ module zte
   logic                               core_arst_n;
   logic                               core_srst_n;
   logic                               axi_srst_n;
+  logic                               axi_arst_n;
   logic                               axi_ready;
   logic                               core_ready;
 
@@ -110,6 +111,14 @@ module zte
     .level_out (axi_srst_n)
   );
 
+  // the AXI reset asserted asynchronously and released with axi_srst_n, for the bus handshake outputs alone
+  zte_reset_sync u_axi_reset (
+    .clk          (axi_clk),
+    .test_mode    (test_mode),
+    .reset_n      (axi_rst_n),
+    .sync_reset_n (axi_arst_n)
+  );
+
   // each domain's view of the other's reset
   zte_sync u_axi_ready (
     .clk       (clk),
@@ -129,6 +138,7 @@ module zte
   zte_axi u_axi (
     .axi_clk        (axi_clk),
     .axi_srst_n     (axi_srst_n),
+    .axi_arst_n     (axi_arst_n),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),

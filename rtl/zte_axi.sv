@@ -3,6 +3,7 @@ module zte_axi
 (
   input  logic                                axi_clk,
   input  logic                                axi_srst_n,
+  input  logic                                axi_arst_n,
 
   input  logic [15:0]                         s_axi_awaddr,
   input  logic                                s_axi_awvalid,
@@ -59,6 +60,8 @@ module zte_axi
   logic                                          write_waiting;
   logic                                          write_ready;
   logic                                          read_ready;
+  logic                                          write_accepted;
+  logic                                          read_accepted;
   logic                                          accepted;
 
   logic [15:2]                                   request_address;
@@ -142,7 +145,11 @@ module zte_axi
   assign mode_legal = !request_strobe[0] || (request_data[1:0] != MODE_REFUSED);
 
   // responses and zone handshake
-  assign accepted = write_ready || read_ready;
+  // A transfer counts only at an edge at which its valid and ready signals are both high. A master drops its
+  // valid signals as axi_rst_n falls, so a request withdrawn by the reset is never taken.
+  assign write_accepted = write_ready && s_axi_awvalid && s_axi_wvalid;
+  assign read_accepted = read_ready && s_axi_arvalid;
+  assign accepted = write_accepted || read_accepted;
   assign zone_allowed = !cfg_enable && !core_active && !core_in_reset;
   assign zone_start = accepted && zone_memory_selected && zone_allowed;
   assign zone_done = zone_req && (zone_ack || core_in_reset);
@@ -181,12 +188,12 @@ module zte_axi
       cfg_abort <= 1'b0;
       cfg_half_words <= 10'd1;
     end else begin
-      if (write_ready && control_selected && request_strobe[0]) begin
+      if (write_accepted && control_selected && request_strobe[0]) begin
         cfg_enable <= request_data[0];
       end
-      cfg_abort <= write_ready && control_selected && request_strobe[0]
+      cfg_abort <= write_accepted && control_selected && request_strobe[0]
                    && request_data[1] && !request_data[0];
-      if (write_ready && column_selected && column_legal) begin
+      if (write_accepted && column_selected && column_legal) begin
         cfg_half_words <= column_written[12:3];
       end
     end
@@ -197,7 +204,7 @@ module zte_axi
       if (!axi_srst_n) begin
         cfg_mode[2*z +: 2] <= MODE_OFF;
         cfg_source[2*z +: 2] <= 2'd0;
-      end else if (write_ready && zone_cfg_selected[z] && request_strobe[0] && mode_legal) begin
+      end else if (write_accepted && zone_cfg_selected[z] && request_strobe[0] && mode_legal) begin
         cfg_mode[2*z +: 2] <= request_data[1:0];
         cfg_source[2*z +: 2] <= request_data[5:4];
       end
@@ -230,7 +237,7 @@ module zte_axi
   always_ff @(posedge axi_clk) begin
     if (!axi_srst_n) begin
       s_axi_rdata <= '0;
-    end else if (read_ready) begin
+    end else if (read_accepted) begin
       s_axi_rdata <= register_data;
     end else if (zone_req && zone_ack) begin
       s_axi_rdata <= zone_rdata;
@@ -238,13 +245,15 @@ module zte_axi
   end
 
   // bus outputs
-  // The synchronous reset clears the flops only at the next edge, so the handshake signals are
-  // also gated by the reset itself to keep every transfer out of the first reset cycle.
-  assign s_axi_awready = write_ready && axi_srst_n;
-  assign s_axi_wready = write_ready && axi_srst_n;
-  assign s_axi_arready = read_ready && axi_srst_n;
-  assign s_axi_bvalid = bvalid && axi_srst_n;
-  assign s_axi_rvalid = rvalid && axi_srst_n;
+  // The handshake outputs are gated by axi_arst_n, which falls with axi_rst_n and rises with the synchronous
+  // reset, so no ready or response is shown from the fall of axi_rst_n to the first edge after its release.
+  // axi_arst_n reaches only these outputs: no register that drives an SRAM pin or is read on clk has it in its
+  // data fan-in.
+  assign s_axi_awready = write_ready && axi_arst_n;
+  assign s_axi_wready = write_ready && axi_arst_n;
+  assign s_axi_arready = read_ready && axi_arst_n;
+  assign s_axi_bvalid = bvalid && axi_arst_n;
+  assign s_axi_rvalid = rvalid && axi_arst_n;
   assign s_axi_bresp = response;
   assign s_axi_rresp = response;
 

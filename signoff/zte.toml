@@ -73,8 +73,16 @@ reason = "the core reset is asserted asynchronously and released through the two
 [[crossing]]
 scheme = "synchroniser"
 from = ["axi_rst_n"]
+to = ["u_axi_sync_reset.*"]
 modes = ["func"]
 reason = "the AXI reset is sampled by the two-stage synchronizer u_axi_sync_reset and taken as a synchronous reset on axi_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset.*"]
+modes = ["func"]
+reason = "the AXI reset is also asserted asynchronously and released through the two-stage reset synchronizer u_axi_reset, whose output gates only the bus handshake outputs"
 
 [[crossing]]
 scheme = "other"

@@ -19,8 +19,8 @@ export FAST_LIB_FILES = $(KIT_FAST_LIB) $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_f
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/zte_func.sdc
-# The stages up to the ECO's build without the clock pin window, so that the routed top of release 2.0 stands; the
-# margins stage adds it (flow/zte/zte.mk).
+# The stages up to the ECO's build without the clock pin window, as release 2.0's did, and the margins stage adds it
+# (flow/zte/zte.mk).
 export ZTE_WITHOUT_WINDOW = 1
 export ABC_CLOCK_PERIOD_IN_PS = 12121
 export ABC_AREA = 1

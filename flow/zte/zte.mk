@@ -12,8 +12,8 @@ ZTE_CONFIG = flow/zte/config.mk
 ZTE_RTL = $(filter-out $(filter-out rtl/zte_pkg.sv rtl/zte_clock_gate.sv,$(CHANNEL_RTL)),$(sort $(wildcard rtl/*.sv)))
 ZTE_CHANNEL ?= $(CHANNEL_VIEWS)
 ZTE_CHANNEL_VIEWS = $(addprefix $(ZTE_CHANNEL)/zte_channel,.lef _slow.lib _typical.lib _fast.lib)
-# The top's runs are pinned at 6 threads, whatever NUM_CORES says, since the router's result depends on the count.
-ZTE_NUM_CORES = 6
+# The top's runs are pinned at 10 threads, whatever NUM_CORES says, since the router's result depends on the count.
+ZTE_NUM_CORES = 10
 ZTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ZTE_CONFIG) \
            WORK_HOME=$(ZTE_BUILD) ZTE_CHANNEL=$(ZTE_CHANNEL) NUM_CORES=$(ZTE_NUM_CORES) VERILOG_FILES="$(ZTE_RTL)"
 
@@ -135,8 +135,8 @@ $(ZTE_FINAL)/6_final.odb $(ZTE_FINAL)/6_final.gds: $(ZTE_BUILD)/eco_names.done
 
 # margins stage: the ECO on the top after its ECO stage, written as the flow's variant margins, with its final
 # report, GDS and net names
-# The stages before it build without the clock pin window (flow/zte/config.mk), so that release 2.0's routed top
-# stands; this stage reads that top's constraints with the window (constraints/zte_window.sdc). Its edits come in
+# The stages before it build without the clock pin window (flow/zte/config.mk), and this stage reads the ECO
+# stage's constraints with the window (constraints/zte_window.sdc). Its edits come in
 # through the kit's clock hook (flow/zte/margin_edits.tcl): clkbuf_2 cells at SRAM clock pins whose setup is short
 # against the kit's corner ratio (flow/zte/sram_lag_eco.tcl), then delay cells at the endpoints of paths between the
 # clocks under the hold margin at any corner (flow/zte/crossing_hold_eco.tcl). The kit's hold step then mends what
