@@ -319,16 +319,18 @@ Transactions
 The slave has a 16-bit byte address, 32-bit data and no protection signals.
 Address bits [1:0] are ignored. It serves one transaction at a time.
 
-While idle and out of reset, the slave accepts a write at an ``axi_clk`` edge
-at which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, with
-``s_axi_awready`` and ``s_axi_wready`` both high at that edge. It never takes
-the address of a write without its data, or the data without the address. It
-accepts a read at an edge at which ``s_axi_arvalid`` is high and no write is
-waiting. When a write (address and data both valid) and a read wait at the
-same edge, the write is taken first and the read waits for the next
-transaction. The slave raises its ready signals in the cycle after it sees the
-valid signals while idle, so a transaction is accepted at the second edge at
-which its valid signals are seen, and ready is never high before valid.
+The slave accepts a write at an ``axi_clk`` edge at which ``s_axi_awvalid``,
+``s_axi_wvalid``, ``s_axi_awready`` and ``s_axi_wready`` are all high, and a
+read at an edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are both
+high. It never takes the address of a write without its data, or the data
+without the address. While idle and out of reset, it raises ``s_axi_awready``
+and ``s_axi_wready`` for one cycle after an edge at which ``s_axi_awvalid``
+and ``s_axi_wvalid`` are both high. It raises ``s_axi_arready`` for one cycle
+after an edge at which ``s_axi_arvalid`` is high and ``s_axi_awvalid`` and
+``s_axi_wvalid`` are not both high. A transaction is therefore accepted at the
+second edge at which its valid signals are seen, and ready is never high
+before valid. When a write and a read wait at such an edge, the write is taken
+first and the read waits for the next transaction.
 
 A register write takes effect at the edge that accepts it. A read returns the
 value that the register or status bit holds at the edge that accepts it.
@@ -483,9 +485,13 @@ Collisions). With ENABLE = 1, ABORT does nothing. Both fields lie in byte 0, so
 a CONTROL write with ``s_axi_wstrb[0]`` low changes neither.
 
 STATUS.ACTIVE is high while a record is open at the column logic or an SRAM
-read of a record is still in flight. STATUS.CORE_READY is the AXI side's
-synchronized view of the core reset. A write to STATUS or PARAM is refused with
-SLVERR.
+read of a record is still in flight. For a record whose start word is sampled
+at ``clk`` edge s, a read accepted at edge s + 2 or later sees ACTIVE = 1 until
+the record ends. Unless another record is open, a read sees 0 from edge e + 3
+after the record's last word at edge e, from edge c + 2 after a start word at
+c that closes the record and opens none, and from F4 of a core reset (see
+Reset behaviour). STATUS.CORE_READY is the AXI side's synchronized view of the
+core reset. A write to STATUS or PARAM is refused with SLVERR.
 
 COLUMN holds the samples per column, a multiple of 8 from 8 to 4096. A write
 whose merged value is anything else is refused with SLVERR, and bits [2:0]
@@ -540,8 +546,8 @@ A zone read or write is carried out only when, at the edge that accepts it,
 ENABLE is 0, ACTIVE is 0 and CORE_READY is 1. Otherwise it is refused at once
 with SLVERR and the SRAM is not accessed. An access that is carried out uses
 the SRAM's read-write port, and its response follows the SRAM access. If the
-AXI side sees the core go into reset before the access has completed, the
-answer is SLVERR.
+AXI side sees the core go into reset before the core has acknowledged the
+access, the answer is SLVERR.
 
 Loading zones
 -------------
@@ -612,21 +618,25 @@ alone or together with the other, in any order and at any time.
      - ``axi_rst_n`` (``axi_clk`` edges)
    * - refused while in reset
      - every word sampled from F1 to R4 is ignored and gives no event
-     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at
-       every edge from F3 to R3
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall as soon
+       as ``axi_rst_n`` falls and are low at every edge from F1 to R3, and no
+       transfer is taken, because the master holds its valid signals low
+       during reset (*AMBA AXI and ACE Protocol Specification*, section
+       A3.1.2)
    * - first accepted
      - the word sampled at R5
      - a transfer waiting from R3, accepted at R4
    * - outputs
      - ``evt_valid`` and ``evt_data`` fall to 0 as soon as ``rst_n`` falls
        and stay 0 until an event of a record opened at R5 or later
-     - ``s_axi_bvalid`` and ``s_axi_rvalid`` are low at every edge from F3 to
-       R3, and a transaction not answered before F3 is dropped without a
-       response
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``axi_rst_n``
+       falls and are low at every edge from F1 to R3, so a response not taken
+       before the fall is dropped and a transaction not answered before it
+       gets no response
    * - registers
      - AXI registers keep their values, so ENABLE stays as written
-     - every AXI register returns to its reset value at F3 (ENABLE 0, COLUMN
-       8, every zone off with source 0)
+     - every AXI register keeps its value up to F3 and returns to its reset
+       value at F3 (ENABLE 0, COLUMN 8, every zone off with source 0)
    * - the other side
      - zone accesses refused or answered SLVERR (below), register accesses
        served as usual
@@ -636,12 +646,13 @@ alone or together with the other, in any order and at any time.
 
 Words in the pipeline when ``rst_n`` falls give no event either.
 
-During a core reset the AXI side refuses zone accesses. A STATUS read or a
-zone access accepted from the fourth ``axi_clk`` edge after ``rst_n`` falls up
-to the fourth after it rises sees CORE_READY = 0, and the zone access is
-refused with SLVERR. A zone access accepted from the fifth ``axi_clk`` edge
-after ``rst_n`` rises is carried out when ENABLE and ACTIVE are 0. ACTIVE reads
-0 after a core reset, because the open record is closed without an event.
+During a core reset the AXI side refuses zone accesses. A STATUS read or a zone
+access accepted from the fourth ``axi_clk`` edge after ``rst_n`` falls up to
+the fourth after it rises sees CORE_READY = 0, and the zone access is refused
+with SLVERR. At the first three edges CORE_READY may still read 1. A zone
+access accepted from the fifth ``axi_clk`` edge after ``rst_n`` rises is
+carried out when ENABLE and ACTIVE are 0. ACTIVE reads 0 after a core reset,
+because the open record is closed without an event.
 
 Collisions
 ==========
@@ -691,8 +702,9 @@ ABORT and words in flight
 
 Let X be the ``axi_clk`` edge that accepts a CONTROL write with ABORT = 1 and
 ENABLE = 0. The ABORT closes the record that is open at X, whether or not a
-start word is sampled at X, and drops its words still in the pipeline. A start
-word sampled at X opens no record, whatever value of ENABLE it sees. An event
+start word is sampled at X, and drops its words still in the pipeline. A
+record whose last word is sampled at X counts as open at X. A start word
+sampled at X opens no record, whatever value of ENABLE it sees. An event
 sampled at ``clk`` edge X + 1 or earlier is sent. No event of a closed record
 is sampled at edge X + 3 or later, and one due at edge X + 2 may or may not be
 sent. A record that had ended or been cut short before X is not affected and
@@ -705,7 +717,8 @@ Zone access and core reset
 
 A zone access accepted while CORE_READY is 0 is refused at once with SLVERR.
 When the AXI side sees the core go into reset while it waits for an access, it
-answers SLVERR, unless the SRAM access had completed, which answers OKAY. A
+answers SLVERR at the latest at the fourth ``axi_clk`` edge after ``rst_n``
+falls, unless the core had acknowledged the access, which answers OKAY. A
 write answered SLVERR this way may or may not have been written, but it is
 never written in part. A read answered SLVERR returns 0. The host reads back
 or writes again any zone word whose write was answered SLVERR.
@@ -713,7 +726,8 @@ or writes again any zone word whose write was answered SLVERR.
 Zone access and AXI reset
 -------------------------
 
-A zone access not answered before F3 of the AXI reset is dropped without a
-response. A zone write whose request had reached the core is written whole or
-not at all, never as a mix of old and new bits. The host reloads any zone word
-whose write was not answered.
+A zone access whose response has not been taken when ``axi_rst_n`` falls never
+gets one. The core sees the AXI reset later than the ports do, so a zone write
+accepted before the fall whose request had reached the core can still be
+carried out. It is written whole or not at all, never as a mix of old and new
+bits. The host reloads any zone word whose write response it has not taken.

@@ -554,8 +554,8 @@ sees ``zone_req`` high, ``zone_ack`` low and both domains out of reset, then
 raises ``zone_ack``. The AXI side answers OKAY on ``zone_ack`` and lowers
 ``zone_req``, and the core lowers ``zone_ack`` once ``zone_req`` is low. If the
 AXI side sees the core in reset while it waits, it answers SLVERR and lowers
-``zone_req``. It checks ``zone_ack`` before the reset, so an access that
-completed is answered OKAY.
+``zone_req``. It checks ``zone_ack`` before the reset, so an access that the
+core had acknowledged is answered OKAY.
 
 Reset scheme
 ------------
@@ -595,11 +595,18 @@ directly, through a multiplexer inside the wrapper.
        the other clock's setup window
    * - ``axi_srst_n``
      - ``axi_rst_n`` sampled by a two-stage ``zte_sync`` on ``axi_clk``
-     - synchronous reset of every AXI register, and it also holds the AXI
-       ready and valid outputs low
+     - synchronous reset of every AXI register
      - every AXI register feeds the settings or the zone request that the
-       core reads, and the outputs would otherwise follow the registers one
-       edge late
+       core reads
+   * - ``axi_arst_n``
+     - ``axi_rst_n`` through ``zte_reset_sync`` on ``axi_clk`` (asynchronous
+       clear, release after two ``axi_clk`` edges, with ``axi_srst_n``)
+     - gates ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid`` and ``s_axi_rvalid``, and reaches no register
+     - the slave must hold its valid outputs low during reset (*AMBA AXI and
+       ACE Protocol Specification*, section A3.1.2), and the synchronous
+       reset clears the registers behind them only at the third ``axi_clk``
+       edge after the fall
    * - ``axi_ready``
      - ``axi_srst_n`` sampled by a two-stage ``zte_sync`` on ``clk``
      - the core's view of the AXI reset, during which the core takes no zone
@@ -635,7 +642,8 @@ make sure that it always sees a core reset, and answers a zone access in
 progress, before the core leaves reset.
 
 ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles (8 ``clk``
-cycles). The AXI registers are cleared from the third ``axi_clk`` edge after
+cycles). The AXI ready and valid outputs fall with it through ``axi_arst_n``.
+The AXI registers are cleared from the third ``axi_clk`` edge after
 ``axi_rst_n`` falls, after the two synchronizer stages, and ``axi_srst_n``
 then stays low for at least four ``axi_clk`` cycles. The core's own view
 follows ``axi_srst_n`` two ``clk`` edges later, so it sees the reset while the
@@ -647,10 +655,11 @@ and releases the partitions, the per-word flags, the zone combine and the event
 registers. ``core_srst_n`` rises after R4 and releases the column logic, so the
 word sampled at R5 is the first that is accepted. The partitions therefore
 always leave reset before the column logic and never miss a word that the top
-accepts. On the AXI side, ``axi_srst_n`` rises after the second ``axi_clk``
-edge after ``axi_rst_n`` rises, the slave sees a waiting request at the third
-and accepts it at the fourth. What each reset shows at the ports is given in
-*Quornet-ZTE ports and registers*, section Reset behaviour.
+accepts. On the AXI side, ``axi_arst_n`` and ``axi_srst_n`` rise together after
+the second ``axi_clk`` edge after ``axi_rst_n`` rises. The slave sees a waiting
+request at the third edge and accepts it at the fourth. What each reset shows
+at the ports is given in *Quornet-ZTE ports and registers*, section Reset
+behaviour.
 
 Reset of one domain
 -------------------
@@ -663,7 +672,7 @@ asynchronously. The AXI registers
 keep their values, so ENABLE stays as written. The AXI side refuses zone
 accesses with SLVERR from the time it sees the core in reset until it sees the
 release. A zone access in progress when it sees the reset is answered SLVERR,
-unless its SRAM access had completed, which answers OKAY.
+unless the core had acknowledged the access, which answers OKAY.
 
 An AXI reset alone returns every AXI register to its reset value (ENABLE 0,
 COLUMN 8, every zone off with source 0) and drops any outstanding transaction.
