@@ -111,7 +111,7 @@ module zte
     .level_out (axi_srst_n)
   );
 
-  // the AXI reset asserted asynchronously and released with axi_srst_n, for the bus handshake outputs alone
+  // the AXI reset asserted asynchronously and released with axi_srst_n, for the bus handshake
   zte_reset_sync u_axi_reset (
     .clk          (axi_clk),
     .test_mode    (test_mode),

@@ -145,10 +145,11 @@ module zte_axi
   assign mode_legal = !request_strobe[0] || (request_data[1:0] != MODE_REFUSED);
 
   // responses and zone handshake
-  // A transfer counts only at an edge at which its valid and ready signals are both high. A master drops its
-  // valid signals as axi_rst_n falls, so a request withdrawn by the reset is never taken.
-  assign write_accepted = write_ready && s_axi_awvalid && s_axi_wvalid;
-  assign read_accepted = read_ready && s_axi_arvalid;
+  // A transfer counts only at an edge at which its valid signals and the ready signals at the ports are high.
+  // The ports' ready falls with axi_rst_n, so a master that resets on its own clock edge, and still shows valid
+  // at the first edge of the reset, has no transfer taken there either.
+  assign write_accepted = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
+  assign read_accepted = s_axi_arready && s_axi_arvalid;
   assign accepted = write_accepted || read_accepted;
   assign zone_allowed = !cfg_enable && !core_active && !core_in_reset;
   assign zone_start = accepted && zone_memory_selected && zone_allowed;
@@ -247,8 +248,6 @@ module zte_axi
   // bus outputs
   // The handshake outputs are gated by axi_arst_n, which falls with axi_rst_n and rises with the synchronous
   // reset, so no ready or response is shown from the fall of axi_rst_n to the first edge after its release.
-  // axi_arst_n reaches only these outputs: no register that drives an SRAM pin or is read on clk has it in its
-  // data fan-in.
   assign s_axi_awready = write_ready && axi_arst_n;
   assign s_axi_wready = write_ready && axi_arst_n;
   assign s_axi_arready = read_ready && axi_arst_n;
