@@ -619,10 +619,8 @@ alone or together with the other, in any order and at any time.
    * - refused while in reset
      - every word sampled from F1 to R4 is ignored and gives no event
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall as soon
-       as ``axi_rst_n`` falls and are low at every edge from F1 to R3, and no
-       transfer is taken, because the master holds its valid signals low
-       during reset (*AMBA AXI and ACE Protocol Specification*, section
-       A3.1.2)
+       as ``axi_rst_n`` falls and are low at every edge from F1 to R3, so no
+       transfer is taken at those edges, whatever the valid signals show
    * - first accepted
      - the word sampled at R5
      - a transfer waiting from R3, accepted at R4

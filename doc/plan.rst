@@ -65,10 +65,12 @@ these wrappers.
 Ports, registers and their timing at the boundary are specified in *Quornet-ZTE
 ports and registers*.
 
-The RTL is frozen at commit 659af7e, after the first routed pass of both levels
-called for no change to it. A later RTL change needs a reason from a report, a
-review or a failing test, and the outline goal of the strip (section Outline)
-is fixed with it.
+The RTL was frozen at commit 659af7e, after the first routed pass of both
+levels called for no change to it. A later RTL change needs a reason from a
+report, a review or a failing test, and the outline goal of the strip (section
+Outline) is fixed with it. The partition's RTL is unchanged since. The top's
+AXI slave was changed at commit be211b3, for failing bench cases of a transfer
+met by an AXI reset (section Reset scheme).
 
 Normal operation
 ================
@@ -602,11 +604,12 @@ directly, through a multiplexer inside the wrapper.
      - ``axi_rst_n`` through ``zte_reset_sync`` on ``axi_clk`` (asynchronous
        clear, release after two ``axi_clk`` edges, with ``axi_srst_n``)
      - gates ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-       ``s_axi_bvalid`` and ``s_axi_rvalid``, and reaches no register
-     - the slave must hold its valid outputs low during reset (*AMBA AXI and
-       ACE Protocol Specification*, section A3.1.2), and the synchronous
-       reset clears the registers behind them only at the third ``axi_clk``
-       edge after the fall
+       ``s_axi_bvalid`` and ``s_axi_rvalid``, and with them the slave's
+       acceptance of a transfer
+     - the slave must hold its valid outputs low during reset and take no
+       transfer then (*AMBA AXI and ACE Protocol Specification*, section
+       A3.1.2), and the synchronous reset clears the registers behind them
+       only at the third ``axi_clk`` edge after the fall
    * - ``axi_ready``
      - ``axi_srst_n`` sampled by a two-stage ``zte_sync`` on ``clk``
      - the core's view of the AXI reset, during which the core takes no zone
@@ -620,13 +623,22 @@ directly, through a multiplexer inside the wrapper.
      - the AXI side learns of the core reset through its own synchronizer
 
 No register that drives an SRAM pin or is read by the other clock has an
-asynchronous clear, nor has any register in their data fan-in. Those
-that need a reset take ``core_srst_n`` or ``axi_srst_n``, which change only at
+asynchronous clear, nor has any register in their data fan-in, with one
+exception. ``axi_arst_n`` gates the slave's acceptance, so the settings
+registers and ``zone_req`` take the fall of ``axi_rst_n`` into their data
+fan-in. AXI4 asserts its reset asynchronously and takes no transfer once it is
+low, and a master that resets asynchronously drops its valid signals at the
+same moment, so these registers see that instant through the valid inputs in
+any case. When ``axi_rst_n`` falls inside the setup window of an ``axi_clk``
+edge, the transfer may or may not be taken at that edge. A register that
+samples the fall there has a full ``clk`` cycle to settle before the core
+reads it, and every AXI register is cleared at the third edge. Registers that
+need a reset take ``core_srst_n`` or ``axi_srst_n``, which change only at
 clock edges. The others take none: the start offset, the column count, the
 column setting captured at a start, the SRAM read registers, and ``zone_ack``,
 which falls only with ``zone_req`` so that an access finished before a core
-reset is still answered. Data registers that are only read together with a valid
-flag (samples, pair sums, midpoints, extents and the partition's zone
+reset is still answered. Data registers that are only read together with a
+valid flag (samples, pair sums, midpoints, extents and the partition's zone
 registers) take no reset either. The zone memories are never reset and keep
 their contents through both resets.
 
