@@ -160,8 +160,13 @@ module zte_tb;
     return random(100) < percent;
   endfunction
 
+  // directed case named in its errors
+  string reset_case = "";
+
   function automatic void fail(string text);
     errors++;
+    if (reset_case != "")
+      text = {reset_case, ": ", text};
     $display("ERROR %0.3f ns: %s", $realtime, text);
     if (errors >= MAX_ERRORS) begin
       $display("BENCH FAIL: %0d errors, stopped", errors);
@@ -333,6 +338,9 @@ module zte_tb;
         pending_r = 0;
         stalled_b = 0;
         stalled_r = 0;
+        // a run that starts in reset is judged from the fourth edge, any later reset from its fall
+        if (axi_high_run > 0)
+          axi_reset_seen = 1;
       end
       axi_low_run++;
       axi_high_run = 0;
@@ -342,11 +350,12 @@ module zte_tb;
     if (!axi_reset_seen)
       return;
 
-    // the ports accept nothing while the axi logic is in reset
-    quiet = axi_low_run >= 4 || (axi_high_run >= 1 && axi_high_run <= 2);
+    // the ports show no ready and no response from the fall of axi_rst_n up to R3
+    quiet = axi_low_run >= 1 || (axi_high_run >= 1 && axi_high_run <= 3);
     if (quiet && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-      fail($sformatf("axi outputs not idle in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      fail($sformatf("axi outputs at %s%0d of an axi reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                     axi_low_run > 0 ? "F" : "R", axi_low_run > 0 ? axi_low_run : axi_high_run, s_axi_awready,
+                     s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
     if (axi_high_run == 3)
       first_accept_after_release = -1;
     if (axi_high_run >= 3 && first_accept_after_release < 0 && (aw_fire || ar_fire))
@@ -1725,6 +1734,7 @@ module zte_tb;
     longint edge_a;
     longint release_edge;
     watchdog_cycles = 300000;
+    axi_reset_cases();
     master.stall_percent = 10;
     draw_waves();
     for (int z = 0; z < 4; z++) begin
@@ -1834,6 +1844,186 @@ module zte_tb;
     wait_ready();
     zone_read(4, 505, data);
     read_only(STATUS);
+  endtask
+
+  // single transfers met by an axi reset, with its fall before or after the middle clk edge
+  task automatic axi_reset_cases();
+    logic [31:0] word;
+    master.stall_percent = 0;
+    zone_write(4, 100, 32'h1111_1111);
+    zone_write(4, 101, 32'h4444_4444);
+    for (int phase = 0; phase < 2; phase++) begin
+      string when = phase == 0 ? ", reset before the middle clk edge" : ", reset after the middle clk edge";
+      for (int hold = 0; hold < 2; hold++) begin
+        string how = hold ? " held to F1" : " withdrawn";
+        request_at_reset({"CONTROL write", how, when}, 1, CONTROL, 32'h1, 32'h0, phase, hold);
+        request_at_reset({"ZONE_CFG 3 write", how, when}, 1, ZONE_CFG + 16'hC, 32'h21, 32'h0, phase, hold);
+        request_at_reset({"COLUMN write", how, when}, 1, COLUMN, 32'h100, 32'h8, phase, hold);
+        request_at_reset({"zone 4 column 100 write", how, when}, 1, zone_address(4, 100), 32'h2222_2222,
+                         32'h1111_1111, phase, hold);
+        request_at_reset({"CONTROL read", how, when}, 0, CONTROL, 0, 0, phase, hold);
+        request_at_reset({"zone 4 column 100 read", how, when}, 0, zone_address(4, 100), 0, 0, phase, hold);
+      end
+      response_at_reset({"COLUMN write response waiting", when}, 1, COLUMN, 32'h10, phase);
+      response_at_reset({"zone 4 column 101 write response waiting", when}, 1, zone_address(4, 101),
+                        32'h3333_3333 + 32'(phase), phase);
+      response_at_reset({"CONTROL read response waiting", when}, 0, CONTROL, 0, phase);
+      response_at_reset({"zone 4 column 100 read response waiting", when}, 0, zone_address(4, 100), 0, phase);
+    end
+
+    // test mode takes the synchronizers out of the reset path, so with both resets high nothing changes
+    reset_case = "test mode";
+    master.align();
+    test_mode = 1;
+    set_column(64);
+    read_only(COLUMN);
+    zone_write(4, 102, 32'h5555_5555);
+    zone_read(4, 102, word);
+    pulse_axi_reset();
+    wait_ready();
+    check_registers();
+    master.align();
+    test_mode = 0;
+    reset_case = "";
+  endtask
+
+  // from just after an axi_clk edge: axi_rst_n falls, the master drops its signals at once or just after F1, and
+  // the bench waits for R5
+  task automatic axi_reset_between_edges(int phase, bit hold = 0);
+    if (phase == 1) begin
+      @(posedge clk);
+      #(reset_ns);
+    end else
+      #(reset_ns - drive_ns);
+    if (!hold) begin
+      master.drop();
+      reset_now(0, 1, AXI_RESET_CYCLES);
+    end else begin
+      // a master with a synchronous reset still shows its request at F1
+      fork
+        reset_now(0, 1, AXI_RESET_CYCLES);
+        begin
+          master.step();
+          master.drop();
+        end
+      join
+    end
+    while (axi_high_run < 5)
+      master.step();
+  endtask
+
+  // a request shown at an idle edge E, withdrawn as axi_rst_n falls before E + 1 or held until just after F1
+  task automatic request_at_reset(string label, bit write, logic [15:0] address, logic [31:0] data,
+                                  logic [31:0] lead_data, int phase, bit hold);
+    logic [31:0] word;
+    longint presented;
+    bit flowing = 1;
+    reset_case = label;
+
+    // undisturbed, the same request is accepted at the second edge that shows it
+    master.align();
+    master.step();
+    presented = cycle;
+    if (write) begin
+      master.write_start(address, lead_data, 4'hF);
+      write_checked(address, lead_data, 4'hF, 1);
+    end else begin
+      master.read_start(address);
+      read_checked(address, word, 1);
+    end
+    if (last_accepted != presented + 4)
+      fail($sformatf("bench: accepted at edge %0d, not at %0d, so the slave was not idle", last_accepted,
+                     presented + 4));
+
+    // start words in every cycle, which must open no record
+    fork
+      begin
+        master.align();
+        master.step();
+        if (write)
+          master.write_start(address, data, 4'hF);
+        else
+          master.read_start(address);
+        master.step();
+        if (master.seen_aw || master.seen_w || master.seen_ar)
+          fail("bench: the request was taken at the first edge that showed it");
+        axi_reset_between_edges(phase, hold);
+        flowing = 0;
+      end
+      while (flowing)
+        send_word(1, COLUMNS - 1, flat_word(60));
+    join
+    clk_step();
+    smp_valid = 0;
+    clk_steps(LATENCY + 2);
+
+    wait_ready();
+    check_registers();
+    read_back(address);
+    reset_case = "";
+  endtask
+
+  // a response shown and held with bready or rready low when axi_rst_n falls
+  task automatic response_at_reset(string label, bit write, logic [15:0] address, logic [31:0] data, int phase);
+    bit zone = address >= ZONE_MEMORY;
+    int zone_number = (address - ZONE_MEMORY) / 'h800;
+    int zone_column = ((address - ZONE_MEMORY) % 'h800) / 4;
+    bit done;
+    longint accepted;
+    int waited = 0;
+    reset_case = label;
+
+    master.align();
+    if (write) begin
+      master.write_start(address, data, 4'hF);
+      master.write_accept(done, accepted);
+    end else begin
+      master.read_start(address);
+      master.read_accept(done, accepted);
+    end
+    while (done && !(write ? master.seen_bvalid : master.seen_rvalid) && waited < ZONE_ANSWER_AXI_CYCLES) begin
+      master.step();
+      waited++;
+    end
+    master.step();
+    if (!done || !(write ? master.seen_bvalid : master.seen_rvalid)) begin
+      fail("bench: no response held before the reset");
+      reset_case = "";
+      return;
+    end
+
+    // the response as it waits
+    if (write && master.seen_bresp != OKAY)
+      fail($sformatf("waiting write response %s, expected OKAY", response_text(master.seen_bresp)));
+    if (!write && master.seen_rresp != OKAY)
+      fail($sformatf("waiting read response %s, expected OKAY", response_text(master.seen_rresp)));
+    if (write && zone)
+      reference.set_zone(zone_number, zone_column, data);
+    else if (write && address == COLUMN) begin
+      reg_column = int'(data);
+      reference.settings_settle(reg_enable, reg_column / 8, packed_modes(), packed_sources());
+    end
+    if (!write && zone && master.seen_rdata !== reference.zone_word[zone_number][zone_column])
+      fail($sformatf("waiting zone read %h, expected %h", master.seen_rdata,
+                     reference.zone_word[zone_number][zone_column]));
+    if (!write && address == CONTROL && master.seen_rdata[0] !== reg_enable)
+      fail($sformatf("waiting CONTROL read %h, expected ENABLE %0d", master.seen_rdata, reg_enable));
+
+    axi_reset_between_edges(phase);
+    wait_ready();
+    check_registers();
+    read_back(address);
+    reset_case = "";
+  endtask
+
+  // the zone word after a case, kept as read so that a wrong word fails only its own case
+  task automatic read_back(logic [15:0] address);
+    logic [31:0] word;
+    if (address < ZONE_MEMORY)
+      return;
+    read_checked(address, word);
+    if (last_response == OKAY)
+      reference.set_zone((address - ZONE_MEMORY) / 'h800, ((address - ZONE_MEMORY) % 'h800) / 4, word);
   endtask
 
   // a reset in each cycle of a zone access and of a transfer between the clocks
