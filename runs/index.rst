@@ -868,3 +868,23 @@ placed standard-cell area without taps and fill.
      - not run
      - not run
      - hand-off-margins.rst
+   * - channel, release run at bd2e1a3 (clean clone)
+     - zte_channel
+     - sign-off, SIGNOFF PASS (26 checks)
+     - +0.445
+     - 0
+     - +0.073 ff
+     - 0
+     - 0
+     - 1.5628e+05 (sign-off's cell area)
+     - axi-reset.rst
+   * - top, AXI reset mend at be211b3, 10 threads
+     - zte
+     - detailed route, stopped in its route stage
+     - +0.055 (global route estimate)
+     - 0
+     - +0.102 ff (global route estimate)
+     - 0
+     - 846 router violations after 19 passes, stopped
+     - not measured
+     - axi-reset.rst

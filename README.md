@@ -26,6 +26,17 @@ trial (n1) signed off with the window in 29 checks (all but `record`, whose setu
 sensitivity run; its figures are below (runs/hand-off-margins.rst). No release run of the committed flow has been
 made, so release 2.1 is not marked and the status table still gives release 2.0's figures.
 
+**Since release 2.0: AXI reset at the slave, not yet laid out.** The AXI slave takes a transfer only at an edge at
+which its valid signals and the ready signals at the ports are high, and from the fall of `axi_rst_n` to R3 it
+shows no ready or response: a reset synchronizer of its own (`u_axi_reset`) gates the handshake as `axi_rst_n`
+falls. Release 2.0's slave took a request that the master withdrew at the reset and answered while `axi_rst_n` was
+low (runs/axi-reset.rst). The top's RTL changed at be211b3 and the partition's is unchanged. The bench's resets run
+now meets single transfers with an AXI reset, which fail on release 2.0's RTL and pass on be211b3's, and `make ci`
+passes at 8861195 (bench, coverage 100% of lines and branches, mutants 30 of 30 and 17 of 20 in control). The
+layout and sign-off figures below are release 2.0's, whose top does not hold the change: the top's run at be211b3
+had not finished when these figures were written (runs/axi-reset.rst, section Layout), so neither level has been
+signed off on the current RTL.
+
 ![Top level](doc/images/zte_layout.png)
 
 The picture shows the routed top of the release 2.0 run (`6_final.odb` of its ECO stage, cells only, drawn by
@@ -46,7 +57,7 @@ of its sign-off report equals release 1.4's. The recorded figures are in runs/si
 run repeats the trials of runs/strip-turned.rst exactly: its routed top before the ECO stage has a DEF equal to trial
 (a)'s, and after the ECO stage one equal to trial (e)'s, a trial build of the same flow.
 
-The RTL is frozen at 659af7e (doc/plan.rst, section Design).
+The partition's RTL is frozen at 659af7e, and the top's changed at be211b3 (doc/plan.rst, section Design).
 
 | target | specification | measured | result |
 |---|---|---|---|
@@ -135,6 +146,14 @@ drop the window from sign-off too. The SRAM clock pins that hang on long leaves 
 the stage's extraction, which sign-off's clock slew figure, taken at registers, leaves out. The committed stage has
 been run on release 2.0's build only, not from a clean checkout.
 
+Weaknesses of the AXI reset mend: the slave's acceptance takes `axi_arst_n`, so the settings registers and
+`zone_req` see the fall of `axi_rst_n` in their data fan-in, which the specification allows as one exception to its
+reset rule (doc/plan.rst, section Reset scheme); a fall inside an edge's setup window is not simulated, since the
+bench has no delays, and leaves that edge's transfer open. In the bench, the reset falls at two instants of the
+cycle only. A ZONE_CFG or COLUMN write, or a read, held to F1 leaves nothing at the ports or in the registers after
+F3 with ENABLE at 0, so those cases could not tell the first step of the mend (e3743f9, internal ready) from the
+second; the held CONTROL and zone writes did.
+
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the sign-off command's function checks on both
@@ -152,7 +171,9 @@ sign-off beside the top's build, it took five hours and twenty minutes: the part
 its first route's end 73, the top's ECO stage 178, and the top's sign-off, the simulations, flat timing and the
 targets 21. `make views` then took 4 minutes and the release bars of both levels 18. The margins stage, added
 since, took about an hour more on release 2.0's top (trial (n1)), so a release run of the committed flow is
-expected to take about six and a half hours. `make signoff
+expected to take about six and a half hours. The release run at be211b3 took 80 minutes for the partition and had
+spent two hours in the top's detailed route, at 846 violations after 19 passes, when it was stopped, so a full run
+is now expected to take longer (runs/axi-reset.rst). `make signoff
 SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a release run does.
 
 | target | result |
@@ -173,7 +194,9 @@ SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a 
 | `make kit-cases`, `make flat-sram-cases` | the corner ratio script and the SRAM table on bad inputs, which they must fail |
 | `make targets` | the targets that the sign-off command does not measure |
 
-A stage is rebuilt when the content of its inputs or the thread count changes. `build/` is not part of the
+A stage is rebuilt when the content of its inputs or the thread count changes. The flow pins the partition's runs
+at 8 threads and the top's at 10 (release 2.0's run had the top at 6), because the router's result depends on the
+count. `build/` is not part of the
 repository.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's sign-off),
