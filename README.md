@@ -33,9 +33,10 @@ falls. Release 2.0's slave took a request that the master withdrew at the reset 
 low (runs/axi-reset.rst). The top's RTL changed at be211b3 and the partition's is unchanged. The bench's resets run
 now meets single transfers with an AXI reset, which fail on release 2.0's RTL and pass on be211b3's, and `make ci`
 passes at 8861195 (bench, coverage 100% of lines and branches, mutants 30 of 30 and 17 of 20 in control). The
-layout and sign-off figures below are release 2.0's, whose top does not hold the change: the top's run at be211b3
-had not finished when these figures were written (runs/axi-reset.rst, section Layout), so neither level has been
-signed off on the current RTL.
+layout and sign-off figures below are release 2.0's, whose top does not hold the change. In the release run at
+be211b3 the partition, whose RTL is unchanged, signed off again with release 1.4's figures, and the top was stopped
+in its detailed route at 846 violations after 19 passes (runs/axi-reset.rst, section Layout), so the top has not
+been laid out or signed off on the current RTL.
 
 ![Top level](doc/images/zte_layout.png)
 
