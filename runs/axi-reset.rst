@@ -102,10 +102,11 @@ synthesis to its global route in 10 minutes.
 
 Its detailed route began with 35,952 violations against release 2.0's 32,734
 and fell more slowly (20,318, 18,635, 10,325, 8,230, 7,254, 6,784, 6,229,
-5,918, 5,523, 3,620, 2,560, 2,033, 1,564, 1,364, 1,334, 1,049, 2,893 and 846
-in the 19th pass), in passes of 5 to 10 minutes at a processor load of about
-two threads of its ten. Release 2.0's route ended at 10 after 24 passes. The
-run was stopped in its route stage after those 19 passes, two hours into its
-detailed route. The ECO and margins stages, sign-off, flat timing and the
-views have therefore not been run on the mended top, and neither level is
-signed off on be211b3's RTL. Where the remaining violations lie was not read.
+5,918, 5,523, 3,620, 2,560, 2,033, 1,564, 1,364, 1,334, 1,049, 2,893, 846, 426
+and 310 in the 21st pass), in passes of 3 to 10 minutes at a processor load of
+about two threads of its ten. Release 2.0's route ended at 10 after 24 passes.
+The run was stopped in its route stage after those 21 passes, 2 hours 18
+minutes into its detailed route. The ECO and margins stages, sign-off, flat
+timing and the views have therefore not been run on the mended top, and
+neither level is signed off on be211b3's RTL. Where the remaining violations
+lie was not read.

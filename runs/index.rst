@@ -885,6 +885,6 @@ placed standard-cell area without taps and fill.
      - 0
      - +0.102 ff (global route estimate)
      - 0
-     - 846 router violations after 19 passes, stopped
+     - 310 router violations after 21 passes, stopped
      - not measured
      - axi-reset.rst

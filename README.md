@@ -35,7 +35,7 @@ now meets single transfers with an AXI reset, which fail on release 2.0's RTL an
 passes at 8861195 (bench, coverage 100% of lines and branches, mutants 30 of 30 and 17 of 20 in control). The
 layout and sign-off figures below are release 2.0's, whose top does not hold the change. In the release run at
 be211b3 the partition, whose RTL is unchanged, signed off again with release 1.4's figures, and the top was stopped
-in its detailed route at 846 violations after 19 passes (runs/axi-reset.rst, section Layout), so the top has not
+in its detailed route at 310 violations after 21 passes (runs/axi-reset.rst, section Layout), so the top has not
 been laid out or signed off on the current RTL.
 
 ![Top level](doc/images/zte_layout.png)
@@ -173,7 +173,7 @@ its first route's end 73, the top's ECO stage 178, and the top's sign-off, the s
 targets 21. `make views` then took 4 minutes and the release bars of both levels 18. The margins stage, added
 since, took about an hour more on release 2.0's top (trial (n1)), so a release run of the committed flow is
 expected to take about six and a half hours. The release run at be211b3 took 80 minutes for the partition and had
-spent two hours in the top's detailed route, at 846 violations after 19 passes, when it was stopped, so a full run
+spent 2 hours 18 minutes in the top's detailed route, at 310 violations after 21 passes, when it was stopped, so a full run
 is now expected to take longer (runs/axi-reset.rst). `make signoff
 SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a release run does.
 
