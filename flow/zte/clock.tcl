@@ -95,6 +95,51 @@ set report [open [file join $::env(REPORTS_DIR) zte_clock_branches.rpt] w]
 puts $report [format "partition internal clock latency at ss: %.3f ns" $internal_latency]
 puts $report ""
 
+# gate outputs
+# The tree builder puts each gate beside its tree's first buffer, but at be211b3 it left zone 6's upper gate 424 um
+# below it, with the registers of that gate split between the SRAM's two edges. The gate's sdlclkp_1 then drove the
+# whole wire: 3.4 ns of slew at ss at the global route, a tree 2.1 ns later than the rest, and every other tree of
+# the bank delayed by 11 to 14 cells to meet it (runs/axi-reset.rst, section Gate output). A gate whose output net
+# reaches a load more than 50 um away gets a clkbuf_16 beside it, which drives that wire.
+set gate_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set net [$gclk getNet]
+  set box [$inst getBBox]
+  set reach 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $gclk} {
+      set load_box [$iterm getBBox]
+      set reach [expr {max($reach, [ord::dbu_to_microns [expr {abs([$load_box xCenter] - [$box xCenter]) + \
+                                                                   abs([$load_box yCenter] - [$box yCenter])}]])}]
+    }
+  }
+  if {$reach <= 50.0} {
+    continue
+  }
+  set name clkbuf_gate_$gate_buffers
+  set buffer [odb::dbInst_create $block $gate_buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $gclk disconnect
+  $gclk connect $output
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr gate_buffers
+  puts $report [format "gate output %s reaches %.1f um, %s beside the gate" [$inst getName] $reach $name]
+}
+puts $report "gate outputs: $gate_buffers buffered"
+puts $report ""
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # ungated registers beside the gates
 # Balanced by delay cells alone, the ungated tree came out 0.3 ns late once routed, because routed wire is faster
 # than estimated and cells are not. It is moved to the net feeding the nearest gate leaf, to see the same wire.
@@ -269,3 +314,22 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# The stage stops on a clock pin over the slow library's transition limit of 1.5 ns, such as a gate left to drive a
+# long wire, since the alignment above then delays every other tree to meet it.
+set clock_slew_misses {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 1.5} {
+      lappend clock_slew_misses [format "%s %.3f ns" [get_full_name $pin] $slew]
+    }
+  }
+}
+if {[llength $clock_slew_misses]} {
+  error "clock pins over 1.5 ns of slew after the tree stage: [join $clock_slew_misses {, }]"
+}
