@@ -315,21 +315,6 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
-# The stage stops on a clock pin over the slow library's transition limit of 1.5 ns, such as a gate left to drive a
-# long wire, since the alignment above then delays every other tree to meet it.
-set clock_slew_misses {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > 1.5} {
-      lappend clock_slew_misses [format "%s %.3f ns" [get_full_name $pin] $slew]
-    }
-  }
-}
-if {[llength $clock_slew_misses]} {
-  error "clock pins over 1.5 ns of slew after the tree stage: [join $clock_slew_misses {, }]"
-}
+# The stage stops on a clock pin over the slow library's transition limit, such as a gate left to drive a long wire,
+# since the alignment above then delays every other tree to meet it.
+clock_slew_stop 1.5

@@ -83,3 +83,24 @@ proc insert_delay_cell {inst input_name master name} {
   $cell setLocation {*}[$inst getLocation]
   $cell setPlacementStatus PLACED
 }
+
+# Stops with the pins of clock nets whose slew at the slowest corner loaded exceeds the limit (ns).
+proc clock_slew_stop {limit} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} {
+        lappend misses [format "%s %.3f ns" [get_full_name $pin] $slew]
+      }
+    }
+  }
+  if {[llength $misses]} {
+    error "clock pins over $limit ns of slew: [join $misses {, }]"
+  }
+  puts "clock slew: every clock pin at $limit ns or under"
+}
