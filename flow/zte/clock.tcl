@@ -109,7 +109,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$gclk getNet]
-  set box [$inst getBBox]
+  set box [$gclk getBBox]
   set reach 0.0
   foreach iterm [$net getITerms] {
     if {$iterm ne $gclk} {
