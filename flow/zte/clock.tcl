@@ -315,6 +315,8 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
-# The stage stops on a clock pin over the slow library's transition limit, such as a gate left to drive a long wire,
-# since the alignment above then delays every other tree to meet it.
-clock_slew_stop 1.5
+# The stage stops on a clock pin over 1.0 ns of slew at placement parasitics, such as a gate left to drive a long
+# wire, since the alignment above then delays every other tree to meet it. At be211b3, zone 6's upper gate read
+# 1.513 ns here and 4.19 ns once routed; with its buffer the worst pin reads 0.780 ns (runs/axi-reset.rst, section
+# Gate output).
+clock_slew_stop 1.0
