@@ -739,6 +739,11 @@ middle channel. ``axi_clk`` has a root buffer at its port, repeaters at most
 its registers, since the tree builder would otherwise move the root to the
 middle of its loads and leave the port's buffer driving 1.1 mm of wire.
 
+A clock gate whose output net reaches a load more than 50 um away gets a
+``clkbuf_16`` beside it, which drives that wire, since a gate's ``sdlclkp_1``
+cannot, and the tree stage stops on any clock pin over 1.0 ns of slew at ss
+with placement parasitics.
+
 The tree builder balances the bank's clock gates against each other but not
 against the registers hung straight off the tap, which arrived up to 1.4 ns
 early (the event registers among them). The ungated registers are therefore

@@ -106,7 +106,72 @@ and fell more slowly (20,318, 18,635, 10,325, 8,230, 7,254, 6,784, 6,229,
 and 310 in the 21st pass), in passes of 3 to 10 minutes at a processor load of
 about two threads of its ten. Release 2.0's route ended at 10 after 24 passes.
 The run was stopped in its route stage after those 21 passes, 2 hours 18
-minutes into its detailed route. The ECO and margins stages, sign-off, flat
-timing and the views have therefore not been run on the mended top, and
-neither level is signed off on be211b3's RTL. Where the remaining violations
-lie was not read.
+minutes into its detailed route.
+
+The same clone ran the route stage again from its global route, alone on the
+machine, at 1798e5c (whose flow equals be211b3's). It repeated the counts pass
+for pass and ended its 24 passes at 238 violations in 2 hours 30 minutes. The
+ECO stage then read the routed top against the extracted parasitics:
+
+::
+
+   eco: as routed
+   eco:   ss setup -0.693 ns, hold -0.212 ns
+   eco:   tt setup 3.467 ns, hold -0.392 ns
+   eco:   ff setup 4.327 ns, hold -0.123 ns
+   zone[6].u_zone_read.u_upper_gate.u_gate/GCLK    1.50    4.19   -2.69 (VIOLATED)
+   zone[6].u_zone_read.u_upper_gate.u_gate/GCLK    0.10    0.28   -0.18 (VIOLATED)
+
+Its setup repair left -0.120 ns at zone 6's ``web0`` at ss, and the run was
+stopped in the ECO stage's route, since the cause lay in the tree stage.
+
+Gate output
+~~~~~~~~~~~
+
+After placement, zone 6's upper clock gate stood at (2,462, 598) um, beside
+the half of its 32 registers at the SRAM's upper edge (y 579 um); the other
+half stand at its lower edge (y 150 um), at their pins. The tree stage left
+the gate at (2,691, 152) um and the first buffer of its tree at (2,691, 576)
+um, 424 um apart, where every other gate of the top stands within 8 um of its
+tree's first buffer. The gate's ``sdlclkp_1`` drove that wire alone: 1.513
+ns of slew at ss at the tree stage's end, 3.43 ns at the global route (its
+electrical report) and 4.19 ns routed. Its tree came out at 6.857 ns at ss,
+2.0 to 2.6 ns after the bank's other trees, and the alignment of the tree
+stage delayed all 25 others by 10 to 14 ``clkbuf_1`` cells to meet it (report
+``zte_clock_branches.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, tree stage at ss
+     - be211b3's tree
+     - with the gate's buffer (4e41be2)
+   * - zone 6's upper tree before the alignment (ns)
+     - 6.857
+     - 5.777
+   * - the bank's other trees before the alignment (ns)
+     - 4.270 to 4.839
+     - 4.270 to 4.840
+   * - alignment target (ns)
+     - 6.857
+     - 5.777
+   * - cells per tree
+     - 10 to 14
+     - 5 to 8
+   * - worst clock pin slew, placement parasitics (ns)
+     - 1.513 (the gate's output)
+     - 0.780 (``clkbuf_leaf_5_clock_bank/A``)
+
+The tree stage (flow/zte/clock.tcl) now gives a gate whose output net reaches
+a load more than 50 um away a ``clkbuf_16`` beside it, before the alignment,
+and stops on any clock pin over 1.0 ns of slew (``clock_slew_stop`` of
+flow/zte/clock_procs.tcl). The stop was seen to fail on be211b3's tree: the
+tree stage of 1798e5c with the stop added, run on the same placed database,
+ended with ``clock pins over 1.0 ns of slew:
+clkbuf_0_zone[6].u_zone_read.u_upper_gate.gated_clk/A 1.513 ns,
+zone[6].u_zone_read.u_upper_gate.u_gate/GCLK 1.513 ns``. Zone 6's upper tree is
+still about 1 ns later than the others before the alignment, since its
+registers stand on both edges of the SRAM, 430 um apart, and its buffer and
+its tree each cross that distance once; a tree stage that split such a gate's
+registers by edge was not tried. What moved the gate inside the tree builder
+was not traced.
