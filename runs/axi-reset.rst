@@ -110,7 +110,8 @@ minutes into its detailed route.
 
 The same clone ran the route stage again from its global route, alone on the
 machine, at 1798e5c (whose flow equals be211b3's). It repeated the counts pass
-for pass and ended its 24 passes at 238 violations in 2 hours 30 minutes. The
+for pass and ended its 25 passes (iterations 0 to 24) at 238 violations in
+2 hours 30 minutes. The
 ECO stage then read the routed top against the extracted parasitics:
 
 ::
@@ -129,8 +130,10 @@ Gate output
 ~~~~~~~~~~~
 
 After placement, zone 6's upper clock gate stood at (2,462, 598) um, beside
-the half of its 32 registers at the SRAM's upper edge (y 579 um); the other
-half stand at its lower edge (y 150 um), at their pins. The tree stage left
+20 of its 32 registers at the SRAM's upper edge (y 579 to 582 um). The placer
+put the other 12 at the SRAM's lower edge (y 144 to 152 um), among the lower
+word's registers, where zones 4 and 5, in the same row, have all 32 upper
+registers at the upper edge; why was not traced. The tree stage left
 the gate at (2,691, 152) um and the first buffer of its tree at (2,691, 576)
 um, 424 um apart, where every other gate of the top stands within 8 um of its
 tree's first buffer. The gate's ``sdlclkp_1`` drove that wire alone: 1.513
@@ -172,6 +175,58 @@ clkbuf_0_zone[6].u_zone_read.u_upper_gate.gated_clk/A 1.513 ns,
 zone[6].u_zone_read.u_upper_gate.u_gate/GCLK 1.513 ns``. Zone 6's upper tree is
 still about 1 ns later than the others before the alignment, since its
 registers stand on both edges of the SRAM, 430 um apart, and its buffer and
-its tree each cross that distance once; a tree stage that split such a gate's
-registers by edge was not tried. What moved the gate inside the tree builder
+its tree each cross that distance once; keeping the 12 registers at their pins
+was not tried. What moved the gate inside the tree builder
 was not traced.
+
+Layout of 4e41be2
+~~~~~~~~~~~~~~~~~
+
+The same clone ran the top again from its tree stage at 4e41be2 (the stages
+before it unchanged), at 10 threads, alone on the machine but for a
+three-minute run of the tree stage in another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - be211b3
+     - 4e41be2
+   * - global route: overflow after its repairs (routing cells)
+     - 0
+     - 0
+   * - global route: setup at ss, hold at ff, estimates (ns)
+     - +0.055, +0.102
+     - +0.106, +0.101
+   * - global route: slew, capacitance and fanout misses
+     - the gate's output (3.43 ns, 0.23 pF)
+     - none
+   * - route stage: violations after iterations 0, 4, 9, 17 and 24
+     - 35,952, 8,230, 5,523, 2,893, 238
+     - 35,447, 7,547, 3,678, 2,218, 56
+   * - route stage: time
+     - 2 h 30 min
+     - 1 h 53 min
+   * - ECO stage, as routed: setup at ss (ns)
+     - -0.693
+     - -0.526 (zone 3's ``addr0[2]``)
+   * - ECO stage, as routed: hold at ss, tt and ff (ns)
+     - -0.212, -0.392, -0.123
+     - +0.265, +0.049, +0.012
+   * - ECO stage: setup at ss after its setup repair, estimate (ns)
+     - -0.120 (zone 6's ``web0``)
+     - -0.027 (zone 3's ``addr0[2]``)
+
+At 4e41be2 the route stage's 56 violations lay at the north mouth of the west
+bank gap (37, x 700 to 1,000 um, y 1,000 to 1,200 um) and at that of the gap
+between zones 0 and 1 (19, x 1,500 to 1,700 um): 42 shorts and 14 spacing
+violations on met1 (31) and met2 (25). The ECO stage's clock alignment did not
+act (worst hold as routed +0.022 ns within one clock, +0.110 ns between the
+clocks), and its setup repair resized 10 cells and put in 2 buffers. The run
+was stopped in the ECO stage's route, at 3,762 violations after its third
+pass, so that this work could land within its window. The ECO and margins
+stages, sign-off, flat timing and the views have not been run on the mended
+top, and neither level is signed off on its RTL. The build is kept, and the
+flow's stages are stamped by the content of their inputs, so a later
+``make top-margins`` in that clone starts at the ECO stage.
+

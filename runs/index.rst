@@ -888,3 +888,23 @@ placed standard-cell area without taps and fill.
      - 310 router violations after 21 passes, stopped
      - not measured
      - axi-reset.rst
+   * - top, AXI reset mend at be211b3, route stage again
+     - zte
+     - ECO stage, stopped (zone 6's upper gate 424 um from its tree)
+     - -0.693 (as routed); -0.120 after the ECO's setup repair (estimate)
+     - not measured
+     - -0.123 ff (as routed)
+     - 0
+     - 238 router violations after 25 passes
+     - not measured
+     - axi-reset.rst
+   * - top at 4e41be2, the gate's buffer, 10 threads
+     - zte
+     - ECO stage, stopped in its route
+     - -0.526 (as routed); -0.027 after the ECO's setup repair (estimate)
+     - not measured
+     - +0.012 ff (as routed)
+     - 0
+     - 56 router violations after 25 passes
+     - not measured
+     - axi-reset.rst

@@ -33,10 +33,21 @@ falls. Release 2.0's slave took a request that the master withdrew at the reset 
 low (runs/axi-reset.rst). The top's RTL changed at be211b3 and the partition's is unchanged. The bench's resets run
 now meets single transfers with an AXI reset, which fail on release 2.0's RTL and pass on be211b3's, and `make ci`
 passes at 8861195 (bench, coverage 100% of lines and branches, mutants 30 of 30 and 17 of 20 in control). The
-layout and sign-off figures below are release 2.0's, whose top does not hold the change. In the release run at
-be211b3 the partition, whose RTL is unchanged, signed off again with release 1.4's figures, and the top was stopped
-in its detailed route at 310 violations after 21 passes (runs/axi-reset.rst, section Layout), so the top has not
-been laid out or signed off on the current RTL.
+layout and sign-off figures below are release 2.0's, whose top does not hold the change.
+
+In the release run at be211b3 the partition, whose RTL is unchanged, signed off again with release 1.4's figures.
+The top's route stage ended at 238 router violations after 25 passes, and its ECO stage read -0.693 ns of setup at
+ss and 4.19 ns of slew at zone 6's upper clock gate, which the tree builder had left 424 um from its tree: the
+tree came out about 2 ns late, and the tree stage's alignment delayed every other tree of the bank by 10 to 14
+cells to meet it. The tree stage now gives such a gate a `clkbuf_16` beside it and stops on any clock pin over 1.0
+ns of slew (4e41be2; runs/axi-reset.rst, section Gate output). In the same clone, the top of 4e41be2 reached its
+global route with no overflow, +0.106 ns of setup at ss and +0.101 ns of hold at ff (estimates), and its route
+stage ended at 56 violations after 25 passes in 1 hour 53 minutes. Its ECO stage read -0.526 ns of setup at ss as
+routed, at zone 3's `addr0[2]`, and hold of +0.265, +0.049 and +0.012 ns at ss, tt and ff, with no slew miss; the
+stage's setup repair brought the estimate to -0.027 ns, and the stage was stopped in its route. The ECO and margins
+stages, sign-off, flat timing and the views have therefore not been run on the current RTL, and the top is not
+signed off on it. Every ECO and margins script of release 2.0's flow still runs in the flow, and none has been set
+aside.
 
 ![Top level](doc/images/zte_layout.png)
 
@@ -153,7 +164,11 @@ reset rule (doc/plan.rst, section Reset scheme); a fall inside an edge's setup w
 bench has no delays, and leaves that edge's transfer open. In the bench, the reset falls at two instants of the
 cycle only. A ZONE_CFG or COLUMN write, or a read, held to F1 leaves nothing at the ports or in the registers after
 F3 with ENABLE at 0, so those cases could not tell the first step of the mend (e3743f9, internal ready) from the
-second; the held CONTROL and zone writes did.
+second; the held CONTROL and zone writes did. In the layout of 4e41be2, 12 of zone 6's 32 upper read registers stand
+at the SRAM's lower edge, 430 um from the other 20, where zones 4 and 5 have all 32 at the upper edge, and the tree
+builder moved that zone's gate to the lower edge; neither cause was traced. With the gate's buffer, that tree is
+still about 1 ns later than the bank's other trees before the alignment, which therefore delays them by 5 to 8
+cells (target 5.777 ns at ss, against 6.857 ns without the buffer).
 
 ## Building and testing
 
@@ -172,9 +187,9 @@ sign-off beside the top's build, it took five hours and twenty minutes: the part
 its first route's end 73, the top's ECO stage 178, and the top's sign-off, the simulations, flat timing and the
 targets 21. `make views` then took 4 minutes and the release bars of both levels 18. The margins stage, added
 since, took about an hour more on release 2.0's top (trial (n1)), so a release run of the committed flow is
-expected to take about six and a half hours. The release run at be211b3 took 80 minutes for the partition and had
-spent 2 hours 18 minutes in the top's detailed route, at 310 violations after 21 passes, when it was stopped, so a full run
-is now expected to take longer (runs/axi-reset.rst). `make signoff
+expected to take about six and a half hours. In the release run at be211b3 the partition took 80 minutes and the top's route
+stage 2 hours 30 minutes; at 4e41be2 the top's route stage took 1 hour 53 minutes, so a full run is expected to take
+about seven and a half hours (runs/axi-reset.rst). `make signoff
 SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a release run does.
 
 | target | result |
