@@ -166,7 +166,8 @@ cycle only. A ZONE_CFG or COLUMN write, or a read, held to F1 leaves nothing at 
 F3 with ENABLE at 0, so those cases could not tell the first step of the mend (e3743f9, internal ready) from the
 second; the held CONTROL and zone writes did. In the layout of 4e41be2, 12 of zone 6's 32 upper read registers stand
 at the SRAM's lower edge, 430 um from the other 20, where zones 4 and 5 have all 32 at the upper edge, and the tree
-builder moved that zone's gate to the lower edge; neither cause was traced. With the gate's buffer, that tree is
+builder moved that zone's gate to the lower edge; the scan chain there runs through both words in turn, but
+neither cause was traced. With the gate's buffer, that tree is
 still about 1 ns later than the bank's other trees before the alignment, which therefore delays them by 5 to 8
 cells (target 5.777 ns at ss, against 6.857 ns without the buffer).
 
