@@ -135,8 +135,9 @@ put the other 12 at the SRAM's lower edge (y 144 to 152 um), among the lower
 word's registers, where zones 4 and 5, in the same row, have all 32 upper
 registers at the upper edge. In the placed database, the scan chain there runs
 through both words in turn (``lower_word[0]`` to ``upper_word[1]`` to
-``lower_word[1]``, and so for bits 7 and 14), and each of those registers' D
-input comes from a repeater at the lower edge; whether the chain's order or
+``lower_word[1]``, and likewise at ``upper_word[7]`` and ``upper_word[14]``),
+and the D input of each of those three comes from a repeater at the lower
+edge. Only these three of the 12 were read, and whether the chain's order or
 the repeaters drew them there was not traced. The tree stage left
 the gate at (2,691, 152) um and the first buffer of its tree at (2,691, 576)
 um, 424 um apart, where every other gate of the top stands within 8 um of its
