@@ -86,7 +86,9 @@ now buffers the partition inputs that come within 0.08 ns of their minimum
      - serious
      - Registers that drive SRAM pins or are read by the other clock, and
        their fan-in, take a synchronous reset or none. Each domain learns of the
-       other's reset through its own two-stage synchronizer.
+       other's reset through its own two-stage synchronizer. The AXI slave's
+       acceptance is the one exception and takes ``axi_arst_n``
+       (specification, section Reset scheme).
      - ``+test=resets`` (each reset alone and both together at minimum
        length, from a random start, in mid-traffic), ``+test=sweep`` (a reset
        in each cycle of a zone write, a zone read, a COLUMN write and a STATUS

@@ -82,7 +82,7 @@ scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset.*"]
 modes = ["func"]
-reason = "the AXI reset is also asserted asynchronously and released through the two-stage reset synchronizer u_axi_reset, whose output gates only the bus handshake outputs"
+reason = "the AXI reset is also asserted asynchronously and released through the two-stage reset synchronizer u_axi_reset, whose output gates the bus handshake outputs and the slave's acceptance, the exception in the specification's section Reset scheme"
 
 [[crossing]]
 scheme = "other"
