@@ -135,10 +135,8 @@ put the other 12 at the SRAM's lower edge (y 144 to 152 um), among the lower
 word's registers, where zones 4 and 5, in the same row, have all 32 upper
 registers at the upper edge. In the placed database, the scan chain there runs
 through both words in turn (``lower_word[0]`` to ``upper_word[1]`` to
-``lower_word[1]``, and likewise at ``upper_word[7]`` and ``upper_word[14]``),
-and the D input of each of those three comes from a repeater at the lower
-edge. Only these three of the 12 were read, and whether the chain's order or
-the repeaters drew them there was not traced. The tree stage left
+``lower_word[1]``, and likewise at ``upper_word[7]`` and ``upper_word[14]``).
+The tree stage left
 the gate at (2,691, 152) um and the first buffer of its tree at (2,691, 576)
 um, 424 um apart, where every other gate of the top stands within 8 um of its
 tree's first buffer. The gate's ``sdlclkp_1`` drove that wire alone: 1.513
@@ -181,8 +179,45 @@ zone[6].u_zone_read.u_upper_gate.u_gate/GCLK 1.513 ns``. Zone 6's upper tree is
 still about 1 ns later than the others before the alignment, since its
 registers stand on both edges of the SRAM, 430 um apart, and its buffer and
 its tree each cross that distance once; keeping the 12 registers at their pins
-was not tried. What moved the gate inside the tree builder
-was not traced.
+was not tried.
+
+Causes at zone 6's upper word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two read probes, outside the flow, were run on the databases of the release
+clone at 4e41be2, whose stages up to the tree stage equal be211b3's.
+
+- **Registers.** runs/probes/read_word_repeaters.tcl on ``3_3_place_gp.odb``
+  (global placement, which the chains follow) gives each upper read register's
+  height and that of the repeaters (``place*``) that the placer's
+  timing-driven repair put on its output net. Each register's D input is the
+  SRAM's ``dout0`` pin at the upper edge (y 573 um), and its output goes to the
+  four partitions' ``zone_data`` pins at y 156 um and the AXI read multiplexer
+  at about y 600 um, through two such repeaters. In zone 6, the 12 registers
+  at the lower edge are exactly the 12 whose repeaters both stand at the lower
+  edge. Such a register's wire length is the same anywhere between the
+  ``dout0`` pin and its repeaters, so the placer's density spreading alone sets
+  its height. The repeaters allow the move and do not decide it: in zone 4, 11
+  registers with both repeaters low stayed at the upper edge, and zones 0, 1,
+  2 and 5 have no register with both repeaters low. The chains are stitched
+  after global placement from the cells' positions (flow/zte/chains.tcl), so
+  the chain through both words follows from the registers' places and did not
+  draw them there.
+- **Gate.** runs/probes/clock_gate_centres.tcl on ``3_place.odb`` and
+  ``4_1_cts.odb`` shows that the tree builder moves every clock gate to the
+  centre of the box around its output net's loads after placement: zone 0's
+  upper gate from (1,043, 636) to (1,233, 645) um, for a centre of (1,239,
+  651) um, and zone 2's lower gate from (2,895, 653) to (2,683, 1,085) um, for
+  (2,687, 1,089) um. The move is ``clock_tree_synthesis``'s own: the
+  stage's scripts (flow/zte/trunk.tcl, flow/zte/clock.tcl) place no gate,
+  and the stage's log does not name the move. For zone 6's upper gate, whose loads stand at y 146 to 583 um, the
+  centre (2,694, 364) um lies over the SRAM, and the gate came to the nearest
+  free row, at the lower edge (2,690, 147) um, beside the lower gate.
+
+A register lock at the upper read registers' ``dout0`` pins, as the turned
+SRAM's read registers have (flow/zte/read_registers.tcl), would remove both
+causes; it changes the placement and needs a new run of the top, and was not
+tried.
 
 Layout of 4e41be2
 ~~~~~~~~~~~~~~~~~

@@ -165,9 +165,13 @@ bench has no delays, and leaves that edge's transfer open. In the bench, the res
 cycle only. A ZONE_CFG or COLUMN write, or a read, held to F1 leaves nothing at the ports or in the registers after
 F3 with ENABLE at 0, so those cases could not tell the first step of the mend (e3743f9, internal ready) from the
 second; the held CONTROL and zone writes did. In the layout of 4e41be2, 12 of zone 6's 32 upper read registers stand
-at the SRAM's lower edge, 430 um from the other 20, where zones 4 and 5 have all 32 at the upper edge, and the tree
-builder moved that zone's gate to the lower edge; the scan chain there runs through both words in turn, but
-neither cause was traced. With the gate's buffer, that tree is
+at the SRAM's lower edge, 430 um from the other 20, where zones 4 and 5 have all 32 at the upper edge. Read probes
+on the placed databases (runs/axi-reset.rst, section Causes at zone 6's upper word) show that these are the 12
+whose two output repeaters from the placer's timing-driven repair both stand at the lower edge, so that their wire
+length is the same anywhere between the SRAM's `dout0` pin and the repeaters, and that the tree builder moves every
+clock gate to the centre of its loads, which for that gate lies over the SRAM; the gate came to the lower edge.
+Locking the registers at their pins would remove both causes and needs a new run of the top. With the gate's
+buffer, that tree is
 still about 1 ns later than the bank's other trees before the alignment, which therefore delays them by 5 to 8
 cells (target 5.777 ns at ss, against 6.857 ns without the buffer).
 
