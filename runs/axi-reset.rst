@@ -260,13 +260,46 @@ three-minute run of the tree stage in another folder.
 At 4e41be2 the route stage's 56 violations lay at the north mouth of the west
 bank gap (37, x 700 to 1,000 um, y 1,000 to 1,200 um) and at that of the gap
 between zones 0 and 1 (19, x 1,500 to 1,700 um): 42 shorts and 14 spacing
-violations on met1 (31) and met2 (25). The ECO stage's clock alignment did not
-act (worst hold as routed +0.022 ns within one clock, +0.110 ns between the
-clocks), and its setup repair resized 10 cells and put in 2 buffers. The run
-was stopped in the ECO stage's route, at 3,762 violations after its third
-pass, so that this work could land within its window. The ECO and margins
-stages, sign-off, flat timing and the views have not been run on the mended
-top, and neither level is signed off on its RTL. The build is kept, and the
-flow's stages are stamped by the content of their inputs, so a later
-``make top-margins`` in that clone starts at the ECO stage.
+violations on met1 (31) and met2 (25).
 
+ECO stage of 4e41be2
+~~~~~~~~~~~~~~~~~~~~
+
+The same clone ran the ECO stage again from the start (``make top-margins``,
+whose stamps held the stages before it), at 10 threads, alone on the machine
+but for read probes of one thread. Its edits, from its log:
+
+- clock split: one leaf (``clknet_leaf_8_clock_bank``, 0.375 ns at tt against
+  0.150) split, 3 of its 5 loads to ``eco_clock_1``; the clock alignment did not
+  act (worst hold as routed +0.022 ns within one clock, +0.110 ns between the
+  clocks);
+- antenna edits: 52 inputs over the limit (other 13, buffer 12, clock 1,
+  partition 26) and 263 inputs under a minimum budget, 339 cells;
+- maximum budget: 1 edge within 0.15 ns of its maximum (``smp_data`` at
+  ``u_channel_2``, 5.856 ns against 6.0), 11 cells sized up or put in;
+- setup repair: 10 cells sized up and 2 buffers, leaving -0.027 ns at zone 3's
+  ``addr0[2]`` (estimate);
+- repair of slew and capacitance and the hold step: nothing to do.
+
+Its route (up to iteration 44, then up to two retries of 16 passes from the
+nets left with a violation) read 9,529 violations after iteration 0, 1,042
+after 10, 501 after 16, 1,769 after 17, 124 after 22, 70 after 31, 14 after
+32, 5 after 39 and 3 after 44. The first retry (6 nets) ended at 5 after
+iterations 0 to 13, and the second (7 nets) at 5 after iterations 0 to 11,
+3 hours 6 minutes after the stage began. Release 2.0's ECO route left 4, 5
+and 5. The stage's first antenna check then found 8 inputs over the limit (2
+buffers, 6 partition pins), and its first antenna round put in 14 cells and
+routed again: 2,963 after iteration 0, 382 after 16, 1,107 after 17, 135
+after 19, 39 after 26, 13 after 28, 6 after 42 and 4 after 46 and 47, where
+it was stopped 4 hours 58 minutes into the stage. The round's route has no
+pass limit of its own (the router's default), and release 2.0's first
+antenna round had routed clean.
+
+The margins stage, sign-off, flat timing and the views have not been run on
+the mended top, and the top is not signed off on its RTL. The ECO stage's
+database after its route and retries (its ``6_1_fill.odb``, before the
+antenna rounds, which write the database only at their end) is kept with the
+build. The stage is one recipe in the flow, so ``make top-margins`` would
+run it again from its start; from the kept database, the rest of the recipe
+(the antenna rounds, the final report and GDS, and the net names) can be run
+with its own commands.

@@ -900,11 +900,11 @@ placed standard-cell area without taps and fill.
      - axi-reset.rst
    * - top at 4e41be2, the gate's buffer, 10 threads
      - zte
-     - ECO stage, stopped in its route
+     - ECO stage, stopped in its first antenna round's route
      - -0.526 (as routed); -0.027 after the ECO's setup repair (estimate)
      - not measured
      - +0.012 ff (as routed)
      - 0
-     - 56 router violations after 25 passes
+     - route stage 56 after 25 passes; ECO route 3 after iteration 44, 5 after each retry; antenna round 4 after iteration 47, stopped
      - not measured
      - axi-reset.rst

@@ -37,17 +37,22 @@ layout and sign-off figures below are release 2.0's, whose top does not hold the
 
 In the release run at be211b3 the partition, whose RTL is unchanged, signed off again with release 1.4's figures.
 The top's route stage ended at 238 router violations after 25 passes, and its ECO stage read -0.693 ns of setup at
-ss and 4.19 ns of slew at zone 6's upper clock gate, which the tree builder had left 424 um from its tree: the
-tree came out about 2 ns late, and the tree stage's alignment delayed every other tree of the bank by 10 to 14
-cells to meet it. The tree stage now gives such a gate a `clkbuf_16` beside it and stops on any clock pin over 1.0
-ns of slew (4e41be2; runs/axi-reset.rst, section Gate output). In the same clone, the top of 4e41be2 reached its
-global route with no overflow, +0.106 ns of setup at ss and +0.101 ns of hold at ff (estimates), and its route
-stage ended at 56 violations after 25 passes in 1 hour 53 minutes. Its ECO stage read -0.526 ns of setup at ss as
-routed, at zone 3's `addr0[2]`, and hold of +0.265, +0.049 and +0.012 ns at ss, tt and ff, with no slew miss; the
-stage's setup repair brought the estimate to -0.027 ns, and the stage was stopped in its route. The ECO and margins
-stages, sign-off, flat timing and the views have therefore not been run on the current RTL, and the top is not
-signed off on it. Every ECO and margins script of release 2.0's flow still runs in the flow, and none has been set
-aside.
+ss and 4.19 ns of slew at zone 6's upper clock gate, which the tree builder had left 424 um from its tree: the tree
+came out about 2 ns late, and the tree stage's alignment delayed every other tree of the bank by 10 to 14 cells to
+meet it. The tree stage now gives such a gate a `clkbuf_16` beside it and stops on any clock pin over 1.0 ns of slew
+(4e41be2; runs/axi-reset.rst, section Gate output). In the same clone, the top of 4e41be2 reached its global route
+with no overflow, +0.106 ns of setup at ss and +0.101 ns of hold at ff (estimates), and its route stage ended at 56
+violations after 25 passes in 1 hour 53 minutes. Its ECO stage, run from its start, read -0.526 ns of setup at ss as
+routed, at zone 3's `addr0[2]`, and hold of +0.265, +0.049 and +0.012 ns at ss, tt and ff, with no slew miss; its
+setup repair brought the estimate to -0.027 ns. Its route left 3 violations after iteration 44 and 5 after each of
+its two retries (release 2.0's: 4, 5 and 5), 3 hours 6 minutes into the stage, and its first antenna round (8 inputs
+over the limit, 14 cells) stood at 4 after iteration 47 of its own route when the run was stopped, 4 hours 58
+minutes into the stage. The margins stage, sign-off, flat timing and the views have therefore not been run on the
+current RTL, and the top is not signed off on it. On this top every edit of the ECO stage acted but the clock
+alignment, which found hold within its bounds: the clock split, the antenna edits with the buffers at partition
+inputs under their minimum budget, the sizing on paths near a maximum budget, and the setup repair
+(runs/axi-reset.rst, section ECO stage of 4e41be2). The margins stage's edits have not run on it. Every ECO and
+margins script of release 2.0's flow still runs in the flow, and none has been set aside.
 
 ![Top level](doc/images/zte_layout.png)
 
@@ -173,7 +178,9 @@ clock gate to the centre of its loads, which for that gate lies over the SRAM; t
 Locking the registers at their pins would remove both causes and needs a new run of the top. With the gate's
 buffer, that tree is
 still about 1 ns later than the bank's other trees before the alignment, which therefore delays them by 5 to 8
-cells (target 5.777 ns at ss, against 6.857 ns without the buffer).
+cells (target 5.777 ns at ss, against 6.857 ns without the buffer). The top's ECO stage is one recipe of the flow,
+so a run stopped inside it starts again at its beginning, and the route of its antenna rounds has no pass limit of
+its own: at 4e41be2 that route alone ran past 47 passes.
 
 ## Building and testing
 
@@ -193,8 +200,9 @@ its first route's end 73, the top's ECO stage 178, and the top's sign-off, the s
 targets 21. `make views` then took 4 minutes and the release bars of both levels 18. The margins stage, added
 since, took about an hour more on release 2.0's top (trial (n1)), so a release run of the committed flow is
 expected to take about six and a half hours. In the release run at be211b3 the partition took 80 minutes and the top's route
-stage 2 hours 30 minutes; at 4e41be2 the top's route stage took 1 hour 53 minutes, so a full run is expected to take
-about seven and a half hours (runs/axi-reset.rst). `make signoff
+stage 2 hours 30 minutes; at 4e41be2 the top's route stage took 1 hour 53 minutes, and its ECO stage had not ended
+after 4 hours 58 minutes (its route and retries 3 hours 6 minutes, then its first antenna round's route), so a full run now
+takes more than ten hours (runs/axi-reset.rst). `make signoff
 SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a release run does.
 
 | target | result |
