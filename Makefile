@@ -11,6 +11,11 @@ all: channel top
 include flow/kit/kit.mk
 include flow/zte_channel/zte_channel.mk
 include flow/zte/zte.mk
+include flow/zte/stage.mk
+include flow/zte/eco_route.mk
+include flow/zte/eco.mk
+include flow/zte/margins.mk
+include flow/zte/mend.mk
 include tests/ci.mk
 include tests/flat.mk
 include tests/sims.mk

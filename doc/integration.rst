@@ -17,7 +17,8 @@ sign-off (``build/signoff/zte``), the partition's sign-off
 (``build/signoff/zte_channel``), flat timing (``make flat``) on the netlists
 and parasitics of both, or the routed top after its ECO stage (``6_final.odb``
 of ``make top-eco``), which release 2.0's sign-off read. Since then sign-off
-reads the top after its margins stage (``make top-margins``), and the figures
+reads the top after its margins stage (``make top-margins``) and the route
+mend stage that follows it (``make top-mend``), and the figures
 of the clock pin window and the SRAM clock lag come from that stage's trial
 (n1) on release 2.0's build, as each says. The partition is release 1.4's,
 rebuilt unchanged, and its figures are those of release 1.4's partition.

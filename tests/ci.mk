@@ -32,7 +32,7 @@ ci_field = $(word $(1),$(subst :, ,$(2)))
 
 CI_ORDER = model function-zte function-zte_channel channel-place early-zte_channel channel-abstract top-$(CI_TOP_STAGE) \
            early-zte floorplan-zte_channel floorplan-zte $(foreach case,$(CI_DAMAGED),damaged-$(call ci_field,1,$(case))) \
-           views-cases sensitivity-cases
+           views-cases sensitivity-cases mend-cases
 
 # steps
 # A step runs its command into its own log, prints one line with its verdict and time, and then the lines of the
@@ -150,3 +150,6 @@ ci-views-cases:
 
 ci-sensitivity-cases:
 	$(call ci_step,sensitivity-cases,$(MAKE) --no-print-directory kit-cases flat-sram-cases,(failed|passed))
+
+ci-mend-cases:
+	$(call ci_step,mend-cases,$(MAKE) --no-print-directory mend-cases,(failed|passed|mend check: no))

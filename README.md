@@ -188,7 +188,7 @@ The test command is `make ci`. It runs the reference model's tests, the sign-off
 levels (lock, design, bench, coverage, mutants), the partition flow through placement, early sign-off on both
 levels, the project's floorplan and scan checker on the placed databases and on damaged copies of them, and the
 views check on bad views (release 1.3's top view, whose minimum clock tree path exceeds its maximum, and views
-without their supply pins). Its
+without their supply pins), and the route mend stage's last check on bad reports and logs. Its
 last line counts the steps that passed and failed. `.ci/run` installs what is missing and calls it with an empty
 HOME.
 
@@ -213,7 +213,8 @@ SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a 
 | `make channel-abstract` | the partition's LEF and its Liberty at three corners, one corner a session, from the partition after its ECO with its extracted parasitics read back |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route` | the top by stage, to its GDS with all four partitions and seven SRAMs |
 | `make top-eco` | the ECO stage on the routed top (flow/kit/eco.tcl with flow/zte/eco_edits.tcl: clock alignment, antenna edits, buffers at partition inputs under their minimum budget and cells sized up on the paths to partition inputs near their maximum budget; then the antenna rounds of flow/zte/antenna_round.tcl), with its final report, GDS and net names, which the margins stage reads |
-| `make top-margins` | the margins stage on the top after its ECO stage (flow/kit/eco.tcl with flow/zte/margin_edits.tcl and the clock pin window: SRAM clock lag cells and hold cells between the clocks; then the antenna rounds), which sign-off, the views and flat timing read |
+| `make top-margins` | the margins stage on the top after its ECO stage (flow/kit/eco.tcl with flow/zte/margin_edits.tcl and the clock pin window: SRAM clock lag cells and hold cells between the clocks; then the antenna rounds) |
+| `make top-mend` | the route mend stage on the top after its margins stage (flow/zte/mend.mk): the diodes near each router violation that their nets do not need taken out and those nets routed again (flow/zte/route_mend.tcl), then the antenna rounds; it stops on any router violation or input over the antenna limit left, and sign-off, the views and flat timing read it |
 | `make views` | the hand-off views of both levels under build/views: GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff (the top's timed with the partitions flat), and one SDC per mode; it fails when a view's minimum clock tree path exceeds its maximum, or when a netlist or timing view lacks its `VDD` and `VSS` supply pins (doc/integration.rst, section Views) |
 | `make views-cases` | the views check on bad views, each of which it must fail |
 | `make channel-early`, `top-early` | early sign-off of each level |
@@ -221,6 +222,7 @@ SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a 
 | `make scan`, `make xsim` | scan shift through every chain of both levels, and the four-state run (tests/README.rst) |
 | `make flat` | flat timing of both levels at ss and ff in both modes, with the boundary table per port group, and the SRAM sensitivity run: every SRAM path with the SRAM scaled by the kit's corner ratio, and the SRAM clock pins' lag at ss, tt and ff (tests/README.rst) |
 | `make kit-cases`, `make flat-sram-cases` | the corner ratio script and the SRAM table on bad inputs, which they must fail |
+| `make mend-cases` | the route mend stage's last check on bad router reports and antenna logs, which it must fail |
 | `make targets` | the targets that the sign-off command does not measure |
 
 A stage is rebuilt when the content of its inputs or the thread count changes. The flow pins the partition's runs
