@@ -303,3 +303,67 @@ build. The stage is one recipe in the flow, so ``make top-margins`` would
 run it again from its start; from the kept database, the rest of the recipe
 (the antenna rounds, the final report and GDS, and the net names) can be run
 with its own commands.
+
+That rest of the recipe was then run in the same clone from the kept
+database, at 10 threads. The first antenna round repeated the stopped one
+pass for pass (8 inputs, 14 cells; 2,963 after iteration 0, 249 after 18, 39
+after 27, 4 after 46) and stood at 4 violations, all shorts on met1 and met2,
+from its 46th pass to its 52nd. Its 53rd pass, a stubborn-tiles pass, had run
+for over 35 minutes when the run was stopped, 2 hours 50 minutes after the
+round began. The flow now stops each round's route after 30 passes and mends
+what is left in a stage of its own (below).
+
+Route mend
+~~~~~~~~~~
+
+Read probes and trials on the kept database of the ECO route (5 violations:
+met1 shorts at (748.6, 1,108.2) and (758.7, 1,113.6) um, a met2 short at
+(899.9, 1,080.3) um reported twice, and a met2 spacing violation to ``VSS`` at
+(886.7, 1,098.7) um), each a script of its own at 4 threads, not kept in the
+repository:
+
+- The first two stand among the long nets' diodes: squares of 8 um around
+  them hold 19 and 38 ``diode_2``, side by side in rows between 1,101 and
+  1,116 um, and the shorted nets are long nets with diodes there
+  (``net15061`` has six diodes along its run, ``net15183`` three).
+- Every signal net whose global route guide meets a violation's box grown by
+  2 um (177 nets, most of them long) unrouted and routed again: 6,454, 3,104,
+  2,563, 2,221 and 2,128 violations after the first five passes; stopped.
+- The 7 nets of the violations unrouted and routed again for up to 40 passes:
+  304, 61, 13 and 13 after the first four passes; stopped in the fifth, a
+  stubborn-tiles pass. The ECO's own retries of 16 passes had ended at 5.
+- Every ``diode_2`` within 6 um of a violation (106) disconnected in turn and
+  ``check_antennas -net`` run on its net with its present wires: all 106 nets
+  stayed within the limit, so all 106 diodes were taken out, and their nets
+  and the 7 nets of the violations, 70 in all, were unrouted and routed
+  again: 3,273
+  after iteration 0, 386 after 10, 30 after 20, 2 after 21, 1 after 27 and 0
+  after iteration 29, in 33 minutes. ``check_antennas`` then found 11 inputs
+  over the limit: the 8 that the ECO route had left, and 3 new ones
+  (``wire13613/A``, ``zone_data[43]`` of P0 and ``zone_data[197]`` of P1), two
+  of them on nets that had not been unrouted, which the router's own repair
+  had moved.
+- The committed script (flow/zte/route_mend.tcl) repeated that trial pass for
+  pass, and the top's antenna round on its result (11 inputs, 19 cells, its
+  route without a pass limit) read 4,311 violations after iteration 0, 464
+  after 10, 24 after 20, 7 after 22, 3 after 27 and 1 from the 33rd pass.
+
+The flow takes this as its route mend stage (flow/zte/mend.mk, make
+top-mend) after the margins stage: the diodes within 6 um of each router
+violation that the margins stage leaves are taken out where their nets need
+them not, those nets and the violations' nets are routed again for at most 40
+passes, and the antenna rounds follow. What they leave is mended again in a
+further cycle, up to three; a recipe test with stand-in commands ran the
+cycles and stopped after the third when inputs were left. The stage stops on
+any router violation or input over the antenna limit that is left
+(flow/zte/mend_check.sh, which ``make mend-cases`` runs on bad reports and
+logs). Sign-off, the views and flat timing read it. A top that the margins
+stage leaves clean passes through it unchanged but for its report, GDS and
+net names.
+
+The antenna rounds of every stage now stop their route after 30 passes
+(flow/zte/stage.mk), so that violations left at the mouth go on to the next
+stage instead of holding the route in passes of half an hour. The ECO stage
+is split in two: the ECO route stage (flow/zte/eco_route.mk, the recipe that
+made the kept database, unchanged) and the ECO stage's antenna rounds and
+final files (flow/zte/eco.mk). Each stage's stamp reads its own make file.

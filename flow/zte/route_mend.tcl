@@ -1,14 +1,15 @@
 # route mend: the last router violations of the margins stage, mended on its routed database
 # Usage: make ... FLOW_VARIANT=mend run RUN_SCRIPT=flow/zte/route_mend.tcl MEND_SOURCE=6_1_fill.odb
-#        MEND_REPORT=5_route_drc.rpt MEND_RADIUS=um MEND_END_ITER=n; writes 6_1_fill.odb in RESULTS_DIR
+#        MEND_REPORT=5_route_drc.rpt MEND_RADIUS=um MEND_END_ITER=n; writes 6_1_fill.odb and the router's report
+#        5_route_drc.rpt in RESULTS_DIR and REPORTS_DIR, which may be MEND_SOURCE and MEND_REPORT themselves
 # The last violations of the top's routes stand at the west bank gap's north mouth, where met1 to met3 are full
 # and diodes of the long nets stand side by side (runs/strip-turned.rst, section North band hotspot). The rule of
 # the global route gives every input of a long net a diode, and many of them are not needed once the net is
 # routed. Within MEND_RADIUS of each violation, a diode is taken out where check_antennas finds its net within the
 # limit without it; those nets and the nets of the violations lose their wires, and the router routes them again
-# for at most MEND_END_ITER passes. The script stops with an error on any router violation left. The top's antenna
-# rounds then mend the inputs that the new wires put over the limit, and the stage (flow/zte/mend.mk) stops on any
-# router violation or input over the limit that they leave.
+# for at most MEND_END_ITER passes. The top's antenna rounds then mend the inputs that the new wires put over the
+# limit, and the stage (flow/zte/mend.mk) mends again what they leave, up to its count of cycles, and stops on any
+# router violation or input over the limit that is left.
 set results $::env(RESULTS_DIR)
 read_db $::env(MEND_SOURCE)
 source $::env(FASTROUTE_TCL)
@@ -107,12 +108,13 @@ if {[llength $found] > 0} {
   global_connect
   check_placement
   write_db $results/6_1_fill.odb
-  if {[llength $left] > 0} {
-    error "mend: [llength $left] router violations left after $::env(MEND_END_ITER) passes"
-  }
+  puts "mend: [llength $left] router violations left after at most $::env(MEND_END_ITER) passes"
 } else {
   write_db $results/6_1_fill.odb
-  file copy -force $::env(MEND_REPORT) $::env(REPORTS_DIR)/5_route_drc.rpt
+  set report [file normalize $::env(REPORTS_DIR)/5_route_drc.rpt]
+  if {[file normalize $::env(MEND_REPORT)] ne $report} {
+    file copy -force $::env(MEND_REPORT) $report
+  }
 }
 # Inputs that the new wires put over the antenna limit are left to the antenna rounds that follow in the stage.
 puts "mend: [check_antennas] nets over the antenna limit, left to the antenna rounds"
