@@ -346,7 +346,8 @@ repository:
 - The committed script (flow/zte/route_mend.tcl) repeated that trial pass for
   pass, and the top's antenna round on its result (11 inputs, 19 cells, its
   route without a pass limit) read 4,311 violations after iteration 0, 464
-  after 10, 24 after 20, 7 after 22, 3 after 27 and 1 from the 33rd pass.
+  after 10, 24 after 20, 7 after 22, 3 after 27 and 1 from the 33rd pass to
+  the 42nd, where it was stopped.
 
 The flow takes this as its route mend stage (flow/zte/mend.mk, make
 top-mend) after the margins stage: the diodes within 6 um of each router

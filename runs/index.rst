@@ -905,6 +905,16 @@ placed standard-cell area without taps and fill.
      - not measured
      - +0.012 ff (as routed)
      - 0
-     - route stage 56 after 25 passes; ECO route 3 after iteration 44, 5 after each retry; antenna round 4 after iteration 47, stopped
+     - route stage 56 after 25 passes; ECO route 3 after iteration 44, 5 after each retry; antenna round 4 from iteration 46 in two runs, stopped in its 53rd pass
+     - not measured
+     - axi-reset.rst
+   * - mend trial on 4e41be2's ECO route database, 4 threads
+     - zte
+     - route mend (106 diodes out, 70 nets routed again), then one antenna round
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - mend 0 after 30 passes; antenna round (11 inputs, 19 cells) 1 from its 33rd pass, stopped in its 43rd
      - not measured
      - axi-reset.rst

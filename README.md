@@ -42,17 +42,31 @@ came out about 2 ns late, and the tree stage's alignment delayed every other tre
 meet it. The tree stage now gives such a gate a `clkbuf_16` beside it and stops on any clock pin over 1.0 ns of slew
 (4e41be2; runs/axi-reset.rst, section Gate output). In the same clone, the top of 4e41be2 reached its global route
 with no overflow, +0.106 ns of setup at ss and +0.101 ns of hold at ff (estimates), and its route stage ended at 56
-violations after 25 passes in 1 hour 53 minutes. Its ECO stage, run from its start, read -0.526 ns of setup at ss as
-routed, at zone 3's `addr0[2]`, and hold of +0.265, +0.049 and +0.012 ns at ss, tt and ff, with no slew miss; its
-setup repair brought the estimate to -0.027 ns. Its route left 3 violations after iteration 44 and 5 after each of
-its two retries (release 2.0's: 4, 5 and 5), 3 hours 6 minutes into the stage, and its first antenna round (8 inputs
-over the limit, 14 cells) stood at 4 after iteration 47 of its own route when the run was stopped, 4 hours 58
-minutes into the stage. The margins stage, sign-off, flat timing and the views have therefore not been run on the
-current RTL, and the top is not signed off on it. On this top every edit of the ECO stage acted but the clock
-alignment, which found hold within its bounds: the clock split, the antenna edits with the buffers at partition
-inputs under their minimum budget, the sizing on paths near a maximum budget, and the setup repair
-(runs/axi-reset.rst, section ECO stage of 4e41be2). The margins stage's edits have not run on it. Every ECO and
-margins script of release 2.0's flow still runs in the flow, and none has been set aside.
+violations after 25 passes in 1 hour 53 minutes. Its ECO stage read -0.526 ns of setup at ss as routed, at zone 3's
+`addr0[2]`, and hold of +0.265, +0.049 and +0.012 ns at ss, tt and ff, with no slew miss; its setup repair brought
+the estimate to -0.027 ns. Every edit of the ECO stage acted but the clock alignment, which found hold within its
+bounds: the clock split, the antenna edits with the buffers at partition inputs under their minimum budget, the
+sizing on paths near a maximum budget, and the setup repair (runs/axi-reset.rst, section ECO stage of 4e41be2). Its
+route left 3 violations after iteration 44 and 5 after each of its two retries (release 2.0's: 4, 5 and 5), 3 hours
+6 minutes into the stage. Its first antenna round (8 inputs over the limit, 14 cells), run twice from that route's
+database, stood at 4 violations from the 46th pass of its own route, which had no pass limit, and its 53rd pass
+had run for over 35 minutes when it was stopped.
+
+The flow therefore gained a route mend stage after the margins stage (`make top-mend`, 0cd86f9 and 75eb809), which
+sign-off, the views and flat timing now read. Around each router violation that the margins stage leaves, it takes
+out the diodes that `check_antennas` finds the nets do not need, routes those nets and the violations' nets again,
+and runs the antenna rounds; it repeats this up to three times and stops on anything left. On the saved database
+of 4e41be2's ECO route, the mend took out all 106 diodes within 6 um of the 5 violations and routed 70 nets clean
+in 30 passes, and left 3 more inputs over the antenna limit. The antenna round after it then stood at 1 violation
+from its 33rd pass (runs/axi-reset.rst, section Route mend). The ECO stage is split at its route (`make
+top-eco-route`, the same recipe), so that a stop after that route no longer redoes its three hours, and every
+antenna round's route now stops after 30 passes, leaving what is left to the next stage.
+
+At 0cd86f9 the release clone took up the ECO route stage from the saved database of 4e41be2's run, made by the same
+recipe (sha256 97b26a21), and went on from the ECO stage's antenna rounds. The margins stage, the route mend stage,
+sign-off, flat timing and the views have not been run on the current RTL, and the top is not signed off on it. The
+margins stage's edits have not run on it. Every ECO and margins script of release 2.0's flow still runs in the
+flow, and none has been set aside.
 
 ![Top level](doc/images/zte_layout.png)
 
@@ -178,9 +192,12 @@ clock gate to the centre of its loads, which for that gate lies over the SRAM; t
 Locking the registers at their pins would remove both causes and needs a new run of the top. With the gate's
 buffer, that tree is
 still about 1 ns later than the bank's other trees before the alignment, which therefore delays them by 5 to 8
-cells (target 5.777 ns at ss, against 6.857 ns without the buffer). The top's ECO stage is one recipe of the flow,
-so a run stopped inside it starts again at its beginning, and the route of its antenna rounds has no pass limit of
-its own: at 4e41be2 that route alone ran past 47 passes.
+cells (target 5.777 ns at ss, against 6.857 ns without the buffer). The route mend stage has been run in its
+parts on a saved database only, not as a stage of the flow, and not on a database after the margins stage; its
+second and third cycles have run only in a recipe test with stand-in commands. The diodes that it takes out are
+judged on the nets' wires before its route, so its route can put inputs over the limit again, which its antenna
+rounds then mend with buffers that move cells in the full mouth. A run stopped inside the margins stage or the route
+mend stage still starts that stage again at its beginning.
 
 ## Building and testing
 
@@ -201,8 +218,9 @@ targets 21. `make views` then took 4 minutes and the release bars of both levels
 since, took about an hour more on release 2.0's top (trial (n1)), so a release run of the committed flow is
 expected to take about six and a half hours. In the release run at be211b3 the partition took 80 minutes and the top's route
 stage 2 hours 30 minutes; at 4e41be2 the top's route stage took 1 hour 53 minutes, and its ECO stage had not ended
-after 4 hours 58 minutes (its route and retries 3 hours 6 minutes, then its first antenna round's route), so a full run now
-takes more than ten hours (runs/axi-reset.rst). `make signoff
+after 4 hours 58 minutes (its route and retries 3 hours 6 minutes, then its first antenna round's route). With the
+antenna rounds' routes now stopped after 30 passes and the route mend stage added, the time of a full run has not
+been measured; it is expected to exceed eight hours (runs/axi-reset.rst). `make signoff
 SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, as a release run does.
 
 | target | result |
