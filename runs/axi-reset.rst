@@ -368,3 +368,43 @@ stage instead of holding the route in passes of half an hour. The ECO stage
 is split in two: the ECO route stage (flow/zte/eco_route.mk, the recipe that
 made the kept database, unchanged) and the ECO stage's antenna rounds and
 final files (flow/zte/eco.mk). Each stage's stamp reads its own make file.
+
+Flow at 0cd86f9
+~~~~~~~~~~~~~~~
+
+The release clone took the ECO route stage from the kept database of
+4e41be2's run, which the same recipe had made (``6_1_fill.odb``, sha256
+97b26a21; its log byte-equal), marked that stage done by hand, and ran
+``make top-mend`` from the ECO stage's antenna rounds at 10 threads, with the
+rounds' routes stopped after 30 passes:
+
+- round 1: 8 inputs over the limit, 14 cells; its route repeated the
+  uncapped one pass for pass and stopped at 13 violations after 30 passes;
+- round 2: 5 inputs, 9 cells; 403 violations after iteration 0, 16 at its
+  end;
+- round 3: 1 input (a partition pin), 2 cells; 128 after iteration 0, 19 at
+  its end; then no input over the limit.
+
+The ECO stage thus ended 2 hours 11 minutes after it began, with 19 router
+violations, 17 shorts and 2 spacing violations on met1, met2 and one on met4,
+all at the north mouth of the west bank gap (x 740 to 907 um, y 1,077 to
+1,108 um), 11 of them at zone 0's SRAM corner (905, 1,077 um). The margins
+stage then began; it, the route mend stage and sign-off had not ended when the
+run was stopped for the landing.
+
+A recipe test of the route mend stage (flow/zte/mend.mk as committed, at 4
+threads, run from a make file of its own) took the mend trial's database
+(0 router violations, 11 inputs over the antenna limit) in place of a
+margins stage's:
+
+- cycle 1: no violation to mend; the antenna rounds (11 inputs and 19 cells,
+  then 5 inputs and 7 cells) left 0 inputs over the limit and 4 router
+  violations, on which the stage's check failed;
+- cycle 2: 12 diodes within 6 um of those 4 taken out, 12 nets routed again:
+  632 after iteration 0, 16 after 13, 3 after 16 and 0 after iteration 18;
+  no input over the limit, so no antenna round ran, and the check passed;
+- the stage's final report, GDS and net names followed, 1 hour 45 minutes
+  after the stage began.
+
+That test's database is not the top's after its margins stage, and it was
+not signed off.

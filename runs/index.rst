@@ -918,3 +918,23 @@ placed standard-cell area without taps and fill.
      - mend 0 after 30 passes; antenna round (11 inputs, 19 cells) 1 from its 33rd pass, stopped in its 43rd
      - not measured
      - axi-reset.rst
+   * - top at 0cd86f9 (ECO route of 4e41be2 taken up), 10 threads
+     - zte
+     - ECO stage, antenna rounds capped at 30 passes
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 13, 16 and 19 after rounds of 14, 9 and 2 cells; 0 inputs over the antenna limit
+     - not measured
+     - axi-reset.rst
+   * - route mend stage, recipe test on the mend trial's database, 4 threads
+     - zte
+     - route mend, two cycles
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - cycle 1: antenna rounds left 4; cycle 2: 0 after 19 passes, 0 inputs over the antenna limit
+     - not measured
+     - axi-reset.rst

@@ -63,8 +63,13 @@ top-eco-route`, the same recipe), so that a stop after that route no longer redo
 antenna round's route now stops after 30 passes, leaving what is left to the next stage.
 
 At 0cd86f9 the release clone took up the ECO route stage from the saved database of 4e41be2's run, made by the same
-recipe (sha256 97b26a21), and went on from the ECO stage's antenna rounds. The margins stage, the route mend stage,
-sign-off, flat timing and the views have not been run on the current RTL, and the top is not signed off on it. The
+recipe (sha256 97b26a21), and went on from the ECO stage's antenna rounds, whose three rounds (14, 9 and 2 cells)
+ended with no input over the limit and 19 router violations at the west gap's north mouth, 2 hours 11 minutes into
+the stage. A recipe test of the route mend stage on the mend trial's database ran two cycles: the first's antenna
+rounds left 4 violations, and the second's mend (12 diodes, 12 nets) routed clean in 19 passes and left no input
+over the limit, so the stage's check passed (runs/axi-reset.rst, section Flow at 0cd86f9). The margins stage had
+begun and not ended when the run was stopped. The margins stage, the route mend stage, sign-off, flat timing and the
+views have not been run on the current RTL, and the top is not signed off on it. The
 margins stage's edits have not run on it. Every ECO and margins script of release 2.0's flow still runs in the
 flow, and none has been set aside.
 
@@ -192,9 +197,9 @@ clock gate to the centre of its loads, which for that gate lies over the SRAM; t
 Locking the registers at their pins would remove both causes and needs a new run of the top. With the gate's
 buffer, that tree is
 still about 1 ns later than the bank's other trees before the alignment, which therefore delays them by 5 to 8
-cells (target 5.777 ns at ss, against 6.857 ns without the buffer). The route mend stage has been run in its
-parts on a saved database only, not as a stage of the flow, and not on a database after the margins stage; its
-second and third cycles have run only in a recipe test with stand-in commands. The diodes that it takes out are
+cells (target 5.777 ns at ss, against 6.857 ns without the buffer). The route mend stage has been run only on
+the mend trial's database, in a recipe test of its own make file, not in the flow after a margins stage; its third
+cycle has run only in a recipe test with stand-in commands. The diodes that it takes out are
 judged on the nets' wires before its route, so its route can put inputs over the limit again, which its antenna
 rounds then mend with buffers that move cells in the full mouth. A run stopped inside the margins stage or the route
 mend stage still starts that stage again at its beginning.
