@@ -16,6 +16,7 @@ include flow/zte/eco_route.mk
 include flow/zte/eco.mk
 include flow/zte/margins.mk
 include flow/zte/mend.mk
+include flow/zte/trim.mk
 include tests/ci.mk
 include tests/flat.mk
 include tests/sims.mk

@@ -4,8 +4,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/zte/results/sky130hd/zte/base/1_2_yosys.v"
-odb = "build/zte/results/sky130hd/zte/mend/6_final.odb"
-gds = "build/zte/results/sky130hd/zte/mend/6_final.gds"
+odb = "build/zte/results/sky130hd/zte/trim/6_final.odb"
+gds = "build/zte/results/sky130hd/zte/trim/6_final.gds"
 
 [[mode]]
 name = "func"

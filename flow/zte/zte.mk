@@ -3,9 +3,10 @@ ZTE_RESULTS = $(ZTE_BUILD)/results/sky130hd/zte/base
 ZTE_FINAL = $(ZTE_BUILD)/results/sky130hd/zte/eco
 ZTE_MARGINS = $(ZTE_BUILD)/results/sky130hd/zte/margins
 ZTE_MEND = $(ZTE_BUILD)/results/sky130hd/zte/mend
-# sign-off, the views and the project's checks read the routed top after its route mend stage (make top-mend)
-ZTE_SIGNED = $(ZTE_MEND)
-ZTE_SIGNED_DONE = $(ZTE_BUILD)/mend_names.done
+# sign-off, the views and the project's checks read the routed top after its trim stage (make top-trim,
+# flow/zte/trim.mk)
+ZTE_SIGNED = $(ZTE_TRIM)
+ZTE_SIGNED_DONE = $(ZTE_BUILD)/trim_names.done
 # database of a stage: $(call zte_stage,STAGE)
 zte_stage = $(if $(filter 6_final,$(1)),$(ZTE_SIGNED),$(ZTE_RESULTS))/$(1).odb
 ZTE_CONFIG = flow/zte/config.mk
@@ -18,7 +19,7 @@ ZTE_NUM_CORES = 10
 ZTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ZTE_CONFIG) \
            WORK_HOME=$(ZTE_BUILD) ZTE_CHANNEL=$(ZTE_CHANNEL) NUM_CORES=$(ZTE_NUM_CORES) VERILOG_FILES="$(ZTE_RTL)"
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco-route top-eco top-margins top-mend \
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco-route top-eco top-margins top-mend top-trim \
   top-early
 top: top-route
 top-synth: $(ZTE_RESULTS)/1_synth.odb
@@ -31,6 +32,7 @@ top-eco-route: $(ZTE_BUILD)/eco_route.done
 top-eco: $(ZTE_BUILD)/eco_names.done
 top-margins: $(ZTE_BUILD)/margins_names.done
 top-mend: $(ZTE_BUILD)/mend_names.done
+top-trim: $(ZTE_BUILD)/trim_names.done
 
 # synthesis of the top's own logic, with the partitions and the SRAMs as macros
 $(eval $(call content_stamp,$(ZTE_BUILD)/synth.stamp,$(ZTE_RTL) $(ZTE_CONFIG) constraints/zte_func.sdc \
