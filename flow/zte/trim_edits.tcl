@@ -66,17 +66,20 @@ puts "trim: $trim_buffers buffers and $trim_diodes diodes of dead branches remov
 # leaf clusters moved off the slow leaf nets
 # An axi_clk cluster is fed from the output of a cluster of the same tree beside it (28 um at most), whose input
 # slew at ss is 0.41 ns at most, so that only local nets are added; the leaf buffer left without loads goes, with
-# its net. The clk cluster has no such neighbour, and moves to the sibling leaf net of its tree, whose nearest
-# cluster stands 280 um west of it at 0.49 ns of input slew. Each move is checked against the database that it was
-# read from: a cluster not on the expected net or not over 0.9 ns of input slew at ss stops the stage.
-# {cluster expected leaf net, new net}
+# its net. The clk cluster has no such neighbour: it moves to the sibling leaf net of its tree and stands beside
+# that net's nearest cluster, 280 um west of its registers, so that the leaf net gains no branch and the cluster's
+# own net carries the distance. Fed from the leaf net at the cluster's old place, the leaf's slew rose from 0.49 to
+# 0.80 ns at ss and its other clusters' port registers came 0.54 ns after the clock's mean (runs/axi-reset.rst,
+# section Trim stage). Each move is checked against the database that it was read from: a cluster not on the
+# expected net or not over 0.9 ns of input slew at ss stops the stage.
+# {cluster, expected leaf net, new net, cluster to stand beside or -}
 set trim_moves {
-  clkbuf_cluster_33 clknet_4_15__leaf_axi_clock_tap clknet_cluster_40
-  clkbuf_cluster_34 clknet_4_15__leaf_axi_clock_tap clknet_cluster_41
-  clkbuf_cluster_35 clknet_4_15__leaf_axi_clock_tap clknet_cluster_32
-  clkbuf_cluster_17 clknet_2_1__leaf_clock_bank_regs clknet_2_0__leaf_clock_bank_regs
+  clkbuf_cluster_33 clknet_4_15__leaf_axi_clock_tap clknet_cluster_40 -
+  clkbuf_cluster_34 clknet_4_15__leaf_axi_clock_tap clknet_cluster_41 -
+  clkbuf_cluster_35 clknet_4_15__leaf_axi_clock_tap clknet_cluster_32 -
+  clkbuf_cluster_17 clknet_2_1__leaf_clock_bank_regs clknet_2_0__leaf_clock_bank_regs clkbuf_cluster_7
 }
-foreach {name old_name new_name} $trim_moves {
+foreach {name old_name new_name beside} $trim_moves {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "trim: $name is not in the database"
@@ -102,10 +105,19 @@ foreach {name old_name new_name} $trim_moves {
   dict set ::dirty $new_name 1
   puts [format "trim: %s from %s (%.3f ns of slew, arrival %.3f ns at ss) to %s" $name $old_name $slew $arrival \
     $new_name]
+  if {$beside ne "-"} {
+    set neighbour [$block findInst $beside]
+    if {$neighbour eq "NULL" || [[$neighbour findITerm A] getNet] ne $new} {
+      error "trim: $beside is not on $new_name"
+    }
+    $inst setLocation {*}[$neighbour getLocation]
+    dict set ::changed $name 1
+    puts "trim: $name placed beside $beside"
+  }
 }
 
 # leaf buffers left without loads
-foreach {name old_name new_name} $trim_moves {
+foreach {name old_name new_name beside} $trim_moves {
   set old [$block findNet $old_name]
   if {$old eq "NULL"} {
     continue
@@ -126,6 +138,5 @@ foreach {name old_name new_name} $trim_moves {
   dict set ::dirty [$input getName] 1
 }
 
-# The moved clusters' registers now launch earlier, some of them into clk: hold between the clocks as in the
-# margins stage, with the parasitics of the nets before the moves.
-source [file join [file dirname [info script]] crossing_hold_eco.tcl]
+# Hold is mended in the stage's second ECO, on parasitics extracted after this one's route
+# (flow/zte/trim_hold.tcl): timed here, each moved pin would have no wire.
