@@ -138,5 +138,32 @@ foreach {name old_name new_name beside} $trim_moves {
   dict set ::dirty [$input getName] 1
 }
 
+# leaf buffers moved to their loads
+# With its cluster of port registers moved off, clk's leaf net from the north band down the middle channel and along
+# the middle row still feeds three clusters, from x 1632 to 3080 um; routed again, it came to 1.67 ns of slew at
+# ss against the limit of 1.5 (runs/axi-reset.rst, section Trim stage). Its leaf buffer stands beside the
+# westernmost of them, so that the run down the channel moves to the net above it, which is driven by a clkbuf_16
+# with one other load.
+# {leaf buffer, cluster on its output net to stand beside}
+set trim_places {
+  clkbuf_2_1__f_clock_bank_regs clkbuf_cluster_16
+}
+foreach {name beside} $trim_places {
+  set inst [$block findInst $name]
+  set neighbour [$block findInst $beside]
+  if {$inst eq "NULL" || $neighbour eq "NULL"} {
+    error "trim: $name or $beside is not in the database"
+  }
+  set output [[$inst findITerm X] getNet]
+  if {[[$neighbour findITerm A] getNet] ne $output} {
+    error "trim: $beside is not on the output net of $name"
+  }
+  dict set ::dirty [[[$inst findITerm A] getNet] getName] 1
+  dict set ::dirty [$output getName] 1
+  $inst setLocation {*}[$neighbour getLocation]
+  dict set ::changed $name 1
+  puts "trim: $name placed beside $beside"
+}
+
 # Hold is mended in the stage's second ECO, on parasitics extracted after this one's route
 # (flow/zte/trim_hold.tcl): timed here, each moved pin would have no wire.
