@@ -138,31 +138,45 @@ foreach {name old_name new_name beside} $trim_moves {
   dict set ::dirty [$input getName] 1
 }
 
-# leaf buffers moved to their loads
-# With its cluster of port registers moved off, clk's leaf net from the north band down the middle channel and along
-# the middle row still feeds three clusters, from x 1632 to 3080 um; routed again, it came to 1.67 ns of slew at
-# ss against the limit of 1.5 (runs/axi-reset.rst, section Trim stage). Its leaf buffer stands beside the
-# westernmost of them, so that the run down the channel moves to the net above it, which is driven by a clkbuf_16
-# with one other load.
-# {leaf buffer, cluster on its output net to stand beside}
-set trim_places {
-  clkbuf_2_1__f_clock_bank_regs clkbuf_cluster_16
+# a repeater on clk's slow leaf net
+# With its cluster of port registers moved off, clk's leaf net from the north band down the middle channel and
+# along the middle row still feeds three clusters, from x 1632 to 3080 um; routed again, it came to 1.67 ns of slew
+# at ss against the limit of 1.5. A clkbuf_16 beside the westernmost cluster takes the two eastern ones, so that the
+# leaf buffer drives only the run down the channel. Moving the leaf buffer itself to that cluster instead put the
+# run on the net above it, whose route then gave 1.9 ns of slew and 0.97 ns of wire delay at the other leaf buffer
+# that it feeds, and -1.33 ns of setup at ss (runs/axi-reset.rst, section Trim stage).
+# {leaf net, cluster to stand beside, clusters moved to the repeater}
+set trim_repeaters {
+  clknet_2_1__leaf_clock_bank_regs clkbuf_cluster_16 {clkbuf_cluster_18 clkbuf_cluster_19}
 }
-foreach {name beside} $trim_places {
-  set inst [$block findInst $name]
+set trim_repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set trim_repeater_count 0
+foreach {net_name beside loads} $trim_repeaters {
+  set net [$block findNet $net_name]
   set neighbour [$block findInst $beside]
-  if {$inst eq "NULL" || $neighbour eq "NULL"} {
-    error "trim: $name or $beside is not in the database"
+  if {$net eq "NULL" || $neighbour eq "NULL" || [[$neighbour findITerm A] getNet] ne $net} {
+    error "trim: $beside is not on $net_name"
   }
-  set output [[$inst findITerm X] getNet]
-  if {[[$neighbour findITerm A] getNet] ne $output} {
-    error "trim: $beside is not on the output net of $name"
+  set name trim_repeater_[incr trim_repeater_count]
+  set repeater [odb::dbInst_create $block $trim_repeater_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $output
+  foreach load $loads {
+    set inst [$block findInst $load]
+    if {$inst eq "NULL" || [[$inst findITerm A] getNet] ne $net} {
+      error "trim: $load is not on $net_name"
+    }
+    set iterm [$inst findITerm A]
+    $iterm disconnect
+    $iterm connect $output
   }
-  dict set ::dirty [[[$inst findITerm A] getNet] getName] 1
-  dict set ::dirty [$output getName] 1
-  $inst setLocation {*}[$neighbour getLocation]
+  $repeater setLocation {*}[$neighbour getLocation]
+  $repeater setPlacementStatus PLACED
+  dict set ::dirty $net_name 1
   dict set ::changed $name 1
-  puts "trim: $name placed beside $beside"
+  puts "trim: $name beside $beside on $net_name, driving $loads"
 }
 
 # Hold is mended in the stage's second ECO, on parasitics extracted after this one's route
