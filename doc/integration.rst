@@ -10,26 +10,25 @@ controller (north). It holds four instances of the channel partition
 specified in *Quornet-ZTE specification* and its ports and registers in
 *Quornet-ZTE ports and registers*.
 
-The figures of these notes that come from a run are taken from the release
-run of release 2.0, a clean build at c499105 (*Quornet-ZTE*, section Status).
-Each table or paragraph names the part of that run that gave it: the top's
-sign-off (``build/signoff/zte``), the partition's sign-off
-(``build/signoff/zte_channel``), flat timing (``make flat``) on the netlists
-and parasitics of both, or the routed top after its ECO stage (``6_final.odb``
-of ``make top-eco``), which release 2.0's sign-off read. Since then sign-off
-reads the top after its margins stage (``make top-margins``) and the route
-mend stage that follows it (``make top-mend``), and the figures
-of the clock pin window and the SRAM clock lag come from that stage's trial
-(n1) on release 2.0's build, as each says. The partition is release 1.4's,
-rebuilt unchanged, and its figures are those of release 1.4's partition.
-Positions are given in um from the strip's south-west corner.
+The block of these notes is release 2.1, signed off on the flow and RTL of
+f49a6df (*Quornet-ZTE*, section Status): sign-off reads the routed top after
+its trim stage (``6_final.odb`` of ``make top-trim``), which follows the ECO,
+margins and route mend stages. Its sign-off gives setup +0.361 ns at ss,
++3.497 ns at tt and +4.353 ns at ff, hold +0.188, +0.059 and +0.024 ns with
+the clock pin window, port skew at ss of 0.426 ns for ``clk`` and 0.392 ns for
+``axi_clk``, 230.4 mW and 1.06% of drop. Setup, hold, port skew, slew,
+capacitance, antennas, routing, DRC and LVS pass at both levels. The worst
+setup path ends at an SRAM address pin, and that slack, the power and the drop
+are estimates (section Zone memories). The partition is release 1.4's, rebuilt
+unchanged, and its figures are those of release 1.4's partition.
 
-The partition is signed off. The top's sign-off gives setup +0.060 ns at ss,
-+3.581 ns at tt and +4.413 ns at ff, hold +0.189, +0.038 and +0.013 ns, port
-skew of at most 0.285 ns, 230.3 mW and 1.06% of drop. Setup, hold, port skew,
-slew, capacitance, antennas, routing, DRC and LVS pass at both levels. The
-worst setup path ends at an SRAM address pin, and that slack, the power and the
-drop are estimates (section Zone memories).
+The other figures of these notes come from the release run of release 2.0, a
+clean build at c499105, whose top had neither the AXI reset change nor the
+margins, mend and trim stages, or, where they say so, from the margins stage's
+trial (n1) on release 2.0's build. Each table or paragraph names the part of
+that run that gave it. They have not been measured again on release 2.1. The
+outline, the pins and the floorplan are the same in both releases. Positions
+are given in um from the strip's south-west corner.
 
 Instance
 ========

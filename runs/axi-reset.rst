@@ -408,3 +408,101 @@ margins stage's:
 
 That test's database is not the top's after its margins stage, and it was
 not signed off.
+
+Sign-off after the route mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release clone went on at 0cd86f9 and then 1b5ee3c (10 threads):
+
+- margins stage: the SRAM clock lag put 3 ``clkbuf_2`` at zone 3's ``clk0``
+  (lag -2.111 to -1.513 ns at ss), the crossing hold 1 delay cell
+  (``u_delay_line.settings[1].stage_source[3]``, +0.011 ns); its route left
+  3 violations after 44 passes and 7 and 11 after its retries, and its antenna
+  round (2 inputs, 2 cells) stood at 4 after its 30 passes;
+- route mend stage: 4 diodes within 6 um of those 4 taken out, 9 nets routed
+  again, 0 violations from the 36th pass, no input over the antenna limit, so
+  its first cycle ended the stage (1 hour in each of two runs, since the pull
+  to 1b5ee3c changed the stage's make file).
+
+Sign-off of that top (``make -o signoff-zte_channel signoff
+SIGNOFF_FLAGS=--record``) passed routing, DRC, LVS, antennas and slack (setup
++0.390 ns at ss, hold +0.028 ns at ff) and failed two checks:
+
+- electrical: 4 pins at 2.763 ns of slew at ss (limit 1.5) and 151 fF on
+  ``load_slew17705`` (limit 81): the setup repair of the ECO stage had split
+  the diodes of ``lower_column[3]`` off behind a ``clkbuf_1`` named ``split``,
+  and the margins stage's repair had put a second ``clkbuf_1`` behind that on
+  a net of three diodes; a third such buffer (``split17678``) drove five
+  diodes of ``u_axi.zone_ack``;
+- clocks: port skew at ss, ``axi_clk`` 0.880 ns against 0.727 (11 of 132 port
+  registers over) and ``clk`` 0.836 ns against 0.5 (``u_delay_line.last[3]``).
+  Probes of the signed database at ss found the late registers behind four
+  leaf clusters whose leaf nets had over 1 ns of slew at the clusters' inputs:
+  ``clknet_4_15__leaf_axi_clock_tap`` from (893, 530) um in the west bank gap
+  to clusters 33 to 35 at about (1,300 to 1,420, 1,100 to 1,145) in the north
+  band, 1.18 ns, and ``clknet_2_1__leaf_clock_bank_regs`` from (1,675, 1,079)
+  down the middle channel and along the middle row to x 3,080, 1.07 ns, at
+  cluster 17 among others. The clock slew check, taken at registers, passed
+  at 87 ps.
+
+Trim stage
+~~~~~~~~~~
+
+The trim stage (flow/zte/trim.mk) takes the route mend stage's top. Each run
+below started from that same database, in the release clone at 10 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - edits
+     - stage
+     - sign-off
+   * - 2094bd9
+     - dead branches (3 buffers, 11 diodes); clusters 33, 34 and 35 fed from
+       clusters 40, 41 and 32 beside them, the empty leaf buffer removed;
+       cluster 17 fed from the sibling leaf ``clknet_2_0__leaf_clock_bank_regs``
+       where it stood; one ECO with the hold step
+     - 8 nets routed again, 0 violations after the 4th pass; 5 minutes
+     - electrical and ``axi_clk`` port skew pass; ``clk`` port skew 0.539 ns
+       (``u_column.word_start``), since the sibling leaf's slew rose from
+       0.49 to 0.80 ns; hold -0.105 ns at tt into
+       ``u_core_sync_reset.second_stage/SCD``, which the hold step, timing the
+       moved pins with no wire, did not see
+   * - b4f625b
+     - as above, with cluster 17 placed beside cluster 7; hold mended in a
+       second ECO on parasitics extracted after the first
+     - 2 hold cells; 6 minutes
+     - every check but electrical: the slow leaf, routed again, came to
+       1.672 ns of slew at ss at its three clusters (limit 1.5)
+   * - a3e080e
+     - as above, with that leaf's buffer moved beside its westernmost cluster
+     - after the first ECO -1.330 ns of setup and -1.593 ns of hold at ss: the
+       run down the channel, now on the net above, gave 1.9 ns of slew and
+       0.97 ns of wire delay at the other leaf buffer; stopped
+     - not run
+   * - f49a6df
+     - as b4f625b, with a ``clkbuf_16`` beside that westernmost cluster taking
+       the two eastern clusters
+     - first ECO: 10 nets, then 1 antenna cell; second ECO: 4 hold cells
+       (worst -0.057 ns at tt); no router violation, no input over the antenna
+       limit; 5 minutes
+     - SIGNOFF PASS, 29 checks
+
+Release 2.1
+~~~~~~~~~~~
+
+In the release clone at f49a6df (runs/index.rst, row release 2.1): the trim
+stage took 5 minutes; ``make -o signoff-zte_channel signoff
+SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for the top with 29 checks (setup
++0.361 ns at ss at zone 3's ``addr0[8]``, hold +0.024 ns at ff between the
+clocks, port skew at ss 0.426 ns for ``clk`` and 0.392 ns for ``axi_clk``,
+clock slew 93.8 ps, 0 antenna nets, DRC and LVS passing), then the scan shift
+of 4 partition and 20 top chains and the four-state runs passed, flat timing
+met every mode and corner with every partition budget covered, the SRAM
+sensitivity run's worst path stood at +0.253 ns, and the targets missed only
+the partition's utilization (18 minutes in all). ``make views`` passed its
+check (3 minutes). The partition's sign-off, run again, gave SIGNOFF PASS
+with 26 checks and release 1.4's figures (3 minutes), and ``signoff run
+--release`` passed on both levels, the partition with 27 checks and the top
+with 30 (11 minutes, side by side).

@@ -938,3 +938,53 @@ placed standard-cell area without taps and fill.
      - cycle 1: antenna rounds left 4; cycle 2: 0 after 19 passes, 0 inputs over the antenna limit
      - not measured
      - axi-reset.rst
+   * - top at 1b5ee3c, margins and route mend stages
+     - zte
+     - signed (route mend)
+     - +0.390
+     - 0
+     - +0.028
+     - none
+     - 0 (mend's first cycle, 36 passes); sign-off fails electrical and port skew
+     - not measured
+     - axi-reset.rst
+   * - top at 2094bd9, trim stage, one ECO
+     - zte
+     - signed (trim)
+     - not read
+     - 0
+     - -0.105 at tt
+     - none
+     - 0; sign-off fails slack (hold) and clk port skew (0.539 ns)
+     - not measured
+     - axi-reset.rst
+   * - top at b4f625b, trim stage, two ECOs
+     - zte
+     - signed (trim)
+     - +0.392
+     - 0
+     - +0.028
+     - none
+     - 0; sign-off fails electrical (1.672 ns of slew at a clock leaf)
+     - not measured
+     - axi-reset.rst
+   * - top at a3e080e, trim stage, leaf buffer moved
+     - zte
+     - trim, first ECO
+     - -1.330 (estimate)
+     - not read
+     - -1.593 at ss (estimate)
+     - none
+     - stopped before sign-off
+     - not measured
+     - axi-reset.rst
+   * - release 2.1, top at f49a6df, trim stage with a clock repeater
+     - zte
+     - signed (trim)
+     - +0.361
+     - 0
+     - +0.024
+     - none
+     - 0; SIGNOFF PASS
+     - 170,490 (sign-off's cell area)
+     - axi-reset.rst

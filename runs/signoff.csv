@@ -4,19 +4,19 @@ zte,bench_latency_cycles,8
 zte,bench_screen_cycles,256
 zte,bench_workload_end_ns,873301
 zte,bench_workload_start_ns,854684
-zte,cell_area_um2,162935
+zte,cell_area_um2,170494
 zte,core_area_um2,5.42179e+06
 zte,die_area_um2,5.48309e+06
-zte,excepted_endpoints,1724
+zte,excepted_endpoints,2094
 zte,exceptions,8
-zte,hold_slack_ns,0.012587
+zte,hold_slack_ns,0.024116
 zte,max_delays_ns,52.121
 zte,period_ns,12.121
-zte,power_mw,230.305
-zte,setup_slack_ns,0.060282
-zte,synth_cells,3651
-zte,timed_endpoints,10208
-zte,wire_length_um,3.58522e+06
+zte,power_mw,230.432
+zte,setup_slack_ns,0.361444
+zte,synth_cells,3602
+zte,timed_endpoints,10399
+zte,wire_length_um,3.64323e+06
 zte_channel,bench_cycles,6161
 zte_channel,bench_screen_cycles,256
 zte_channel,cell_area_um2,156277

@@ -95,9 +95,9 @@ $(ZTE_BUILD)/names.done: $(ZTE_BUILD)/names.stamp | $(ZTE_RESULTS)/6_final.gds
 	  openroad -exit -no_splash flow/zte/names.tcl > $(ZTE_BUILD)/logs/sky130hd/zte/base/6_names.log 2>&1
 	touch $@
 
-# The ECO stage, the margins stage and the route mend stage after the route stage each have a make file of their
-# own (flow/zte/eco_route.mk, eco.mk, margins.mk and mend.mk), which their stamps read, so that a change to one
-# stage's recipe redoes that stage and those after it, not the ones before.
+# The ECO stage, the margins stage, the route mend stage and the trim stage after the route stage each have a make
+# file of their own (flow/zte/eco_route.mk, eco.mk, margins.mk, mend.mk and trim.mk), which their stamps read, so
+# that a change to one stage's recipe redoes that stage and those after it, not the ones before.
 ZTE_ECO_LIBS = $(SRAM_LIB) $(ZTE_CHANNEL)/zte_channel_$(1).lib
 
 # early sign-off of the placed top
