@@ -39,9 +39,9 @@ and the middle channel.
 
 ## Status
 
-Every figure of this section comes from the release run of release 2.1 in one clone at f49a6df, with an empty HOME,
+Every figure of this section comes from the release run of release 2.1 in one clone at f49a6df, with
 the partition's runs pinned at 8 threads and the top's at 10, unless it names another run. The clone's build folder
-was kept between sessions, and each stage was made at the commit at which its inputs last changed; at f49a6df `make`
+was kept from run to run, and each stage was made at the commit at which its inputs last changed; at f49a6df `make`
 found every stage up to the route mend stage current, so each of their databases is what f49a6df's files make, with
 one exception: the ECO route stage was marked done by hand with the database that the same recipe made at 4e41be2
 in the same clone (sha256 97b26a21, runs/axi-reset.rst, section Flow at 0cd86f9). The partition was built at
