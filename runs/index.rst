@@ -986,5 +986,5 @@ placed standard-cell area without taps and fill.
      - +0.024
      - none
      - 0; SIGNOFF PASS
-     - 170,490 (sign-off's cell area)
+     - 170,494 (sign-off's cell area)
      - axi-reset.rst
