@@ -630,7 +630,10 @@ alone or together with the other, in any order and at any time.
      - ``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``axi_rst_n``
        falls and are low at every edge from F1 to R3, so a response not taken
        before the fall is dropped and a transaction not answered before it
-       gets no response
+       gets no response. ``s_axi_bresp``, ``s_axi_rresp`` and
+       ``s_axi_rdata`` keep their values up to F3 unless a zone access was
+       still unanswered at the fall, and read 0 from F3 until a transfer is
+       accepted
    * - registers
      - AXI registers keep their values, so ENABLE stays as written
      - every AXI register keeps its value up to F3 and returns to its reset

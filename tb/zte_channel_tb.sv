@@ -14,11 +14,13 @@ module zte_channel_tb;
   localparam int MAX_ERRORS = 20;
   localparam int SCREEN_WORDS = 256;
 
-  // reset changes within one cycle
-  localparam int NO_RESET = 0;
-  localparam int RESET_FALL = 1;
-  localparam int RESET_RISE = 2;
-  localparam int RESET_PULSE = 3;
+  // instants in sixteenths of the period after a rising edge
+  // rst_n rises only at the first RISES of them, inside its port budget of 6 ns after an edge
+  localparam int DRIVE_INSTANT = 2;
+  localparam int SAMPLE_INSTANT = 14;
+  localparam int INSTANTS = 6;
+  localparam int RISES = 3;
+  localparam int INSTANT [INSTANTS] = '{1, 4, 7, 9, 12, 15};
 
   // reset kinds for the report
   localparam int PULSE = 0;
@@ -29,10 +31,10 @@ module zte_channel_tb;
   string test;
   int seed;
   real period_ns;
-  real drive_ns;
-  real reset_ns;
-  real release_ns;
-  real sample_ns;
+  longint period_ps;
+  longint drive_ps;
+  longint sample_ps;
+  longint late_ps;
   longint watchdog_cycles;
   int errors;
 
@@ -158,6 +160,9 @@ module zte_channel_tb;
   int cycles_held = 0;
   int cycles_held_from_reset = 0;
   int resets [3] = '{0, 0, 0};
+  int falls [INSTANTS] = '{default: 0};
+  int falls_checked [INSTANTS] = '{default: 0};
+  int rises [INSTANTS] = '{default: 0};
   int dropped_at [3][RESULT_EDGE] = '{default: '{default: 0}};
 
   // screens of the workload
@@ -355,6 +360,21 @@ module zte_channel_tb;
     end
   endfunction
 
+  // outputs just after rst_n falls, which must leave them as they are
+  function automatic void check_fall(int instant);
+    if (capture_outputs) begin
+      check_outputs();
+      loaded_now = 0;
+      return;
+    end
+    if (!outputs_known)
+      return;
+    falls_checked[instant]++;
+    if (res_hit !== expected_hit || res_first !== expected_first)
+      fail($sformatf("edge %0d: results changed as rst_n fell at %0d/16: res_hit %b res_first %h, held %b and %h",
+                     cycle, INSTANT[instant], res_hit, res_first, expected_hit, expected_first));
+  endfunction
+
   // sample words
   int walk_level = 128;
 
@@ -447,9 +467,34 @@ module zte_channel_tb;
     return item;
   endfunction
 
-  // one clk cycle from the drive point after edge k: the word for edge k + 1, rec_last of the word sampled at
-  // edge k - 1 (its E3) and zone_data of the word sampled at edge k - 2 (its E4)
-  task automatic clk_cycle(word_t next, int reset_change = NO_RESET, int reset_kind = LONG);
+  // time since the last rising edge
+  longint position_ps = 0;
+  bit late_sample = 0;
+
+  task automatic advance(longint to_ps);
+    #((to_ps - position_ps) / 1000.0);
+    position_ps = to_ps;
+  endtask
+
+  task automatic assert_reset(int instant, int kind);
+    advance(period_ps * INSTANT[instant] / 16);
+    rst_n = 0;
+    model_reset(kind);
+    falls[instant]++;
+    advance(position_ps + 1);
+    check_fall(instant);
+  endtask
+
+  task automatic release_reset(int instant);
+    advance(period_ps * INSTANT[instant] / 16);
+    rst_n = 1;
+    rises[instant]++;
+  endtask
+
+  // one clk cycle from just after edge k: the word for edge k + 1, rec_last of the word sampled at edge k - 1
+  // (its E3) and zone_data of the word sampled at edge k - 2 (its E4), and rst_n falling or rising at the given
+  // instants, -1 for none
+  task automatic clk_cycle(word_t next, int kind = LONG, int fall = -1, int rise = -1);
     word_t at_e3;
     word_t at_e4;
     bit low_at_next;
@@ -458,8 +503,18 @@ module zte_channel_tb;
     at_e3 = ring[(cycle - 1) % RING];
     at_e4 = ring[(cycle - 2) % RING];
 
+    // a change after the sample point moves the sample behind it
+    late_sample = (fall >= 0 && INSTANT[fall] > SAMPLE_INSTANT) || (rise >= 0 && INSTANT[rise] > SAMPLE_INSTANT);
+
+    // changes before the inputs
+    if (fall >= 0 && INSTANT[fall] < DRIVE_INSTANT)
+      assert_reset(fall, kind);
+    if (rise >= 0 && INSTANT[rise] < DRIVE_INSTANT)
+      release_reset(rise);
+    advance(drive_ps);
+
     // valid is high in half the cycles that sample in reset
-    low_at_next = reset_change == RESET_FALL || (reset_change == NO_RESET && !rst_n);
+    low_at_next = fall > rise || (fall < 0 && rise < 0 && !rst_n);
     if (low_at_next && !next.valid)
       next.valid = chance(50);
     ring[(cycle + 1) % RING] = next;
@@ -469,30 +524,17 @@ module zte_channel_tb;
     rec_last = at_e3.last;
     zone_data = at_e4.zones;
 
-    // rst_n changes a quarter period after the edge, and a pulse ends before its budget of 6 ns
-    case (reset_change)
-      RESET_FALL, RESET_RISE: begin
-        #(reset_ns - drive_ns);
-        rst_n = reset_change == RESET_RISE;
-        if (reset_change == RESET_FALL)
-          model_reset(reset_kind);
-        #(sample_ns - reset_ns);
-      end
-      RESET_PULSE: begin
-        #(reset_ns - drive_ns);
-        rst_n = 0;
-        model_reset(PULSE);
-        #(release_ns - reset_ns);
-        rst_n = 1;
-        #(sample_ns - release_ns);
-      end
-      default:
-        #(sample_ns - drive_ns);
-    endcase
-
+    // changes after the inputs, a pulse always falling first
+    if (fall >= 0 && INSTANT[fall] > DRIVE_INSTANT)
+      assert_reset(fall, kind);
+    if (rise >= 0 && INSTANT[rise] > DRIVE_INSTANT)
+      release_reset(rise);
+    advance(late_sample ? late_ps : sample_ps);
     check_outputs();
+
     @(posedge clk);
-    #(drive_ns);
+    position_ps = 0;
+    late_sample = 0;
   endtask
 
   task automatic send_idle(int count = 1);
@@ -524,13 +566,14 @@ module zte_channel_tb;
   task automatic send_reset(int length);
     word_t after = chance(60) ? draw_word(chance(30), draw_last()) : idle_word();
     if (length == 0) begin
-      clk_cycle(after, RESET_PULSE);
+      int fall = random(RISES - 1);
+      clk_cycle(after, PULSE, fall, random_between(fall + 1, RISES - 1));
       return;
     end
-    clk_cycle(idle_word(), RESET_FALL, length < RESET_CYCLES ? SHORT : LONG);
+    clk_cycle(idle_word(), length < RESET_CYCLES ? SHORT : LONG, random(INSTANTS));
     repeat (length - 1)
       clk_cycle(idle_word());
-    clk_cycle(after, RESET_RISE);
+    clk_cycle(after, LONG, -1, random(RISES));
   endtask
 
   // hand-worked extents: the midpoint table of the specification as slot 8 of a start word, which is the first
@@ -699,6 +742,10 @@ module zte_channel_tb;
                  dropped_at[kind][1], dropped_at[kind][2], dropped_at[kind][3], dropped_at[kind][4],
                  dropped_at[kind][5]);
       end
+    if (test == "resets")
+      for (int instant = 0; instant < INSTANTS; instant++)
+        $display("rst_n at %0d/16: falls %0d, checked just after %0d, rises %0d", INSTANT[instant], falls[instant],
+                 falls_checked[instant], rises[instant]);
 
     // the run must have reached what it is for
     if (words_judged < 100)
@@ -712,6 +759,9 @@ module zte_channel_tb;
         for (int stage = 1; stage < RESULT_EDGE; stage++)
           if (dropped_at[kind][stage] == 0)
             fail($sformatf("no word dropped at E%0d by a reset of kind %0d", stage, kind));
+      for (int instant = 0; instant < INSTANTS; instant++)
+        if (falls_checked[instant] == 0 || instant < RISES && rises[instant] == 0)
+          fail($sformatf("no fall checked or no rise at %0d/16", INSTANT[instant]));
     end
     if (test == "workload") begin
       foreach (screen_good[s])
@@ -730,7 +780,6 @@ module zte_channel_tb;
   endtask
 
   initial begin
-    longint period_ps;
     longint high_ps;
     errors = 0;
     watchdog_cycles = 100000;
@@ -744,10 +793,9 @@ module zte_channel_tb;
     random_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'h8765_4321;
     period_ps = longint'(period_ns * 1000.0);
     high_ps = period_ps / 2;
-    drive_ns = period_ps / 8 / 1000.0;
-    reset_ns = period_ps / 4 / 1000.0;
-    release_ns = period_ps * 3 / 8 / 1000.0;
-    sample_ns = period_ps * 7 / 8 / 1000.0;
+    drive_ps = period_ps * DRIVE_INSTANT / 16;
+    sample_ps = period_ps * SAMPLE_INSTANT / 16;
+    late_ps = period_ps * 31 / 32;
     for (int i = 0; i < RING; i++)
       ring[i] = idle_word();
 
@@ -763,12 +811,12 @@ module zte_channel_tb;
 
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
 
-    // reset from power-up, released a quarter period after an edge
+    // reset from power-up
     repeat (RESET_CYCLES)
       @(posedge clk);
-    #(reset_ns);
-    rst_n = 1;
-    #(drive_ns - reset_ns + period_ns);
+    release_reset(random(RISES));
+    @(posedge clk);
+    position_ps = 0;
     case (test)
       "workload": test_workload();
       "gaps": test_gaps();

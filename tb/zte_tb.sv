@@ -16,6 +16,10 @@ module zte_tb;
   localparam int MODEL_LINES = 1 << 17;
   localparam int MODEL_EVENTS = 1 << 14;
 
+  // reset edges in sixteenths of the clk period after a rising edge, one of them after the sample point
+  localparam int RESET_INSTANTS [5] = '{1, 4, 9, 12, 15};
+  localparam int SAMPLE_SIXTEENTHS = 14;
+
   localparam logic [15:0] CONTROL = 16'h0000;
   localparam logic [15:0] STATUS = 16'h0004;
   localparam logic [15:0] COLUMN = 16'h0008;
@@ -36,6 +40,8 @@ module zte_tb;
   real drive_ns;
   real reset_ns;
   real sample_ns;
+  real late_ns;
+  longint period_ps;
   longint watchdog_cycles;
   int errors;
 
@@ -45,6 +51,8 @@ module zte_tb;
   longint cycle = 0;
   logic rst_n = 0;
   logic axi_rst_n = 0;
+  real last_rise_ns = 0.0;
+  bit late_sample = 0;
 
   // sample port
   logic smp_valid = 0;
@@ -215,6 +223,13 @@ module zte_tb;
   logic [1:0] stalled_rresp = 0;
   logic [31:0] stalled_rdata = 0;
   int first_accept_after_release = -1;
+  bit unanswered = 0;
+  bit responses_held = 0;
+  bit responses_cleared = 0;
+  logic [31:0] held_rdata = 0;
+  logic [1:0] held_rresp = 0;
+  logic [1:0] held_bresp = 0;
+  bit settings_clear_at_f3 = 0;
 
   // events seen, and the window of the model's vectors
   longint observed_edge [$];
@@ -226,8 +241,11 @@ module zte_tb;
   // the checks run outside the timed process, so that they are compiled like the design
   bit sample_strobe = 0;
 
+  // a reset edge after the sample point moves that cycle's sample behind it
   always @(posedge clk) begin
     #(sample_ns);
+    if (late_sample)
+      #(late_ns);
     sample_strobe = !sample_strobe;
   end
 
@@ -336,6 +354,7 @@ module zte_tb;
       if (axi_low_run == 0) begin
         pending_b = 0;
         pending_r = 0;
+        unanswered = 0;
         stalled_b = 0;
         stalled_r = 0;
         // a run that starts in reset is judged from the fourth edge, any later reset from its fall
@@ -350,6 +369,24 @@ module zte_tb;
     if (!axi_reset_seen)
       return;
 
+    // response outputs hold from the fall up to F3 and read 0 from F3 until a transfer is taken
+    if (responses_held && (s_axi_rdata !== held_rdata || s_axi_rresp !== held_rresp || s_axi_bresp !== held_bresp))
+      fail($sformatf("at F%0d of an axi reset rdata %h rresp %b bresp %b, held %h %b %b since the fall", axi_low_run,
+                     s_axi_rdata, s_axi_rresp, s_axi_bresp, held_rdata, held_rresp, held_bresp));
+    if (responses_cleared && (s_axi_rdata !== 0 || s_axi_rresp !== 0 || s_axi_bresp !== 0))
+      fail($sformatf("after F3 of an axi reset rdata %h rresp %b bresp %b, not 0", s_axi_rdata, s_axi_rresp,
+                     s_axi_bresp));
+    if (aw_fire || ar_fire)
+      responses_cleared = 0;
+    if (axi_low_run == 3) begin
+      responses_held = 0;
+      responses_cleared = 1;
+      if (settings_clear_at_f3) begin
+        reference.settings_settle(0, 1, 0, 0);
+        settings_clear_at_f3 = 0;
+      end
+    end
+
     // the ports show no ready and no response from the fall of axi_rst_n up to R3
     quiet = axi_low_run >= 1 || (axi_high_run >= 1 && axi_high_run <= 3);
     if (quiet && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
@@ -363,6 +400,10 @@ module zte_tb;
     if (axi_high_run < 3)
       return;
 
+    if (s_axi_bvalid || s_axi_rvalid)
+      unanswered = 0;
+    if (aw_fire || ar_fire)
+      unanswered = 1;
     if (aw_fire != w_fire)
       fail($sformatf("write address and data accepted in different cycles (aw %b, w %b)", aw_fire, w_fire));
     if (aw_fire && ar_fire)
@@ -391,6 +432,26 @@ module zte_tb;
     stalled_rresp = s_axi_rresp;
     stalled_rdata = s_axi_rdata;
   endfunction
+
+  // outputs that a reset clears as it falls
+  always @(negedge rst_n)
+    if ($realtime > 0) begin
+      #0.001;
+      if (evt_valid !== 1'b0 || evt_data !== '0)
+        fail($sformatf("evt_valid %b evt_data %h just after rst_n fell", evt_valid, evt_data));
+    end
+
+  always @(negedge axi_rst_n)
+    if ($realtime > 0) begin
+      #0.001;
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+        fail($sformatf("just after axi_rst_n fell: awready %b wready %b arready %b bvalid %b rvalid %b", s_axi_awready,
+                       s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      responses_held = axi_reset_seen && !unanswered && !test_mode;
+      held_rdata = s_axi_rdata;
+      held_rresp = s_axi_rresp;
+      held_bresp = s_axi_bresp;
+    end
 
   // registers as the bench wrote them
   bit reg_enable = 0;
@@ -450,16 +511,18 @@ module zte_tb;
   endfunction
 
   // 1 carried out, 0 refused, -1 either, for a zone access accepted at this edge
+  // The core reset is taken as the last sample saw it, since it may have changed since without being sampled.
   function automatic int zone_access_expected(longint accepted);
+    bit core_seen_high = core_low_run == 0;
     bit active_stable = reference.open_changed_edge <= accepted - ACTIVE_MARGIN;
     bit core_stable = core_reset_seen && core_changed_edge <= accepted - CORE_SEEN_MARGIN;
     if (reg_enable)
       return 0;
     if (active_stable && reference.open)
       return 0;
-    if (core_stable && !rst_n)
+    if (core_stable && !core_seen_high)
       return 0;
-    if (active_stable && !reference.open && core_stable && rst_n)
+    if (active_stable && !reference.open && core_stable && core_seen_high)
       return 1;
     return -1;
   endfunction
@@ -662,30 +725,32 @@ module zte_tb;
     if (!done || axi_resets != resets_before)
       return;
 
-    // expected value, over the fields the register map defines
+    // expected value; bits that the map does not list read 0
     if (word_address == CONTROL) begin
-      mask = 32'h3;
+      mask = '1;
       value = {31'b0, reg_enable};
     end else if (word_address == STATUS) begin
+      bit core_seen_high = core_low_run == 0;
       bit active_stable = reference.open_changed_edge <= accepted - ACTIVE_MARGIN;
       bit core_stable = core_reset_seen && core_changed_edge <= accepted - CORE_SEEN_MARGIN;
+      mask = 32'hFFFF_FFFC;
       if (core_stable) begin
         mask[1] = 1;
-        value[1] = rst_n;
+        value[1] = core_seen_high;
       end
-      if (core_stable && rst_n && active_stable) begin
+      if (core_stable && core_seen_high && active_stable) begin
         mask[0] = 1;
         value[0] = reference.open;
       end
     end else if (word_address == COLUMN) begin
-      mask = 32'h1FFF;
+      mask = '1;
       value = 32'(reg_column);
     end else if (word_address == PARAM) begin
-      mask = 32'hF;
+      mask = '1;
       value = 32'(ZONES);
     end else if (word_address >= ZONE_CFG && word_address < ZONE_CFG + 16'(4 * ZONES)) begin
       zone_number = (word_address - ZONE_CFG) / 4;
-      mask = 32'h33;
+      mask = '1;
       value = {26'b0, reg_source[zone_number], 2'b0, reg_mode[zone_number]};
     end else if (word_address >= ZONE_MEMORY && word_address < ZONE_MEMORY + 16'(ZONES * 'h800)) begin
       zone = 1;
@@ -790,10 +855,14 @@ module zte_tb;
     core_release_edge = cycle;
   endfunction
 
+  // settings hold to F3 and return to their reset values there; with a write in flight either may be seen
   function automatic void axi_reset_begin();
     axi_rst_n = 0;
     axi_resets++;
-    reference.settings_change(0, 1, 0, 0);
+    if (reference.settings_moving || test_mode)
+      reference.settings_change(0, 1, 0, 0);
+    else
+      settings_clear_at_f3 = 1;
     reset_registers();
   endfunction
 
@@ -803,15 +872,36 @@ module zte_tb;
     reference.settings_settle(0, 1, 0, 0);
   endfunction
 
-  // asserts now, releases after the minimum length
-  task automatic reset_now(bit core, bit axi, int length = CORE_RESET_CYCLES);
+  function automatic int reset_instant();
+    return RESET_INSTANTS[random($size(RESET_INSTANTS))];
+  endfunction
+
+  // waits until the given sixteenth of the clk period after the last rising edge
+  task automatic to_instant(int sixteenths);
+    real wait_ns = period_ps * sixteenths / 16 / 1000.0 - ($realtime - last_rise_ns);
+    if (wait_ns <= 0.0) begin
+      fail($sformatf("bench: instant %0d/16 already passed", sixteenths));
+      return;
+    end
+    if (sixteenths > SAMPLE_SIXTEENTHS) begin
+      late_sample = 1;
+      master.late_sample = 1;
+    end
+    #(wait_ns);
+  endtask
+
+  // asserts now and releases at the given instant once the reset has lasted its length
+  task automatic reset_now(bit core, bit axi, int length = CORE_RESET_CYCLES, int release_at = 4);
+    real fallen_ns = $realtime - last_rise_ns;
     if (core)
       core_reset_begin();
     if (axi)
       axi_reset_begin();
     repeat (length)
       @(posedge clk);
-    #(reset_ns);
+    if (period_ps * release_at / 16 / 1000.0 < fallen_ns)
+      @(posedge clk);
+    to_instant(release_at);
     if (core)
       core_reset_end();
     if (axi)
@@ -820,14 +910,14 @@ module zte_tb;
 
   task automatic pulse_core_reset(int length = CORE_RESET_CYCLES);
     @(posedge clk);
-    #(reset_ns);
-    reset_now(1, 0, length);
+    to_instant(reset_instant());
+    reset_now(1, 0, length, reset_instant());
   endtask
 
   task automatic pulse_axi_reset(int length = AXI_RESET_CYCLES);
     @(posedge clk);
-    #(reset_ns);
-    reset_now(0, 1, length);
+    to_instant(reset_instant());
+    reset_now(0, 1, length, reset_instant());
   endtask
 
   // both resets at once, or one after the other in either order
@@ -1480,7 +1570,11 @@ module zte_tb;
       write_checked(ZONE_CFG + 16'(4 * z), random32() & 32'h32 | 32'(z % 2));
       write_checked(ZONE_CFG + 16'(4 * z), 32'h1, 4'b1110);
       read_only(ZONE_CFG + 16'(4 * z));
+      write_checked(ZONE_CFG + 16'(4 * z), random32() & 32'hFFFF_FFFC | 32'(z % 3));
+      read_only(ZONE_CFG + 16'(4 * z));
     end
+    write_checked(CONTROL, 32'hFFFF_FFFC);
+    read_only(CONTROL);
     write_checked(CONTROL, 32'h3);
     read_only(CONTROL);
     write_checked(CONTROL, 32'h1, 4'b0000);
@@ -1846,30 +1940,45 @@ module zte_tb;
     read_only(STATUS);
   endtask
 
-  // single transfers met by an axi reset, with its fall before or after the middle clk edge
+  // single transfers met by an axi reset that falls at each instant of either clk cycle of an axi_clk cycle
   task automatic axi_reset_cases();
     logic [31:0] word;
     master.stall_percent = 0;
     zone_write(4, 100, 32'h1111_1111);
     zone_write(4, 101, 32'h4444_4444);
-    for (int phase = 0; phase < 2; phase++) begin
-      string when = phase == 0 ? ", reset before the middle clk edge" : ", reset after the middle clk edge";
-      for (int hold = 0; hold < 2; hold++) begin
-        string how = hold ? " held to F1" : " withdrawn";
-        request_at_reset({"CONTROL write", how, when}, 1, CONTROL, 32'h1, 32'h0, phase, hold);
-        request_at_reset({"ZONE_CFG 3 write", how, when}, 1, ZONE_CFG + 16'hC, 32'h21, 32'h0, phase, hold);
-        request_at_reset({"COLUMN write", how, when}, 1, COLUMN, 32'h100, 32'h8, phase, hold);
-        request_at_reset({"zone 4 column 100 write", how, when}, 1, zone_address(4, 100), 32'h2222_2222,
-                         32'h1111_1111, phase, hold);
-        request_at_reset({"CONTROL read", how, when}, 0, CONTROL, 0, 0, phase, hold);
-        request_at_reset({"zone 4 column 100 read", how, when}, 0, zone_address(4, 100), 0, 0, phase, hold);
+    zone_write(3, COLUMNS - 1, EMPTY_ZONE_WORD);
+    for (int phase = 0; phase < 2; phase++)
+      foreach (RESET_INSTANTS[i]) begin
+        int instant = RESET_INSTANTS[i];
+        string when = $sformatf(", reset at %0d/16 of the %0s clk cycle", instant,
+                                phase == 0 ? "first" : "second");
+
+        // the request is driven at 2/16 of the first cycle
+        if (phase == 0 && instant <= 2)
+          continue;
+        for (int hold = 0; hold < 2; hold++) begin
+          string how = hold ? " held to F1" : " withdrawn";
+          request_at_reset({"CONTROL write", how, when}, 1, CONTROL, 32'h1, 32'h0, phase, instant, hold, 0);
+          request_at_reset({"ZONE_CFG 3 write", how, when}, 1, ZONE_CFG + 16'hC, 32'h21, 32'h0, phase, instant, hold,
+                           0);
+          request_at_reset({"ZONE_CFG 3 write with ENABLE 1", how, when}, 1, ZONE_CFG + 16'hC, 32'h21, 32'h0, phase,
+                           instant, hold, 1);
+          request_at_reset({"COLUMN write", how, when}, 1, COLUMN, 32'h100, 32'h8, phase, instant, hold, 0);
+          request_at_reset({"COLUMN write with ENABLE 1", how, when}, 1, COLUMN, 32'h100, 32'h8, phase, instant, hold,
+                           1);
+          request_at_reset({"zone 4 column 100 write", how, when}, 1, zone_address(4, 100), 32'h2222_2222,
+                           32'h1111_1111, phase, instant, hold, 0);
+          request_at_reset({"CONTROL read", how, when}, 0, CONTROL, 0, 0, phase, instant, hold, 0);
+          request_at_reset({"zone 4 column 100 read", how, when}, 0, zone_address(4, 100), 0, 0, phase, instant, hold,
+                           0);
+        end
+        response_at_reset({"COLUMN write response waiting", when}, 1, COLUMN, 32'h10, phase, instant);
+        response_at_reset({"zone 4 column 101 write response waiting", when}, 1, zone_address(4, 101),
+                          32'h3333_3333 + 32'(16 * phase + instant), phase, instant);
+        response_at_reset({"CONTROL read response waiting", when}, 0, CONTROL, 0, phase, instant);
+        response_at_reset({"zone 4 column 100 read response waiting", when}, 0, zone_address(4, 100), 0, phase,
+                          instant);
       end
-      response_at_reset({"COLUMN write response waiting", when}, 1, COLUMN, 32'h10, phase);
-      response_at_reset({"zone 4 column 101 write response waiting", when}, 1, zone_address(4, 101),
-                        32'h3333_3333 + 32'(phase), phase);
-      response_at_reset({"CONTROL read response waiting", when}, 0, CONTROL, 0, phase);
-      response_at_reset({"zone 4 column 100 read response waiting", when}, 0, zone_address(4, 100), 0, phase);
-    end
 
     // test mode takes the synchronizers out of the reset path, so with both resets high nothing changes
     reset_case = "test mode";
@@ -1887,21 +1996,19 @@ module zte_tb;
     reset_case = "";
   endtask
 
-  // from just after an axi_clk edge: axi_rst_n falls, the master drops its signals at once or just after F1, and
-  // the bench waits for R5
-  task automatic axi_reset_between_edges(int phase, bit hold = 0);
-    if (phase == 1) begin
+  // from just after an axi_clk edge: axi_rst_n falls at an instant of the first or second clk cycle, the master
+  // drops its signals at once or just after F1, and the bench waits for R5
+  task automatic axi_reset_between_edges(int phase, int instant, bit hold = 0);
+    if (phase == 1)
       @(posedge clk);
-      #(reset_ns);
-    end else
-      #(reset_ns - drive_ns);
+    to_instant(instant);
     if (!hold) begin
       master.drop();
-      reset_now(0, 1, AXI_RESET_CYCLES);
+      reset_now(0, 1, AXI_RESET_CYCLES, reset_instant());
     end else begin
       // a master with a synchronous reset still shows its request at F1
       fork
-        reset_now(0, 1, AXI_RESET_CYCLES);
+        reset_now(0, 1, AXI_RESET_CYCLES, reset_instant());
         begin
           master.step();
           master.drop();
@@ -1913,12 +2020,16 @@ module zte_tb;
   endtask
 
   // a request shown at an idle edge E, withdrawn as axi_rst_n falls before E + 1 or held until just after F1
+  // An unmapped read goes first, so that a request taken before F3 would change the response outputs. With ENABLE
+  // at 1, the start words up to F3 open records whose events show the settings.
   task automatic request_at_reset(string label, bit write, logic [15:0] address, logic [31:0] data,
-                                  logic [31:0] lead_data, int phase, bit hold);
+                                  logic [31:0] lead_data, int phase, int instant, bit hold, bit enabled);
     logic [31:0] word;
     longint presented;
     bit flowing = 1;
     reset_case = label;
+    if (enabled)
+      set_enable(1);
 
     // undisturbed, the same request is accepted at the second edge that shows it
     master.align();
@@ -1934,8 +2045,9 @@ module zte_tb;
     if (last_accepted != presented + 4)
       fail($sformatf("bench: accepted at edge %0d, not at %0d, so the slave was not idle", last_accepted,
                      presented + 4));
+    read_only(16'h0010);
 
-    // start words in every cycle, which must open no record
+    // start words in every cycle
     fork
       begin
         master.align();
@@ -1947,7 +2059,7 @@ module zte_tb;
         master.step();
         if (master.seen_aw || master.seen_w || master.seen_ar)
           fail("bench: the request was taken at the first edge that showed it");
-        axi_reset_between_edges(phase, hold);
+        axi_reset_between_edges(phase, instant, hold);
         flowing = 0;
       end
       while (flowing)
@@ -1964,7 +2076,8 @@ module zte_tb;
   endtask
 
   // a response shown and held with bready or rready low when axi_rst_n falls
-  task automatic response_at_reset(string label, bit write, logic [15:0] address, logic [31:0] data, int phase);
+  task automatic response_at_reset(string label, bit write, logic [15:0] address, logic [31:0] data, int phase,
+                                   int instant);
     bit zone = address >= ZONE_MEMORY;
     int zone_number = (address - ZONE_MEMORY) / 'h800;
     int zone_column = ((address - ZONE_MEMORY) % 'h800) / 4;
@@ -2009,7 +2122,7 @@ module zte_tb;
     if (!write && address == CONTROL && master.seen_rdata[0] !== reg_enable)
       fail($sformatf("waiting CONTROL read %h, expected ENABLE %0d", master.seen_rdata, reg_enable));
 
-    axi_reset_between_edges(phase);
+    axi_reset_between_edges(phase, instant);
     wait_ready();
     check_registers();
     read_back(address);
@@ -2050,30 +2163,34 @@ module zte_tb;
       duration = int'(last_answered - presented);
       $display("sweep access %0d: answered %0d clk cycles after it was presented", access, duration);
       for (int kind = 0; kind < 3; kind++)
-        for (int delay = 0; delay <= duration + 1; delay++) begin
-          master.align();
-          fork
-            sweep_access(access, zone, column);
-            begin
-              repeat (delay)
-                @(posedge clk);
-              #(reset_ns);
-              reset_now(kind != 1, kind != 0);
-            end
-          join
-          if (!last_done)
-            sweep_dropped++;
-          else if (last_response == OKAY)
-            sweep_okay++;
-          else
-            sweep_refused++;
-          wait_ready();
-          if (access == 0)
-            resolve_unsure_zone(last_done && last_response == OKAY);
-          zone_read(zone, column, data);
-          if (access == 2)
-            read_only(COLUMN);
-        end
+        for (int delay = 0; delay <= duration + 1; delay++)
+          foreach (RESET_INSTANTS[i]) begin
+            // the access is presented at 2/16 of the first cycle
+            if (delay == 0 && RESET_INSTANTS[i] <= 2)
+              continue;
+            master.align();
+            fork
+              sweep_access(access, zone, column);
+              begin
+                repeat (delay)
+                  @(posedge clk);
+                to_instant(RESET_INSTANTS[i]);
+                reset_now(kind != 1, kind != 0, CORE_RESET_CYCLES, reset_instant());
+              end
+            join
+            if (!last_done)
+              sweep_dropped++;
+            else if (last_response == OKAY)
+              sweep_okay++;
+            else
+              sweep_refused++;
+            wait_ready();
+            if (access == 0)
+              resolve_unsure_zone(last_done && last_response == OKAY);
+            zone_read(zone, column, data);
+            if (access == 2)
+              read_only(COLUMN);
+          end
     end
 
     for (int z = 0; z < ZONES; z++)
@@ -2527,7 +2644,6 @@ module zte_tb;
   endtask
 
   initial begin
-    longint period_ps;
     longint high_ps;
     errors = 0;
     watchdog_cycles = 100000;
@@ -2544,8 +2660,9 @@ module zte_tb;
     high_ps = period_ps / 2;
     drive_ns = period_ps / 8 / 1000.0;
     reset_ns = period_ps / 4 / 1000.0;
-    sample_ns = period_ps * 7 / 8 / 1000.0;
-    master.configure(drive_ns, sample_ns, random_state ^ 64'h5555);
+    sample_ns = period_ps * SAMPLE_SIXTEENTHS / 16 / 1000.0;
+    late_ns = (period_ps * 31 / 32 - period_ps * SAMPLE_SIXTEENTHS / 16) / 1000.0;
+    master.configure(drive_ns, sample_ns, late_ns, random_state ^ 64'h5555);
     draw_waves();
 
     // clocks from one source: axi_clk rises with every other clk rising edge
@@ -2553,6 +2670,9 @@ module zte_tb;
       forever begin
         #((period_ps - high_ps) / 1000.0);
         cycle++;
+        late_sample = 0;
+        master.late_sample = 0;
+        last_rise_ns = $realtime;
         clk = 1;
         axi_clk = !axi_clk;
         #(high_ps / 1000.0);

@@ -29,6 +29,8 @@ module zte_tb_axi_master (
 
   real drive_ns = 1.0;
   real sample_ns = 10.0;
+  real late_ns = 1.0;
+  bit late_sample = 0;
   int stall_percent = 0;
   logic [63:0] random_state = 64'h1;
   int protocol_errors = 0;
@@ -61,9 +63,10 @@ module zte_tb_axi_master (
     rready = 0;
   end
 
-  function automatic void configure(real new_drive_ns, real new_sample_ns, logic [63:0] seed);
+  function automatic void configure(real new_drive_ns, real new_sample_ns, real new_late_ns, logic [63:0] seed);
     drive_ns = new_drive_ns;
     sample_ns = new_sample_ns;
+    late_ns = new_late_ns;
     random_state = seed | 64'h1;
   endfunction
 
@@ -77,6 +80,8 @@ module zte_tb_axi_master (
   // the falling edge comes one clk period before the next rising edge
   always @(negedge axi_clk) begin
     #(sample_ns);
+    if (late_sample)
+      #(late_ns);
     seen_aw = awvalid && awready;
     seen_w = wvalid && wready;
     seen_b = bvalid && bready;
