@@ -64,7 +64,8 @@ every ready and valid output low from the fall to R3.
 The sweep run fails on release 2.0 because its master keeps valid high until
 F1. On step 1 the held ZONE_CFG, COLUMN and read cases pass, since ENABLE is 0
 and F3 clears what they changed, so only the held CONTROL and zone writes tell
-step 1 from step 2. The first mutants run on step 1 left a new survivor,
+step 1 from step 2 (the benches of e277086 add cases that do, in
+runs/bench-reset-instants.rst). The first mutants run on step 1 left a new survivor,
 ``u_axi_reset.reset_n`` stuck at 0 behind ``test_mode``, since no run raised
 ``test_mode``. A test-mode part of the resets run now catches it. Mutants on
 be211b3 catch 30 of 30 and 17 of 20 in control. The bench has no delays, so a

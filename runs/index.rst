@@ -988,3 +988,13 @@ placed standard-cell area without taps and fill.
      - 0; SIGNOFF PASS
      - 170,494 (sign-off's cell area)
      - axi-reset.rst
+   * - benches at e277086, reset instants and held transfers
+     - both
+     - RTL bench and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench-reset-instants.rst

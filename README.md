@@ -51,7 +51,8 @@ targets) and `make views` ran at f49a6df, then `signoff run --release` on both l
 targets' exit status, since two targets miss (partition utilization). The recorded figures are in runs/signoff.csv.
 No run of f49a6df from an empty build folder has been made.
 
-The partition's RTL is frozen at 659af7e, and the top's changed at be211b3 (doc/plan.rst, section Design).
+The partition's RTL is frozen at 659af7e, and the top's changed at be211b3 (doc/plan.rst, section Design). Both
+benches changed at e277086, after the release run; their figures in the table below name the run that gave them.
 
 | target | specification | measured | result |
 |---|---|---|---|
@@ -74,8 +75,8 @@ The partition's RTL is frozen at 659af7e, and the top's changed at be211b3 (doc/
 | slew, capacitance, fanout | the kit's and the SDC's limits | pass at both levels | pass |
 | static IR drop | 3% per rail (2% top, 1% partition) | top 1.06% on `VDD` (zone 5's SRAM) and 0.97% on `VSS`, zone 3's SRAM 1.01%; partition 0.032% | pass |
 | power on the workload | not specified | top 230.4 mW with 10 mW per SRAM (estimate), partition 30.6 mW on its own bench | |
-| coverage | 90% of lines and branches | top 100% and 100%, partition 100% and 100% | pass |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, control 17 of 20; partition 100%, control 100% | pass |
+| coverage | 90% of lines and branches | top 100% and 100%, partition 100% and 100%; the same with the benches of e277086 (runs/bench-reset-instants.rst) | pass |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, control 17 of 20; partition 100%, control 100%; the same with the benches of e277086 | pass |
 | scan shift, four-state run | every chain; no unknown control output | 4 partition chains and 20 top chains shift; no unknown control output on the RTL and the final netlist | pass |
 | views with supply pins | `VDD`, `VSS` and `pg_pin` in both levels' views | `make views` and its check: 22,786 cells in 4 views with their supply pins; the top's `clk` view 1.874 to 4.288 ns at tt | pass |
 
@@ -137,9 +138,14 @@ Weaknesses:
 - The AXI slave's acceptance takes `axi_arst_n`, so the settings registers and `zone_req` see the fall of
   `axi_rst_n` in their data fan-in, which the specification allows as one exception to its reset rule (doc/plan.rst,
   section Reset scheme). A fall inside an edge's setup window is not simulated, since the bench has no delays, and
-  leaves that edge's transfer open. In the bench the reset falls at two instants of the cycle only, and the held
-  ZONE_CFG, COLUMN and read cases cannot tell an internal ready from the ports' ready; the held CONTROL and zone
-  writes do.
+  leaves that edge's transfer open.
+- The benches changed after release 2.1 (runs/bench-reset-instants.rst): resets at five instants of the cycle,
+  the held ZONE_CFG, COLUMN and read cases able to tell a transfer taken at F1 or F2, and every bit of each register
+  read compared. The sign-off command's gate-level runs (`gatesim`) of release 2.1 used the benches of f49a6df, and
+  the new benches have not run on the final netlists, which need the full flow.
+- The partition bench raises `rst_n` only inside its 6.0 ns budget after an edge (1, 4 or 7 sixteenths of the
+  period), and the top's ports do not show the partition's results while the core is in reset, so a clock gate
+  that makes a false edge as its enable falls with `clk` low is caught by the partition bench only.
 - The partition's clock slew passes by 0.2 ps at tt (149.8 against 150 ps); two attempts at its cause each broke
   another check and were not kept (runs/partition-clock-slew.rst).
 - In the flat top views some data arcs moved by up to 0.70 ns at ss from the views of release 1.3, the most at the
